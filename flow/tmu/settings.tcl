@@ -52,14 +52,19 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m7_offset 2.7
-set m8_width 1.6
-set m8_pitch 21.6
+set m8_width 1.8
+set m8_spacing 1.2
+set m8_pitch 6.0
 set m8_offset 5.4
-set m9_width 1.6
-set m9_pitch 21.6
+set m9_width 1.8
+set m9_spacing 1.2
+set m9_pitch 6.0
 set m9_offset 5.4
+set macro_m5_width 0.12
+set macro_m5_spacing 0.42
+set macro_m5_pitch 1.08
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
