@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 source $flow_dir/$::env(LEVEL)/settings.tcl
 
-open_stage_at 9_detail_route {ss ff}
+# Start from the routed database, or from its repair where the level has one
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "9_detail_route"}]
+open_stage_at $routed_stage {ss ff}
 read_tree_constraints
 set block [ord::get_db_block]
 
