@@ -40,7 +40,7 @@ $(2)/$(3).$(or $(9),odb): $(2)/$(3).sum
 	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(2) NETLIST=$(6) SDC=$(7) $(8) \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit $(4) > $(2)/$(3).log 2>&1 \
 	  || { tail -n 30 $(2)/$(3).log; echo "layout: $(1) $(3) failed, see $(2)/$(3).log"; exit 1; }
-	@grep -h "^outline\|^netlist\|^scan flops\|^chain\|^worst slack\|^tns\|^Design area\|^supply\|^macros:\|^timing \|^clock:\|^route:\|^fill:\|^final:\|^placement:" $(2)/$(3).log || true
+	@grep -h "^outline\|^netlist\|^scan flops\|^chain\|^worst slack\|^tns\|^Design area\|^supply\|^macros:\|^timing \|^clock:\|^route:\|^eco:\|^fill:\|^final:\|^placement:" $(2)/$(3).log || true
 endef
 
 # The GDS merges the cells' and blocks' layouts into the routed DEF.
@@ -108,7 +108,8 @@ $(eval $(call stage,tmu,$(TMU_LAYOUT),6_detail_place,flow/detail_place.tcl,$(TMU
 $(eval $(call stage,tmu,$(TMU_LAYOUT),7_cts,flow/cts.tcl,$(TMU_LAYOUT)/6_detail_place.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/cts.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
 $(eval $(call stage,tmu,$(TMU_LAYOUT),8_global_route,flow/global_route.tcl,$(TMU_LAYOUT)/7_cts.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/global_route.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
 $(eval $(call stage,tmu,$(TMU_LAYOUT),9_detail_route,flow/detail_route.tcl,$(TMU_LAYOUT)/8_global_route.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/detail_route.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),10_final,flow/final.tcl,$(TMU_LAYOUT)/9_detail_route.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/final.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) FINAL_DIR=$(TMU_FINAL) FINAL_NAME=tmu))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),9_1_eco,flow/eco.tcl,$(TMU_LAYOUT)/9_detail_route.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/eco.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),10_final,flow/final.tcl,$(TMU_LAYOUT)/9_1_eco.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/final.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) ROUTED_STAGE=9_1_eco FINAL_DIR=$(TMU_FINAL) FINAL_NAME=tmu))
 $(TMU_FINAL)/tmu.def: $(TMU_LAYOUT)/10_final.odb ;
 $(eval $(call gds_rule,tmu,$(TMU_FINAL)/tmu,$(TMU_LAYOUT)/10_final.odb,$(TMU_LEFS),$(ENGINE_FINAL)/engine.gds,$(ENGINE_EMPTY_CELLS)))
 
