@@ -9,7 +9,7 @@ include tools/flat_timing.mk
 include tools/simulation.mk
 include checks/checks.mk
 
-.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function early pictures
+.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function early pictures bumps bumps-check
 
 help:
 	@echo "make ci          what every landing runs (the README's test command)"
@@ -34,7 +34,7 @@ model:
 	model/run.sh
 
 # Sign-off checks that every landing runs
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 lock:
 	signoff run signoff/engine.toml --only lock --out build/signoff/lock_engine
@@ -71,3 +71,15 @@ pictures: engine-final tmu-final
 	  python3 flow/picture.py
 	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(PICTURE_LEFS)" BLOCK_DEF=build/engine/final/engine.def PICTURE_DEF=build/tmu/final/tmu.def PICTURE_OUT=doc/tmu_final.png \
 	  python3 flow/picture.py
+
+# Bump feed points of the top, from its routed DEF
+TMU_BUMPS := signoff/tmu.bumps.toml
+
+bumps: $(TMU_FINAL)/tmu.def
+	python3 flow/tmu/bumps.py --def $(TMU_FINAL)/tmu.def --out $(TMU_BUMPS)
+
+# Fail when the committed feed points no longer match the routed top
+bumps-check: $(TMU_FINAL)/tmu.def
+	@python3 flow/tmu/bumps.py --def $(TMU_FINAL)/tmu.def --out $(TMU_FINAL)/tmu.bumps.toml
+	@if cmp -s $(TMU_FINAL)/tmu.bumps.toml $(TMU_BUMPS); then echo "bumps: PASS $(TMU_BUMPS) matches the routed top"; \
+	else diff $(TMU_BUMPS) $(TMU_FINAL)/tmu.bumps.toml | head -n 10; echo "bumps: FAIL $(TMU_BUMPS) differs from the routed top, run make bumps"; exit 1; fi
