@@ -6,19 +6,19 @@ engine,bench_steady_cycles,8240
 engine,bench_steady_end_ns,14519.5
 engine,bench_steady_headers,2399
 engine,bench_steady_start_ns,5735.6
-engine,cell_area_um2,5354.43
+engine,cell_area_um2,5347.48
 engine,core_area_um2,17036.9
 engine,die_area_um2,17649.5
 engine,excepted_endpoints,13368
 engine,exceptions,10
-engine,hold_slack_ns,0.006681
+engine,hold_slack_ns,0.008983
 engine,max_delays_ns,11.0667
 engine,period_ns,1.0667
-engine,power_mw,60.7504
-engine,setup_slack_ns,0.032095
+engine,power_mw,60.772
+engine,setup_slack_ns,0.03075
 engine,synth_cells,27112
 engine,timed_endpoints,34115
-engine,wire_length_um,265930
+engine,wire_length_um,265823
 tmu,bench_burst_cycles_per_header,3
 tmu,bench_cycles_per_header,3.435
 tmu,bench_engine_burst_cycles_per_header,2.302
