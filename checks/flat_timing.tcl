@@ -27,6 +27,15 @@ proc capture {command} {
 }
 
 proc load_count {name} {
+    # Count on the net of a driver pin, and none on a pin without a net
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 1} {
+        set nets [get_nets -quiet -of_objects $pins]
+        if {[llength $nets] == 0} {
+            return 0
+        }
+        set name [get_full_name $nets]
+    }
     set net_report [capture [list report_net $name]]
     if {![regexp {Number of loads: (\d+)} $net_report -> loads]} {
         flat_fail read "unparsed net report for $name"
@@ -86,7 +95,11 @@ foreach line [split $annotation \n] {
     if {$name eq "" || [string match Found* $name]} {
         continue
     }
-    if {[load_count $name] == 0} {
+    if {[catch {load_count $name} loads]} {
+        puts "flat timing: unannotated driver $name: $loads"
+        flat_fail read "cannot report the net of $name"
+    }
+    if {$loads == 0} {
         incr unloaded
     } else {
         lappend missing $name
@@ -115,7 +128,9 @@ proc ::set_timing_derate {args} {
     puts "flat timing: derate [lrange $args 0 end-1] moved from [join $names { }] to their macros"
     ::flat_set_timing_derate {*}[lrange $args 0 end-1] [get_lib_cells {*/fakeram* */fakeregfile*}]
 }
-read_tree_constraints
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 rename ::set_timing_derate ""
 rename ::flat_set_timing_derate ::set_timing_derate
 foreach clock [all_clocks] {
