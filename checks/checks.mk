@@ -5,8 +5,8 @@ ENGINE_LAYOUT ?= build/engine/layout
 TMU_LAYOUT ?= build/tmu/layout
 CHECKS_OUT := build/checks
 CHECK_CELLS := $(CHECKS_OUT)/cells.v
-SCAN_TOP ?= $(TMU_LAYOUT)/6_detail_place.v
-SCAN_ENGINE ?= $(ENGINE_LAYOUT)/6_detail_place.v
+SCAN_TOP ?= build/tmu/final/tmu.v
+SCAN_ENGINE ?= build/engine/final/engine.v
 SLVT_LEFS := $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 .PHONY: scan-check scan-check-bad-case four-state four-state-bad-case slvt-check slvt-check-bad-case
@@ -69,11 +69,11 @@ four-state-bad-case:
 	  cat $(CHECKS_OUT)/four_state_bad.log; echo "four-state check failed, but not on unknown outputs"; exit 1; \
 	fi
 
-# SLVT share of the synthesized and the placed netlists of both levels
+# SLVT share of the synthesized and the final netlists of both levels
 slvt-check:
 	@echo "slvt check: synthesized netlists"
 	@python3 checks/slvt_share.py $(SLVT_LEFS) build/engine/synth/engine.v build/tmu/synth/tmu.v
-	@echo "slvt check: placed netlists"
+	@echo "slvt check: final netlists"
 	@python3 checks/slvt_share.py $(SLVT_LEFS) $(SCAN_ENGINE) $(SCAN_TOP)
 
 # A netlist with 40% SLVT cells must fail
