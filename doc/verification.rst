@@ -169,7 +169,9 @@ Not covered
 * The self-check image exercises the RV32E instructions with chosen operands, not with every operand. Whether a wrong result reaches the port depends on the check that reads it, so a fault that leaves all of the chosen results right is not caught.
 * The ordering cases are timed from the ports. Whether a trial met the exact internal timing (a release in the same cycle as a lookup, a posting still on its way to the next-request register) is not checked by the testbench. A probe inside the design, outside the testbench, showed once that 5 of the 36 release-crossing trials released with the posting in flight. A wait-buffer hand-over of a header that takes the full 8 cycles has not been shown to occur.
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
-* Three mutants of the engine-level draw survived the last mutant run: an inverted bit of the append path's state in thread 0's next-state select (``tmu_engine.v``), and two faults of the ring node's acknowledge-low flag (``tmu_engine_ring.v``), which matter only when an acknowledge of an abandoned access is still high as a new request rises. No test answers them yet, and the first has not been analysed.
+* The mutant run of the engine on this bench (``signoff run signoff/engine.toml --only mutants`` on the sources of commit 80aea18) caught 28 of 30 mutants in the whole draw and 18 of 20 in the control draw. None of its four survivors changes a port at the specified clocks, so no trial was added for them. One is the stop value of the byte counter above. The other three are described in the next two items.
+* One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. To support this, an assertion that done never issues while the append phase is 2 was added to a copy of the RTL outside the repository. It held in all twelve runs, and its inverse failed in a short workload run.
+* The other two survivors keep the ring node's acknowledge-low flag set, one stuck at 1 and one never cleared at the end of a frame. Either one lets the node count an acknowledge that was already in its synchronizer when the request rose. Such an acknowledge can only belong to an earlier access, whose request fell at the end of its frame at least 5 ring cycles before the new one rose. The core would therefore have to raise it more than 70 ns after the earlier request rose (a write followed by a read). The core side raises it within five core cycles, about 5.3 ns at 1066.7 ps, so the case needs a core clock period above 14 ns. A testbench copy outside the repository slowed the core clock and read engine 0 in 200 frames one idle cycle apart, at periods from 1.0667 to 43.9 ns. The mutants first differed from the design at 23.7 ns, and at 26.3 ns and above the unchanged design also marked some status reads as performed, with the instruction word of the access before. The Interface document gives the core clock only at 937.5 MHz, so slower clocks are outside the specification and are not tested.
 * Pool decisions near a full pool are settled by the design as described above, so an off-by-a-few error in a pool's count under heavy traffic on several lists of one engine is not caught. The overflow run fills its pools from one list, where the count is exact.
 
 Scan, four-state and Vt checks
