@@ -5,11 +5,12 @@ SHELL := /bin/bash
 
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/handoff.mk
 include tools/flat_timing.mk
 include tools/simulation.mk
 include checks/checks.mk
 
-.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function early pictures bumps bumps-check
+.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures bumps bumps-check
 
 help:
 	@echo "make ci          what every landing runs (the README's test command)"
@@ -19,6 +20,9 @@ help:
 	@echo "make layout      engine and top through placement"
 	@echo "make floorplan-check   floorplan and scan targets on the placed levels"
 	@echo "make flat-timing     flat timing of the top with the routed engines, both modes at SS and FF"
+	@echo "make clock-check     clock tree of both routed levels at SS and FF"
+	@echo "make handoff     hand-off views of both levels in build/handoff"
+	@echo "make signoff     rebuild, whole sign-off of both levels and every own check"
 
 # Program images, generated from their assembly
 firmware: fw/engine.hex tests/cases/engine_selfcheck.hex
@@ -47,6 +51,13 @@ signoff-tmu:
 	signoff run signoff/tmu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_tmu
 
 signoff-function: signoff-engine signoff-tmu
+
+# Rebuild, judge both levels whole and run every own check
+# SIGNOFF can name a stand-in command while the steps are tried out.
+SIGNOFF ?= signoff
+
+signoff:
+	SIGNOFF="$(SIGNOFF)" checks/signoff.sh
 
 # Constraints and taps of each level before routing
 early: build/engine/layout/6_detail_place.odb engine-views build/tmu/synth/tmu.v

@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# Whole sign-off of both levels
+
+# Keep going after a failed step, and fail at the end
+set -u
+cd "$(dirname "$0")/.."
+signoff_command=${SIGNOFF:-signoff}
+log_dir=build/signoff_steps
+mkdir -p "$log_dir"
+summary=()
+failed=0
+
+# Run one make step, with its output in a log of its own
+run_target() {
+    local name=$1
+    shift
+    local log=$log_dir/$name.log
+    echo "signoff: $name (make $*), log in $log"
+    if make "$@" > "$log" 2>&1; then
+        summary+=("PASS $name")
+    else
+        summary+=("FAIL $name, see $log")
+        failed=1
+    fi
+    echo "signoff: ${summary[-1]}"
+}
+
+# Run one level's whole sign-off and read its verdict, the last line
+# The command exits 0 on SIGNOFF OPEN as well, so the exit code alone
+# cannot tell a pass.
+run_signoff() {
+    local level=$1
+    local log=$log_dir/signoff_$level.log
+    echo "signoff: whole run of $level ($signoff_command run signoff/$level.toml), log in $log"
+    $signoff_command run "signoff/$level.toml" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local verdict
+    verdict=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1)
+    case "$status:$verdict" in
+        "0:SIGNOFF PASS"*)
+            summary+=("PASS signoff $level: $verdict")
+            ;;
+        "0:SIGNOFF OPEN"*)
+            summary+=("OPEN signoff $level: $verdict")
+            ;;
+        *)
+            summary+=("FAIL signoff $level: exit $status, last line '${verdict}'")
+            failed=1
+            ;;
+    esac
+    echo "signoff: ${summary[-1]}"
+}
+
+# Rebuild both levels, views and hand-off
+run_target synthesis synth
+run_target layout final
+run_target handoff handoff
+
+# Judge the engine first, because the top's levels check reads its run
+run_signoff engine
+run_signoff tmu
+
+# Run the project's own checks and their bad cases
+run_target floorplan-check floorplan-check
+run_target scan-check scan-check
+run_target scan-check-bad-case scan-check-bad-case
+run_target four-state four-state
+run_target four-state-bad-case four-state-bad-case
+run_target slvt-check slvt-check
+run_target slvt-check-bad-case slvt-check-bad-case
+run_target flat-timing flat-timing
+run_target clock-check clock-check
+run_target bumps-check bumps-check
+
+# Print one line per step and the count of each result
+echo "signoff summary:"
+printf '  %s\n' "${summary[@]}"
+passed=$(printf '%s\n' "${summary[@]}" | grep -c '^PASS')
+open=$(printf '%s\n' "${summary[@]}" | grep -c '^OPEN')
+echo "signoff: ${#summary[@]} steps, $passed passed, $open open, $((${#summary[@]} - passed - open)) failed"
+exit "$failed"
