@@ -1,15 +1,19 @@
 # Scan, four-state and Vt checks
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
 ENGINE_LAYOUT ?= build/engine/layout
 TMU_LAYOUT ?= build/tmu/layout
+ENGINE_FINAL ?= build/engine/final
+TMU_FINAL ?= build/tmu/final
+ENGINE_VIEWS_DIR ?= build/engine/views
 CHECKS_OUT := build/checks
 CHECK_CELLS := $(CHECKS_OUT)/cells.v
-SCAN_TOP ?= build/tmu/final/tmu.v
-SCAN_ENGINE ?= build/engine/final/engine.v
+SCAN_TOP ?= $(TMU_FINAL)/tmu.v
+SCAN_ENGINE ?= $(ENGINE_FINAL)/engine.v
 SLVT_LEFS := $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
-.PHONY: scan-check scan-check-bad-case four-state four-state-bad-case slvt-check slvt-check-bad-case
+.PHONY: scan-check scan-check-bad-case four-state four-state-bad-case slvt-check slvt-check-bad-case clock-check clock-check-cases
 
 # Cell models of every Vt flavour, derived from the kit's RVT models at run time
 $(CHECK_CELLS): checks/cell_models.py $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
@@ -86,4 +90,44 @@ slvt-check-bad-case:
 	  grep "FAIL slvt_heavy" $(CHECKS_OUT)/slvt_bad.log; echo "failed as expected"; \
 	else \
 	  cat $(CHECKS_OUT)/slvt_bad.log; echo "slvt check failed, but not on the share"; exit 1; \
+	fi
+
+# Clock tree of each routed level, one corner a session
+CLOCK_OUT := $(CHECKS_OUT)/clock
+CLOCK_LIMITS ?= checks/clock_limits.tcl
+CLOCK_CHECK = $(OPENROAD) -no_init -no_splash -threads 4 -exit checks/clock_check.tcl
+CLOCK_INPUTS_engine = CLOCK_DEF=$(ENGINE_FINAL)/engine.def CLOCK_SPEF=$(ENGINE_FINAL)/engine.spef SDC=constraints/engine_func.sdc
+CLOCK_INPUTS_tmu = CLOCK_DEF=$(TMU_FINAL)/tmu.def CLOCK_SPEF=$(TMU_FINAL)/tmu.spef SDC=constraints/tmu_func.sdc ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)
+
+# Run one session, and note a failure so that the other sessions still run
+# clock_session LEVEL CORNER
+define clock_session
+	@echo "clock check: $(1) at $(2)"
+	@LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_LIMITS=$(CLOCK_LIMITS) LAYOUT_DIR=$(CLOCK_OUT) PLATFORM_DIR=$(PLATFORM_DIR) $(CLOCK_INPUTS_$(1)) \
+	  $(CLOCK_CHECK) > $(CLOCK_OUT)/$(1)_$(2).log 2>&1 || echo "$(1) at $(2)" >> $(CLOCK_OUT)/failed
+	@grep "^clock \|^PASS\|^FAIL\|^ERROR" $(CLOCK_OUT)/$(1)_$(2).log || echo "clock check: no result, see $(CLOCK_OUT)/$(1)_$(2).log"
+endef
+
+# The top's session reads the engine's mean arrival from the engine's session at the same corner
+clock-check: clock-check-cases
+	@mkdir -p $(CLOCK_OUT)
+	@rm -f $(CLOCK_OUT)/failed $(CLOCK_OUT)/*.results
+	$(call clock_session,engine,ss)
+	$(call clock_session,engine,ff)
+	$(call clock_session,tmu,ss)
+	$(call clock_session,tmu,ff)
+	@if [ -e $(CLOCK_OUT)/failed ]; then echo "clock check failed: $$(paste -s -d, $(CLOCK_OUT)/failed)"; exit 1; fi
+	@echo "clock check: every level and corner passed"
+
+# A limits file with a tight skew bound must fail on the engine's core clock
+clock-check-cases:
+	@echo "clock check on a bad case: tests/cases/clock_tight_skew.limits.tcl (must fail at $$(cat tests/cases/clock_tight_skew.expect))"
+	@mkdir -p $(CLOCK_OUT)/bad_tight_skew
+	@if LEVEL=engine CLOCK_CORNER=ss CLOCK_LIMITS=tests/cases/clock_tight_skew.limits.tcl LAYOUT_DIR=$(CLOCK_OUT)/bad_tight_skew PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CLOCK_INPUTS_engine) $(CLOCK_CHECK) > $(CLOCK_OUT)/bad_tight_skew.log 2>&1; then \
+	  grep "^PASS\|^FAIL" $(CLOCK_OUT)/bad_tight_skew.log; echo "clock check passed a bad case"; exit 1; \
+	elif grep -q "^FAIL $$(cat tests/cases/clock_tight_skew.expect):" $(CLOCK_OUT)/bad_tight_skew.log; then \
+	  grep "^FAIL" $(CLOCK_OUT)/bad_tight_skew.log; echo "failed as expected"; \
+	else \
+	  tail -n 20 $(CLOCK_OUT)/bad_tight_skew.log; echo "clock check failed, but not at $$(cat tests/cases/clock_tight_skew.expect)"; exit 1; \
 	fi

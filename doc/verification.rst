@@ -174,10 +174,10 @@ Not covered
 * The other two survivors keep the ring node's acknowledge-low flag set, one stuck at 1 and one never cleared at the end of a frame. Either one lets the node count an acknowledge that was already in its synchronizer when the request rose. Such an acknowledge can only belong to an earlier access, whose request fell at the end of its frame at least 5 ring cycles before the new one rose. The core would therefore have to raise it more than 70 ns after the earlier request rose (a write followed by a read). The core side raises it within five core cycles, about 5.3 ns at 1066.7 ps, so the case needs a core clock period above 14 ns. A testbench copy outside the repository slowed the core clock and read engine 0 in 200 frames one idle cycle apart, at periods from 1.0667 to 43.9 ns. The mutants first differed from the design at 23.7 ns, and at 26.3 ns and above the unchanged design also marked some status reads as performed, with the instruction word of the access before. The Interface document gives the core clock only at 937.5 MHz, so slower clocks are outside the specification and are not tested.
 * Pool decisions near a full pool are settled by the design as described above, so an off-by-a-few error in a pool's count under heavy traffic on several lists of one engine is not caught. The overflow run fills its pools from one list, where the count is exact.
 
-Scan, four-state and Vt checks
-------------------------------
+Scan, four-state, Vt and clock checks
+-------------------------------------
 
-Three checks stand beside sign-off and repeat none of its checks. Each prints its progress and exits non-zero on any miss, and also when an input is missing or cannot be read. Each has a bad case in ``tests/cases/`` and a make target that must see it fail. The targets are in ``checks/checks.mk``, which the top Makefile includes. They read the netlists that are already built and start no synthesis or layout.
+Four checks stand beside sign-off and repeat none of its checks. Each prints its progress and exits non-zero on any miss, and also when an input is missing or cannot be read. Each has a bad case in ``tests/cases/`` and a make target that must see it fail. The targets are in ``checks/checks.mk``, which the top Makefile includes. They read the netlists and layouts that are already built and start no synthesis or layout.
 
 .. list-table::
    :header-rows: 1
@@ -193,17 +193,20 @@ Three checks stand beside sign-off and repeat none of its checks. Each prints it
      - No unknown control output of ``tmu`` after reset, in four-state runs of the RTL testbench
      - ``four-state-bad-case``, ``tests/cases/four_state_no_reset.args`` (``rst_n`` held high for the whole run)
    * - ``slvt-check``
-     - SLVT share of the standard cells, at most 32%, in the synthesized and the placed netlists
+     - SLVT share of the standard cells, at most 32%, in the synthesized and the final netlists
      - ``slvt-check-bad-case``, ``tests/cases/slvt_heavy.v`` (4 SLVT cells of 10)
+   * - ``clock-check``
+     - Sinks and skew of each clock of both routed levels at SS and FF, and the top's port registers against each engine's mean clock arrival
+     - ``clock-check-cases``, ``tests/cases/clock_tight_skew.limits.tcl`` (skew bound of 1% of the period)
 
 Scan shift
 ~~~~~~~~~~
 
-``scan-check`` reads ``build/tmu/layout/6_detail_place.v`` and ``build/engine/layout/6_detail_place.v`` (set ``SCAN_TOP`` and ``SCAN_ENGINE`` for other netlists). It traces each chain from ``scan_in[k]`` through scan flops, buffers, inverters and the four engines to ``scan_out[k]``, and counts its flops and inversions. Every scan flop inverts, because the ASAP7 scan flop has only ``QN``. Every scan flop must be on exactly one chain. The simulator then runs both netlists together in four states, starting from unknown values. It uses the kit's zero-delay cell models, the memory models of ``tb/macros`` and the testbench ``checks/scan_shift_tb.sv``. The kit ships models of the RVT cells only, so ``checks/cell_models.py`` writes models of all three flavours into ``build/checks/`` at run time. It gives every flop output a delay of 10 ps, so that the result does not depend on the order of events within one time step.
+``scan-check`` reads the final netlists ``build/tmu/final/tmu.v`` and ``build/engine/final/engine.v`` (set ``SCAN_TOP`` and ``SCAN_ENGINE`` for other netlists). It traces each chain from ``scan_in[k]`` through scan flops, buffers, inverters and the four engines to ``scan_out[k]``, and counts its flops and inversions. Every scan flop inverts, because the ASAP7 scan flop has only ``QN``. Every scan flop must be on exactly one chain. The simulator then runs both netlists together in four states, starting from unknown values. It uses the kit's zero-delay cell models, the memory models of ``tb/macros`` and the testbench ``checks/scan_shift_tb.sv``. The kit ships models of the RVT cells only, so ``checks/cell_models.py`` writes models of all three flavours into ``build/checks/`` at run time. It gives every flop output a delay of 10 ps, so that the result does not depend on the order of events within one time step.
 
 Both clocks run at 10 ns and in phase. With ``scan_en`` high, a pseudo-random pattern is shifted in for the longest chain's length plus 1,024 cycles. Then one clock edge with ``scan_en`` low captures, with both resets asserted and the functional inputs at 0. A second pattern is then shifted in for as many cycles, and it pushes the captured bits out. A chain passes when its ``scan_out`` stays unknown for exactly its traced length during the first shift, and when, in both shifts, it then repeats ``scan_in`` after the traced length, inverted if the chain has an odd number of inversions. The captured bits cannot be predicted without a model of the logic. They are shifted out and their unknown bits are counted, but they are not judged.
 
-The results below come from ``make scan-check`` on the placed netlists of the sources of commit a88c24a (top netlist sha256 8cb149ae270c, engine netlist 6dd980ec490f).
+The results below come from ``make scan-check`` on the final netlists of the layouts of commit bd1931c.
 
 .. list-table::
    :header-rows: 1
@@ -222,21 +225,21 @@ The results below come from ``make scan-check`` on the placed netlists of the so
      - 1,592
      - 8,270
      - true
-     - 32
+     - 9
    * - 1
      - ``clk``
      - 1,903
      - 1,592
      - 8,271
      - inverted
-     - 96
+     - 23
    * - 2
      - ``clk``
      - 1,902
      - 1,592
      - 8,270
      - true
-     - 2
+     - 0
    * - 3
      - ``clk``
      - 1,903
@@ -282,7 +285,7 @@ Four-state runs
      - 6
      - 0
 
-These figures come from ``make four-state`` on the RTL of commit a88c24a. In the bad case ``evt_valid`` is unknown from the first cycle of the window, and the run stops after 10 findings, with the dispatcher's assertions also failing.
+These figures come from ``make four-state`` on the RTL frozen at commit 0a70a3f. In the bad case ``evt_valid`` is unknown from the first cycle of the window, and the run stops after 10 findings, with the dispatcher's assertions also failing.
 
 SLVT share
 ~~~~~~~~~~
@@ -304,35 +307,125 @@ SLVT share
      - 1,350
      - 5.0%
    * - Top, synthesized
-     - 30,776
-     - 0 / 27,485
-     - 3,291
-     - 10.7%
+     - 31,192
+     - 0 / 28,299
+     - 2,893
+     - 9.3%
    * - Top with four engines, synthesized
-     - 139,224
-     - 0 / 130,533
-     - 8,691
-     - 6.2%
-   * - Engine, placed
-     - 29,241
-     - 19,261 / 8,957
-     - 1,023
-     - 3.5%
-   * - Top, placed
-     - 39,809
-     - 18,228 / 14,849
-     - 6,732
-     - 16.9%
-   * - Top with four engines, placed
-     - 156,773
-     - 95,272 / 50,677
-     - 10,824
-     - 6.9%
+     - 139,640
+     - 0 / 131,347
+     - 8,293
+     - 5.9%
+   * - Engine, final
+     - 35,476
+     - 26,283 / 8,664
+     - 529
+     - 1.5%
+   * - Top, final
+     - 53,092
+     - 29,017 / 15,484
+     - 8,591
+     - 16.2%
+   * - Top with four engines, final
+     - 194,996
+     - 134,149 / 50,140
+     - 10,707
+     - 5.5%
 
-These figures come from ``make slvt-check`` on the netlists of the scan run above. Note that synthesis uses no RVT cells, and the placed netlists contain RVT cells that the layout swapped in. The bad case fails at 40.0%.
+These figures come from ``make slvt-check`` on the netlists of the scan run above. Note that synthesis uses no RVT cells, and the final netlists contain RVT cells that the layout swapped in. The bad case fails at 40.0%.
+
+Clock tree
+~~~~~~~~~~
+
+``clock-check`` reads the final DEF and SPEF of each level from ``build/engine/final/`` and ``build/tmu/final/``, with the kit's and the memories' views, and at the top the engine's abstract and timing view. It times the functional constraints with propagated clocks in OpenROAD, one session for each level and corner, SS and then FF. OpenROAD cannot read the layout tool's database, so the check reads the DEF that the final stage writes beside it.
+
+For each clock the check counts the sinks, which are the clock pins of registers and memories and, at the top, of the engines. Clock gates are not sinks. It reads the arrival at each sink midway between the early and the late arrival, so that the derates drop out. The skew is the spread of these arrivals over the registers and memories of the level, and it must be within 5% of the clock's period (53.3 ps for ``clk`` and 500 ps for ``ring_clk``). The specification sets no skew bound, and 5% is the distance from the mean that sign-off's clocks check allows registers on port paths on ASAP7. The figure of ``report_clock_skew`` is printed beside it. It reads larger, because it also takes clock gates and engine pins as targets and adds the uncertainty.
+
+At the top, an engine's registers are clocked at the arrival at its clock pin plus the engine's own mean register arrival, which the engine's session at the same corner writes. Every register of the top on an engine's data pins (scan pins aside) must be clocked within 30 ps of that mean, the offset that the engine budgets allow (Constraints, section Engine budgets). The check also fails on a clock driver without parasitics, a clock without sinks, a sink that the clock does not reach and a skew report that it cannot parse. The limits are in ``checks/clock_limits.tcl``.
+
+The figures below come from ``make clock-check`` on the layouts of commit bd1931c. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 18 10 14 16
+
+   * - Level, corner
+     - Clock
+     - Sinks
+     - Insertion delay
+     - Skew
+     - ``report_clock_skew``
+     - Worst port register offset
+   * - Engine, SS
+     - ``clk``
+     - 6,369 registers, 7 memories
+     - 180.9 to 210.2
+     - 29.2
+     - 173.8
+     -
+   * - Engine, SS
+     - ``ring_clk``
+     - 103 registers
+     - 78.0 to 80.7
+     - 2.7
+     - 40.5
+     -
+   * - Engine, FF
+     - ``clk``
+     - 6,369 registers, 7 memories
+     - 104.8 to 124.5
+     - 19.7
+     - 115.4
+     -
+   * - Engine, FF
+     - ``ring_clk``
+     - 103 registers
+     - 45.6 to 48.6
+     - 3.0
+     - 38.5
+     -
+   * - Top, SS
+     - ``clk``
+     - 7,610 registers, 4 memories, 4 engines
+     - 325.4 to 372.2
+     - 46.7
+     - 236.2
+     - 27.5 (E3)
+   * - Top, SS
+     - ``ring_clk``
+     - 110 registers, 4 engines
+     - 257.1 to 261.7
+     - 4.6
+     - 114.9
+     - 20.4 (E0)
+   * - Top, FF
+     - ``clk``
+     - 7,610 registers, 4 memories, 4 engines
+     - 196.9 to 220.9
+     - 24.0
+     - 163.7
+     - 21.1 (E3)
+   * - Top, FF
+     - ``ring_clk``
+     - 110 registers, 4 engines
+     - 161.1 to 164.4
+     - 3.4
+     - 86.0
+     - 11.8 (E0)
+
+The engine's mean register arrival is 188.4 ps for ``clk`` and 79.8 ps for ``ring_clk`` at SS, and 111.6 and 47.6 ps at FF. Every top register on an engine's data pins is clocked before that engine's registers, by 4.0 to 27.5 ps at SS. The top's memories are clocked about 15 ps after its latest register at SS. The bad case fails at ``skew clk`` with 29.2 ps against 10.7 ps. On the layouts of commit 82ad575 the same check failed at ``engine_offset u_engine0 clk`` (35.1 ps at SS), which the layouts of commit bd1931c no longer show.
+
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs ``checks/signoff.sh``. It rebuilds both levels and their hand-off views (``make synth``, ``make final`` and ``make handoff``), which rebuilds every stage on a clean checkout and only what changed otherwise. It then runs sign-off whole on the engine and on the top, in this order, because the top's ``levels`` check reads the engine's run in ``build/signoff/engine/``. The project's own checks follow: ``floorplan-check``, ``flat-timing``, ``clock-check`` and the checks of this section with their bad cases.
+
+Every step runs even after a failure, and each writes its log to ``build/signoff_steps/``. The script ends with one PASS, OPEN or FAIL line for each step and exits 1 if any step failed. A sign-off run is judged by its last line only, because the command exits 0 on SIGNOFF OPEN as well as on SIGNOFF PASS. Any other last line or exit code fails the step. To try the sequence without sign-off, give a stand-in command (``make signoff SIGNOFF=echo``). Both sign-off steps then fail, because ``echo`` prints no verdict.
 
 Limits of these checks:
 
-* The scan shift runs on the placed netlists, before the clock tree and routing, with zero-delay cells. It shows the chains' connection and order, not shift timing. To check a routed netlist, set ``SCAN_TOP`` and ``SCAN_ENGINE``.
+* The scan shift runs on the final netlists with zero-delay cells. It shows the chains' connection and order, not shift timing, which sign-off's ``shift`` mode times.
 * The captured values are not compared with the logic, so a fault that shows only in capture is not caught.
 * The four-state window opens when both resets are released, so outputs while the first reset is still asserted are not watched. Only two runs are made.
+* The clock check takes each engine's insertion delay from the engine's own session, in which the clock port has the driver of the constraints, and not from the engine inside the top. Flat timing (``make flat-timing``) reports the insertion delay of the flat tree.
+* The skew bound of the clock check is the project's choice, because the specification gives none.
