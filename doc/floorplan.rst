@@ -120,13 +120,18 @@ The grid ends on M6, and its pins are the M6 straps.
      - 0.018 um rails
      - follow the rows
    * - M5
-     - 0.12 um, 5.4 um pitch
-     - over the whole core, and over the macros, whose M4 supply bars connect to it
+     - 0.12 um, 3.6 um pitch
+     - over the whole core
+   * - M5 over macros
+     - 0.12 um, 1.08 um pitch
+     - over every macro and its halo, joined to the macro's M4 supply bars and to M6
    * - M6
      - 0.288 um, 5.4 um pitch
      - outside the free bands only, as the block's supply pins
 
 pdngen cuts straps at obstructions, so no M6 strap enters a band. The power grid stage checks this and fails when any supply shape lies in a band.
+
+Each register file draws about 9 mW through its M4 bars, and a 5.4 um M5 pitch crossed it once or twice. That grid dropped 2.4% at the register files and 1.3% in the logic under the free bands, where only M5 carries the supply. The dense M5 over the macros and the 3.6 um pitch elsewhere bring both below the engine's 1.0% share (runs/ir_grid.rst).
 
 Top level
 ---------
@@ -190,7 +195,36 @@ The header, posting and event pins sit on M6 inside a band, so their wires cross
 Top power grid
 ~~~~~~~~~~~~~~
 
-The top routes signals up to M7. M8 and M9 carry a mesh of 1.6 um straps at a 21.6 um pitch, and 0.544 um M7 straps at a 10.8 um pitch join it to the engines' M6 pins and to the top's own rails (M1, M2, M5 and M6 in the top areas). The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, which the kit's via spacing needs. While the grid is built, the engines are covered on M6, so that no top M6 strap runs along a free band across an engine. Each cover reaches 0.072 um past its engine on every side. The engine's M6 blockage counts as wide metal, so a 0.288 um strap needs that spacing from it, while the grid generator ends a strap only 0.052 um before a cover. The feed points for sign-off (``power.sources``) will be the bump positions on M9; they are not set yet.
+The top routes signals up to M7, so M8 and M9 carry supply only. The grid is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Layer
+     - Shape
+     - Use
+   * - M1, M2
+     - 0.018 um rails
+     - follow the rows
+   * - M5
+     - 0.12 um, 5.4 um pitch
+     - top areas, and at a 1.08 um pitch over the column's register files
+   * - M6
+     - 0.288 um, 5.4 um pitch
+     - top areas only, never across an engine
+   * - M7
+     - 0.544 um, 5.4 um pitch
+     - over the whole die, joined to the engines' M6 pins
+   * - M8, M9
+     - 1.8 um, 6.0 um pitch, 1.2 um apart
+     - the mesh under the bumps
+
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, which the kit's via spacing needs. M8 and M9 stay below the kit's largest width of 2 um. While the grid is built, the engines are covered on M6, so that no top M6 strap runs along a free band across an engine. Each cover reaches 0.072 um past its engine on every side. The engine's M6 blockage counts as wide metal, so a 0.288 um strap needs that spacing from it, while the grid generator ends a strap only 0.052 um before a cover.
+
+The unit is fed from 16 um bumps. VDD and VSS bumps alternate on a 21.6 um lattice turned by 45 degrees, so each rail has a bump every 43.2 um in x and y, and the nearest bump of the other rail is 30.5 um away. Sign-off feeds each bump at five points along every M9 strap of its rail under the pad (``power.sources``). ``make bumps`` writes these points into ``signoff/tmu.bumps.toml`` from the routed DEF, and ``make bumps-check`` fails when the committed file no longer matches the layout.
+
+The sign-off model joins each engine's current to its M6 pins near the engine's centre line, so the M7 straps there carry most of it. With M7 at 10.8 um and 1.6 um M8 and M9 straps at 21.6 um, the top dropped 6.3%, and the engines and the event queue's register files were the worst points (runs/ir_grid.rst).
 
 Scan
 ----

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-You receive ``tmu`` as one hardened block with its four engines inside. ``THREADS`` is fixed at 8 in the delivered views, and the block has no other parameter. The ports, their protocols and the registers are specified in :doc:`interface`.
+You receive ``tmu`` as one hardened block with its four engines inside. ``THREADS`` is fixed at 6 in the delivered views, and the block has no other parameter. The ports, their protocols and the registers are specified in :doc:`interface`.
 
 Instantiation
 -------------
@@ -137,41 +137,39 @@ Drive ``scan_en`` high to shift and low for capture and for functional operation
 Hand-off views
 --------------
 
-``make handoff`` builds all views from a clean checkout with the installed tools.
+``make handoff`` builds all views from a clean checkout with the installed tools and collects them in ``build/handoff/``, in one folder per level, each file named after its cell (``tmu`` or ``tmu_engine``). ``build/handoff/manifest.sha256`` lists every file with its SHA-256.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 16 54 30
 
    * - View
      - Contents
      - Variants
    * - GDS
-     - Assembled layout of ``tmu`` with the four engines
-     - One
+     - Layout of ``tmu`` with the four engines merged, and of ``tmu_engine`` alone
+     - One per level
    * - LEF
-     - Abstract of ``tmu`` with pins and blockages
-     - One
+     - Abstract with pins and blockages. The top's abstract blocks every layer over the whole die, and its supply pins are short M8 shapes at the die's edges, not the M9 straps under the bumps
+     - One per level
    * - Liberty
-     - Timing model of ``tmu``
-     - One per corner (SS, FF)
+     - Timing model, written with one corner loaded and without the clock port's driver
+     - SS, TT and FF per level
    * - Netlist
-     - Verilog netlist of ``tmu`` and ``tmu_engine``, scan stitched
-     - One
+     - Final Verilog netlist, scan stitched, with fill and tap cells
+     - One per level
    * - SPEF
-     - Extracted parasitics of both levels
-     - One per corner
+     - Extracted parasitics of the final layout
+     - One per level, for every corner
    * - SDC
-     - Constraints of ``tmu``
-     - One per mode (``func``, ``shift``)
-   * - Engine abstracts
-     - LEF and Liberty of ``engine``, with its port budgets and pin order
-     - Liberty per corner
-   * - Flat timing
-     - Reports of timing across both levels with extracted parasitics
-     - One per corner and mode
+     - Constraints of the level
+     - ``func`` and ``shift`` per level
 
-Power
------
+The SDC files set their port budgets from the mean clock arrival through a helper of the installed sign-off command (``source /opt/signoff/sdc.tcl``). Without that command, replace each ``{*}$core_outside`` and ``{*}$ring_outside`` with ``-clock clk`` or ``-clock ring_clk`` and add the block's mean register arrival at that corner, which ``make clock-check`` prints, to each budget. Flat timing across both levels is reported by ``make flat-timing``, one report per corner and mode.
 
-For IR analysis, take each of the 32 SRAM macros at 4 mW, which is 28 mW for the seven macros of each engine and 16 mW for the four in the top, 128 mW in all. The block's static IR-drop limit is 3% per rail, shared as 1.0% inside each engine and 2.0% in the top, from the M8 and M9 mesh to the cells. The drop on the chip's side of the block's supply connections is outside this limit. The logic power will come from the activity of the sustained workload run, and its figure will be recorded in the runs record.
+Power and bumps
+---------------
+
+The block is fed from 16 um bumps over its M8 and M9 mesh. VDD and VSS bumps alternate on a 21.6 um lattice turned by 45 degrees, so each rail has a bump every 43.2 um in x and y (45 VDD and 40 VSS bumps on the die). ``signoff/tmu.bumps.toml`` lists the feed points that sign-off uses, and :doc:`floorplan` describes the mesh.
+
+For IR analysis, take each of the 32 SRAM macros at 4 mW, which is 28 mW for the seven macros of each engine and 16 mW for the four in the top, 128 mW in all. The block's static IR-drop limit is 3% per rail, shared as 1.0% inside each engine and 2.0% in the top, from the M8 and M9 mesh to the cells. The drop on the chip's side of the block's supply connections is outside this limit. The power of the sustained workload run is in the runs record (run signoff-4).

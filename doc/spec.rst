@@ -335,3 +335,8 @@ IR drop
 ~~~~~~~
 
 The static IR-drop limit is 3% per rail, and the drops of the two levels add. The engine gets 1.0% from its M6 pins to its cells and the top gets 2.0% from the bump points through the M8 and M9 mesh to the engine pins, 3.0% in all. Each SRAM is taken at 4 mW for IR analysis.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0a70a3f, the last commit that changed ``rtl/``. At that commit the bench reaches 100% of lines and 98.7% of branches in the engine and 100% and 99.3% at the top, and the mutant check of ``signoff`` passes at both levels. Any later change to ``rtl/`` must give its reason in the commit message, which is a report, a review finding or a failing test. The layout is then built again from synthesis, and both levels get a whole sign-off run.

@@ -137,6 +137,66 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 0
      - 0
      - 79,081 um2, 89% with the engines
+   * - final-3
+     - bd1931c
+     - engine
+     - GDS, new grid
+     - +23.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 10,142 um2, 60%
+   * - final-3
+     - bd1931c
+     - tmu
+     - detailed route, new grid
+     - +1.3
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 79,142 um2, 89%
+   * - final-3
+     - bd1931c
+     - tmu
+     - routed repair and GDS
+     - +22.7
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 79,279 um2, 89%
+   * - signoff-engine-3
+     - bd1931c
+     - engine
+     - whole sign-off, FAIL (stale pending row)
+     - +30.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 17,037 um2 core, 59.5%
+   * - signoff-4
+     - cded811
+     - engine
+     - whole sign-off, PASS
+     - +30.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 17,037 um2 core, 59.5%
+   * - signoff-4
+     - cded811
+     - tmu
+     - whole sign-off, OPEN (goal)
+     - +36.7
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 89,023 um2, 89% with the engines
 
 Records:
 
@@ -145,3 +205,5 @@ Records:
 * ``final_1.rst``: the first pass of both levels to GDS. Run final-2 repeated it with the top's grid kept clear of the engines' M6 pins, as ``doc/floorplan.rst`` describes.
 * ``signoff_engine_1.rst``: the engine's first whole sign-off run.
 * ``signoff_2.rst``: whole sign-off runs of both levels after the flow's fixes.
+* ``ir_grid.rst``: the power grids of both levels that met the IR-drop limits, with the trials that chose them.
+* ``signoff_4.rst``: whole sign-off runs of both levels on the new grids, the engine's first SIGNOFF PASS.
