@@ -86,13 +86,13 @@ Rows 1 to 14 are the findings of that review. Rows 15 to 20 are further cases fo
      - minor
      - Maximum delays from E0 and E3, minimum delays from E1 and E2.
      - flat timing at FF
-     - passed (flat timing of run final-2: hold +3.4 ps at FF)
+     - passed (flat timing of run final-3: hold +10.0 ps at FF)
    * - 13
      - With ``scan_en`` registered inside the engines, the engines switch between shift and capture one cycle after the top and capture wrong values.
      - minor
      - Only functional ports are registered. The scan ports are timed in ``shift``.
      - scan shift simulation
-     - passed on the placed netlists
+     - passed on the final netlists of run final-3
    * - 14
      - With fewer than 8 threads the limit of 3.0 cycles per header cannot be met, and one header per 4 cycles is the target there.
      - minor
