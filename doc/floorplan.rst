@@ -335,14 +335,16 @@ Both levels continue from detailed placement through the same stage scripts, and
      - global route, which fails on any overflow, then repair on the routed wires and an incremental route
    * - ``9_detail_route``
      - detailed route, then the router's violation count, which is printed and must be zero and equal to the number of entries in its report, ``check_wiring``, which must find no fault, and timing on extracted wires. On a failure the routed layout is kept as ``9_detail_route.failed.def``.
+   * - ``9_1_eco``
+     - top only: setup repair (20 ps margin) and hold repair (12 ps margin) on the extracted wires, the wires of every net on a new, resized or moved cell stripped, an incremental global route and a detailed route with the same checks as ``9_detail_route``
    * - ``10_final``
      - filler cells of every threshold flavour, the port buffer check, the final database, DEF, netlist and SPEF in ``build/LEVEL/final/``
    * - GDS
      - ``flow/gds.py`` merges the kit's cell layouts, and at the top the engine's GDS, into the final DEF
    * - ``11_views_ss``, ``_tt``, ``_ff``
-     - engine only: the abstract and one timing model per corner, each in its own session, from the final database with extracted wires
+     - the abstract and one timing model per corner, each in its own session, from the final database with extracted wires (the top's only for the hand-off)
 
-The route check failed as intended on the top before the M6 covers of its grid were widened, with 48 M6 spacing violations at the pin edges of E1 and E3.
+The route check failed as intended on the top before the M6 covers of its grid were widened, with 48 M6 spacing violations at the pin edges of E1 and E3. On the grid of run final-3, with M7 straps every 5.4 um, the top's detailed route came out only 1.3 ps inside the setup limit, and the repair stage on the routed wires took it to +22.7 ps with no router violation.
 
 The tree builder would put the memories on a tree of their own, clocked well before the registers. Their clock pins are therefore taken off the clock nets while the tree is built. Each memory then gets a ``BUFx12f`` leaf buffer of its own, placed at the nearest register on the same clock (at most 9 um away) and driven by the net that drives that register's leaf buffer, so the memory is clocked at the same depth as the register. A memory clock pin loads a net like 50 register clock pins (25 fF), and hanging it on a register leaf raised the slew at that leaf's registers to 62 ps at TT, over the limit of 60 ps. At the top, the engines stay on the tree as sinks, and the tree balances the insertion delay from their timing models against the top's own registers. The engines' clock pins are thus reached about 200 ps before the top's registers.
 
