@@ -150,7 +150,7 @@ Hand-off views
      - Layout of ``tmu`` with the four engines merged, and of ``tmu_engine`` alone
      - One per level
    * - LEF
-     - Abstract with pins and blockages. The top's abstract blocks every layer over the whole die, and its supply pins are short M8 shapes at the die's edges, not the M9 straps under the bumps
+     - Abstract with pins and blockages. The top's abstract blocks every layer over the whole die, and its supply pins are the M9 straps under the bumps
      - One per level
    * - Liberty
      - Timing model, written with one corner loaded and without the clock port's driver

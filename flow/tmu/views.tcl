@@ -31,6 +31,37 @@ puts "wrote $views_dir/tmu_$corner.lib"
 # Every layer in use is blocked over the whole die, because the top routes
 # up to M7 and its supply straps cover M8 and M9.
 if {$corner eq "ss"} {
+    # Give each supply its M9 straps as pins, where the bumps land
+    # The database keeps only short M8 pins at the die's edges, which the
+    # parent could not reach from its bumps. The change is not saved.
+    set block [ord::get_db_block]
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set terms [$net getBTerms]
+        if {[llength $terms] == 0} {
+            fail "$name has no block terminal"
+        }
+        foreach term $terms {
+            foreach pin [$term getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+        }
+        set pin [odb::dbBPin_create [lindex $terms 0]]
+        set straps 0
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                    odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    incr straps
+                }
+            }
+        }
+        if {$straps == 0} {
+            fail "$name has no M9 straps"
+        }
+        $pin setPlacementStatus FIRM
+        puts "views: $name pins on $straps M9 straps"
+    }
     write_abstract_lef -bloat_occupied_layers $views_dir/tmu.lef
     puts "wrote $views_dir/tmu.lef"
 }

@@ -25,7 +25,7 @@ Open:
 
 * The throughput limit of 3.0 cycles per header in the locked limits assumes 8 threads or more. With 6 threads the specification's target is 4.0, and the workload run measures 3.435. This keeps the top at SIGNOFF OPEN.
 * `make signoff` has not yet completed from a clean checkout; the runs above used the working build of `make final`.
-* The hand-off SDC files source a helper of the installed sign-off command for their port budgets, and the top's abstract has its supply pins only at the die's edges (doc/integration.rst, Hand-off views).
+* The hand-off SDC files source a helper of the installed sign-off command for their port budgets, so a user without it must rewrite the budgets as doc/integration.rst (Hand-off views) describes.
 * Weaknesses listed in doc/verification.rst: three engine mutants that no legal test can kill at the specified clock, the ring handshake's rules that hold only with a core clock faster than about 14 ns, equivalence with `golden_x: dont_care` because the engine's thread arrays are read by 3-bit indexes, and the pipeline model's 12-cycle requests.
 
 ## Targets and results
