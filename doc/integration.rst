@@ -165,7 +165,7 @@ Hand-off views
      - Constraints of the level
      - ``func`` and ``shift`` per level
 
-The SDC files set their port budgets from the mean clock arrival through a helper of the installed sign-off command (``source /opt/signoff/sdc.tcl``). Without that command, replace each ``{*}$core_outside`` and ``{*}$ring_outside`` with ``-clock clk`` or ``-clock ring_clk`` and add the block's mean register arrival at that corner, which ``make clock-check`` prints, to each budget. Flat timing across both levels is reported by ``make flat-timing``, one report per corner and mode.
+The SDC files set their port budgets from the mean clock arrival through a procedure file of the installed sign-off command (``source /opt/signoff/sdc.tcl``). Without that command, replace each ``{*}$core_outside`` and ``{*}$ring_outside`` with ``-clock clk`` or ``-clock ring_clk`` and add the block's mean register arrival at that corner, which ``make clock-check`` prints, to each budget. Flat timing across both levels is reported by ``make flat-timing``, one report per corner and mode.
 
 Power and bumps
 ---------------

@@ -197,6 +197,26 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 0
      - 0
      - 89,023 um2, 89% with the engines
+   * - make-signoff-1
+     - 33785b9
+     - both
+     - clean rebuild and whole sign-off, FAIL (top's stale record)
+     - +30.8 / +36.7
+     - 0
+     - +9.0 / +13.6
+     - 0
+     - 0
+     - same layouts as final-3
+   * - make-signoff-2
+     - 30e0c46
+     - both
+     - whole sign-off on that build, engine PASS, top OPEN (goal)
+     - +30.8 / +36.7
+     - 0
+     - +9.0 / +13.6
+     - 0
+     - 0
+     - same layouts as final-3
 
 Records:
 
@@ -207,3 +227,4 @@ Records:
 * ``signoff_2.rst``: whole sign-off runs of both levels after the flow's fixes.
 * ``ir_grid.rst``: the power grids of both levels that met the IR-drop limits, with the trials that chose them.
 * ``signoff_4.rst``: whole sign-off runs of both levels on the new grids, the engine's first SIGNOFF PASS.
+* ``make_signoff.rst``: ``make signoff`` from a clean checkout, and again after the record was brought up to date.

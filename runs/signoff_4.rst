@@ -85,4 +85,4 @@ Own checks on the same layouts
 Not run
 -------
 
-``make signoff`` had not yet run from a clean checkout when these runs were made. The runs above used the layouts in the working build, made by ``make final``.
+``make signoff`` had not yet run from a clean checkout when these runs were made, and the runs above used the layouts in the working build, made by ``make final``. Its later runs are in runs/make_signoff.rst.

@@ -18,14 +18,13 @@ Closed:
 * `THREADS` is 6, set by the first synthesis (27,072 cells per engine against 33,720 at 8 threads and an estimate of 24,000).
 * Constraints of both levels in `func` and `shift`, sign-off configurations, synthesis, floorplan, power grid, scan, placement, clock tree, routing, a repair stage on the routed top, and GDS for both levels, with no router violation.
 * Static IR drop: 0.58% and 0.60% in the engine (limit 1.0%), 1.43% and 1.77% at the top (limit 2.0%), with the top fed from a bump lattice that `make bumps` writes from the routed DEF (runs/ir_grid.rst).
-* Hand-off views of both levels (`make handoff`) and `make signoff`, which rebuilds both levels and runs every check.
+* Hand-off views of both levels (`make handoff`) and `make signoff`, which rebuilds both levels and runs every check. From a clean checkout it rebuilt the layouts of run final-3 byte for byte, and at commit 30e0c46 it ended with 14 steps passed and the top's sign-off open on the goal alone (runs/make_signoff.rst).
 * The project's own checks: floorplan and scan targets, scan shift through every chain of the final netlists, four-state simulation, SLVT share, flat timing across both levels, the clock tree of each level and the bump feed points, each seen to fail on a bad input.
 
 Open:
 
 * The throughput limit of 3.0 cycles per header in the locked limits assumes 8 threads or more. With 6 threads the specification's target is 4.0, and the workload run measures 3.435. This keeps the top at SIGNOFF OPEN.
-* `make signoff` has not yet completed from a clean checkout; the runs above used the working build of `make final`.
-* The hand-off SDC files source a helper of the installed sign-off command for their port budgets, so a user without it must rewrite the budgets as doc/integration.rst (Hand-off views) describes.
+* The hand-off SDC files source a procedure file of the installed sign-off command for their port budgets, so a user without it must rewrite the budgets as doc/integration.rst (Hand-off views) describes.
 * Weaknesses listed in doc/verification.rst: three engine mutants that no legal test can kill at the specified clock, the ring handshake's rules that hold only with a core clock faster than about 14 ns, equivalence with `golden_x: dont_care` because the engine's thread arrays are read by 3-bit indexes, and the pipeline model's 12-cycle requests.
 
 ## Targets and results
