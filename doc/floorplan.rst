@@ -9,7 +9,7 @@ Engine partition
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized netlist. The floorplan stage sums the cell area, counting every flop as the scan flop that replaces it, and the macro area, and divides the sum by the starting utilization of 54% (cells and macros over the core). The core height is then chosen so that the top, four engines wide plus the column and two channels, comes out at 2:1 with its strips. The width is rounded up to 0.432 um, a common multiple of the site and the M5 pitch.
+The outline was derived from the synthesized netlist at RTL freeze and is fixed since then. The cell area, with every flop counted as the scan flop that replaces it, and the macro area were divided by the starting utilization of 54% (cells and macros over the core). The core height was then chosen so that the top, four engines wide plus the column and two channels, comes out at 2:1 with its strips, and the width was rounded up to 0.432 um, a common multiple of the site and the M5 pitch.
 
 .. list-table::
    :header-rows: 1
@@ -19,25 +19,25 @@ The outline follows from the synthesized netlist. The floorplan stage sums the c
      - Value
      - Source
    * - Standard cells, with scan flops
-     - 5,310 um2
-     - netlist, 32,877 cells
+     - 4,476 um2
+     - netlist at RTL freeze, 27,112 cells
    * - Macros (seven)
      - 4,706 um2
      - kit LEFs
    * - Core area needed at 54%
-     - 18,547 um2
+     - 17,003 um2
      - derived
    * - Core height for a 2:1 top
-     - 201.96 um (748 rows)
+     - 193.32 um (716 rows)
      - derived
    * - Core width, rounded up
-     - 92.016 um (18,584 um2)
+     - 88.128 um (17,037 um2)
      - derived
    * - Outline with a 1.08 um margin
-     - 94.176 x 204.12 um
+     - 90.288 x 195.48 um (17,650 um2)
      - derived
 
-These figures come from the first trial run described under `Placement results`_. The estimate of 86 x 190 um in the specification assumed 24,000 cells. The outline is derived again at every run, so it follows the RTL.
+Both outlines stand in ``flow/tmu/plan.tcl``, which both levels read. The engine's floorplan stage places the fixed outline and prints the utilization that the netlist gives in it (53.9% at RTL freeze). It stops when a netlist would start above 58%, because such a netlist needs a new outline. The top's floorplan stage checks that the engine abstract and the sum of engines, column, channels and strips match its fixed outline. The specification's goals bound the die area of both levels at these outlines (17,650 um2 and 89,030 um2), so a later change of either outline needs a reason from a report and must stay within them.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -139,7 +139,7 @@ Top level
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
 
-The die is four engine widths plus two channels of 10.8 um and a column of 39.96 um, and the engine height plus two strips of 7.56 um. With the engine above this is 438.264 x 219.24 um (aspect 1.999). The channels hold the repeaters of the buses to E0 and E3. The port registers sit in the nearest top area (a strip, a channel or the column).
+The die is four engine widths plus two channels of 10.8 um and a column of 39.96 um, and the engine height plus two strips of 7.56 um. With the engine above this is 422.712 x 210.6 um (89,023 um2, aspect 2.007). The channels hold the repeaters of the buses to E0 and E3. The port registers sit in the nearest top area (a strip, a channel or the column).
 
 .. list-table::
    :header-rows: 1

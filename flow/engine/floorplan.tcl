@@ -33,25 +33,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist: %d cells, %.1f um2 with scan flops, %d macros, %.1f um2" $cell_count $cell_area $macro_count $macro_area]
 
-# Derive the outline at the starting utilization and the top's aspect ratio
+# Place the fixed outline and report the utilization it gives
 set row_height 0.27
 set site_width 0.054
-set best ""
-for {set rows 560} {$rows <= 1000} {incr rows 4} {
-    set core_height [expr {$rows * $row_height}]
-    set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
-    set width [expr {ceil(($core_width + 2 * $core_margin) / $width_grid) * $width_grid}]
-    set height [expr {$core_height + 2 * $core_margin}]
-    set top_width [expr {4 * $width + $top_column_width + 2 * $top_channel_width}]
-    set top_height [expr {$height + 2 * $top_strip_height}]
-    set error [expr {abs($top_width / $top_height - $top_aspect)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $width $height]
-    }
-}
-lassign $best error die_width die_height
+set die_width $engine_die_width
+set die_height $engine_die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-puts [format "outline: %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height [expr {$die_width - 2 * $core_margin}] $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "utilization: %.1f%% of the core with scan flops and macros" [expr {100.0 * $utilization}]]
+if {$utilization > $max_start_utilization} {
+    fail [format "the netlist fills %.1f%% of the fixed core, more than %.0f%%" [expr {100.0 * $utilization}] [expr {100.0 * $max_start_utilization}]]
+}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
     -site $site

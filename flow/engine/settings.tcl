@@ -6,13 +6,12 @@ set extra_lefs {}
 set extra_libs {}
 
 # Floorplan
-# The engine's height is chosen so that the top, four engines wide with
-# its column and channels, comes out at the aspect ratio below.
+# The outline stands in the shared plan. The stage stops when the
+# netlist would start above the utilization below.
 set core_margin 1.08
 source [file join $flow_dir tmu plan.tcl]
-set target_utilization 0.54
+set max_start_utilization 0.58
 set site asap7sc7p5t
-set width_grid 0.432
 
 # Macro columns from the west core edge, each listed from the south
 # Both columns face their pins east. The west register file is turned

@@ -9,12 +9,18 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the die from the engine's outline, the column, channels and strips
+# Check the engine's abstract and the sum of the plan against the fixed outline
 set engine_master [[ord::get_db] findMaster tmu_engine]
 set engine_width [expr {double([$engine_master getWidth]) / $dbu}]
 set engine_height [expr {double([$engine_master getHeight]) / $dbu}]
-set die_width [expr {4 * $engine_width + 2 * $top_channel_width + $top_column_width}]
-set die_height [expr {$engine_height + 2 * $top_strip_height}]
+if {abs($engine_width - $engine_die_width) > 0.001 || abs($engine_height - $engine_die_height) > 0.001} {
+    fail [format "engine abstract is %.3f x %.3f um, the plan gives %.3f x %.3f um" $engine_width $engine_height $engine_die_width $engine_die_height]
+}
+set die_width $top_die_width
+set die_height $top_die_height
+if {abs(4 * $engine_width + 2 * $top_channel_width + $top_column_width - $die_width) > 0.001 || abs($engine_height + 2 * $top_strip_height - $die_height) > 0.001} {
+    fail "the engines, column, channels and strips do not add up to the fixed outline"
+}
 puts [format "outline: %.3f x %.3f um (aspect %.3f), engines %.3f x %.3f um" $die_width $die_height [expr {$die_width / $die_height}] $engine_width $engine_height]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
 source [check_file $platform_dir/openRoad/make_tracks.tcl]
