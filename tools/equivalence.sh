@@ -57,12 +57,13 @@ gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" --remove-port s
 echo "reference written; findings other than names in use:"
 awk '$1 !~ /^(wire|memory|module|file|box)$/' "$work/in/ref.findings"
 
-# Let an x of the RTL take any value, where the RTL has one
+# Prove with every x of the RTL free, so the netlist must agree whatever it holds
+# The reference writer leaves an x in the default arm of priority selects
+# whose arms cover every reachable case. A proof that needs one of them
+# to take a chosen value fails here.
 golden_x=free
-if awk '$1 ~ /^(x|undriven|full_case|parallel_case)$/ { found = 1 } END { exit !found }' "$work/in/ref.findings"; then
-    golden_x=dont_care
-    echo "the RTL leaves values open, so the job takes golden_x: dont_care"
-fi
+echo "open values in the reference (x, undriven, full_case, parallel_case):"
+awk '$1 ~ /^(x|undriven|full_case|parallel_case)$/ { print "  " $0; found = 1 } END { if (!found) print "  none" }' "$work/in/ref.findings"
 
 # Copy the netlist without the scan outputs, and the stages that guide the search
 python3 "$(dirname "$0")/strip_ports.py" "$netlist" "$work/in/net.v" "$top" scan_out
