@@ -3,14 +3,19 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Committed pin order of each level
+ENGINE_PINS := flow/engine/pins.csv
+TMU_PINS := flow/tmu/pins.csv
+
+# The hand-off lists the flat timing reports, so their rules come first.
 include tools/synthesis.mk
 include tools/layout.mk
-include tools/handoff.mk
 include tools/flat_timing.mk
+include tools/handoff.mk
 include tools/simulation.mk
 include checks/checks.mk
 
-.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures bumps bumps-check
+.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures bumps bumps-check pins pins-check pins-check-case
 
 help:
 	@echo "make ci          what every landing runs (the README's test command)"
@@ -21,6 +26,7 @@ help:
 	@echo "make floorplan-check   floorplan and scan targets on the placed levels"
 	@echo "make flat-timing     flat timing of the top with the routed engines, both modes at SS and FF"
 	@echo "make clock-check     clock tree of both routed levels at SS and FF"
+	@echo "make pins-check      committed pin order of both levels against their routed DEFs"
 	@echo "make handoff     hand-off views of both levels in build/handoff"
 	@echo "make signoff     rebuild, whole sign-off of both levels and every own check"
 
@@ -54,10 +60,12 @@ signoff-function: signoff-engine signoff-tmu
 
 # Rebuild, judge both levels whole and run every own check
 # SIGNOFF can name a stand-in command while the steps are tried out.
+# RELEASE=1 judges both levels against the release bars.
 SIGNOFF ?= signoff
+RELEASE ?= 0
 
 signoff:
-	SIGNOFF="$(SIGNOFF)" checks/signoff.sh
+	SIGNOFF="$(SIGNOFF)" RELEASE="$(RELEASE)" checks/signoff.sh
 
 # Constraints and taps of each level before routing
 early: build/engine/layout/6_detail_place.odb engine-views build/tmu/synth/tmu.v
@@ -94,3 +102,27 @@ bumps-check: $(TMU_FINAL)/tmu.def
 	@python3 flow/tmu/bumps.py --def $(TMU_FINAL)/tmu.def --out $(TMU_FINAL)/tmu.bumps.toml
 	@if cmp -s $(TMU_FINAL)/tmu.bumps.toml $(TMU_BUMPS); then echo "bumps: PASS $(TMU_BUMPS) matches the routed top"; \
 	else diff $(TMU_BUMPS) $(TMU_FINAL)/tmu.bumps.toml | head -n 10; echo "bumps: FAIL $(TMU_BUMPS) differs from the routed top, run make bumps"; exit 1; fi
+
+# Pin order of both levels, from their routed DEFs
+pins: $(ENGINE_FINAL)/engine.def $(TMU_FINAL)/tmu.def
+	python3 flow/pin_order.py --def $(ENGINE_FINAL)/engine.def --out $(ENGINE_PINS)
+	python3 flow/pin_order.py --def $(TMU_FINAL)/tmu.def --out $(TMU_PINS)
+
+# Fail when a committed order no longer matches its routed level
+pins-check: pins-check-case $(ENGINE_FINAL)/engine.def $(TMU_FINAL)/tmu.def
+	@python3 flow/pin_order.py --def $(ENGINE_FINAL)/engine.def --check $(ENGINE_PINS)
+	@python3 flow/pin_order.py --def $(TMU_FINAL)/tmu.def --check $(TMU_PINS)
+
+# The check must fail on a copy of the routed engine with one pin moved
+PINS_CASE := build/checks/pins_moved
+pins-check-case: $(ENGINE_FINAL)/engine.def
+	@echo "pin order check on a bad case: tests/cases/pins_moved.sed (must fail at $$(cat tests/cases/pins_moved.expect))"
+	@mkdir -p $(PINS_CASE)
+	@sed -f tests/cases/pins_moved.sed $(ENGINE_FINAL)/engine.def > $(PINS_CASE)/engine.def
+	@if python3 flow/pin_order.py --def $(PINS_CASE)/engine.def --check $(ENGINE_PINS) > $(PINS_CASE)/check.log; then \
+	  cat $(PINS_CASE)/check.log; echo "pin order check passed a bad case"; exit 1; \
+	elif grep "^pins: FAIL $$(cat tests/cases/pins_moved.expect):" $(PINS_CASE)/check.log; then \
+	  tail -n 1 $(PINS_CASE)/check.log; echo "failed as expected"; \
+	else \
+	  tail -n 20 $(PINS_CASE)/check.log; echo "pin order check failed, but not at $$(cat tests/cases/pins_moved.expect)"; exit 1; \
+	fi

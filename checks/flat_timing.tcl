@@ -1,8 +1,10 @@
 # Flat timing across the top and its engines
 
-set flow_scripts [file join [file dirname [file normalize [info script]]] .. flow]
+set check_scripts [file dirname [file normalize [info script]]]
+set flow_scripts [file join $check_scripts .. flow]
 source [file join $flow_scripts common.tcl]
 source [file join $flow_scripts corners.tcl]
+source [file join $check_scripts engine_budgets.tcl]
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -224,6 +226,32 @@ foreach {side check} {max setup min hold} {
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $stem.paths.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $stem.paths.rpt
 
+# Judge each engine's pins against the budgets it was closed with
+set engine_names [lmap engine $engines {get_full_name $engine}]
+budget::judge [check_file $::env(ENGINE_BUDGETS)] $engine_names $mode $corner $stem.budgets.rpt
+
+# Report the worst path through each group of each engine's pins
+set channel [open $stem.engine_ports.rpt w]
+foreach engine $engine_names {
+    set groups {}
+    foreach pin [get_pins -of_objects [get_cells $engine]] {
+        set name [lindex [split [get_full_name $pin] /] end]
+        set direction [get_property $pin direction]
+        if {[lindex [budget::of_port $name $direction] 0] ne "clock"} {
+            dict lappend groups "[budget::group_of $name] $direction" $pin
+        }
+    }
+    foreach group [lsort [dict keys $groups]] {
+        foreach {side check} {max setup min hold} {
+            puts $channel "==== $engine [lindex $group 0] [lindex $group 1]s, worst $check path, $mode $corner"
+            puts $channel [capture [list report_checks -through [dict get $groups $group] -path_delay $side \
+                -group_path_count 1 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1]]
+        }
+    }
+}
+close $channel
+puts "flat timing: worst paths through each engine's pin groups in $stem.engine_ports.rpt"
+
 # Report skew and insertion delay of the flat tree
 set clock_report [capture {report_clock_skew -setup -digits 1}]
 append clock_report [capture {report_clock_skew -hold -digits 1}]
@@ -258,7 +286,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
 
 # Pass only with every check clean
 if {[llength $failures] > 0} {
-    puts "flat timing: $mode $corner failed ([join $failures {, }])"
+    puts "flat timing: $mode $corner failed ([join [lsort -unique $failures] {, }])"
     exit 1
 }
 puts "PASS flat timing: $mode $corner"

@@ -5,6 +5,10 @@
 set -u
 cd "$(dirname "$0")/.."
 signoff_command=${SIGNOFF:-signoff}
+release_option=()
+if [[ ${RELEASE:-0} == 1 ]]; then
+    release_option=(--release)
+fi
 log_dir=build/signoff_steps
 mkdir -p "$log_dir"
 summary=()
@@ -15,11 +19,12 @@ run_target() {
     local name=$1
     shift
     local log=$log_dir/$name.log
+    local start=$SECONDS
     echo "signoff: $name (make $*), log in $log"
     if make "$@" > "$log" 2>&1; then
-        summary+=("PASS $name")
+        summary+=("PASS $name ($((SECONDS - start)) s)")
     else
-        summary+=("FAIL $name, see $log")
+        summary+=("FAIL $name ($((SECONDS - start)) s), see $log")
         failed=1
     fi
     echo "signoff: ${summary[-1]}"
@@ -31,20 +36,21 @@ run_target() {
 run_signoff() {
     local level=$1
     local log=$log_dir/signoff_$level.log
-    echo "signoff: whole run of $level ($signoff_command run signoff/$level.toml), log in $log"
-    $signoff_command run "signoff/$level.toml" 2>&1 | tee "$log"
+    local start=$SECONDS
+    echo "signoff: whole run of $level ($signoff_command run signoff/$level.toml ${release_option[*]}), log in $log"
+    $signoff_command run "signoff/$level.toml" "${release_option[@]}" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     local verdict
     verdict=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1)
     case "$status:$verdict" in
         "0:SIGNOFF PASS"*)
-            summary+=("PASS signoff $level: $verdict")
+            summary+=("PASS signoff $level ($((SECONDS - start)) s): $verdict")
             ;;
         "0:SIGNOFF OPEN"*)
-            summary+=("OPEN signoff $level: $verdict")
+            summary+=("OPEN signoff $level ($((SECONDS - start)) s): $verdict")
             ;;
         *)
-            summary+=("FAIL signoff $level: exit $status, last line '${verdict}'")
+            summary+=("FAIL signoff $level ($((SECONDS - start)) s): exit $status, last line '${verdict}'")
             failed=1
             ;;
     esac

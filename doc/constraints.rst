@@ -215,6 +215,170 @@ The ring runs at 10 ns, and the same 65% gives 6500 ps. Its pins are on the nort
 
 The same figures stand as ``[[timing.port]]`` entries in the engine's sign-off configuration, so sign-off holds the SDC to them.
 
+Budgets at the top
+~~~~~~~~~~~~~~~~~~
+
+The engine is closed against its budgets alone. ``make flat-timing`` checks that the top keeps to them, on the routed top with the four routed engines timed flat (both netlists, and the SPEF of each engine read under its instance). Setup is judged at SS and hold at FF, in both modes, for every engine pin and every instance. The budgets are read from the engine's SDC of the mode, so the figures are compared with exactly the numbers that the engine was closed with.
+
+Each instance has its own reference M, its mean clock arrival on the budget's clock. M is the mean, over the instance's rising-edge registers (memories and clock gates left out), of the midpoint between the early and the late clock arrival at the register, measured from the clock's edge at the top's port. This is the reference that ``at_mean_arrival`` gives the engine's own constraints, carried over into the top. At SS, M of ``clk`` lies between 341.3 ps (E0) and 347.9 ps (E3).
+
+The top-side figure of a pin is defined below. All times are the flat timer's, with the launch at the rising edge of the budget's clock at time 0. T is the capture edge (1066.7 ps on ``clk`` in ``func``, 0 for hold), and U is the engine's own uncertainty (32 ps for setup, 8 ps for hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - Pin
+     - Check
+     - Top-side figure
+     - Within the budget when
+   * - Input
+     - setup, SS
+     - A - M, with A the latest arrival at the input of the engine's first cell behind the pin
+     - figure <= maximum input delay
+   * - Input
+     - hold, FF
+     - A - M, with A the earliest arrival at the output of the top's cell that drives the pin
+     - figure >= minimum input delay
+   * - Output
+     - setup, SS
+     - T + M - U - R, with R the setup required time at the output of the engine's cell that drives the pin
+     - figure <= maximum output delay
+   * - Output
+     - hold, FF
+     - T + M + U - R, with R the hold required time at the input of the top's first cell behind the pin
+     - figure >= minimum output delay
+
+An input delay of B tells the engine that its data arrives at most B after M, so the top keeps to it while A - M <= B. An output delay of B lets the engine deliver as late as T + M - U - B, so the top keeps to it while its own required time R is no earlier than that. The hold rows follow in the same way. R is the timer's required time and includes the clock reconvergence credit of the path. Setup is read on the engine's side of the pin and hold on the top's side, so the wire across the pin counts against the top in every check, which errs on the safe side. Only paths that are launched and captured by the budget's clock count. The crossings between ``clk`` and ``ring_clk`` are bounded by their maximum delays, which the flat run also times.
+
+The check fails (``FAIL budget GROUP``) when any instance exceeds a budget. It also fails when the engine's SDC cannot be read as budgets, for example on a command that it does not know, an exception that names a port, or an engine pin without a budget. Every session writes the figure of each instance and group to ``build/flat/MODE_CORNER.budgets.rpt``, with the pin that sets it, and logs the instance that sets each group's bound. Three kinds of pin get no judgement, and the report lists them:
+
+* In ``func``, ``scan_in`` and ``scan_en`` are held at 0 by the engine's constraints and carry no budget.
+* In ``func``, ``scan_out`` has the nominal budget of 100 ps only. At the top its path runs into the next engine's scan data pin, which ``scan_en`` deselects in this mode, or to the top's ``scan_out``, which has the same nominal budget. Its figures are listed and marked as not judged, and ``shift`` judges the scan ports against 6500 ps.
+* ``evt_data[4]``, ``evt_data[5]`` and ``rel_next`` of every engine drive nothing at the top, so no path crosses them.
+
+The bad case ``tests/cases/flat_tight_budget.sdc`` cuts the dispatch budgets to 100 ps. ``make flat-budget-case`` runs it (``make flat-timing`` runs it first) and passes only when the check fails at ``budget disp``. It fails on all four instances' dispatch inputs, with 188.6 to 221.2 ps against 100 ps, and on the dispatch outputs of E1 and E2.
+
+The figures below come from run flat-budgets-1, on the layouts of the build of commit 8145506, whose report lines stand in the run record *Flat timing excerpts*. The worst instance of each group is named with its pin.
+
+.. list-table:: Top-side figures in ``func`` (ps)
+   :header-rows: 1
+   :widths: 20 8 10 10 17 10 8 17
+
+   * - Ports
+     - Dir
+     - Setup, SS
+     - Budget
+     - Set by
+     - Hold, FF
+     - Budget
+     - Set by
+   * - ``disp_*``
+     - in
+     - 221.2
+     - 690
+     - E3, ``disp_thread[0]``
+     - 11.0
+     - 0
+     - E3, ``disp_data[88]``
+   * - ``disp_ready``
+     - out
+     - 147.2
+     - 690
+     - E1
+     - 10.6
+     - -40
+     - E3
+   * - ``evt_ready``
+     - in
+     - 542.2
+     - 690
+     - E0
+     - 77.8
+     - 0
+     - E3
+   * - ``evt_valid``, ``evt_data``
+     - out
+     - 301.9
+     - 690
+     - E2, ``evt_data[94]``
+     - -13.0
+     - -40
+     - E1, ``evt_data[110]``
+   * - ``rel_*``
+     - out
+     - 272.0
+     - 690
+     - E2, ``rel_thread[1]``
+     - 4.6
+     - -40
+     - E1, ``rel_thread[2]``
+   * - ``rst_n``
+     - in
+     - 173.5
+     - 350
+     - E3
+     - 22.0
+     - 0
+     - E0
+   * - ``ring_rst_n``, ``ring_in_*``
+     - in
+     - 527.4
+     - 6500
+     - E3, ``ring_rst_n``
+     - 50.4
+     - 0
+     - E0, ``ring_in_data[0]``
+   * - ``ring_out_*``
+     - out
+     - 1197.1
+     - 6500
+     - E3, ``ring_out_valid``
+     - 98.3
+     - -40
+     - E2, ``ring_out_valid``
+   * - ``scan_out`` (not judged)
+     - out
+     - 927.3
+     - 100
+     - E3, ``scan_out[4]``
+     - 107.7
+     - 0
+     - E2, ``scan_out[1]``
+
+The event ready input is the tightest for setup, with 147.8 ps to spare at E0, and the dispatch inputs are the tightest for hold, with 11.0 ps to spare at E3. The hold bounds of the dispatch pins are thus set by a far engine, and not by the near ones as estimated above. The nominal ``scan_out`` budget is exceeded by up to 827.3 ps, which is not judged for the reason given above.
+
+.. list-table:: Top-side figures of the scan ports in ``shift`` (ps)
+   :header-rows: 1
+   :widths: 24 8 10 8 18 10 8 14
+
+   * - Ports
+     - Dir
+     - Setup, SS
+     - Budget
+     - Set by
+     - Hold, FF
+     - Budget
+     - Set by
+   * - ``scan_in``, ``scan_en``
+     - in
+     - 5130.6
+     - 6500
+     - E0, ``scan_en``
+     - 71.0
+     - 0
+     - E0, ``scan_in[4]``
+   * - ``scan_out``
+     - out
+     - 4827.3
+     - 6500
+     - E3, ``scan_out[4]``
+     - 107.7
+     - -40
+     - E2, ``scan_out[1]``
+
+In ``shift`` the functional ports carry the same paths as in ``func`` and show the same figures, against 6500 ps for setup. ``scan_en`` reaches the engines late because the top's own budget on its ``scan_en`` port is 4000 ps, and the top's ``scan_en`` tree adds about 1.1 ns to the engine pins at SS.
+
 Exceptions
 ----------
 

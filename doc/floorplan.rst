@@ -97,6 +97,76 @@ Every port is drawn 0.4 um long and at the minimum width of its layer, which is 
 
 ``clk`` and ``rst_n`` enter at the middle of the east edge. The core clock comes from the top's tree in the column, and the middle of the facing edge gives the same reach to both macro columns and to the north and south ends of the logic. The synchronized reset follows the same path. ``ring_clk`` and ``ring_rst_n`` enter on the north edge beside the ring pins, because they serve only the ring node and the ring scan chain.
 
+The routed order of the engine's pins is kept in ``flow/engine/pins.csv``, which ``flow/pin_order.py`` writes from the routed DEF. It gives each pin its direction, layer, edge, place in the order along the edge and centre, counting each edge from its west or south end. By group, the engine of the build of commit 8145506 has this order:
+
+.. list-table:: Routed pin order of the engine
+   :header-rows: 1
+   :widths: 14 10 8 20 20 10 18
+
+   * - Group
+     - Edge
+     - Layer
+     - First pin
+     - Last pin
+     - Count
+     - Span (um)
+   * - ``scan_*``
+     - north
+     - M5
+     - ``scan_in[0]``
+     - ``scan_en``
+     - 6
+     - 2.160
+   * - ``ring_*``
+     - north
+     - M5
+     - ``ring_clk``
+     - ``ring_out_data[7]``
+     - 20
+     - 8.208
+   * - ``scan_*``
+     - north
+     - M5
+     - ``scan_out[0]``
+     - ``scan_out[4]``
+     - 5
+     - 1.728
+   * - ``disp_*``
+     - east
+     - M4
+     - ``disp_beat``
+     - ``disp_valid``
+     - 135
+     - 19.296
+   * - ``clk``
+     - east
+     - M4
+     - ``clk``
+     - ``clk``
+     - 1
+     - 0
+   * - ``rst_n``
+     - east
+     - M4
+     - ``rst_n``
+     - ``rst_n``
+     - 1
+     - 0
+   * - ``rel_*``
+     - east
+     - M4
+     - ``rel_next``
+     - ``rel_valid``
+     - 5
+     - 0.576
+   * - ``evt_*``
+     - east
+     - M4
+     - ``evt_data[0]``
+     - ``evt_valid``
+     - 130
+     - 18.576
+
 Layers and the M6 share
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -191,6 +261,87 @@ Top pins
      - below the column
 
 The header, posting and event pins sit on M6 inside a band, so their wires cross E0 or E3 on the free tracks.
+
+The routed order of the top's pins is kept in ``flow/tmu/pins.csv``, in the same form as the engine's. By group, the top of the build of commit 8145506 has this order:
+
+.. list-table:: Routed pin order of the top
+   :header-rows: 1
+   :widths: 14 10 8 20 20 10 18
+
+   * - Group
+     - Edge
+     - Layer
+     - First pin
+     - Last pin
+     - Count
+     - Span (um)
+   * - ``ring_*``
+     - north
+     - M5
+     - ``ring_in_data[0]``
+     - ``ring_out_valid``
+     - 18
+     - 7.344
+   * - ``post_*``
+     - east
+     - M6
+     - ``post_data[0]``
+     - ``post_valid``
+     - 130
+     - 16.512
+   * - ``evt_*``
+     - east
+     - M6
+     - ``evt_data[0]``
+     - ``evt_valid``
+     - 130
+     - 16.512
+   * - ``clk``
+     - south
+     - M5
+     - ``clk``
+     - ``clk``
+     - 1
+     - 0
+   * - ``ring_clk``
+     - south
+     - M5
+     - ``ring_clk``
+     - ``ring_clk``
+     - 1
+     - 0
+   * - ``rst_n``
+     - south
+     - M5
+     - ``rst_n``
+     - ``rst_n``
+     - 1
+     - 0
+   * - ``ring_rst_n``
+     - south
+     - M5
+     - ``ring_rst_n``
+     - ``ring_rst_n``
+     - 1
+     - 0
+   * - ``scan_*``
+     - south
+     - M5
+     - ``scan_en``
+     - ``scan_out[4]``
+     - 11
+     - 4.320
+   * - ``hdr_*``
+     - west
+     - M6
+     - ``hdr_data[0]``
+     - ``hdr_valid``
+     - 130
+     - 16.512
+
+A group is a run of neighbouring pins on one edge and layer whose names begin with the same word, and its span is the distance between the centres of its first and last pins. ``python3 flow/pin_order.py --def DEF --groups`` prints these rows for any routed DEF.
+
+``make pins`` writes both files again from the routed DEFs. ``make pins-check`` fails when either file no longer matches its routed level, and names every pin that moved, appeared or went missing. ``make handoff`` runs it, so a stale order never reaches the hand-off. Its bad case, ``tests/cases/pins_moved.sed``, moves ``disp_valid`` of a copy of the routed engine to 1 um above the south-east corner. ``make pins-check`` runs it first through ``make pins-check-case``, which passes only when the check fails at ``disp_valid``. On the build of commit 8145506 it named ``disp_valid`` as east pin 1 instead of 135, and 135 pins in all, because every dispatch pin below it moved up one place.
 
 Top power grid
 ~~~~~~~~~~~~~~

@@ -147,7 +147,13 @@ Hand-off views
      - Contents
      - Variants
    * - GDS
-     - Layout of ``tmu`` with the four engines merged, and of ``tmu_engine`` alone
+     - Layout of ``tmu`` with the four engines merged, and of ``tmu_engine`` alone. The kit's memories have no layout, so their cells are empty
+     - One per level
+   * - Cell count
+     - The cells of the GDS, the top cell's instances and every placed cell without shapes (``.gds.cells``)
+     - One per level
+   * - Pin order
+     - Each pin with its direction, layer, edge, place along the edge and centre (``.pins.csv``)
      - One per level
    * - LEF
      - Abstract with pins and blockages. The top's abstract blocks every layer over the whole die, and its supply pins are the M9 straps under the bumps
@@ -164,8 +170,13 @@ Hand-off views
    * - SDC
      - Constraints of the level
      - ``func`` and ``shift`` per level
+   * - Flat timing
+     - Reports of the top timed with its engines flat, in ``flat/``: the worst setup and hold paths (``paths``), the worst path through each group of each engine's pins (``engine_ports``) and each engine's pins against its budgets (``budgets``)
+     - ``func`` and ``shift``, each at SS and FF
 
-The SDC files set their port budgets from the mean clock arrival through a procedure file of the installed sign-off command (``source /opt/signoff/sdc.tcl``). Without that command, replace each ``{*}$core_outside`` and ``{*}$ring_outside`` with ``-clock clk`` or ``-clock ring_clk`` and add the block's mean register arrival at that corner, which ``make clock-check`` prints, to each budget. Flat timing across both levels is reported by ``make flat-timing``, one report per corner and mode.
+The SDC files set their port budgets from the mean clock arrival through a procedure file of the installed sign-off command (``source /opt/signoff/sdc.tcl``). Without that command, replace each ``{*}$core_outside`` and ``{*}$ring_outside`` with ``-clock clk`` or ``-clock ring_clk`` and add the block's mean register arrival at that corner, which ``make clock-check`` prints, to each budget. Flat timing across both levels is reported by ``make flat-timing``, one report per corner and mode, and ``make handoff`` runs it again when its inputs change.
+
+``make handoff`` stops when a committed pin order no longer matches its routed level (``make pins-check``), and when a placed cell other than a kit memory has no shapes in either GDS. In the GDS of the top the six memory masters stay empty, 32 placements in all, 28 of them inside the engines.
 
 Power and bumps
 ---------------

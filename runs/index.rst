@@ -217,6 +217,16 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 0
      - 0
      - same layouts as final-3
+   * - flat-budgets-1
+     - 8145506
+     - both
+     - flat timing with the engine budgets, PASS
+     - +22.7
+     - 0
+     - +10.0
+     - 
+     - 
+     - layouts of that commit's build
 
 Records:
 
@@ -228,3 +238,4 @@ Records:
 * ``ir_grid.rst``: the power grids of both levels that met the IR-drop limits, with the trials that chose them.
 * ``signoff_4.rst``: whole sign-off runs of both levels on the new grids, the engine's first SIGNOFF PASS.
 * ``make_signoff.rst``: ``make signoff`` from a clean checkout, and again after the record was brought up to date.
+* ``flat_timing_excerpts.rst``: flat timing of both levels with every engine instance judged against the engine's port budgets, and the hand-off's pin order and cell counts.

@@ -73,7 +73,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make floorplan-check` | the floorplan and scan targets on both placed levels, and the check's bad cases |
 | `make clock-check` | sinks, insertion delay and skew of every clock of both routed levels at SS and FF, the top's port registers against each engine's mean clock arrival, and the check's bad case |
 | `make bumps`, `make bumps-check` | the top's bump feed points in `signoff/tmu.bumps.toml` from its routed DEF, and the check that the committed file still matches |
-| `make handoff` | the views of both levels in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of each mode, listed with their SHA-256 in `manifest.sha256` |
+| `make handoff` | the views of both levels in `build/handoff/`: GDS with its cell count, LEF, Liberty at SS, TT and FF, final netlist, SPEF, the SDC of each mode and the pin order, and the flat timing reports, listed with their SHA-256 in `manifest.sha256` |
 | `make signoff` | both levels rebuilt with their hand-off views, the whole sign-off run of the engine and then of the top, and every own check with its bad case, ending with one PASS, OPEN or FAIL line per step |
 | `make model` | the Murphi models of the ordering protocol (needs Debian's `rumur`, not in CI) |
 | `make pictures` | the layout pictures in `doc/` |
