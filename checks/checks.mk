@@ -13,7 +13,7 @@ SCAN_TOP ?= $(TMU_FINAL)/tmu.v
 SCAN_ENGINE ?= $(ENGINE_FINAL)/engine.v
 SLVT_LEFS := $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
-.PHONY: scan-check scan-check-bad-case four-state four-state-bad-case slvt-check slvt-check-bad-case clock-check clock-check-cases
+.PHONY: scan-check scan-check-bad-case four-state four-state-bad-case slvt-check slvt-check-bad-case clock-check clock-check-cases excepted-endpoints excepted-endpoints-bad-case
 
 # Cell models of every Vt flavour, derived from the kit's RVT models at run time
 $(CHECK_CELLS): checks/cell_models.py $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
@@ -130,4 +130,44 @@ clock-check-cases:
 	  grep "^FAIL" $(CLOCK_OUT)/bad_tight_skew.log; echo "failed as expected"; \
 	else \
 	  tail -n 20 $(CLOCK_OUT)/bad_tight_skew.log; echo "clock check failed, but not at $$(cat tests/cases/clock_tight_skew.expect)"; exit 1; \
+	fi
+
+# Excepted endpoints of both routed levels and modes at SS
+EXCEPTED_OUT := $(CHECKS_OUT)/excepted
+EXCEPTED_CHECK = $(OPENROAD) -no_init -no_splash -threads 4 -exit checks/excepted_endpoints.tcl
+EXCEPTED_INPUTS_engine = EXCEPTED_DEF=$(ENGINE_FINAL)/engine.def EXCEPTED_SPEF=$(ENGINE_FINAL)/engine.spef
+EXCEPTED_INPUTS_tmu = EXCEPTED_DEF=$(TMU_FINAL)/tmu.def EXCEPTED_SPEF=$(TMU_FINAL)/tmu.spef ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)
+
+# Run one session, and note a failure so that the other sessions still run
+# excepted_session LEVEL MODE
+define excepted_session
+	@echo "excepted endpoints: $(1) $(2)"
+	@LEVEL=$(1) MODE=$(2) SDC=constraints/$(1)_$(2).sdc EXCEPTED_DIR=$(EXCEPTED_OUT) LAYOUT_DIR=$(EXCEPTED_OUT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(EXCEPTED_INPUTS_$(1)) $(EXCEPTED_CHECK) > $(EXCEPTED_OUT)/$(1)_$(2).log 2>&1 || echo "$(1) $(2)" >> $(EXCEPTED_OUT)/failed
+	@grep "^exception \|^excepted \|^PASS clk_to_clk\|^FAIL\|^ERROR" $(EXCEPTED_OUT)/$(1)_$(2).log || echo "excepted endpoints: no result, see $(EXCEPTED_OUT)/$(1)_$(2).log"
+endef
+
+excepted-endpoints: excepted-endpoints-bad-case
+	@mkdir -p $(EXCEPTED_OUT)
+	@rm -f $(EXCEPTED_OUT)/failed
+	$(call excepted_session,engine,func)
+	$(call excepted_session,engine,shift)
+	$(call excepted_session,tmu,func)
+	$(call excepted_session,tmu,shift)
+	@if [ -e $(EXCEPTED_OUT)/failed ]; then echo "excepted endpoints failed: $$(paste -s -d, $(EXCEPTED_OUT)/failed)"; exit 1; fi
+	@echo "excepted endpoints: no exception of either level reaches a clk-to-clk register path"
+
+# A hold cut written by endpoint alone must fail on the clk paths into those registers
+excepted-endpoints-bad-case:
+	@echo "excepted endpoints on a bad case: tests/cases/excepted_hold_by_endpoint.sdc (must fail at $$(cat tests/cases/excepted_hold_by_endpoint.expect))"
+	@mkdir -p $(EXCEPTED_OUT)/bad_hold_by_endpoint
+	@if LEVEL=engine MODE=func SDC=tests/cases/excepted_hold_by_endpoint.sdc EXCEPTED_DIR=$(EXCEPTED_OUT)/bad_hold_by_endpoint \
+	  LAYOUT_DIR=$(EXCEPTED_OUT)/bad_hold_by_endpoint PLATFORM_DIR=$(PLATFORM_DIR) $(EXCEPTED_INPUTS_engine) \
+	  $(EXCEPTED_CHECK) > $(EXCEPTED_OUT)/bad_hold_by_endpoint.log 2>&1; then \
+	  grep "^PASS\|^FAIL" $(EXCEPTED_OUT)/bad_hold_by_endpoint.log; echo "excepted endpoints passed a bad case"; exit 1; \
+	elif grep -qF "FAIL $$(cat tests/cases/excepted_hold_by_endpoint.expect):" $(EXCEPTED_OUT)/bad_hold_by_endpoint.log \
+	  && grep -q "^FAIL clk_to_clk:" $(EXCEPTED_OUT)/bad_hold_by_endpoint.log; then \
+	  grep "^FAIL" $(EXCEPTED_OUT)/bad_hold_by_endpoint.log; echo "failed as expected"; \
+	else \
+	  tail -n 20 $(EXCEPTED_OUT)/bad_hold_by_endpoint.log; echo "excepted endpoints failed, but not at $$(cat tests/cases/excepted_hold_by_endpoint.expect)"; exit 1; \
 	fi
