@@ -23,7 +23,7 @@ TOP_SYNTH_RTL := $(TOP_RTL)
 TOP_BLOCK_LIBS := $(ENGINE_VIEW_SS)
 TOP_BLACKBOXES :=
 
-.PHONY: synth synth-engine synth-tmu eq-engine eq-engine-placed eq-tmu synth-force
+.PHONY: synth synth-engine synth-tmu synth-tmu-units eq-engine eq-engine-placed eq-tmu synth-force
 
 synth: synth-engine synth-tmu
 synth-engine: build/engine/synth/engine.v
@@ -63,6 +63,27 @@ build/engine/synth/engine.v: build/engine/synth/inputs.sha256
 
 build/tmu/synth/tmu.v: build/tmu/synth/inputs.sha256
 	$(call run_synthesis,tmu,tmu,$(TOP_SYNTH_RTL),$(TOP_MACROS),$(TOP_BLOCK_LIBS),$(TOP_BLACKBOXES),constraints/tmu_func.sdc,)
+
+# Split of the top's cells by unit, from a run that keeps every module
+# It reads the flat run's inputs and leaves the flat netlist alone.
+TOP_UNITS := build/tmu/units
+
+synth-tmu-units: $(TOP_UNITS)/units.txt
+
+$(TOP_UNITS)/inputs.sha256: synth-force $(ENGINE_VIEW_SS)
+	$(call record_inputs,$(TOP_SYNTH_RTL) $(TOP_BLOCK_LIBS) constraints/tmu_func.sdc tools/synth_units.tcl tools/unit_cells.py,$(TOP_BLACKBOXES) $(SYNTH_LEAK_PRICE))
+
+$(TOP_UNITS)/units.txt: $(TOP_UNITS)/inputs.sha256 build/tmu/synth/tmu.v
+	@echo "synthesis of tmu with its units kept, log in $(@D)/synth.log"
+	@rm -f $@ $(@D)/tmu_paths.v
+	@SYNTH_LEVEL=tmu SYNTH_TOP=tmu SYNTH_OUT=$(@D) SYNTH_SOURCES="$(TOP_SYNTH_RTL)" SYNTH_MACROS="$(TOP_MACROS)" \
+	  SYNTH_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" SYNTH_SDC=constraints/tmu_func.sdc SYNTH_PARAMETERS="" \
+	  SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)" \
+	  gatesyn --run-record $(@D)/run.json tools/synth_units.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; echo "synthesis of tmu with its units kept failed"; exit 1; }
+	@python3 tools/unit_cells.py $(@D)/tmu_paths.v --split u_dispatcher --flat build/tmu/synth/summary.txt > $@.new
+	@mv -f $@.new $@
+	@cat $@
 
 # Equivalence with the RTL; only a proof passes
 eq-engine: build/engine/synth/engine.v
