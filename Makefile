@@ -19,7 +19,9 @@ include checks/checks.mk
 
 help:
 	@echo "make ci          what every landing runs (the README's test command)"
-	@echo "make bench       every testbench run on the RTL"
+	@echo "make bench       every testbench run on the RTL, with the monitors"
+	@echo "make bench-monitor-bad-cases   each monitor on a bound that must fail"
+	@echo "make bench-slow-core, bench-handover-overrun   the two listed misses (not in CI)"
 	@echo "make model       the protocol models (not in CI)"
 	@echo "make synth       synthesis of both levels"
 	@echo "make layout      engine and top through placement"
@@ -72,12 +74,14 @@ early: build/engine/layout/6_detail_place.odb engine-views build/tmu/synth/tmu.v
 	signoff run signoff/engine.toml --early build/engine/layout/6_detail_place.def
 	signoff run signoff/tmu.toml --early build/tmu/synth/tmu.v
 
-# What every landing runs, the sign-off checks of both levels beside the engine's flow
+# What every landing runs, the sign-off checks of both levels beside the monitored testbench and the engine's flow
 ci:
 	$(MAKE) -j 3 signoff-engine signoff-tmu ci-flow
 	@echo "ci: done"
 
 ci-flow:
+	$(MAKE) bench
+	$(MAKE) bench-monitor-bad-cases
 	$(MAKE) engine-ci
 	$(MAKE) eq-engine-placed
 	$(MAKE) early

@@ -411,7 +411,7 @@ The rewrite of byte 0 sits between ``ring_in_data`` and the ring register, as a 
 
 Other addresses are refused. The node captures the address from bytes 1 and 2 and the write data from bytes 3 to 6. The control register is handled on the ring clock. A core-clock register is reached through a four-phase request and acknowledge handshake. The request and the acknowledge each pass a ``tmu_sync`` synchronizer, and the address, write data, read data and refusal are held stable while the request or acknowledge is high, so they cross without synchronizers. The ring side takes the read data and refusal only while its synchronized acknowledge is counted, and the core side loads them in the cycle that it raises the acknowledge. A read raises its request while byte 3 passes and a write while byte 7 passes, once the address or the write data is complete. The acknowledge must then be back within two ring cycles (20 ns) to pass its synchronizer in time for byte 7 (read data) or byte 11 (status), and the core side answers in about 6 ns. The request falls at the end of the frame, whether the acknowledge came or not. An access that finds the core domain in reset, or whose acknowledge has not arrived in time, is refused.
 
-Neither side pairs a stale acknowledge with a new request. The ring side raises a request only while its synchronized acknowledge is low, and counts an acknowledge only after it has seen it low one ring cycle after the request rose, which is a sample taken after the rise. The core side starts an access only on a request that it has seen low since its own reset and since its previous access, and it acknowledges a store access only if the request is still high. A request that a core reset cut is therefore never answered after the reset, and its access is refused. A write that the core started before the reset may still have taken effect. These rules hold while the core answers a request within about 70 ns, which is five ring cycles after the previous request fell. At 937.5 MHz the core answers within five core cycles (about 5.3 ns). With a core clock slower than about 14 ns the ring side can count a stale acknowledge, and a testbench run with a core clock of 26.3 ns saw status reads reported as performed with the word of the access before.
+Neither side pairs a stale acknowledge with a new request. The ring side raises a request only while its synchronized acknowledge is low, and counts an acknowledge only after it has seen it low one ring cycle after the request rose, which is a sample taken after the rise. The core side starts an access only on a request that it has seen low since its own reset and since its previous access, and it acknowledges a store access only if the request is still high. A request that a core reset cut is therefore never answered after the reset, and its access is refused. A write that the core started before the reset may still have taken effect. These rules hold while the core answers a request within about 70 ns, which is five ring cycles after the previous request fell. At 937.5 MHz the core answers within five core cycles (about 5.3 ns). With a core clock slower than about 14 ns the ring side can count a stale acknowledge. The slow-core testbench run saw reads reported as performed with the word of the access before at core clock periods from 26.4 ns (see :doc:`verification`, Listed misses).
 
 Halt
 ----

@@ -14,7 +14,7 @@ Running the testbench
        tb/macros/*.v rtl/*.v tb/tmu_model.sv tb/tmu_tb.sv -o tb_rtl
    obj_dir/tb_rtl +test=mixed +seed=2 +period_ns=1.0667
 
-``signoff run signoff/tmu.toml --only design,bench`` runs the same tests the way sign-off judges them. A run passes when its last line is ``BENCH PASS``. Every failure prints a line that starts with ``BENCH FAIL`` and gives the core clock cycle and the cause, and a run stops after ten of them. The testbench also runs unchanged in the four-state simulator, so keep new code to what both simulators accept. Note that Verilator 5.046 miscompiles two forms, which the testbench avoids: a variable set in a branch that ends in ``return`` can be taken as always set, and an ``if``-``else`` that assigns the results of two functions with side effects calls both.
+``make bench`` also builds in the monitors described under `Monitors`_, which the hand-built testbench above leaves out. ``signoff run signoff/tmu.toml --only design,bench`` runs the same tests the way sign-off judges them, without the monitors. A run passes when its last line is ``BENCH PASS``. Every failure prints a line that starts with ``BENCH FAIL`` and gives the core clock cycle and the cause, and a run stops after ten of them. The testbench also runs unchanged in the four-state simulator, so keep new code to what both simulators accept. Note that Verilator 5.046 miscompiles two forms, which the testbench avoids: a variable set in a branch that ends in ``return`` can be taken as always set, and an ``if``-``else`` that assigns the results of two functions with side effects calls both.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -34,6 +34,10 @@ Running the testbench
      - Headers in the workload, 3,000 by default
    * - ``+watchdog_ns=T``
      - Simulated time after which the run fails, 400,000 ns by default
+   * - ``+handover_lists=N``
+     - Lists in the hand-over case of the deep and ``handovers`` runs, one per thread, 20 by default
+   * - ``+read_period_ns=T``, ``+reads=N``
+     - Core clock period during the reads of the ``slow_core`` run, 26.3 ns by default, and the number of reads, 200 by default
 
 Every run starts the same way. Both resets are applied, the image is written to every engine at once (node 7) and three words of each engine are read back, halt is cleared, and the top status register is polled until it shows all four engines running. The request ports must stay not ready while the engines are halted.
 
@@ -71,7 +75,7 @@ The source was also run in a small instruction-set model outside the repository 
 Runs
 ----
 
-The twelve runs below are the ones that sign-off makes, and every run has the watchdog. Built and run by ``tools/run_bench.sh``, they took 28.2 seconds together, the trap run the longest at 7.1 seconds and the overflow run next at 4.2 seconds.
+The twelve runs below are the ones that sign-off makes, and every run has the watchdog. Built with the monitors and run by ``make bench``, they took 19.8 seconds together and 21.6 seconds with the build, the trap run the longest at 4.8 seconds and the deep run next at 2.8 seconds. Two more tests, ``handovers`` and ``slow_core``, are not among them and serve the targets under `Listed misses`_.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +90,7 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
    * - ``+test=overflow``
      - 256 headers fill an engine's unexpected pool from one list, and more headers overflow. A header on another list of the engine overflows while the pool is full. Postings still match while the flag is set, and unmatched headers and postings overflow. Arm, an unstored header, a refused clear, a new arm and a clear that succeeds, with the overflow state register read after each step. Arm and clear on a clean list. 258 postings fill another engine's posted pool. A core reset must then clear every flag and list. Finally every engine's unexpected pool is filled from one of its lists, and an unmatched header on each of the 1,024 lists must overflow. The pools are emptied by matching postings, and a second unmatched header on every list must overflow again, on its flag alone. After an arm and a clear on every list, a header on every list must be stored. Every one of these events is checked by its type as well, so the pool decisions that the model leaves to the design while all lists are open cannot hide a store.
    * - ``+test=deep``
-     - 200 receives on one list, with headers that match at the second, last, first, middle and next-to-last positions and one that walks the whole queue. Appends to a non-empty queue. 150 stored headers on another list, with postings that match at chosen positions, a posting with a partial mask and one that ignores every bit. The run prints the cycles that each walk took. Then single-bit masks on 16 lists, four in each engine, so that each engine covers all 64 bits: a receive that compares only bit n, a header that differs from it in bit n alone (stored), a header that differs in every other bit (matched), and a posting that ignores only bit n and differs from the stored header in that bit (matched). The receives' match bits alternate between two complementary patterns, so every stored match and ignore bit is seen at 0 and at 1. Each step waits for the events of the one before, because the two ports are dispatched in no fixed order. Then the engine-queue overtake, the relink onto a wait queue and the release crossing (see Ordering cases below), which use long walks to hold threads.
+     - First the hand-overs through the wait buffer (see Ordering cases below), from the thread rotation and round-robin pointers that the start-up leaves. Then 200 receives on one list, with headers that match at the second, last, first, middle and next-to-last positions and one that walks the whole queue. Appends to a non-empty queue. 150 stored headers on another list, with postings that match at chosen positions, a posting with a partial mask and one that ignores every bit. The run prints the cycles that each walk took. Then single-bit masks on 16 lists, four in each engine, so that each engine covers all 64 bits: a receive that compares only bit n, a header that differs from it in bit n alone (stored), a header that differs in every other bit (matched), and a posting that ignores only bit n and differs from the stored header in that bit (matched). The receives' match bits alternate between two complementary patterns, so every stored match and ignore bit is seen at 0 and at 1. Each step waits for the events of the one before, because the two ports are dispatched in no fixed order. Then the engine-queue overtake, the relink onto a wait queue and the release crossing (see Ordering cases below), which use long walks to hold threads.
    * - ``+test=posting_burst``
      - 200 postings on one list while headers for other lists, whose receives were posted beforehand, are offered every 3 cycles. The run fails if a header waits more than 300 cycles at the port.
    * - ``+test=engine_burst``
@@ -105,7 +109,7 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
 Ordering cases
 --------------
 
-These cases turn the counterexamples of the ordering protocol models (Ordering protocol models, section Counterexamples and their tests) and cases of the Design review into tests. The testbench sees only the ports, so it cannot see a release or a next-request register. Each case is therefore timed from the events of earlier requests, or swept over a range of offsets, and it checks what the ports show: the events of a list leave in dispatch order with the right contents, and a request that must wait for a thread does not leave before the requests that hold it. The RTL assertions of the dispatcher, among them the 8-cycle limit on the hand-over of a waiting header, run in every case.
+These cases turn the counterexamples of the ordering protocol models (Ordering protocol models, section Counterexamples and their tests) and cases of the Design review into tests. The testbench itself sees only the ports, so it cannot see a release or a next-request register. Each case is therefore timed from the events of earlier requests, or swept over a range of offsets, and it checks what the ports show: the events of a list leave in dispatch order with the right contents, and a request that must wait for a thread does not leave before the requests that hold it. The RTL assertions of the dispatcher, among them the 8-cycle limit on the hand-over of a waiting header, run in every case. In ``make bench`` the monitors also count how often a case met the internal timing it aims at.
 
 .. list-table::
    :header-rows: 1
@@ -123,9 +127,13 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - deep
      - Five walks on five lists and a 30-entry walk on list L take every thread of engine 0, the first walk shortest. A next request and two waiting requests on L follow, then a header for another list, which must queue because no thread is free, and one more header on L, which queues behind it. When the first walk ends the other list's header takes the thread, and the last header on L is moved onto the wait queue of L's thread, which still holds the two waiting requests. The run fails unless the other list's event left before the long walk ended, and L's five events must leave in order, all matched.
      - Wait-queue relink with a non-empty queue
+   * - Hand-overs through the wait buffer
+     - deep
+     - One list on each of 20 threads, five in each engine. Each list gets a header that walks 10 to 13 receives, a clear that follows it as the next request, and a header that waits behind the clear. The walks are one receive shorter for every five headers sent before them, so they end within a few cycles of each other and the waiting headers' refills queue at the one read port of the wait buffer. A clear takes one turn, so a refill that is still queued when the clear ends becomes a hand-over through a wait-buffer read. Each list's three events must leave in order, the walk and the waiting header must match, and the clear must be done. In ``make bench`` two hand-overs took the full 8 cycles.
+     - Specification, Slow hand-over
    * - Release crossing
      - deep
-     - Five threads of engine 3 stay busy for the whole case with chains of 14 long walks (76 entries deep). On a new list per trial, a header runs on the sixth thread, a posting on the same list follows at an offset that is swept over 36 cycles around the header's release, then a header that must match that posting, then a header on another list of engine 3. The list's three events must leave in order, the last header must match, and the header on the other list, which has no free thread until the list's lock is freed, must leave after all three. The run fails if a busy thread came free before the sweep ended.
+     - Five threads of engine 3 stay busy for the whole case with chains of 14 long walks (76 entries deep). On a new list per trial, a header runs on the sixth thread, a posting on the same list follows at an offset that is swept over 36 cycles around the header's release, then a header that must match that posting, then a header on another list of engine 3. The list's three events must leave in order, the last header must match, and the header on the other list, which has no free thread until the list's lock is freed, must leave after all three. The run fails if a busy thread came free before the sweep ended. In ``make bench`` 5 of the 36 trials released with the posting in flight.
      - Counterexample 2, Design review row 17
    * - Simultaneous releases
      - mixed
@@ -155,6 +163,137 @@ Figures
      - Cycles per header while 200 postings go to one list (posting burst run)
    * - ``FIGURE engine_burst_cycles_per_header``
      - Cycles per header when all the traffic goes to one engine at a time (engine burst run)
+   * - ``FIGURE handover_max_cycles``
+     - Longest header hand-over through the wait buffer in the run, in core cycles (see `Monitors`_). Only ``make bench`` prints it, and only in a run that had such a hand-over. Sign-off never sees it, because its runs are built without the monitors.
+
+Monitors
+--------
+
+``make bench`` builds the testbench with ``tb/tmu_monitors.sv``, which binds three monitors into the RTL, and defines ``TMU_MONITORS``, so that the testbench prints their report at the end of every run, before its verdict. Sign-off's design check counts every ``bind`` as a place where the bench reaches inside the design, so the file is not listed in ``design.json``. The runs that sign-off makes, with its coverage, mutant and gate-level runs, and the four-state runs are therefore built without the monitors. A run of ``make bench`` fails when a monitor reports a violation, which it does with ``$error`` and which also stops the run, and when one of the three report lines is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 40 28
+
+   * - Monitor
+     - Bound to
+     - Check
+     - Report line
+   * - ``append_phase``
+     - ``tmu_engine``, all four
+     - Done never issues while its thread's append phase is 2 (see the mutant survivor of append phase 1 under `Not covered`_). Every done instruction in S2 is checked.
+     - ``MONITOR append_phase checked N done issues in 4 engines, V violations``
+   * - ``release_crossing``
+     - ``tmu_dispatcher``
+     - Counts the releases of a lock entry whose count is 2, and among them those that report no next request (``rel_next`` low), because the next request was still on its way to the engine's next-request register. It sets no bound. The deep run also counts the release-crossing trials whose posting was in flight at the header's release.
+     - ``MONITOR release_crossing N of M next requests were in flight at their thread's release (P postings, H headers), V violations``, and in the deep run ``MONITOR release_crossing_trials N of 36 trials released with the posting in flight``
+   * - ``handover``
+     - ``tmu_dispatcher``, with the engine pins of ``tmu``
+     - Measures every header hand-over that the RTL assertion ``handover_limit`` watches, between the same points. It counts from the cycle in which the engine's release register shows the release (``rel_valid`` at the engine) to the cycle in which the first beat reaches the engine's request input (``disp_valid``). Only hand-overs loaded from a wait-buffer read are counted. A hand-over fails as soon as it can no longer arrive within 8 cycles.
+     - ``MONITOR handover N header hand-overs through the wait buffer, longest L cycles, V violations``, with the count of each length, and ``FIGURE handover_max_cycles L`` when N is not 0
+
+The table gives each run of ``make bench`` (21.6 seconds with the build, on the RTL frozen at commit 0a70a3f). Every run passed, and no monitor reported a violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 26 26
+
+   * - Run
+     - Done issues checked
+     - Next requests in flight at release (postings)
+     - Hand-overs through the wait buffer (longest)
+   * - ``+test=workload``
+     - 6,004
+     - 14 of 127 (4)
+     - 5 (4 cycles)
+   * - ``+test=mixed +seed=1``
+     - 5,764
+     - 88 of 2,329 (7)
+     - 0
+   * - ``+test=mixed +seed=2``
+     - 5,748
+     - 92 of 2,298 (6)
+     - 0
+   * - ``+test=overflow``
+     - 5,652
+     - 0 of 2,559
+     - 0
+   * - ``+test=deep``
+     - 2,856
+     - 8 of 1,898 (5)
+     - 2 (8 cycles)
+   * - ``+test=posting_burst``
+     - 600
+     - 2 of 201 (1)
+     - 0
+   * - ``+test=engine_burst``
+     - 641
+     - 5 of 15 (3)
+     - 0
+   * - ``+test=back_pressure``
+     - 6,559
+     - 19 of 417 (9)
+     - 2 (3 cycles)
+   * - ``+test=ring``
+     - 8,598
+     - 29 of 751 (14)
+     - 9 (5 cycles)
+   * - ``+test=trap``
+     - 272
+     - 9 of 271 (9)
+     - 0
+   * - ``+test=core_reset``
+     - 476
+     - 5 of 427 (4)
+     - 0
+   * - ``+test=ring_reset``
+     - 1,173
+     - 9 of 1,048 (7)
+     - 0
+
+In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the longest hand-over of any run, 8 cycles, came from its hand-over case. The mixed runs, whose simultaneous releases and refill case aim at hand-overs, had none through the wait buffer, because every waiting header had been sent to its thread's next-request register before the thread released.
+
+Each bound can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs the three bad cases in ``tests/cases/``, each with the bound in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. It took 5.9 seconds, and every case failed as expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Plusarg
+     - Default
+     - Bad case
+   * - ``+append_phase_forbidden=P``
+     - 2
+     - ``monitor_append_phase``: a workload run of 200 headers with P at 0. It fails at the first done.
+   * - ``+release_crossing_limit=N``
+     - no limit
+     - ``monitor_release_crossing``: the deep run with N at 0. It fails at the first crossing, in the hand-over case.
+   * - ``+handover_limit_cycles=N``
+     - 8
+     - ``monitor_handover``: the ``handovers`` run with N at 3. It fails at the first hand-over that cannot arrive within 3 cycles.
+
+Listed misses
+-------------
+
+Two targets show the design outside a limit. They stay out of CI and out of the runs that sign-off makes, and each fails for as long as its miss shows, so that the miss is never reported as a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Target
+     - Run
+     - Result
+   * - ``make bench-handover-overrun``
+     - ``+test=handovers +handover_lists=24``, the hand-over case of the deep run on all 24 threads
+     - Three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) fails the RTL assertion ``handover_limit`` and the monitor. The events at the ports are all right and in order.
+   * - ``make bench-slow-core``
+     - ``+test=slow_core`` with the core clock at 26.3, 26.4 and 30.0 ns during the reads
+     - At 26.3 ns all 200 reads were refused. At 26.4 ns 198 were refused and 2 were performed with the word of the read before, and at 30.0 ns 191 were refused and 9 were performed with it.
+
+The Specification (section Hand-over limit) bounds a header hand-over at 8 cycles and argues that header refills need at most one read per cycle, because each thread releases at most once per four turns. An arm or a clear takes one turn, so a thread whose next request is one of them releases twice within about 8 cycles. When many walks end together, their header refills queue at the read port, and a refill that is still queued when the one-turn request ends becomes a hand-over that waits for the same port. With 20 threads the longest such hand-over takes exactly 8 cycles, which the deep run covers, and with all 24 it takes 10. The run goes on past the first failed check (``+verilator+error+limit+100``), so that the monitor can report the length. The miss is open.
+
+The slow-core run starts up at the normal period, because with a slow core clock every access to a core-clock register is refused and the image cannot be loaded. It then slows the core clock and reads engine 0 in frames one idle cycle apart, in the pattern of the ring run's back-to-back reads (status, word 0, three overflow states, the last word, status). Every read is compared with its expected word, and a refused read is counted without failing. A sweep with the same target (``SLOW_CORE_PERIODS`` from 26.0 to 27.0 ns in steps of 0.1 ns, and 1.0667, 14, 23.7, 30, 33, 36, 40 and 43.9 ns) found reads performed with the word of the read before from 26.4 to 36 ns, and none at 26.3 ns and below or at 40 and 43.9 ns. At every one of these periods they included overflow-state reads that followed the read of word 0, and from 26.5 to 27.0 ns also status reads that followed the read of the last word. A read that follows a read of the same word, such as an overflow state after another, is counted as right even if it took the stale acknowledge. At 1.0667 ns every read was performed with the right word. The Interface document gives the core clock only at 937.5 MHz, so these periods are outside the specification.
 
 Not covered
 -----------
@@ -167,11 +306,11 @@ Not covered
 * An engine's core side that repeats a status or overflow-state access while its ring request is still high is not caught. A repeated write-1-to-clear would also clear a trap that arrives later in the same frame, and a repeated read would return the newest value, but the Interface document does not say at which byte of a frame an access takes effect, so both answers are allowed. A repeated instruction-store read is caught only through the header rate of the ring run.
 * The ring node of an engine stops its byte counter at 12 when valid stays high past the twelfth byte. No logic decodes a count above 11, so a fault in the value at which the counter stops changes no port, even with frames longer than the Interface document allows.
 * The self-check image exercises the RV32E instructions with chosen operands, not with every operand. Whether a wrong result reaches the port depends on the check that reads it, so a fault that leaves all of the chosen results right is not caught.
-* The ordering cases are timed from the ports. Whether a trial met the exact internal timing (a release in the same cycle as a lookup, a posting still on its way to the next-request register) is not checked by the testbench. A probe inside the design, outside the testbench, showed once that 5 of the 36 release-crossing trials released with the posting in flight. A wait-buffer hand-over of a header that takes the full 8 cycles has not been shown to occur.
+* The ordering cases are timed from the ports. Whether a trial met the exact internal timing is counted by the monitors of ``make bench``, but no run requires it, and sign-off's runs do not count it. In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the hand-over case reached the full 8 cycles. The same case on all 24 threads goes past them (see `Listed misses`_). A release in the same cycle as a lookup is not counted.
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
 * The mutant run of the engine on this bench (``signoff run signoff/engine.toml --only mutants`` on the sources of commit 80aea18) caught 28 of 30 mutants in the whole draw and 18 of 20 in the control draw. None of its four survivors changes a port at the specified clocks, so no trial was added for them. One is the stop value of the byte counter above. The other three are described in the next two items.
-* One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. To support this, an assertion that done never issues while the append phase is 2 was added to a copy of the RTL outside the repository. It held in all twelve runs, and its inverse failed in a short workload run.
-* The other two survivors keep the ring node's acknowledge-low flag set, one stuck at 1 and one never cleared at the end of a frame. Either one lets the node count an acknowledge that was already in its synchronizer when the request rose. Such an acknowledge can only belong to an earlier access, whose request fell at the end of its frame at least 5 ring cycles before the new one rose. The core would therefore have to raise it more than 70 ns after the earlier request rose (a write followed by a read). The core side raises it within five core cycles, about 5.3 ns at 1066.7 ps, so the case needs a core clock period above 14 ns. A testbench copy outside the repository slowed the core clock and read engine 0 in 200 frames one idle cycle apart, at periods from 1.0667 to 43.9 ns. The mutants first differed from the design at 23.7 ns, and at 26.3 ns and above the unchanged design also marked some status reads as performed, with the instruction word of the access before. The Interface document gives the core clock only at 937.5 MHz, so slower clocks are outside the specification and are not tested.
+* One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,343 done issues (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of a short workload run. Sign-off's mutant runs are built without the monitor.
+* The other two survivors keep the ring node's acknowledge-low flag set, one stuck at 1 and one never cleared at the end of a frame. Either one lets the node count an acknowledge that was already in its synchronizer when the request rose. Such an acknowledge can only belong to an earlier access, whose request fell at the end of its frame at least 5 ring cycles before the new one rose. The core would therefore have to raise it more than 70 ns after the earlier request rose (a write followed by a read). The core side raises it within five core cycles, about 5.3 ns at 1066.7 ps, so the case needs a core clock period above 14 ns. The slow-core run (``make bench-slow-core``, see `Listed misses`_) reads engine 0 in 200 frames one idle cycle apart after the core clock is slowed. The unchanged design refused every read at 26.3 ns, and it performed some reads with the word of the read before at every period tried from 26.4 to 36 ns. The two mutants were not simulated at slow clocks. The Interface document gives the core clock only at 937.5 MHz, so slower clocks are outside the specification, and the run is kept out of CI and sign-off.
 * Pool decisions near a full pool are settled by the design as described above, so an off-by-a-few error in a pool's count under heavy traffic on several lists of one engine is not caught. The overflow run fills its pools from one list, where the count is exact.
 
 Scan, four-state, Vt and clock checks

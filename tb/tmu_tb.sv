@@ -10,6 +10,7 @@ module tmu_tb;
     localparam string TRAP_IMAGE = "tests/cases/tmu_trap_image.hex";
     localparam string SELFCHECK_IMAGE = "tests/cases/engine_selfcheck.hex";
     localparam real RING_PERIOD_NS = 10.0;
+    localparam int HANDOVER_DEPTH = 12;
 
     // Ring addresses
     localparam bit [15:0] TOP_IDENTIFIER = 16'h0000;
@@ -1168,6 +1169,7 @@ module tmu_tb;
         bit [9:0] fillers[$];
         longint latency;
         int trials;
+        int crossed;
         distinct_lists(lists, 48);
 
         // Five threads of engine 3 busy for the whole sweep
@@ -1178,6 +1180,7 @@ module tmu_tb;
 
         // One trial per posting offset around the header's release
         trials = 0;
+        crossed = 0;
         latency = 0;
         for (int offset = -1; offset < 36; offset++) begin
             header = new_header(lists[3 * 48 + 6 + trials], {16'hC105, 6'h1, 10'h0, 32'(trials)});
@@ -1210,12 +1213,85 @@ module tmu_tb;
             order.push_back(other);
             expect_order(order, "release crossing");
             expect_type(follower, EVENT_HEADER_MATCHED, "header behind the crossing posting");
+`ifdef TMU_MONITORS
+            if (offset >= 0 && tmu_monitor_pkg::list_posting_crossings[header.list] != 0)
+                crossed++;
+`endif
             trials++;
         end
         foreach (last[index])
             if (last[index].done)
                 bench_fail("release crossing: a thread of engine 3 came free before the sweep ended");
+`ifdef TMU_MONITORS
+        if (tmu_monitor_pkg::dispatchers == 0)
+            $display("MONITOR release_crossing_trials not bound");
+        else
+            $display("MONITOR release_crossing_trials %0d of %0d trials released with the posting in flight", crossed, trials - 1);
+`endif
         drain(60000);
+    endtask
+
+    // A walk, a one-turn command as its next request and a header waiting behind it, on one list per thread
+    // The walks end close together because each is one entry shorter for every five headers sent before it, so the header refills queue at the one read port of the wait buffer. A command takes one turn, so a refill still queued when the command ends becomes a hand-over through a wait-buffer read. The deep run uses 20 lists, which stays within the 8-cycle limit, and all 24 exceed it.
+    task automatic wait_buffer_handovers();
+        bit [9:0] engine_lists[$];
+        bit [9:0] lists[$];
+        tmu_request running[$];
+        tmu_request command[$];
+        tmu_request waiting[$];
+        tmu_request order[$];
+        int used;
+        int walk[$];
+        used = 20;
+        void'($value$plusargs("handover_lists=%d", used));
+        distinct_lists(engine_lists, 6);
+        for (int index = 0; index < used; index++) begin
+            lists.push_back(engine_lists[(index % 4) * 6 + index / 4]);
+            walk.push_back(HANDOVER_DEPTH - index / 5);
+        end
+        $display("handovers: walk, command and waiting header on %0d lists, one per thread", used);
+
+        // Receives for the walks and one for each waiting header
+        foreach (lists[index])
+            for (int entry = 0; entry <= HANDOVER_DEPTH; entry++)
+                send_posting(new_posting(lists[index], {16'hAB0F, 6'h0, lists[index], 32'(entry)}, 0));
+        drain();
+
+        // Walks, then a clear and a waiting header on each list
+        foreach (lists[index]) begin
+            running.push_back(new_header(lists[index], {16'hAB0F, 6'h0, lists[index], 32'(walk[index])}));
+            send_header(running[index]);
+        end
+        foreach (lists[index]) begin
+            command.push_back(new_command(lists[index], OP_CLEAR));
+            command[index].after = running[index];
+            command[index].after_cycles = 1;
+            send_posting(command[index]);
+        end
+        foreach (lists[index]) begin
+            waiting.push_back(new_header(lists[index], {16'hAB0F, 6'h0, lists[index], 32'd0}));
+            waiting[index].after = command[index];
+            waiting[index].after_cycles = 2;
+            send_header(waiting[index]);
+        end
+        drain();
+        foreach (lists[index]) begin
+            order.delete();
+            order.push_back(running[index]);
+            order.push_back(command[index]);
+            order.push_back(waiting[index]);
+            expect_order(order, "hand-overs through the wait buffer");
+            expect_type(running[index], EVENT_HEADER_MATCHED, "walk before a command");
+            expect_type(command[index], EVENT_CLEARED, "command between a walk and a waiting header");
+            expect_type(waiting[index], EVENT_HEADER_MATCHED, "header waiting behind a command");
+        end
+
+        // Take the receives that are left
+        foreach (lists[index])
+            for (int entry = 1; entry <= HANDOVER_DEPTH; entry++)
+                if (entry != walk[index])
+                    send_header(new_header(lists[index], {16'hAB0F, 6'h0, lists[index], 32'(entry)}));
+        drain();
     endtask
 
     // Head-match pairs over all 1,024 lists, with the rate over the steady window from the fifth header on
@@ -1512,6 +1588,10 @@ module tmu_tb;
         tmu_request request;
         tmu_request last_append;
         int picks[6];
+
+        // Hand-overs first, from the thread rotation and round-robin pointers of the start-up
+        wait_buffer_handovers();
+
         deep_posted = list_of_engine(1);
         deep_unexpected = list_of_engine(2);
 
@@ -2166,6 +2246,88 @@ module tmu_tb;
         expect_type(again, EVENT_HEADER_STORED, "header after the short core resets");
     endtask
 
+    // Reads of engine 0 in frames one idle cycle apart, after the core clock is slowed
+    // The start-up runs at the normal period, because at a slow core clock every access to a core-clock register is refused and the image cannot be loaded.
+    task automatic test_slow_core();
+        real read_period;
+        int reads;
+        tmu_frame frames[$];
+        bit [15:0] addresses[$];
+        bit [31:0] expected[$];
+        bit [31:0] mask[$];
+        int kind;
+        int stale_kind[3];
+        bit [7:0] status;
+        bit [31:0] data;
+        int performed;
+        int refused;
+        int stale;
+        int wrong;
+        read_period = 26.3;
+        reads = 200;
+        void'($value$plusargs("read_period_ns=%f", read_period));
+        void'($value$plusargs("reads=%d", reads));
+
+        // Slow the core clock from its next edge
+        period_ns = read_period;
+        wait_cycles(16);
+        $display("slow core: clk period %0.4f ns, %0d reads of engine 0 in frames one idle cycle apart", period_ns, reads);
+
+        // The back-to-back pattern of the ring run, over and over
+        for (int index = 0; index < reads; index++) begin
+            case (index % 7)
+                0, 6: addresses.push_back(ENGINE_STATUS);
+                1: addresses.push_back(16'h0000);
+                5: addresses.push_back(16'(image_length - 1));
+                default: addresses.push_back(ENGINE_OVERFLOW + 16'(random.below(256)));
+            endcase
+            if (addresses[index] == ENGINE_STATUS) begin
+                expected.push_back(32'h2);
+                mask.push_back(32'hFFFF_FFFF);
+            end else if (addresses[index][15:8] == 8'h00) begin
+                expected.push_back(image_words[addresses[index][7:0]]);
+                mask.push_back(32'hFFFF_FFFF);
+            end else begin
+                // The armed bit is only defined while the flag is set, and no list has one here
+                expected.push_back(32'h0);
+                mask.push_back(32'hFFFF_FFFD);
+            end
+            frames.push_back(new_frame(1, RING_READ, addresses[index], 0));
+            ring_queue.push_back(frames[index]);
+        end
+        wait_frame(frames[reads - 1]);
+
+        // Sort the answers, and show the reads that were performed with the word of the read before
+        performed = 0;
+        refused = 0;
+        stale = 0;
+        wrong = 0;
+        stale_kind = '{0, 0, 0};
+        foreach (frames[index]) begin
+            status = frames[index].reply[11];
+            data = frames[index].read_data();
+            kind = addresses[index] == ENGINE_STATUS ? 0 : (addresses[index][15:8] == 8'h00 ? 1 : 2);
+            if (status == RING_REFUSED)
+                refused++;
+            else if (status == RING_PERFORMED && (data & mask[index]) == expected[index])
+                performed++;
+            else if (status == RING_PERFORMED && index > 0 && data == expected[index - 1]) begin
+                stale++;
+                stale_kind[kind]++;
+                if (stale <= 5)
+                    $display("slow core: read %0d of address %h performed with %h, the word of the read before", index, addresses[index], data);
+            end else begin
+                wrong++;
+                if (wrong <= 5)
+                    $display("slow core: read %0d of address %h status %h data %h, expected %h", index, addresses[index], status, data, expected[index]);
+            end
+        end
+        $display("slow core: %0d performed with the right word, %0d refused, %0d performed with the word of the read before (%0d status, %0d instruction store, %0d overflow state), %0d other answers",
+                 performed, refused, stale, stale_kind[0], stale_kind[1], stale_kind[2], wrong);
+        if (stale + wrong != 0)
+            bench_fail($sformatf("slow core: %0d of %0d reads at %0.1f ns performed with a wrong word", stale + wrong, reads, read_period));
+    endtask
+
     task automatic test_ring_reset();
         bit [9:0] lists[$];
         bit [9:0] kept;
@@ -2235,6 +2397,7 @@ module tmu_tb;
 
     // Run one test
     initial begin
+        int monitor_violations;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("image=%s", image_path));
@@ -2254,6 +2417,8 @@ module tmu_tb;
             "trap": test_trap();
             "core_reset": test_core_reset();
             "ring_reset": test_ring_reset();
+            "handovers": wait_buffer_handovers();
+            "slow_core": test_slow_core();
             default: bench_fail($sformatf("unknown test %s", test_name));
         endcase
 
@@ -2262,10 +2427,14 @@ module tmu_tb;
         model.summary();
         $display("cycles %0d, ring frames %0d, lone second beats %0d, replaced first beats %0d",
                  cycle, ring_frames_checked, lone_second_count, double_first_count);
-        if (model.errors == 0)
+        monitor_violations = 0;
+`ifdef TMU_MONITORS
+        monitor_violations = tmu_monitor_pkg::report();
+`endif
+        if (model.errors == 0 && monitor_violations == 0)
             $display("BENCH PASS");
         else
-            $display("BENCH FAIL: %0d errors", model.errors);
+            $display("BENCH FAIL: %0d errors, %0d monitor violations", model.errors, monitor_violations);
         $finish;
     end
 

@@ -1,0 +1,283 @@
+// Testbench monitors bound into the RTL
+
+`timescale 1ns/1ps
+
+package tmu_monitor_pkg;
+
+    localparam int LENGTHS = 16;
+
+    // Append phase at done
+    int append_engines = 0;
+    longint append_checked = 0;
+    int append_violations = 0;
+
+    // Releases that meet their next request in flight
+    int dispatchers = 0;
+    longint next_releases = 0;
+    longint crossings = 0;
+    longint crossing_postings = 0;
+    int list_posting_crossings [1024];
+    int crossing_violations = 0;
+
+    // Header hand-overs through the wait buffer
+    longint handovers = 0;
+    longint handovers_direct = 0;
+    int handover_longest = 0;
+    int handover_lengths [LENGTHS];
+    int handover_violations = 0;
+
+    function automatic int violations();
+        return append_violations + handover_violations + crossing_violations;
+    endfunction
+
+    // Print every monitor's count, and return the violations
+    function automatic int report();
+        string lengths;
+        if (append_engines == 0)
+            $display("MONITOR append_phase not bound");
+        else
+            $display("MONITOR append_phase checked %0d done issues in %0d engines, %0d violations",
+                     append_checked, append_engines, append_violations);
+        if (dispatchers == 0) begin
+            $display("MONITOR release_crossing not bound");
+            $display("MONITOR handover not bound");
+            return violations();
+        end
+        $display("MONITOR release_crossing %0d of %0d next requests were in flight at their thread's release (%0d postings, %0d headers), %0d violations",
+                 crossings, next_releases, crossing_postings, crossings - crossing_postings, crossing_violations);
+        lengths = "";
+        for (int length = 0; length < LENGTHS; length++)
+            if (handover_lengths[length] != 0)
+                lengths = {lengths, $sformatf(" %0d:%0d", length, handover_lengths[length])};
+        $display("MONITOR handover %0d header hand-overs through the wait buffer, longest %0d cycles, %0d violations (cycles:count%s)",
+                 handovers, handover_longest, handover_violations, lengths);
+        if (handovers_direct != 0)
+            $display("MONITOR handover %0d header hand-overs loaded without a wait-buffer read, not in the figure", handovers_direct);
+        if (handovers != 0)
+            $display("FIGURE handover_max_cycles %0d", handover_longest);
+        return violations();
+    endfunction
+
+endpackage
+
+// Done never issues in phase 2 of an append
+module tmu_append_phase_monitor (
+    input wire clk,
+    input wire rst_n,
+    input wire issue,
+    input wire done,
+    input wire [1:0] phase
+);
+
+    int forbidden = 2;
+
+    initial begin
+        void'($value$plusargs("append_phase_forbidden=%d", forbidden));
+        tmu_monitor_pkg::append_engines++;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b1 && issue === 1'b1 && done === 1'b1) begin
+            tmu_monitor_pkg::append_checked++;
+            if ($isunknown(phase) || phase == 2'(forbidden)) begin
+                tmu_monitor_pkg::append_violations++;
+                $error("append_phase: done issued with the append phase at %b in %m", phase);
+            end
+        end
+    end
+
+endmodule
+
+// Release crossings and header hand-overs, seen from the lock entries
+module tmu_dispatcher_monitor #(
+    parameter THREADS = 6,
+    localparam ENTRIES = 4 * THREADS
+) (
+    input wire clk,
+    input wire checks_off,
+
+    // Lock entries
+    input wire [ENTRIES - 1:0] release_hit,
+    input wire [3:0] release_next,
+    input wire [1:0] lock_pending [0:ENTRIES - 1],
+    input wire [7:0] lock_list [0:ENTRIES - 1],
+
+    // Requests sent to a thread
+    input wire direct,
+    input wire case_next,
+    input wire [ENTRIES - 1:0] hit,
+    input wire use_posting,
+    input wire grant_refill,
+    input wire [4:0] refill_index,
+    input wire pop_posting,
+
+    // Hand-overs as the RTL assertion sees them
+    input wire [ENTRIES - 1:0] handover_start,
+    input wire [ENTRIES - 1:0] handover_done,
+    input wire read_valid,
+    input wire [1:0] read_engine,
+    input wire [2:0] read_thread,
+    input wire read_beat,
+
+    // Engine pins
+    input wire [3:0] rel_valid,
+    input wire [11:0] rel_thread,
+    input wire [3:0] disp_valid,
+    input wire [3:0] disp_beat,
+    input wire [11:0] disp_thread
+);
+
+    int crossing_limit = -1;
+    int handover_limit = 8;
+
+    initial begin
+        void'($value$plusargs("release_crossing_limit=%d", crossing_limit));
+        void'($value$plusargs("handover_limit_cycles=%d", handover_limit));
+        tmu_monitor_pkg::dispatchers++;
+    end
+
+    longint cycle = 0;
+    bit [ENTRIES - 1:0] next_posting = '0;
+    bit [ENTRIES - 1:0] released_at_pins = '0;
+    bit [ENTRIES - 1:0] open = '0;
+    bit [ENTRIES - 1:0] loaded = '0;
+    bit [ENTRIES - 1:0] through_read = '0;
+    bit [ENTRIES - 1:0] late = '0;
+    longint start_cycle [ENTRIES];
+
+    function automatic bit pin_release(int entry);
+        int engine;
+        engine = entry / THREADS;
+        return rel_valid[engine] === 1'b1 && rel_thread[engine * 3 +: 3] == 3'(entry % THREADS);
+    endfunction
+
+    function automatic bit pin_request(int entry);
+        int engine;
+        engine = entry / THREADS;
+        return disp_valid[engine] === 1'b1 && disp_beat[engine] === 1'b0 && disp_thread[engine * 3 +: 3] == 3'(entry % THREADS);
+    endfunction
+
+    always @(posedge clk) begin
+        int engine;
+        int length;
+        cycle++;
+        if (checks_off !== 1'b0) begin
+            open = '0;
+            loaded = '0;
+            late = '0;
+            released_at_pins = '0;
+        end else begin
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                engine = entry / THREADS;
+
+                // Count the releases whose next request had not reached the thread
+                if (release_hit[entry] && lock_pending[entry] == 2'd2) begin
+                    tmu_monitor_pkg::next_releases++;
+                    if (!release_next[engine]) begin
+                        tmu_monitor_pkg::crossings++;
+                        if (next_posting[entry]) begin
+                            tmu_monitor_pkg::crossing_postings++;
+                            tmu_monitor_pkg::list_posting_crossings[{lock_list[entry], 2'(engine)}]++;
+                        end
+                        if (crossing_limit >= 0 && tmu_monitor_pkg::crossings > longint'(crossing_limit)) begin
+                            tmu_monitor_pkg::crossing_violations++;
+                            $error("release_crossing: release of engine %0d thread %0d met its next request in flight, more than the limit of %0d",
+                                   engine, entry % THREADS, crossing_limit);
+                        end
+                    end
+                end
+
+                // Note the kind of the latest request sent to the thread
+                if (direct && case_next && hit[entry])
+                    next_posting[entry] = use_posting;
+                else if (grant_refill && refill_index == 5'(entry))
+                    next_posting[entry] = pop_posting;
+
+                // Close a hand-over at the engine's request input, one station after the load
+                if (loaded[entry]) begin
+                    loaded[entry] = 0;
+                    open[entry] = 0;
+                    length = int'(cycle - start_cycle[entry]);
+                    if (!pin_request(entry)) begin
+                        tmu_monitor_pkg::handover_violations++;
+                        $error("handover: engine %0d thread %0d was loaded, but its request input shows no first beat a cycle later", engine, entry % THREADS);
+                    end else if (through_read[entry]) begin
+                        tmu_monitor_pkg::handovers++;
+                        tmu_monitor_pkg::handover_lengths[length < tmu_monitor_pkg::LENGTHS ? length : tmu_monitor_pkg::LENGTHS - 1]++;
+                        if (length > tmu_monitor_pkg::handover_longest)
+                            tmu_monitor_pkg::handover_longest = length;
+                    end else
+                        tmu_monitor_pkg::handovers_direct++;
+                    if (length > handover_limit && !late[entry]) begin
+                        tmu_monitor_pkg::handover_violations++;
+                        $error("handover: header hand-over to engine %0d thread %0d took %0d cycles, limit %0d", engine, entry % THREADS, length, handover_limit);
+                    end
+                    late[entry] = 0;
+                end
+
+                // Open a hand-over at the release that the engine's release register showed a cycle before
+                if (handover_start[entry]) begin
+                    if (!released_at_pins[entry]) begin
+                        tmu_monitor_pkg::handover_violations++;
+                        $error("handover: engine %0d thread %0d starts a hand-over with no release at its pins a cycle before", engine, entry % THREADS);
+                    end
+                    open[entry] = 1;
+                    start_cycle[entry] = cycle - 1;
+                end
+
+                // Mark the load, from a wait-buffer read or a lookup
+                if (open[entry] && handover_done[entry]) begin
+                    loaded[entry] = 1;
+                    through_read[entry] = read_valid && read_engine == 2'(engine) && read_thread == 3'(entry % THREADS) && !read_beat;
+                end
+
+                // Fail a hand-over as soon as it can no longer meet the limit, and keep it open to measure it
+                if (open[entry] && !loaded[entry] && !late[entry] && cycle + 2 - start_cycle[entry] > longint'(handover_limit)) begin
+                    tmu_monitor_pkg::handover_violations++;
+                    $error("handover: header hand-over to engine %0d thread %0d cannot reach its request input within %0d cycles", engine, entry % THREADS, handover_limit);
+                    late[entry] = 1;
+                end
+
+                released_at_pins[entry] = pin_release(entry);
+            end
+        end
+    end
+
+endmodule
+
+bind tmu_engine tmu_append_phase_monitor u_append_phase_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .issue(s2_valid),
+    .done(is_done),
+    .phase(s2_state[W_PHASE +: 2])
+);
+
+bind tmu_dispatcher tmu_dispatcher_monitor #(
+    .THREADS(THREADS)
+) u_dispatcher_monitor (
+    .clk(clk),
+    .checks_off(checks_off),
+    .release_hit(release_hit),
+    .release_next(release_next),
+    .lock_pending(lock_pending),
+    .lock_list(lock_list),
+    .direct(direct),
+    .case_next(case_next),
+    .hit(hit),
+    .use_posting(use_posting),
+    .grant_refill(grant_refill),
+    .refill_index(refill_index),
+    .pop_posting(pop_posting),
+    .handover_start(handover_start),
+    .handover_done(handover_done),
+    .read_valid(read_valid),
+    .read_engine(read_engine),
+    .read_thread(read_thread),
+    .read_beat(read_beat),
+    .rel_valid(tmu.rel_valid),
+    .rel_thread(tmu.rel_thread),
+    .disp_valid(tmu.disp_valid),
+    .disp_beat(tmu.disp_beat),
+    .disp_thread(tmu.disp_thread)
+);
