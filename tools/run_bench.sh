@@ -12,19 +12,40 @@ read_design() {
 }
 mapfile -t rtl < <(read_design "d['files']")
 mapfile -t bench < <(read_design "d['bench']['files']")
-mapfile -t runs < <(read_design "d['bench']['plusargs']")
 period=$(read_design "[str(d['clocks'][0]['period_ns'])]")
 
+# Runs given as arguments replace those of design.json
+if [ "$#" -gt 0 ]; then
+  runs=("$@")
+else
+  mapfile -t runs < <(read_design "d['bench']['plusargs']")
+fi
+
+# Put the monitors ahead of the testbench top, which reports them when TMU_MONITORS is defined
+# They stay out of design.json, because sign-off refuses a bench that binds into the design.
+monitors=tb/tmu_monitors.sv
+if [ ! -s "$monitors" ]; then
+  echo "bench: FAIL no $monitors"
+  exit 1
+fi
+sources=()
+for file in "${bench[@]}"; do
+  if [ "$file" = tb/tmu_tb.sv ]; then
+    sources+=("$monitors")
+  fi
+  sources+=("$file")
+done
+
 # Build once with the simulator's Verilator interface
-echo "bench: building"
-if ! poppy verilate --binary --timing --assert -Wno-fatal -j "$threads" -Mdir "$out/obj" \
-     --top-module tmu_tb tb/macros/*.v "${rtl[@]}" "${bench[@]}" -o tb_rtl > "$out/build.log" 2>&1; then
+echo "bench: building with the monitors"
+if ! poppy verilate --binary --timing --assert -Wno-fatal -j "$threads" -Mdir "$out/obj" -DTMU_MONITORS \
+     --top-module tmu_tb tb/macros/*.v "${rtl[@]}" "${sources[@]}" -o tb_rtl > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "bench: build failed"
   exit 1
 fi
 
-# Run each entry and judge its last line
+# Run each entry and judge its last line and its monitor report
 failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' ',=')
@@ -35,12 +56,21 @@ for run in "${runs[@]}"; do
   seconds=$(awk -v start="$start" -v end="$(date +%s%N)" 'BEGIN { printf "%.2f", (end - start) / 1e9 }')
   last=$(grep -E "BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   figures=$(grep -E "^FIGURE" "$log" | tr '\n' ' ' || true)
-  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" "$log"; then
+  reported=1
+  for monitor in "append_phase checked [0-9]+ done issues in 4 engines" "release_crossing [0-9]+ of [0-9]+ " "handover [0-9]+ header hand-overs"; do
+    grep -qE "^MONITOR $monitor" "$log" || reported=0
+  done
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$reported" -eq 1 ] && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" "$log"; then
     printf "bench: %-26s pass %6s s %s\n" "$name" "$seconds" "$figures"
   else
-    printf "bench: %-26s FAIL %6s s (exit %s) %s\n" "$name" "$seconds" "$status" "$(grep -E 'BENCH FAIL|Assertion failed|%Error' "$log" | head -1)"
+    cause=$(grep -E 'BENCH FAIL|Assertion failed|%Error' "$log" | head -1 || true)
+    if [ -z "$cause" ] && [ "$reported" -eq 0 ]; then
+      cause="a monitor did not report"
+    fi
+    printf "bench: %-26s FAIL %6s s (exit %s) %s\n" "$name" "$seconds" "$status" "$cause"
     failed=$((failed + 1))
   fi
+  grep -E "^MONITOR" "$log" | sed 's/^/  /' || true
 done
 
 if [ "$failed" -ne 0 ]; then
