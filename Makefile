@@ -21,7 +21,8 @@ help:
 	@echo "make ci          what every landing runs (the README's test command)"
 	@echo "make bench       every testbench run on the RTL, with the monitors"
 	@echo "make bench-monitor-bad-cases   each monitor on a bound that must fail"
-	@echo "make bench-slow-core, bench-handover-overrun   the two listed misses (not in CI)"
+	@echo "make bench-handovers   the hand-over case on all 24 threads"
+	@echo "make bench-slow-core   the listed miss at a slow core clock (not in CI)"
 	@echo "make model       the protocol models (not in CI)"
 	@echo "make synth       synthesis of both levels"
 	@echo "make layout      engine and top through placement"
@@ -82,6 +83,7 @@ ci:
 ci-flow:
 	$(MAKE) bench
 	$(MAKE) bench-monitor-bad-cases
+	$(MAKE) bench-handovers
 	$(MAKE) engine-ci
 	$(MAKE) eq-engine-placed
 	$(MAKE) early

@@ -102,11 +102,12 @@ Each thread has a request register and a next-request register in the engine. ``
 
 While an entry's count is 1 and its wait queue is not empty, the top reads the head of the queue and sends it to the thread as its next request, and the count becomes 2. This is the refill. The wait buffer has one read port, which is shared in this order of priority:
 
-#. refills and slow hand-overs whose queue head is a header (one read),
+#. slow hand-overs whose queue head is a header (one read),
+#. refills whose queue head is a header (one read),
 #. refills and slow hand-overs whose queue head is a posting (two reads),
 #. service of the engine queues.
 
-Because the shortest request takes four turns (32 cycles), a waiting header reaches its thread's next-request register before the thread can release again, and the thread goes on without waiting for the top.
+A header or a posting holds its thread for at least four turns (32 cycles), so a waiting header normally reaches its thread's next-request register before the thread can release again, and the thread goes on without waiting for the top. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles later, and a refill that is still queued by then becomes a slow hand-over (see Hand-over limit).
 
 The read is granted and issued in one cycle, so a refill or hand-over loses no time to the arbiter. The request leaves its queue one cycle later, from the registered grant, which keeps the 128-way next-pointer lookup out of the arbitration cycle. A queue whose head has just been read sits out one grant for this reason. When an engine-queue request is moved onto a held lock's wait queue, the wait queue is marked non-empty in the grant cycle, so the lock is never freed in between, and the pointers move in the next cycle.
 
@@ -311,7 +312,7 @@ The event queue holds 128 events. Under the sustained workload the engines produ
 Hand-over limit
 ~~~~~~~~~~~~~~~
 
-A waiting header must reach its thread within 8 cycles of the release leaving the engine's release register, wait-buffer read included. A refilled next-request register meets this within the engine, because the thread starts its next request at once. The slow hand-over runs through the release register, the top input station, the lock entry, the top output station and the engine's request register, which is four cycles. The wait-buffer read of a header adds one, which leaves three cycles for the read port to come free. Header refills need at most one read per cycle, because each of the 24 threads releases at most once per 32 cycles (four turns). One pipeline station in each direction is all that the top can add on this path.
+A waiting header must reach its thread within 8 cycles of the release leaving the engine's release register, wait-buffer read included. A refilled next-request register meets this within the engine, because the thread starts its next request at once. The slow hand-over runs through the release register, the top input station, the lock entry, the top output station and the engine's request register, which is four cycles. The wait-buffer read of a header adds one, which leaves three cycles for the read port to come free. A slow hand-over of a header therefore takes the read port ahead of every refill, and only the second read of a posting or another slow header hand-over can delay it. Without that order, header refills could hold the port for longer: when many walks end together and their next requests are arms or clears, the refills queue at the port, and the threads release again before their refills arrive. The testbench's hand-over case on all 24 threads then took 10 cycles. No proof bounds the number of slow header hand-overs that meet at the read port, so the RTL assertion and the testbench's hand-over cases are the cover (see the Verification document, Monitors). One pipeline station in each direction is all that the top can add on this path.
 
 Pools
 ~~~~~

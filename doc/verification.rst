@@ -75,7 +75,7 @@ The source was also run in a small instruction-set model outside the repository 
 Runs
 ----
 
-The twelve runs below are the ones that sign-off makes, and every run has the watchdog. Built with the monitors and run by ``make bench``, they took 19.8 seconds together and 21.6 seconds with the build, the trap run the longest at 4.8 seconds and the deep run next at 2.8 seconds. Two more tests, ``handovers`` and ``slow_core``, are not among them and serve the targets under `Listed misses`_.
+The twelve runs below are the ones that sign-off makes, and every run has the watchdog. Built with the monitors and run by ``make bench``, they took 19.8 seconds together and 21.6 seconds with the build, the trap run the longest at 4.8 seconds and the deep run next at 2.8 seconds. Two more tests are not among them. ``handovers`` serves the hand-over stress run under `Monitors`_, and ``slow_core`` the target under `Listed misses`_.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - Wait-queue relink with a non-empty queue
    * - Hand-overs through the wait buffer
      - deep
-     - One list on each of 20 threads, five in each engine. Each list gets a header that walks 10 to 13 receives, a clear that follows it as the next request, and a header that waits behind the clear. The walks are one receive shorter for every five headers sent before them, so they end within a few cycles of each other and the waiting headers' refills queue at the one read port of the wait buffer. A clear takes one turn, so a refill that is still queued when the clear ends becomes a hand-over through a wait-buffer read. Each list's three events must leave in order, the walk and the waiting header must match, and the clear must be done. In ``make bench`` two hand-overs took the full 8 cycles.
+     - One list on each of 20 threads, five in each engine. Each list gets a header that walks 10 to 13 receives, a clear that follows it as the next request, and a header that waits behind the clear. The walks are one receive shorter for every five headers sent before them, so they end within a few cycles of each other and the waiting headers' refills queue at the one read port of the wait buffer. A clear takes one turn, so a refill that is still queued when the clear ends becomes a hand-over through a wait-buffer read. Each list's three events must leave in order, the walk and the waiting header must match, and the clear must be done. In ``make bench`` two hand-overs took the full 8 cycles on the RTL of commit 0a70a3f, and the longest took 4 once slow header hand-overs went ahead of refills at the read port.
      - Specification, Slow hand-over
    * - Release crossing
      - deep
@@ -192,7 +192,7 @@ Monitors
      - Measures every header hand-over that the RTL assertion ``handover_limit`` watches, between the same points. It counts from the cycle in which the engine's release register shows the release (``rel_valid`` at the engine) to the cycle in which the first beat reaches the engine's request input (``disp_valid``). Only hand-overs loaded from a wait-buffer read are counted. A hand-over fails as soon as it can no longer arrive within 8 cycles.
      - ``MONITOR handover N header hand-overs through the wait buffer, longest L cycles, V violations``, with the count of each length, and ``FIGURE handover_max_cycles L`` when N is not 0
 
-The table gives each run of ``make bench`` (21.6 seconds with the build, on the RTL frozen at commit 0a70a3f). Every run passed, and no monitor reported a violation.
+The table gives each run of ``make bench`` on the RTL with the read-port order of the Specification (section Hand-over limit). Every run passed, and no monitor reported a violation. On the RTL of commit 0a70a3f the deep run counted 8 of 1,898 next requests in flight and 2 hand-overs of 8 cycles, and every other row was the same.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +220,8 @@ The table gives each run of ``make bench`` (21.6 seconds with the build, on the 
      - 0
    * - ``+test=deep``
      - 2,856
-     - 8 of 1,898 (5)
-     - 2 (8 cycles)
+     - 7 of 1,897 (5)
+     - 3 (4 cycles)
    * - ``+test=posting_burst``
      - 600
      - 2 of 201 (1)
@@ -251,9 +251,11 @@ The table gives each run of ``make bench`` (21.6 seconds with the build, on the 
      - 9 of 1,048 (7)
      - 0
 
-In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the longest hand-over of any run, 8 cycles, came from its hand-over case. The mixed runs, whose simultaneous releases and refill case aim at hand-overs, had none through the wait buffer, because every waiting header had been sent to its thread's next-request register before the thread released.
+In the deep run 5 of the 36 release-crossing trials released with the posting in flight. The longest hand-over of any run took 5 cycles, in the ring run. The mixed runs, whose simultaneous releases and refill case aim at hand-overs, had none through the wait buffer, because every waiting header had been sent to its thread's next-request register before the thread released.
 
 Each bound can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs the three bad cases in ``tests/cases/``, each with the bound in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. It took 5.9 seconds, and every case failed as expected.
+
+``make bench-handovers`` runs the deep run's hand-over case on all 24 threads (``+test=handovers +handover_lists=24``) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +277,7 @@ Each bound can be set by a plusarg, so that each monitor is seen to fail. ``make
 Listed misses
 -------------
 
-Two targets show the design outside a limit. They stay out of CI and out of the runs that sign-off makes, and each fails for as long as its miss shows, so that the miss is never reported as a pass.
+One target shows the design outside a limit. It stays out of CI and out of the runs that sign-off makes, and it fails for as long as its miss shows, so that the miss is never reported as a pass.
 
 .. list-table::
    :header-rows: 1
@@ -284,14 +286,9 @@ Two targets show the design outside a limit. They stay out of CI and out of the 
    * - Target
      - Run
      - Result
-   * - ``make bench-handover-overrun``
-     - ``+test=handovers +handover_lists=24``, the hand-over case of the deep run on all 24 threads
-     - Three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) fails the RTL assertion ``handover_limit`` and the monitor. The events at the ports are all right and in order.
    * - ``make bench-slow-core``
      - ``+test=slow_core`` with the core clock at 26.3, 26.4 and 30.0 ns during the reads
      - At 26.3 ns all 200 reads were refused. At 26.4 ns 198 were refused and 2 were performed with the word of the read before, and at 30.0 ns 191 were refused and 9 were performed with it.
-
-The Specification (section Hand-over limit) bounds a header hand-over at 8 cycles and argues that header refills need at most one read per cycle, because each thread releases at most once per four turns. An arm or a clear takes one turn, so a thread whose next request is one of them releases twice within about 8 cycles. When many walks end together, their header refills queue at the read port, and a refill that is still queued when the one-turn request ends becomes a hand-over that waits for the same port. With 20 threads the longest such hand-over takes exactly 8 cycles, which the deep run covers, and with all 24 it takes 10. The run goes on past the first failed check (``+verilator+error+limit+100``), so that the monitor can report the length. The miss is open.
 
 The slow-core run starts up at the normal period, because with a slow core clock every access to a core-clock register is refused and the image cannot be loaded. It then slows the core clock and reads engine 0 in frames one idle cycle apart, in the pattern of the ring run's back-to-back reads (status, word 0, three overflow states, the last word, status). Every read is compared with its expected word, and a refused read is counted without failing. A sweep with the same target (``SLOW_CORE_PERIODS`` from 26.0 to 27.0 ns in steps of 0.1 ns, and 1.0667, 14, 23.7, 30, 33, 36, 40 and 43.9 ns) found reads performed with the word of the read before from 26.4 to 36 ns, and none at 26.3 ns and below or at 40 and 43.9 ns. At every one of these periods they included overflow-state reads that followed the read of word 0, and from 26.5 to 27.0 ns also status reads that followed the read of the last word. A read that follows a read of the same word, such as an overflow state after another, is counted as right even if it took the stale acknowledge. At 1.0667 ns every read was performed with the right word. The Interface document gives the core clock only at 937.5 MHz, so these periods are outside the specification.
 
@@ -306,7 +303,7 @@ Not covered
 * An engine's core side that repeats a status or overflow-state access while its ring request is still high is not caught. A repeated write-1-to-clear would also clear a trap that arrives later in the same frame, and a repeated read would return the newest value, but the Interface document does not say at which byte of a frame an access takes effect, so both answers are allowed. A repeated instruction-store read is caught only through the header rate of the ring run.
 * The ring node of an engine stops its byte counter at 12 when valid stays high past the twelfth byte. No logic decodes a count above 11, so a fault in the value at which the counter stops changes no port, even with frames longer than the Interface document allows.
 * The self-check image exercises the RV32E instructions with chosen operands, not with every operand. Whether a wrong result reaches the port depends on the check that reads it, so a fault that leaves all of the chosen results right is not caught.
-* The ordering cases are timed from the ports. Whether a trial met the exact internal timing is counted by the monitors of ``make bench``, but no run requires it, and sign-off's runs do not count it. In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the hand-over case reached the full 8 cycles. The same case on all 24 threads goes past them (see `Listed misses`_). A release in the same cycle as a lookup is not counted.
+* The ordering cases are timed from the ports. Whether a trial met the exact internal timing is counted by the monitors of ``make bench``, but no run requires it, and sign-off's runs do not count it. In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the hand-over case took 4 cycles. No run bounds the number of slow header hand-overs that meet at the read port in general. A release in the same cycle as a lookup is not counted.
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
 * The mutant run of the engine on this bench (``signoff run signoff/engine.toml --only mutants`` on the sources of commit 80aea18) caught 28 of 30 mutants in the whole draw and 18 of 20 in the control draw. None of its four survivors changes a port at the specified clocks, so no trial was added for them. One is the stop value of the byte counter above. The other three are described in the next two items.
 * One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,343 done issues (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of a short workload run. Sign-off's mutant runs are built without the monitor.

@@ -319,7 +319,8 @@ ruleset header_choice: choice_t; posting_choice: choice_t; finish: finish_t do
   var first: slot_t;
   var last: slot_t;
   var granted: boolean;
-  var best_posting: boolean;
+  var best_rank: 0..3;
+  var rank: 0..3;
   var best_engine: engine_t;
   var best_thread: thread_t;
   var station: station_t;
@@ -472,8 +473,8 @@ ruleset header_choice: choice_t; posting_choice: choice_t; finish: finish_t do
       undefine read_unit.second;
     end;
 
-    -- Read port: hand-over and refill, headers first, on the registered entries
-    best_posting := true;
+    -- Read port: hand-over and refill on the registered entries, slow header hand-overs first, then header refills
+    best_rank := 3;
     undefine best_engine;
     undefine best_thread;
     if !granted then
@@ -481,10 +482,17 @@ ruleset header_choice: choice_t; posting_choice: choice_t; finish: finish_t do
         for y: thread_t do
           if old_lock[x][y].valid & old_lock[x][y].pending <= 1 & !old_lock[x][y].wait.empty
              & !lock[x][y].wait.empty then
-            if isundefined(best_engine) | best_posting & !buffer[lock[x][y].wait.head].request.posting then
+            if buffer[lock[x][y].wait.head].request.posting then
+              rank := 2;
+            elsif old_lock[x][y].pending = 0 then
+              rank := 0;
+            else
+              rank := 1;
+            end;
+            if rank < best_rank then
               best_engine := x;
               best_thread := y;
-              best_posting := buffer[lock[x][y].wait.head].request.posting;
+              best_rank := rank;
             end;
           end;
         end;

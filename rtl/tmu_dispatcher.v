@@ -158,15 +158,21 @@ module tmu_dispatcher #(
     // Read arbiter on the registered entries: second half, refills, engine queues
     wire [ENTRIES - 1:0] refill_want;
     wire [ENTRIES - 1:0] refill_header;
+    wire [ENTRIES - 1:0] slow_header;
     reg [ENTRIES - 1:0] pending_two;
+    reg [ENTRIES - 1:0] pending_one;
+    wire slow_header_found;
     wire refill_header_found;
     wire refill_any_found;
+    wire [4:0] slow_header_index;
     wire [4:0] refill_header_index;
     wire [4:0] refill_any_index;
 
     always @(*) begin
-        for (entry = 0; entry < ENTRIES; entry = entry + 1)
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
             pending_two[entry] = lock_pending[entry][1];
+            pending_one[entry] = lock_pending[entry][0];
+        end
     end
 
     // A queue that the unlink changes this cycle still shows its old head, so it sits out one grant
@@ -185,6 +191,14 @@ module tmu_dispatcher #(
 
     assign refill_want = lock_valid & wait_nonempty & ~pending_two & ~wait_unlinking & ~wait_moving;
     assign refill_header = refill_want & ~wait_head_posting;
+    // A slow hand-over of a header has 8 cycles in all, so it goes ahead of refills, whose thread is still busy
+    assign slow_header = refill_header & ~pending_one;
+
+    tmu_find_first #(.LEVELS(5)) u_slow_header (
+        .bits({{(32 - ENTRIES){1'b0}}, slow_header}),
+        .found(slow_header_found),
+        .index(slow_header_index)
+    );
 
     tmu_find_first #(.LEVELS(5)) u_refill_header (
         .bits({{(32 - ENTRIES){1'b0}}, refill_header}),
@@ -243,7 +257,8 @@ module tmu_dispatcher #(
     assign grant_refill = !second_pending & refill_any_found;
     assign grant_service = !second_pending & !refill_any_found & service_found;
     // Keep the index inside the table when no entry wants a refill
-    assign refill_index = refill_header_found ? refill_header_index
+    assign refill_index = slow_header_found ? slow_header_index
+                        : refill_header_found ? refill_header_index
                         : refill_any_found ? refill_any_index
                         : 5'd0;
     assign service_relink = grant_service & queue_held[service_engine];
@@ -301,6 +316,7 @@ module tmu_dispatcher #(
 
     // Engines whose output station a second half or refill read will load next cycle.
     // Service reads are left out, because a direct dispatch needs its engine queue empty.
+    reg [3:0] engine_slow_header;
     reg [3:0] engine_header_refill;
     reg [3:0] engine_refill;
     reg [3:0] refill_pick;
@@ -308,10 +324,12 @@ module tmu_dispatcher #(
 
     always @(*) begin
         for (engine = 0; engine < 4; engine = engine + 1) begin
+            engine_slow_header[engine] = |slow_header[engine * THREADS +: THREADS];
             engine_header_refill[engine] = |refill_header[engine * THREADS +: THREADS];
             engine_refill[engine] = |refill_want[engine * THREADS +: THREADS];
         end
-        refill_pick = refill_header_found ? engine_header_refill : engine_refill;
+        refill_pick = slow_header_found ? engine_slow_header
+                    : refill_header_found ? engine_header_refill : engine_refill;
         refill_lowest = refill_pick & (~refill_pick + 4'd1);
         for (engine = 0; engine < 4; engine = engine + 1)
             read_issue[engine] = grant_second && second_engine == engine[1:0]

@@ -25,7 +25,6 @@ Open:
 
 * The throughput limit of 3.0 cycles per header in the locked limits assumes 8 threads or more. With 6 threads the specification's target is 4.0, and the workload run measures 3.435. This keeps the top at SIGNOFF OPEN.
 * The hand-off SDC files source a procedure file of the installed sign-off command for their port budgets, so a user without it must rewrite the budgets as doc/integration.rst (Hand-off views) describes.
-* A header hand-over through the wait buffer can take 10 cycles against the limit of 8, when one-turn commands follow walks that end together on all 24 threads (doc/verification.rst, Listed misses).
 * Weaknesses listed in doc/verification.rst: three engine mutants that no legal test can kill at the specified clock, the ring handshake's rules that hold only with a core clock faster than about 14 ns, equivalence with `golden_x: dont_care` because the engine's thread arrays are read by 3-bit indexes, and the pipeline model's 12-cycle requests.
 
 ## Targets and results
@@ -38,7 +37,7 @@ Run signoff-4 is the whole sign-off run of each level on the layouts of commit b
 | Hold at SS and FF | 8 ps uncertainty | engine +9.0 ps, top +13.6 ps (worst of both modes and corners) | signoff-4 (cded811) |
 | Flat timing across both levels | same targets | setup +22.7 ps at SS, hold +22.2 / +10.0 ps at SS / FF, both modes pass | flat-timing (3cdc506) |
 | Throughput, sustained workload | 1 header per 3 cycles at 8 threads, per 4 at 6 | 3.435 cycles per header at 6 threads | signoff-4 (cded811) |
-| Hand-over limit | 8 cycles from release to request input | at most 8 cycles in the 12 bench runs (8 in the deep run), and 10 cycles, a listed miss, with one-turn commands behind walks on all 24 threads | make bench, make bench-handover-overrun (RTL 0a70a3f) |
+| Hand-over limit | 8 cycles from release to request input | at most 5 cycles in the 12 bench runs and in the hand-over case on all 24 threads, which took 10 cycles before slow header hand-overs went ahead of refills | make bench, make bench-handovers |
 | SLVT share | at most 32% of cells | engine 1.5%, top 16.2% (5.5% with the engines), final netlists | slvt-check (4147cca) |
 | Static IR drop | 3% per rail (engine 1.0%, top 2.0%) | engine 0.58% VDD and 0.60% VSS, top 1.43% VDD and 1.77% VSS | signoff-4 (cded811) |
 | Power at the workload | none | engine 60.8 mW (51.7 mW in its SRAMs), whole unit 304.0 mW | signoff-4 (cded811) |
@@ -67,7 +66,8 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 |---|---|
 | `make bench` | every testbench run on the RTL, in the simulator, with the monitors of `tb/tmu_monitors.sv` |
 | `make bench-monitor-bad-cases` | each monitor on a bound that must fail |
-| `make bench-slow-core`, `make bench-handover-overrun` | the two listed misses of doc/verification.rst, which fail while the miss shows (not in CI) |
+| `make bench-handovers` | the hand-over case on all 24 threads, which fails on any hand-over past 8 cycles |
+| `make bench-slow-core` | the listed miss of doc/verification.rst at a slow core clock, which fails while the miss shows (not in CI) |
 | `make synth` | synthesis of both levels into `build/engine/synth` and `build/tmu/synth` |
 | `make layout` | engine and top through detailed placement |
 | `make final` | both levels through the clock tree, routing, the top's routed repair, fill and GDS, with the engine's views from its routed layout |
