@@ -1,6 +1,6 @@
 # Simulation
 
-.PHONY: bench bench-monitor-bad-cases bench-slow-core bench-handover-overrun
+.PHONY: bench bench-monitor-bad-cases bench-slow-core bench-handovers
 
 bench:
 	tools/run_bench.sh
@@ -38,17 +38,17 @@ bench-slow-core:
 	BENCH_OUT=$(SLOW_CORE_OUT) tools/run_bench.sh \
 	  $(foreach period,$(SLOW_CORE_PERIODS),"+test=slow_core +read_period_ns=$(period)") || status=$$?; \
 	grep -h "^slow core: " $(SLOW_CORE_OUT)/test_*.log; \
-	if [ $$status -ne 0 ]; then echo "bench-slow-core: FAIL, see Verification, Listed misses"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "bench-slow-core: FAIL, see Verification, Monitors"; exit 1; fi; \
 	echo "bench-slow-core: every read performed with the right word or refused"
 
-# Hand-overs on all 24 threads, a listed miss of the 8-cycle limit kept out of CI and sign-off
+# Hand-overs on all 24 threads against the 8-cycle limit
 # The run goes on past the first failed check, so that its report gives the longest hand-over.
-HANDOVER_OUT := build/bench_handover_overrun
+HANDOVER_OUT := build/bench_handovers
 
-bench-handover-overrun:
+bench-handovers:
 	@rm -rf $(HANDOVER_OUT)
 	@status=0; \
 	BENCH_OUT=$(HANDOVER_OUT) tools/run_bench.sh "+test=handovers +handover_lists=24 +verilator+error+limit+100" || status=$$?; \
 	grep -h "Assertion failed" $(HANDOVER_OUT)/test_*.log | head -n 4; \
-	if [ $$status -ne 0 ]; then echo "bench-handover-overrun: FAIL, see Verification, Listed misses"; exit 1; fi; \
-	echo "bench-handover-overrun: every hand-over within the limit"
+	if [ $$status -ne 0 ]; then echo "bench-handovers: FAIL, see Verification, Monitors"; exit 1; fi; \
+	echo "bench-handovers: every hand-over within the limit"
