@@ -31,6 +31,7 @@ help:
 	@echo "make clock-check     clock tree of both routed levels at SS and FF"
 	@echo "make pins-check      committed pin order of both levels against their routed DEFs"
 	@echo "make handoff     hand-off views of both levels in build/handoff"
+	@echo "make handoff-sdc-check  hand-off SDC of both levels against the project's constraints, port by port (use -j 4)"
 	@echo "make signoff     rebuild, whole sign-off of both levels and every own check"
 
 # Program images, generated from their assembly

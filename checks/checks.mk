@@ -171,3 +171,78 @@ excepted-endpoints-bad-case:
 	else \
 	  tail -n 20 $(EXCEPTED_OUT)/bad_hold_by_endpoint.log; echo "excepted endpoints failed, but not at $$(cat tests/cases/excepted_hold_by_endpoint.expect)"; exit 1; \
 	fi
+
+# Hand-off constraints against the project's, port by port, one session for each level, mode, corner and form
+HANDOFF_CHECK_OUT := $(CHECKS_OUT)/handoff_sdc
+# Run one thread a session, so that make -j 4 keeps to four threads
+HANDOFF_CHECK_THREADS ?= 1
+HANDOFF_CHECK = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_CHECK_THREADS) -exit checks/handoff_sdc_check.tcl
+HANDOFF_CHECK_INPUTS_engine = CHECK_DEF=$(ENGINE_FINAL)/engine.def CHECK_SPEF=$(ENGINE_FINAL)/engine.spef
+HANDOFF_CHECK_INPUTS_tmu = CHECK_DEF=$(TMU_FINAL)/tmu.def CHECK_SPEF=$(TMU_FINAL)/tmu.spef ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)
+HANDOFF_CHECK_RUNS := $(foreach level,engine tmu,$(foreach mode,func shift,$(foreach corner,ss tt ff,$(level)_$(mode)_$(corner))))
+
+.PHONY: handoff-sdc-check handoff-sdc-check-cases handoff-check-force
+
+handoff-check-force:
+
+# handoff_check_session LEVEL CORNER FORM SDC TSV
+define handoff_check_session
+	@mkdir -p $(dir $(5))
+	@rm -f $(5)
+	@LEVEL=$(1) CHECK_CORNER=$(2) CHECK_FORM=$(3) SDC=$(4) CHECK_OUT=$(5) LAYOUT_DIR=$(dir $(5)) PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_CHECK_INPUTS_$(1)) \
+	  $(HANDOFF_CHECK) > $(basename $(5)).log 2>&1 \
+	  || { grep "^FAIL" $(basename $(5)).log || tail -n 20 $(basename $(5)).log; echo "handoff sdc check: $(4) at $(2) failed, see $(basename $(5)).log"; exit 1; }
+	@grep "^PASS" $(basename $(5)).log
+endef
+
+# handoff_check_run LEVEL CELL MODE CORNER
+define handoff_check_run
+$(HANDOFF_CHECK_OUT)/$(1)_$(3)_$(4).project.tsv: handoff-check-force
+	$$(call handoff_check_session,$(1),$(4),project,constraints/$(1)_$(3).sdc,$$@)
+
+$(HANDOFF_CHECK_OUT)/$(1)_$(3)_$(4).handoff.tsv: handoff-check-force $(HANDOFF_DIR)/$(1)/$(2)_$(3)_$(4).sdc
+	$$(call handoff_check_session,$(1),$(4),handoff,$(HANDOFF_DIR)/$(1)/$(2)_$(3)_$(4).sdc,$$@)
+endef
+$(foreach mode,func shift,$(foreach corner,ss tt ff,\
+  $(eval $(call handoff_check_run,engine,tmu_engine,$(mode),$(corner)))\
+  $(eval $(call handoff_check_run,tmu,tmu,$(mode),$(corner)))))
+
+# Compare every run, and fail when a port differs by more than 1 ps or is missing
+handoff-sdc-check: handoff-sdc-check-cases $(foreach run,$(HANDOFF_CHECK_RUNS),$(HANDOFF_CHECK_OUT)/$(run).project.tsv $(HANDOFF_CHECK_OUT)/$(run).handoff.tsv)
+	@rm -f $(HANDOFF_CHECK_OUT)/failed
+	@for run in $(HANDOFF_CHECK_RUNS); do \
+	  python3 checks/handoff_sdc_compare.py --label "$$(echo $$run | tr _ ' ')" \
+	    $(HANDOFF_CHECK_OUT)/$$run.project.tsv $(HANDOFF_CHECK_OUT)/$$run.handoff.tsv || echo $$run >> $(HANDOFF_CHECK_OUT)/failed; \
+	done
+	@if [ -e $(HANDOFF_CHECK_OUT)/failed ]; then echo "handoff sdc check failed: $$(paste -s -d, $(HANDOFF_CHECK_OUT)/failed)"; exit 1; fi
+	@echo "handoff sdc check: every port of every level, mode and corner within 1 ps"
+
+# The reader must stop at a source line and at an unknown command, on the line that each expect file names
+# handoff_check_read_case NAME
+define handoff_check_read_case
+	@echo "handoff sdc check on a bad case: tests/cases/$(1).sdc (must fail with $$(cat tests/cases/$(1).expect))"
+	@mkdir -p $(HANDOFF_CHECK_OUT)/bad
+	@if LEVEL=engine CHECK_CORNER=ss CHECK_FORM=handoff SDC=tests/cases/$(1).sdc CHECK_OUT=$(HANDOFF_CHECK_OUT)/bad/$(1).tsv LAYOUT_DIR=$(HANDOFF_CHECK_OUT)/bad \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_CHECK_INPUTS_engine) $(HANDOFF_CHECK) > $(HANDOFF_CHECK_OUT)/bad/$(1).log 2>&1; then \
+	  grep "^PASS\|^FAIL" $(HANDOFF_CHECK_OUT)/bad/$(1).log; echo "handoff sdc check passed a bad case"; exit 1; \
+	elif grep -qxF "FAIL $$(cat tests/cases/$(1).expect)" $(HANDOFF_CHECK_OUT)/bad/$(1).log; then \
+	  grep "^FAIL" $(HANDOFF_CHECK_OUT)/bad/$(1).log; echo "failed as expected"; \
+	else \
+	  tail -n 20 $(HANDOFF_CHECK_OUT)/bad/$(1).log; echo "handoff sdc check failed, but not with $$(cat tests/cases/$(1).expect)"; exit 1; \
+	fi
+endef
+
+# The comparison must fail on a port moved by 1.5 ps and on a port left out
+handoff-sdc-check-cases:
+	$(call handoff_check_read_case,handoff_sdc_sourced)
+	$(call handoff_check_read_case,handoff_sdc_unknown)
+	@echo "handoff sdc check on a bad case: tests/cases/handoff_sdc_moved.tsv (must fail with $$(cat tests/cases/handoff_sdc_moved.expect))"
+	@mkdir -p $(HANDOFF_CHECK_OUT)/bad
+	@if python3 checks/handoff_sdc_compare.py --label "bad case" tests/cases/handoff_sdc_project.tsv tests/cases/handoff_sdc_moved.tsv \
+	  > $(HANDOFF_CHECK_OUT)/bad/handoff_sdc_moved.log 2>&1; then \
+	  cat $(HANDOFF_CHECK_OUT)/bad/handoff_sdc_moved.log; echo "handoff sdc comparison passed a bad case"; exit 1; \
+	elif grep -qxF "FAIL $$(cat tests/cases/handoff_sdc_moved.expect)" $(HANDOFF_CHECK_OUT)/bad/handoff_sdc_moved.log; then \
+	  grep "^  [a-z].* ps with\|is missing\|^FAIL" $(HANDOFF_CHECK_OUT)/bad/handoff_sdc_moved.log; echo "failed as expected"; \
+	else \
+	  cat $(HANDOFF_CHECK_OUT)/bad/handoff_sdc_moved.log; echo "handoff sdc comparison failed, but not with $$(cat tests/cases/handoff_sdc_moved.expect)"; exit 1; \
+	fi

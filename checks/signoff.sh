@@ -76,6 +76,7 @@ run_target slvt-check slvt-check
 run_target slvt-check-bad-case slvt-check-bad-case
 run_target flat-timing flat-timing
 run_target clock-check clock-check
+run_target handoff-sdc-check -j 4 handoff-sdc-check
 run_target excepted-endpoints excepted-endpoints
 run_target bumps-check bumps-check
 

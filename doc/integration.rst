@@ -168,13 +168,58 @@ Hand-off views
      - Extracted parasitics of the final layout
      - One per level, for every corner
    * - SDC
-     - Constraints of the level
-     - ``func`` and ``shift`` per level
+     - Constraints of one mode at one corner, with the port budgets as plain delays. Generated from the project's constraints on the final layout
+     - ``func`` and ``shift`` at SS, TT and FF per level
    * - Flat timing
      - Reports of the top timed with its engines flat, in ``flat/``: the worst setup and hold paths (``paths``), the worst path through each group of each engine's pins (``engine_ports``) and each engine's pins against its budgets (``budgets``)
      - ``func`` and ``shift``, each at SS and FF
 
-The SDC files set their port budgets from the mean clock arrival through a procedure file of the installed sign-off command (``source /opt/signoff/sdc.tcl``). Without that command, replace each ``{*}$core_outside`` and ``{*}$ring_outside`` with ``-clock clk`` or ``-clock ring_clk`` and add the block's mean register arrival at that corner, which ``make clock-check`` prints, to each budget. Flat timing across both levels is reported by ``make flat-timing``, one report per corner and mode, and ``make handoff`` runs it again when its inputs change.
+Each SDC file holds one mode at one corner (``tmu_func_ss.sdc``, for example), so you time the level at SS with the SS file and the delivered SPEF. The project's own constraints count the port budgets from the mean clock arrival at the registers, through a procedure of the installed sign-off command that names the register nearest the mean as a reference pin. ``make handoff`` resolves them with ``flow/handoff_sdc.tcl``. For each mode and corner, an OpenROAD session reads the final layout with that corner alone, as sign-off does, evaluates the project's constraints once, and writes each budget as a plain ``set_input_delay`` or ``set_output_delay``. The delay includes the reference register's clock arrival at that corner, the late arrival in a ``-max`` budget and the early one in a ``-min`` budget, because the timer refers both inputs and outputs to the reference pin in that way. A comment above the budgets names the register and its two arrivals. The files set propagated clocks themselves and use no command outside SDC.
+
+The budgets are resolved for each corner on propagated clocks, because only that form reproduces the port timing of sign-off. An ideal-clock form would clock every register at one stated latency instead of at its own arrival, and the reference arrival itself moves with the corner. In the engine's ``func`` files, for example, ``clk`` reaches its reference register at 205.5 ps (late) at SS and at 120.7 ps at FF.
+
+``make handoff-sdc-check`` reads every hand-off SDC in a session that cannot source a file and knows no command outside SDC. It compares the worst setup and hold slack of every port with that of the project's constraints in the same kind of session, at SS, TT and FF in both modes, and fails on a difference over 1 ps. In run handoff-sdc-1, every port of both levels agreed within 0.001 ps. The figures below are the hand-off files' own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 22 22 18
+
+   * - Level
+     - Mode
+     - Ports timed
+     - Worst port setup at SS (ps)
+     - Worst port hold at FF (ps)
+     - Largest difference (ps)
+   * - ``tmu_engine``
+     - ``func``
+     - 295 of 303
+     - 32.1 (``evt_ready``)
+     - 16.7 (``ring_in_data[5]``)
+     - 0.001
+   * - ``tmu_engine``
+     - ``shift``
+     - 301 of 303
+     - 2761.4 (``scan_en``)
+     - 13.4 (``scan_in[4]``)
+     - 0.001
+   * - ``tmu``
+     - ``func``
+     - 409 of 423
+     - 62.8 (``evt_data[82]``)
+     - 23.8 (``post_data[34]``)
+     - 0.001
+   * - ``tmu``
+     - ``shift``
+     - 415 of 423
+     - 4287.8 (``scan_en``)
+     - 23.8 (``post_data[34]``)
+     - 0.001
+
+The ports without a timed path are the clocks, the ports held by case analysis in ``func`` and ``hdr_data[79:74]``, which drive nothing. The top's two resets have no hold check.
+
+Sign-off extracts parasitics of its own, which differ slightly from the delivered SPEF. In the same run, on the engine in ``func``, a file resolved from sign-off's extraction named the same reference registers as sign-off and gave its port slack within 0.001 ps at SS and FF, for every port whose worst path sign-off's report lists. The delivered file, timed on sign-off's extraction, was within 0.52 ps at SS and 0.46 ps at FF. The top was not compared with a sign-off run.
+
+Flat timing across both levels is reported by ``make flat-timing``, one report per corner and mode, and ``make handoff`` runs it again when its inputs change.
 
 ``make handoff`` stops when a committed pin order no longer matches its routed level (``make pins-check``), and when a placed cell other than a kit memory has no shapes in either GDS. In the GDS of the top the six memory masters stay empty, 32 placements in all, 28 of them inside the engines.
 

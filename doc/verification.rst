@@ -551,6 +551,15 @@ The figures below come from ``make clock-check`` on the layouts of commit bd1931
 
 The engine's mean register arrival is 188.4 ps for ``clk`` and 79.8 ps for ``ring_clk`` at SS, and 111.6 and 47.6 ps at FF. Every top register on an engine's data pins is clocked before that engine's registers, by 4.0 to 27.5 ps at SS. The top's memories are clocked about 15 ps after its latest register at SS. The bad case fails at ``skew clk`` with 29.2 ps against 10.7 ps. On the layouts of commit 82ad575 the same check failed at ``engine_offset u_engine0 clk`` (35.1 ps at SS), which the layouts of commit bd1931c no longer show.
 
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-sdc-check`` shows that each hand-off SDC file times every port of its level as the project's constraints do, at its corner. For each level, mode and corner it runs two OpenROAD sessions on the final DEF and SPEF. The first reads the project's constraints as sign-off does, with the budget procedure and propagated clocks. The second reads the hand-off file in a safe interpreter that has no ``source`` and knows only the SDC commands, so a file that still sources the procedure, or calls any other command, stops at its line. Each session writes the worst setup and hold slack of every port, taken over the paths that start at an input or end at an output. ``checks/handoff_sdc_compare.py`` then prints one table for each run, by port group, and fails when a port differs by more than 1 ps or is missing from either session. A port without a timed path (a clock, a port held by case analysis, or an input that drives nothing) must be without one in both sessions. The figures are given in Integration, section Hand-off views.
+
+The check has three bad cases. ``tests/cases/handoff_sdc_sourced.sdc`` still sources the procedure, and ``handoff_sdc_unknown.sdc`` calls ``mean_clock_arrival`` without it. Each must fail at reading, on the line that its expect file names. ``handoff_sdc_moved.tsv`` differs from ``handoff_sdc_project.tsv`` by 1.5 ps on one port and lacks another, and the comparison must fail on both.
+
+The sessions run 4 at a time with one thread each (``make -j 4 handoff-sdc-check``). In run handoff-sdc-1 a top session took about 6 minutes, most of it in one path search from each of the 278 inputs.
+
 Whole sign-off run
 ~~~~~~~~~~~~~~~~~~
 
@@ -565,3 +574,5 @@ Limits of these checks:
 * The four-state window opens when both resets are released, so outputs while the first reset is still asserted are not watched. Only two runs are made.
 * The clock check takes each engine's insertion delay from the engine's own session, in which the clock port has the driver of the constraints, and not from the engine inside the top. Flat timing (``make flat-timing``) reports the insertion delay of the flat tree.
 * The skew bound of the clock check is the project's choice, because the specification gives none.
+* The hand-off constraints check compares with the project's constraints timed on the delivered SPEF, not with sign-off's own run, which extracts parasitics of its own. A comparison with sign-off's run was made once, on the engine in ``func`` (Integration, section Hand-off views).
+* The hand-off SDC files were read by OpenROAD only. No other timer was tried.

@@ -227,6 +227,16 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 
      - 
      - layouts of that commit's build
+   * - handoff-sdc-1
+     - 84ca391
+     - both
+     - hand-off SDC check, PASS
+     - +32.1 / +62.8 (ports)
+     - 
+     - +16.7 / +23.8 (ports)
+     - 
+     - 
+     - layouts of that commit's build
 
 Records:
 
@@ -239,3 +249,4 @@ Records:
 * ``signoff_4.rst``: whole sign-off runs of both levels on the new grids, the engine's first SIGNOFF PASS.
 * ``make_signoff.rst``: ``make signoff`` from a clean checkout, and again after the record was brought up to date.
 * ``flat_timing_excerpts.rst``: flat timing of both levels with every engine instance judged against the engine's port budgets, and the hand-off's pin order and cell counts.
+* ``handoff_sdc.rst``: the hand-off SDC files with plain port budgets, their check against the project's constraints and a comparison with sign-off's timing of the engine.

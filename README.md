@@ -19,12 +19,12 @@ Closed:
 * Constraints of both levels in `func` and `shift`, sign-off configurations, synthesis, floorplan, power grid, scan, placement, clock tree, routing, a repair stage on the routed top, and GDS for both levels, with no router violation.
 * Static IR drop: 0.58% and 0.60% in the engine (limit 1.0%), 1.43% and 1.77% at the top (limit 2.0%), with the top fed from a bump lattice that `make bumps` writes from the routed DEF (runs/ir_grid.rst).
 * Hand-off views of both levels (`make handoff`) and `make signoff`, which rebuilds both levels and runs every check. From a clean checkout it rebuilt the layouts of run final-3 byte for byte, and at commit 30e0c46 it ended with 14 steps passed and the top's sign-off open on the goal alone (runs/make_signoff.rst).
-* The project's own checks: floorplan and scan targets, scan shift through every chain of the final netlists, four-state simulation, SLVT share, flat timing across both levels, the clock tree of each level and the bump feed points, each seen to fail on a bad input.
+* The project's own checks: floorplan and scan targets, scan shift through every chain of the final netlists, four-state simulation, SLVT share, flat timing across both levels, the clock tree of each level, the bump feed points and the hand-off SDC against the project's constraints, each seen to fail on a bad input.
+* Hand-off SDC files with the port budgets as plain delays, one for each mode and corner, generated on the final layouts. They need no sign-off command, and every port's slack matches the project's constraints within 0.001 ps (run handoff-sdc-1; Integration, section Hand-off views).
 
 Open:
 
 * The throughput limit of 3.0 cycles per header in the locked limits assumes 8 threads or more. With 6 threads the specification's target is 4.0, and the workload run measures 3.435. This keeps the top at SIGNOFF OPEN.
-* The hand-off SDC files source a procedure file of the installed sign-off command for their port budgets, so a user without it must rewrite the budgets as doc/integration.rst (Hand-off views) describes.
 * Weaknesses listed in doc/verification.rst: three engine mutants that no legal test can kill at the specified clock, the ring handshake's rules that hold only with a core clock faster than about 14 ns, equivalence with `golden_x: dont_care` because the engine's thread arrays are read by 3-bit indexes, and the pipeline model's 12-cycle requests.
 
 ## Targets and results
@@ -76,7 +76,8 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make floorplan-check` | the floorplan and scan targets on both placed levels, and the check's bad cases |
 | `make clock-check` | sinks, insertion delay and skew of every clock of both routed levels at SS and FF, the top's port registers against each engine's mean clock arrival, and the check's bad case |
 | `make bumps`, `make bumps-check` | the top's bump feed points in `signoff/tmu.bumps.toml` from its routed DEF, and the check that the committed file still matches |
-| `make handoff` | the views of both levels in `build/handoff/`: GDS with its cell count, LEF, Liberty at SS, TT and FF, final netlist, SPEF, the SDC of each mode and the pin order, and the flat timing reports, listed with their SHA-256 in `manifest.sha256` |
+| `make handoff` | the views of both levels in `build/handoff/`: GDS with its cell count, LEF, Liberty at SS, TT and FF, final netlist, SPEF, the SDC of each mode at SS, TT and FF and the pin order, and the flat timing reports, listed with their SHA-256 in `manifest.sha256` |
+| `make handoff-sdc-check` | every hand-off SDC read without the sign-off command, and the slack of each port against the project's constraints at SS, TT and FF, with the check's bad cases (20 to 23 minutes with `-j 4` in run handoff-sdc-1) |
 | `make signoff` | both levels rebuilt with their hand-off views, the whole sign-off run of the engine and then of the top, and every own check with its bad case, ending with one PASS, OPEN or FAIL line per step |
 | `make model` | the Murphi models of the ordering protocol (needs Debian's `rumur`, not in CI) |
 | `make pictures` | the layout pictures in `doc/` |
