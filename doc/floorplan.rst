@@ -497,6 +497,8 @@ Both levels continue from detailed placement through the same stage scripts, and
 
 The route check failed as intended on the top before the M6 covers of its grid were widened, with 48 M6 spacing violations at the pin edges of E1 and E3. On the grid of run final-3, with M7 straps every 5.4 um, the top's detailed route came out only 1.3 ps inside the setup limit, and the repair stage on the routed wires took it to +22.7 ps with no router violation.
 
+After the dispatcher's read-port change of commit cc3a218, the top's detailed route left 1,892 violations, 1,399 of them in the north strip between x = 230 and 240 um. Timing-driven placement had packed dispatcher registers there against the edge of E2, at about 69% of the strip's area against a target density of 55%, and most violations were end-of-line and short faults on M2 and M4 at the cells' pins. Routability-driven placement changed nothing, because the global route showed no overflow. The top's target density is now 50%, and its route closed with no violation (run final-4).
+
 The tree builder would put the memories on a tree of their own, clocked well before the registers. Their clock pins are therefore taken off the clock nets while the tree is built. Each memory then gets a ``BUFx12f`` leaf buffer of its own, placed at the nearest register on the same clock (at most 9 um away) and driven by the net that drives that register's leaf buffer, so the memory is clocked at the same depth as the register. A memory clock pin loads a net like 50 register clock pins (25 fF), and hanging it on a register leaf raised the slew at that leaf's registers to 62 ps at TT, over the limit of 60 ps. At the top, the engines stay on the tree as sinks, and the tree balances the insertion delay from their timing models against the top's own registers. The engines' clock pins are thus reached about 200 ps before the top's registers.
 
 The memories have no layout in the kit, so their cells stay empty in the GDS. The ports' pin shapes, which come on datatype 251, are also drawn as metal (datatype 0), so that a wire of the level above that ends on a pin meets metal.
