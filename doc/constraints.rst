@@ -220,7 +220,7 @@ Budgets at the top
 
 The engine is closed against its budgets alone. ``make flat-timing`` checks that the top keeps to them, on the routed top with the four routed engines timed flat (both netlists, and the SPEF of each engine read under its instance). Setup is judged at SS and hold at FF, in both modes, for every engine pin and every instance. The budgets are read from the engine's SDC of the mode, so the figures are compared with exactly the numbers that the engine was closed with.
 
-Each instance has its own reference M, its mean clock arrival on the budget's clock. M is the mean, over the instance's rising-edge registers (memories and clock gates left out), of the midpoint between the early and the late clock arrival at the register, measured from the clock's edge at the top's port. This is the reference that ``at_mean_arrival`` gives the engine's own constraints, carried over into the top. At SS, M of ``clk`` lies between 341.3 ps (E0) and 347.9 ps (E3).
+Each instance has its own reference M, its mean clock arrival on the budget's clock. M is the mean, over the instance's rising-edge registers (memories and clock gates left out), of the midpoint between the early and the late clock arrival at the register, measured from the clock's edge at the top's port. This is the reference that ``at_mean_arrival`` gives the engine's own constraints, carried over into the top. In run flat-final-4, M of ``clk`` at SS lies between 342.7 ps (E2) and 349.2 ps (E0).
 
 The top-side figure of a pin is defined below. All times are the flat timer's, with the launch at the rising edge of the budget's clock at time 0. T is the capture edge (1066.7 ps on ``clk`` in ``func``, 0 for hold), and U is the engine's own uncertainty (32 ps for setup, 8 ps for hold).
 
@@ -257,9 +257,9 @@ The check fails (``FAIL budget GROUP``) when any instance exceeds a budget. It a
 * In ``func``, ``scan_out`` has the nominal budget of 100 ps only. At the top its path runs into the next engine's scan data pin, which ``scan_en`` deselects in this mode, or to the top's ``scan_out``, which has the same nominal budget. Its figures are listed and marked as not judged, and ``shift`` judges the scan ports against 6500 ps.
 * ``evt_data[4]``, ``evt_data[5]`` and ``rel_next`` of every engine drive nothing at the top, so no path crosses them.
 
-The bad case ``tests/cases/flat_tight_budget.sdc`` cuts the dispatch budgets to 100 ps. ``make flat-budget-case`` runs it (``make flat-timing`` runs it first) and passes only when the check fails at ``budget disp``. It fails on all four instances' dispatch inputs, with 188.6 to 221.2 ps against 100 ps, and on the dispatch outputs of E1 and E2.
+The bad case ``tests/cases/flat_tight_budget.sdc`` cuts the dispatch budgets to 100 ps. ``make flat-budget-case`` runs it (``make flat-timing`` runs it first) and passes only when the check fails at ``budget disp``. On the layouts of run flat-final-4 it fails on the dispatch inputs of all four instances, with 162.0 to 232.8 ps against 100 ps. The dispatch outputs now stay within the cut budget (75.1 ps at most), while on the older layouts of run flat-budgets-1 those of E1 and E2 failed too.
 
-The figures below come from run flat-budgets-1, on the layouts of the build of commit 8145506, whose report lines stand in the run record *Flat timing excerpts*. The worst instance of each group is named with its pin.
+The figures below come from run flat-final-4, on the routed engine and top of run final-4 (commit ce147d8). Its report lines stand in the run record *Flat timing excerpts*. The worst instance of each group is named with its pin.
 
 .. list-table:: Top-side figures in ``func`` (ps)
    :header-rows: 1
@@ -275,78 +275,78 @@ The figures below come from run flat-budgets-1, on the layouts of the build of c
      - Set by
    * - ``disp_*``
      - in
-     - 221.2
+     - 232.8
      - 690
-     - E3, ``disp_thread[0]``
-     - 11.0
+     - E2, ``disp_data[61]``
+     - 15.9
      - 0
-     - E3, ``disp_data[88]``
+     - E0, ``disp_data[65]``
    * - ``disp_ready``
      - out
-     - 147.2
+     - 75.1
      - 690
-     - E1
-     - 10.6
+     - E0
+     - 0.4
      - -40
-     - E3
+     - E2
    * - ``evt_ready``
      - in
-     - 542.2
+     - 519.4
      - 690
-     - E0
-     - 77.8
-     - 0
      - E3
+     - 33.0
+     - 0
+     - E0
    * - ``evt_valid``, ``evt_data``
      - out
-     - 301.9
+     - 581.3
      - 690
-     - E2, ``evt_data[94]``
-     - -13.0
+     - E3, ``evt_data[126]``
+     - -6.7
      - -40
-     - E1, ``evt_data[110]``
+     - E3, ``evt_data[59]``
    * - ``rel_*``
      - out
-     - 272.0
+     - 265.9
      - 690
      - E2, ``rel_thread[1]``
-     - 4.6
+     - -6.3
      - -40
-     - E1, ``rel_thread[2]``
+     - E2, ``rel_valid``
    * - ``rst_n``
      - in
-     - 173.5
+     - 235.2
      - 350
-     - E3
-     - 22.0
-     - 0
      - E0
+     - 41.4
+     - 0
+     - E1
    * - ``ring_rst_n``, ``ring_in_*``
      - in
-     - 527.4
+     - 476.2
      - 6500
-     - E3, ``ring_rst_n``
-     - 50.4
+     - E2, ``ring_in_data[1]``
+     - 43.6
      - 0
-     - E0, ``ring_in_data[0]``
+     - E0, ``ring_in_valid``
    * - ``ring_out_*``
      - out
-     - 1197.1
+     - 1287.2
      - 6500
      - E3, ``ring_out_valid``
-     - 98.3
+     - 94.9
      - -40
-     - E2, ``ring_out_valid``
+     - E2, ``ring_out_data[5]``
    * - ``scan_out`` (not judged)
      - out
-     - 927.3
+     - 889.5
      - 100
      - E3, ``scan_out[4]``
-     - 107.7
+     - 110.8
      - 0
-     - E2, ``scan_out[1]``
+     - E2, ``scan_out[4]``
 
-The event ready input is the tightest for setup, with 147.8 ps to spare at E0, and the dispatch inputs are the tightest for hold, with 11.0 ps to spare at E3. The hold bounds of the dispatch pins are thus set by a far engine, and not by the near ones as estimated above. The nominal ``scan_out`` budget is exceeded by up to 827.3 ps, which is not judged for the reason given above.
+The event outputs are the tightest for setup, with 108.7 ps to spare at E3, and ``rst_n`` follows with 114.8 ps at E0. The dispatch inputs are the tightest for hold, with 15.9 ps to spare at E0. The hold bounds of the dispatch pins are thus set by a far engine, and not by the near ones as estimated above. The nominal ``scan_out`` budget is exceeded by up to 789.5 ps, which is not judged for the reason given above.
 
 .. list-table:: Top-side figures of the scan ports in ``shift`` (ps)
    :header-rows: 1
@@ -362,20 +362,20 @@ The event ready input is the tightest for setup, with 147.8 ps to spare at E0, a
      - Set by
    * - ``scan_in``, ``scan_en``
      - in
-     - 5130.6
+     - 5058.8
      - 6500
      - E0, ``scan_en``
-     - 71.0
+     - 56.1
      - 0
      - E0, ``scan_in[4]``
    * - ``scan_out``
      - out
-     - 4827.3
+     - 4789.4
      - 6500
      - E3, ``scan_out[4]``
-     - 107.7
+     - 110.8
      - -40
-     - E2, ``scan_out[1]``
+     - E2, ``scan_out[4]``
 
 In ``shift`` the functional ports carry the same paths as in ``func`` and show the same figures, against 6500 ps for setup. ``scan_en`` reaches the engines late because the top's own budget on its ``scan_en`` port is 4000 ps, and the top's ``scan_en`` tree adds about 1.1 ns to the engine pins at SS.
 

@@ -1,12 +1,60 @@
 Integration
 ===========
 
-You receive ``tmu`` as one hardened block with its four engines inside. ``THREADS`` is fixed at 6 in the delivered views, and the block has no other parameter. The ports, their protocols and the registers are specified in :doc:`interface`.
+You receive ``tmu`` as one hardened block with its four engine partitions inside. ``THREADS`` is fixed at 6 in the delivered views, and the block has no other parameter. The ports, their protocols and the registers are specified in the Interface document.
 
-Instantiation
--------------
+Instantiation and outline
+-------------------------
 
-Place ``tmu`` as a hard macro from its LEF view and time it with its Liberty views. Headers come from the packet parser on the west edge, postings from the host command queue and events to host DMA on the east edge, and the configuration ring enters and leaves on the north edge. Clocks, resets and scan are on the south edge.
+Place ``tmu`` as a hard macro from its abstract (LEF) and time it with its Liberty views and the hand-off constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Die
+     - 422.712 x 210.6 um (89,023 um2)
+   * - Engine partition
+     - 90.288 x 195.48 um, four instances, E0 and E1 at R0, E2 and E3 at MY
+   * - Signal routing
+     - M1 to M7
+   * - Supply
+     - M8 and M9 mesh under the bumps
+   * - Abstract
+     - Every layer blocked over the whole die, supply pins on the M9 straps under the bumps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 12 10 36
+
+   * - Pins
+     - Edge
+     - Layer
+     - Connects to
+   * - ``hdr_*``
+     - west
+     - M6
+     - Packet parser
+   * - ``post_*``
+     - east
+     - M6
+     - Host command queue
+   * - ``evt_*``
+     - east
+     - M6
+     - Host DMA
+   * - ``ring_in_*``, ``ring_out_*``
+     - north
+     - M5
+     - Configuration ring
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_*``
+     - south
+     - M5
+     - Clocks, resets and test
+
+The header, posting and event pins sit on M6 inside the bands that the engines leave free, so their wires inside the block cross E0 or E3 on the free tracks. The ring pins lie above the top column and the clock, reset and scan pins below it. The place of every pin is given in the pin order files of the hand-off, ``tmu/tmu.pins.csv`` for the block and ``engine/tmu_engine.pins.csv`` for the partition. Each row holds a pin's direction, layer, edge, place along the edge and centre, and each edge is counted from its west or south end. The Floorplan document gives the same order by group (sections Pins and Top pins).
 
 .. code-block:: verilog
 
@@ -40,35 +88,62 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 60
+   :widths: 14 22 12 20 32
 
    * - Clock
-     - Frequency
+     - ``func``
+     - ``shift``
+     - Uncertainty, setup / hold
      - Source
    * - ``clk``
-     - 937.5 MHz in ``func``, 100 MHz in ``shift``
-     - The NIC core clock in ``func``, the scan clock in ``shift``
+     - 1066.7 ps (937.5 MHz)
+     - 10 ns
+     - 32 / 8 ps
+     - NIC core clock, scan clock in ``shift``
    * - ``ring_clk``
-     - 100 MHz in both modes
-     - The chip's configuration clock in ``func``, the scan clock in ``shift``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - 32 / 8 ps
+     - Configuration clock, scan clock in ``shift``
 
-The block assumes no phase relation between ``clk`` and ``ring_clk``, and all crossings between them are inside it. The ring ports are timed against ``ring_clk`` at the block's pin. If your ring clock is divided from a faster clock, bring the divided clock itself to ``ring_clk`` and time the ring data against it. The port budgets are referred to the mean clock arrival at the block's clock pins, and the block's own insertion delay is in its Liberty views.
+Setup is closed at SS and hold at SS and FF, with the uncertainties above. The constraints model no jitter of your clocks apart from these uncertainties.
+
+The block assumes no phase relation between ``clk`` and ``ring_clk``, and every crossing between them is inside it, either a two-flop synchronizer or data held under a synchronized handshake. If your ring clock is divided from a faster clock, bring the divided clock itself to ``ring_clk`` and time the ring data against it.
+
+Each clock has its own tree inside the block. The port budgets count from the mean clock arrival at the block's registers, so a register of yours that is clocked at that same arrival gets the whole budget, and any skew between the two counts against it. The Liberty views contain the block's insertion delay, and the flat figures are listed under `Measured figures`_.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously, because each is synchronized inside the block. Both clocks must run during a reset. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously, because each is synchronized inside the block. Both clocks must run during a reset.
 
-At power-on, assert both resets, start both clocks, and release the resets in either order. The ring reset leaves all engines halted, so both request ports stay not ready until bring-up has cleared halt.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 46 24
 
-A core reset alone empties all lists and drops all requests and events inside the block. The program and the halt bits survive, so the block returns to service by itself once the engines have cleared their lists (a little over 256 ``clk`` cycles). The host must treat every receive that it had posted, and every message that was held unexpected, as lost. A posting that was cut in two by the reset is realigned by the block, as described in :doc:`interface`.
+   * - Reset
+     - Hold low for
+     - Alone, it
+     - Kept
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Empties every list, both pools of each engine and every overflow flag and armed bit, and drops every request and event in the block, a half-received posting included. ``hdr_ready`` and ``post_ready`` fall one cycle before the logic enters reset and rise again once every engine has cleared its lists, a little over 256 ``clk`` cycles after the reset ends.
+     - Program, halt bits, frames on the ring
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Drops any frame in flight and sets the halt bit of every engine. The engines finish the requests they hold, and both request ports then stay not ready. The ring takes frames again 4 ``ring_clk`` cycles after ``ring_rst_n`` rises.
+     - Lists, program, requests and events
 
-A ring reset alone drops any frame in flight and sets the halt bit of all four engines. The engines finish the requests they hold, and the request ports then stay not ready. The lists and the program survive, so you only need to clear halt again (step 4 of the bring-up below).
+At power-on, assert both resets, start both clocks, and release the resets in either order. The ring reset leaves every engine halted, so both request ports stay not ready until bring-up has cleared halt.
+
+After a core reset alone, the block returns to service by itself. The host must treat every receive that it had posted, and every message that was held unexpected, as lost. A posting that the reset cut in two is realigned by the block, as the Interface document describes. A ring access to a core-clock register that meets a core reset is refused (status bit 1), and you repeat it once the core is running.
+
+After a ring reset alone, you only need to clear halt again (step 4 of the bring-up below).
 
 Bring-up
 --------
 
-Bring the block into service over the configuration ring:
+Bring the block into service over the configuration ring, with ``clk`` running at its specified 937.5 MHz (see `Known limits`_):
 
 #. Reset both domains as above.
 #. Load the program into all four engines with 256 broadcast writes (node 7) to addresses 0x0000 to 0x00FF. Each returning frame must have status bit 0 set and bit 1 clear.
@@ -76,7 +151,7 @@ Bring the block into service over the configuration ring:
 #. Clear halt with a broadcast write of 0 to the control register (address 0x0100).
 #. Read the top status register (node 0, address 0x0001) until bits [3:0] are all set. ``hdr_ready`` and ``post_ready`` then rise, and you can send requests.
 
-A broadcast write is the following frame, sent on 12 consecutive ``ring_clk`` cycles with ``ring_in_valid`` high.
+A broadcast write is the following frame, sent on 12 consecutive ``ring_clk`` cycles with ``ring_in_valid`` high. It comes back at ``ring_out`` 6 ``ring_clk`` cycles later with its status filled in.
 
 .. list-table::
    :header-rows: 1
@@ -95,22 +170,95 @@ A broadcast write is the following frame, sent on 12 consecutive ``ring_clk`` cy
    * - 11
      - 0
 
-With one idle cycle between frames, a frame takes 13 ``ring_clk`` cycles, so the program load takes 256 x 13 x 10 ns, about 33 us. The program image and its format are described in :doc:`engine`.
+With one idle cycle between frames, a frame takes 13 ``ring_clk`` cycles, so the program load takes 256 x 13 x 10 ns, about 33 us. The program image and its format are described in the Engine document.
 
-Overflow recovery
------------------
-
-A header overflow or posting overflow event (type 5 or 6) means that the list's flag is set and that the host must now match that list in software. To give the list back to the block, the host driver sends two requests on the posting port, each as two beats with the second beat empty:
-
-#. Arm (operation 1) for the list, and wait for the armed event.
-#. Once the software queues of the list are empty, clear (operation 2).
-
-A cleared event ends the recovery. A clear refused event means that a request on the list went unstored after the arm. The host then takes the overflow events that came in between into software and starts again from the arm. Arm and clear are ordered with the list's headers and postings, so no request can slip between the software path and the block. The overflow state of every list can also be read over the ring (engine registers 0x0200 to 0x02FF) for debug.
+Overflow recovery is the host driver's task on the posting port (Interface, section Order and collisions). The overflow state of every list can also be read over the ring for debug (engine registers 0x0200 to 0x02FF).
 
 Port timing
 -----------
 
-The block is closed against the port budgets of its constraints, for each port in each mode, with the drivers and loads assumed at the pins. The figures are given in :doc:`constraints`. Your side must meet the complementary budget, measured from the same mean clock arrival. Hold is closed at SS and FF. ``rst_n`` and ``ring_rst_n`` need only a bounded delay, because they are synchronized inside.
+Each budget below is the time that your side of the pin may use. An input budget is the latest arrival of your data at the pin, and an output budget is the time your side may take from the pin to your register, setup included. Both are counted from the mean clock arrival at the block's registers, at the corner being timed. Every minimum delay is 0. Apart from the nominal ``scan_out`` budget in ``func``, the budgets are the specification's, and the block's sign-off configuration holds its constraints to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 14 23 23
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - ``hdr_valid``, ``hdr_data``
+     - in
+     - ``clk``
+     - 430
+     - 4000
+   * - ``hdr_ready``
+     - out
+     - ``clk``
+     - 480
+     - 4000
+   * - ``post_valid``, ``post_data``
+     - in
+     - ``clk``
+     - 530
+     - 4000
+   * - ``post_ready``
+     - out
+     - ``clk``
+     - 530
+     - 4000
+   * - ``evt_valid``, ``evt_data``
+     - out
+     - ``clk``
+     - 560
+     - 4000
+   * - ``evt_ready``
+     - in
+     - ``clk``
+     - 480
+     - 4000
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - ``ring_clk``
+     - 4000
+     - 4000
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - ``ring_clk``
+     - 4000
+     - 4000
+   * - ``scan_en``
+     - in
+     - both
+     - held at 0
+     - 4000 on each clock
+   * - ``scan_in[3:0]``, ``scan_in[4]``
+     - in
+     - ``clk``, ``ring_clk``
+     - held at 0
+     - 4000
+   * - ``scan_out[3:0]``, ``scan_out[4]``
+     - out
+     - ``clk``, ``ring_clk``
+     - 100, nominal
+     - 4000
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - none
+     - at most 1066.7 inside, no hold check
+     - at most 10000 inside, no hold check
+
+The tester reads ``scan_out`` only while shifting, so in ``func`` it keeps a nominal budget and stays timed without an exception. The resets are asynchronous and need no budget on your side. Inside the block, each one's path from the pin to its synchronizer is bounded to one period of ``clk`` in the mode.
+
+The project's constraints take the reference arrival from a procedure of the installed sign-off command. The hand-off SDC files give the same budgets as plain delays, one file for each mode and corner, with the reference register's clock arrival at that corner already added (see `Hand-off views`_). Use the file of the corner that you time, because the arrival, and with it every delay, moves with the corner.
+
+Engine budgets
+--------------
+
+Each engine partition is closed on its own against budgets at its boundary, counted from its own mean register arrival in the same way. The top gets 690 ps on every functional engine port, about 65% of the period, and 350 ps on the engine's ``rst_n``, which leaves the engine most of the period for its reset tree. The ring ports have 6500 ps, and in ``shift`` every engine port has 6500 ps. The minimum delays are 0 on inputs and -40 ps on outputs.
+
+One set of budgets serves all four instances. The flat timing of the top with its four routed engines judges every pin of every instance against that set, setup at SS and hold at FF in both modes, and in run flat-final-4 every instance kept every judged budget. The Constraints document lists the figure of each pin group with the instance that sets it (section Budgets at the top), and the least spare is given under `Measured figures`_. You need these budgets only if you time an engine on its own views.
 
 Scan
 ----
@@ -132,7 +280,30 @@ Scan
      - ``ring_clk``
      - Top segment 4, then chain 4 of engines 0, 1, 2 and 3
 
-Drive ``scan_en`` high to shift and low for capture and for functional operation. Shift runs at 100 MHz on both clocks. ``scan_en`` also enables every clock gate in the block, so gated state shifts with the rest. In ``func``, hold ``scan_en`` low. The chain lengths are those of the delivered netlist.
+Drive ``scan_en`` high to shift and low for capture and for functional operation. Shift runs at 100 MHz on both clocks. ``scan_en`` also enables every clock gate in the block, so gated state shifts with the rest. In ``func``, hold ``scan_en`` low. Every scan flop inverts, and the chain lengths are those of the delivered netlist.
+
+Power and bumps
+---------------
+
+The block is fed from 16 um bumps over its M8 and M9 mesh. VDD and VSS bumps alternate on a 21.6 um lattice turned by 45 degrees, so each rail has a bump every 43.2 um in x and y (45 VDD and 40 VSS bumps on the die). ``signoff/tmu.bumps.toml`` lists the feed points that sign-off uses, and the Floorplan document describes the mesh (section Top power grid).
+
+The static IR-drop limit is 3% per rail, and the drops of the two levels add. The limit is split between the levels as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Level
+     - Share
+     - Path
+   * - Engine
+     - 1.0%
+     - From its M6 pins to its cells
+   * - Top
+     - 2.0%
+     - From the bump feed points through the M8 and M9 mesh to the engine pins and the top's cells
+
+The drop on your side of the bumps is outside this limit. For IR analysis each of the 32 SRAM macros is taken at 4 mW, which is 28 mW for the seven macros of each engine and 16 mW for the four in the top, 128 mW in all. The measured drops and the power at the sustained workload are listed under `Measured figures`_.
 
 Hand-off views
 --------------
@@ -174,11 +345,13 @@ Hand-off views
      - Reports of the top timed with its engines flat, in ``flat/``: the worst setup and hold paths (``paths``), the worst path through each group of each engine's pins (``engine_ports``) and each engine's pins against its budgets (``budgets``)
      - ``func`` and ``shift``, each at SS and FF
 
+The final stage of each level writes the netlist and the SPEF from the routed database. A views stage writes the abstract and one Liberty model per corner from the same database with extracted wires, each corner in a session of its own. The top's models are written with the engines as their own models, so timing through them is an estimate beside the flat reports. The GDS is the final DEF with the kit's cell layouts, and at the top the engine's GDS, merged in, and ``checks/gds_cells.py`` counts its cells. The pin order is read from the routed DEF by ``flow/pin_order.py``, and the flat reports come from ``make flat-timing``.
+
 Each SDC file holds one mode at one corner (``tmu_func_ss.sdc``, for example), so you time the level at SS with the SS file and the delivered SPEF. The project's own constraints count the port budgets from the mean clock arrival at the registers, through a procedure of the installed sign-off command that names the register nearest the mean as a reference pin. ``make handoff`` resolves them with ``flow/handoff_sdc.tcl``. For each mode and corner, an OpenROAD session reads the final layout with that corner alone, as sign-off does, evaluates the project's constraints once, and writes each budget as a plain ``set_input_delay`` or ``set_output_delay``. The delay includes the reference register's clock arrival at that corner, the late arrival in a ``-max`` budget and the early one in a ``-min`` budget, because the timer refers both inputs and outputs to the reference pin in that way. A comment above the budgets names the register and its two arrivals. The files set propagated clocks themselves and use no command outside SDC.
 
-The budgets are resolved for each corner on propagated clocks, because only that form reproduces the port timing of sign-off. An ideal-clock form would clock every register at one stated latency instead of at its own arrival, and the reference arrival itself moves with the corner. In the engine's ``func`` files, for example, ``clk`` reaches its reference register at 205.5 ps (late) at SS and at 120.7 ps at FF.
+The budgets are resolved for each corner on propagated clocks, because only that form reproduces the port timing of sign-off. An ideal-clock form would clock every register at one stated latency instead of at its own arrival, and the reference arrival itself moves with the corner. In run handoff-sdc-1, for example, the engine's ``func`` files had ``clk`` reach the reference register at 205.5 ps (late) at SS and at 120.7 ps at FF.
 
-``make handoff-sdc-check`` reads every hand-off SDC in a session that cannot source a file and knows no command outside SDC. It compares the worst setup and hold slack of every port with that of the project's constraints in the same kind of session, at SS, TT and FF in both modes, and fails on a difference over 1 ps. In run handoff-sdc-1, every port of both levels agreed within 0.001 ps. The figures below are the hand-off files' own.
+``make handoff-sdc-check`` reads every hand-off SDC in a session that cannot source a file and knows no command outside SDC. It compares the worst setup and hold slack of every port with that of the project's constraints in the same kind of session, at SS, TT and FF in both modes, and fails on a difference over 1 ps. Run handoff-sdc-1 was made on the layouts of the build at commit 84ca391, before run final-4, and every port of both levels agreed within 0.001 ps. The figures below are the hand-off files' own. The top's rows time the engines on their own models, so their slacks are estimates, while the agreement between the two files does not depend on that.
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +396,60 @@ Flat timing across both levels is reported by ``make flat-timing``, one report p
 
 ``make handoff`` stops when a committed pin order no longer matches its routed level (``make pins-check``), and when a placed cell other than a kit memory has no shapes in either GDS. In the GDS of the top the six memory masters stay empty, 32 placements in all, 28 of them inside the engines.
 
-Power and bumps
----------------
+Measured figures
+----------------
 
-The block is fed from 16 um bumps over its M8 and M9 mesh. VDD and VSS bumps alternate on a 21.6 um lattice turned by 45 degrees, so each rail has a bump every 43.2 um in x and y (45 VDD and 40 VSS bumps on the die). ``signoff/tmu.bumps.toml`` lists the feed points that sign-off uses, and :doc:`floorplan` describes the mesh.
+Each figure names the run that made it. The flat timing comes from the routed layouts of run final-4 (commit ce147d8). Power and IR drop come from the sign-off runs signoff-4 and signoff-5, which were made on the earlier layouts of run final-3 (commit bd1931c).
 
-For IR analysis, take each of the 32 SRAM macros at 4 mW, which is 28 mW for the seven macros of each engine and 16 mW for the four in the top, 128 mW in all. The block's static IR-drop limit is 3% per rail, shared as 1.0% inside each engine and 2.0% in the top, from the M8 and M9 mesh to the cells. The drop on the chip's side of the block's supply connections is outside this limit. The power of the sustained workload run is in the runs record (run signoff-4).
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 14 16
+
+   * - Figure
+     - Value
+     - Run
+     - Basis
+   * - Setup WNS, flat, at SS
+     - +23.4 ps in ``func``, +4066.3 ps in ``shift``
+     - flat-final-4
+     - measured
+   * - Hold WNS, flat
+     - +22.2 ps at SS and +10.0 ps at FF, in both modes
+     - flat-final-4
+     - measured
+   * - Mean clock arrival at the registers, from which the port budgets count
+     - ``clk`` 345.8 ps at SS and 208.9 ps at FF, ``ring_clk`` 251.6 ps and 157.3 ps
+     - flat-final-4
+     - measured
+   * - Clock insertion delay over every sink of the flat block
+     - ``clk`` 309.3 to 413.2 ps at SS and 183.4 to 251.8 ps at FF, ``ring_clk`` 230.0 to 282.4 ps and 142.7 to 182.8 ps
+     - flat-final-4
+     - measured
+   * - Least setup spare on an engine budget, SS
+     - 108.7 ps, ``evt_data[126]`` of E3 (581.3 of 690 ps)
+     - flat-final-4
+     - measured
+   * - Least hold spare on an engine budget, FF
+     - 15.9 ps, ``disp_data[65]`` of E0 (against 0 ps)
+     - flat-final-4
+     - measured
+   * - Static IR drop, VDD / VSS
+     - Engine 0.58% / 0.60%, top 1.43% / 1.77%
+     - signoff-4
+     - estimate, with the SRAMs at 4 mW and, at the top, the engines as abstracts
+   * - Power at the sustained workload
+     - 304.0 mW for the block, 60.8 mW in the engine's own run with 51.7 mW in its SRAMs
+     - signoff-4, signoff-5
+     - estimate, on the SRAMs' typical-only models
+
+The flat figures come from the routed netlists and SPEF of both levels. Their worst paths run between registers. The paths to and from the memories are timed on the memories' typical-only views with a 10% derate, so they are estimates.
+
+Known limits
+------------
+
+* The kit's memories have no layout, so their cells are empty in the GDS. Their timing views are typical only, so every figure that rests on them, or on the abstract of a level, is an estimate.
+* Three mutants of the engine survive sign-off's mutant run and are argued to change no port at the specified clock. One inverts an outcome bit of an append that no instruction reads, a premise that the testbench's append-phase monitor checks. Two keep the ring node's acknowledge-low flag set, which matters only with a core clock period above about 14 ns. A fourth survivor, the stop value of the ring node's byte counter, changes no port at any clock (Verification, section Not covered).
+* The ring handshake between the ring node and the core holds only with a core clock period below about 14 ns. The slow-core run is kept as a listed miss, because with ``clk`` slowed to 26.4 to 36 ns some engine reads over the ring returned the word of the read before (``make bench-slow-core``, Verification, section Listed misses). The specification gives ``clk`` only at 937.5 MHz.
+* The cycle-by-cycle model of the ordering protocol was checked with one thread per engine and requests of 12 cycles at the shortest, against 32 for a header or a posting in the design, and without arm, clear and the engine queue. It reached no hand-over through a wait-buffer read (Ordering protocol models, section What the models leave out).
+* No proof bounds how many slow header hand-overs meet at the wait buffer's read port. The RTL assertion of the 8-cycle hand-over limit and the testbench's hand-over cases are the cover (Verification, section Monitors).
+* The slow hand-over of a posting has no bound, because header refills go ahead of it at the read port (Specification, section Slow hand-over).

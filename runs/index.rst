@@ -237,6 +237,36 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 
      - 
      - layouts of that commit's build
+   * - signoff-5
+     - 20147e0
+     - both
+     - whole sign-off on the revised limits, engine PASS, top PASS
+     - +30.8 / +36.7
+     - 0
+     - +9.0 / +13.6
+     - 0
+     - 0
+     - same layouts as final-3
+   * - final-4
+     - ce147d8
+     - tmu
+     - GDS after the hand-over fix, top density 50%
+     - +55.0
+     - 0
+     - +12.1
+     - 0
+     - 0 (1,892 at density 55%)
+     - 79,545 um2, 89%
+   * - flat-final-4
+     - ce147d8
+     - both
+     - flat timing with the engine budgets, PASS
+     - +23.4
+     - 0
+     - +10.0
+     - 
+     - 
+     - layouts of final-4
 
 Records:
 
@@ -250,3 +280,5 @@ Records:
 * ``make_signoff.rst``: ``make signoff`` from a clean checkout, and again after the record was brought up to date.
 * ``flat_timing_excerpts.rst``: flat timing of both levels with every engine instance judged against the engine's port budgets, and the hand-off's pin order and cell counts.
 * ``handoff_sdc.rst``: the hand-off SDC files with plain port budgets, their check against the project's constraints and a comparison with sign-off's timing of the engine.
+* ``signoff_5.rst``: whole sign-off of both levels on the revised limits, before the hand-over fix.
+* ``final_4.rst``: the dispatcher's read-port order for slow hand-overs, found by the 24-thread hand-over run, and the top's placement density that routed the new netlist.
