@@ -67,6 +67,11 @@ run_signoff engine
 run_signoff tmu
 
 # Run the project's own checks and their bad cases
+run_target bench bench
+run_target bench-monitor-bad-cases bench-monitor-bad-cases
+run_target bench-handovers bench-handovers
+run_target model model
+run_target pins-check pins-check
 run_target floorplan-check floorplan-check
 run_target scan-check scan-check
 run_target scan-check-bad-case scan-check-bad-case
@@ -76,7 +81,7 @@ run_target slvt-check slvt-check
 run_target slvt-check-bad-case slvt-check-bad-case
 run_target flat-timing flat-timing
 run_target clock-check clock-check
-run_target handoff-sdc-check -j 4 handoff-sdc-check
+run_target handoff-sdc-check -j 8 handoff-sdc-check
 run_target excepted-endpoints excepted-endpoints
 run_target bumps-check bumps-check
 

@@ -267,6 +267,16 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 
      - 
      - layouts of final-4
+   * - signoff-6
+     - ce147d8
+     - tmu
+     - whole sign-off with --record, PASS (engine: --release at b0ad9af, PASS)
+     - +67.3
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - layouts of final-4
 
 Records:
 
@@ -282,3 +292,4 @@ Records:
 * ``handoff_sdc.rst``: the hand-off SDC files with plain port budgets, their check against the project's constraints and a comparison with sign-off's timing of the engine.
 * ``signoff_5.rst``: whole sign-off of both levels on the revised limits, before the hand-over fix.
 * ``final_4.rst``: the dispatcher's read-port order for slow hand-overs, found by the 24-thread hand-over run, and the top's placement density that routed the new netlist.
+* ``signoff_6.rst``: whole sign-off of the top of run final-4, which renewed the record.

@@ -26,16 +26,16 @@ tmu,bench_steady_cycles,8240
 tmu,bench_steady_end_ns,14519.5
 tmu,bench_steady_headers,2399
 tmu,bench_steady_start_ns,5735.6
-tmu,cell_area_um2,7407.43
+tmu,cell_area_um2,7673.19
 tmu,core_area_um2,89023.1
 tmu,die_area_um2,89023.1
 tmu,excepted_endpoints,15504
 tmu,exceptions,14
-tmu,hold_slack_ns,0.013603
+tmu,hold_slack_ns,0.011711
 tmu,max_delays_ns,11.0667
 tmu,period_ns,1.0667
-tmu,power_mw,304.021
-tmu,setup_slack_ns,0.036717
-tmu,synth_cells,31192
+tmu,power_mw,304.506
+tmu,setup_slack_ns,0.067281
+tmu,synth_cells,31179
 tmu,timed_endpoints,40693
-tmu,wire_length_um,560898
+tmu,wire_length_um,578635
