@@ -351,7 +351,7 @@ Each SDC file holds one mode at one corner (``tmu_func_ss.sdc``, for example), s
 
 The budgets are resolved for each corner on propagated clocks, because only that form reproduces the port timing of sign-off. An ideal-clock form would clock every register at one stated latency instead of at its own arrival, and the reference arrival itself moves with the corner. In run handoff-sdc-1, for example, the engine's ``func`` files had ``clk`` reach the reference register at 205.5 ps (late) at SS and at 120.7 ps at FF.
 
-``make handoff-sdc-check`` reads every hand-off SDC in a session that cannot source a file and knows no command outside SDC. It compares the worst setup and hold slack of every port with that of the project's constraints in the same kind of session, at SS, TT and FF in both modes, and fails on a difference over 1 ps. Run handoff-sdc-1 was made on the layouts of the build at commit 84ca391, before run final-4, and every port of both levels agreed within 0.001 ps. The figures below are the hand-off files' own. The top's rows time the engines on their own models, so their slacks are estimates, while the agreement between the two files does not depend on that.
+``make handoff-sdc-check`` reads every hand-off SDC in a session that cannot source a file and knows no command outside SDC. It compares the worst setup and hold slack of every port with that of the project's constraints in the same kind of session, at SS, TT and FF in both modes, and fails on a difference over 1 ps. Run handoff-sdc-1 was made on the layouts of the build at commit 84ca391, before run final-4, and every port of both levels agreed within 0.001 ps. The release run make-signoff-3 ran the check again on the release layouts, with the same result in all 12 sessions. The figures below are the hand-off files' own. The top's rows time the engines on their own models, so their slacks are estimates, while the agreement between the two files does not depend on that.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +399,7 @@ Flat timing across both levels is reported by ``make flat-timing``, one report p
 Measured figures
 ----------------
 
-Each figure names the run that made it. The flat timing comes from the routed layouts of run final-4 (commit ce147d8). Power and IR drop come from the sign-off runs signoff-4 and signoff-5, which were made on the earlier layouts of run final-3 (commit bd1931c).
+Each figure names the run that made it. The flat timing comes from the routed layouts of run final-4 (commit ce147d8), which the release run make-signoff-3 (commit 8ecddbe) rebuilt byte for byte. Power and IR drop come from the release run's sign-off of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -435,11 +435,11 @@ Each figure names the run that made it. The flat timing comes from the routed la
      - measured
    * - Static IR drop, VDD / VSS
      - Engine 0.58% / 0.60%, top 1.43% / 1.77%
-     - signoff-4
+     - make-signoff-3
      - estimate, with the SRAMs at 4 mW and, at the top, the engines as abstracts
    * - Power at the sustained workload
-     - 304.0 mW for the block, 60.8 mW in the engine's own run with 51.7 mW in its SRAMs
-     - signoff-4, signoff-5
+     - 304.5 mW for the block, 60.8 mW in the engine's own run with 51.7 mW in its SRAMs
+     - make-signoff-3
      - estimate, on the SRAMs' typical-only models
 
 The flat figures come from the routed netlists and SPEF of both levels. Their worst paths run between registers. The paths to and from the memories are timed on the memories' typical-only views with a 10% derate, so they are estimates.

@@ -277,6 +277,16 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 0
      - 0
      - layouts of final-4
+   * - make-signoff-3
+     - 8ecddbe
+     - both
+     - release run from a clean checkout, both levels SIGNOFF PASS with --release, 22 of 22 steps
+     - +30.8 / +67.3
+     - 0
+     - +9.0 / +11.7
+     - 0
+     - 0
+     - layouts of final-4, rebuilt byte for byte
 
 Records:
 
@@ -293,3 +303,4 @@ Records:
 * ``signoff_5.rst``: whole sign-off of both levels on the revised limits, before the hand-over fix.
 * ``final_4.rst``: the dispatcher's read-port order for slow hand-overs, found by the 24-thread hand-over run, and the top's placement density that routed the new netlist.
 * ``signoff_6.rst``: whole sign-off of the top of run final-4, which renewed the record.
+* ``release_1.rst``: the release run of release 1.0, with every step, the figures and the manifest's SHA-256.
