@@ -23,8 +23,8 @@ Closed:
 
 Open, and listed in doc/verification.rst:
 
-* Three engine mutants survive that no test can kill at the specified clock: an append-phase bit that is never read (the append-phase monitor checks the argument in every bench run) and two faults of the ring node's acknowledge-low flag, which differ only with a core clock slower than about 14 ns.
-* The ring handshake pairs stale acknowledges with a core clock of 26.4 ns and slower (`make bench-slow-core`, a listed miss outside CI; the specified clock is 937.5 MHz).
+* Four engine mutants survive that no test can kill at the specified clock: the ring node's byte-counter stop value, which changes no port at any clock, an append-phase bit that is never read (the append-phase monitor checks the argument in every bench run), and two faults of the ring node's acknowledge-low flag, which differ only with a core clock slower than about 14 ns.
+* The ring handshake pairs stale acknowledges at core clock periods from 26.4 to 36 ns (`make bench-slow-core`, a listed miss outside CI). The specified clock is 937.5 MHz.
 * The pipeline model has one thread per engine and 12-cycle requests, and no proof bounds how many slow header hand-overs meet at the wait buffer's read port. The RTL assertion and the testbench's hand-over runs are the cover (5 cycles at most).
 * The slow hand-over of a posting has no bound, as the specification allows.
 * The kit's memories have no layout, so their 32 cells are empty in the GDS, and every figure that rests on their typical-only timing views is an estimate.
