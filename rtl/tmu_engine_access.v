@@ -43,6 +43,11 @@ module tmu_engine_access #(
     wire start = request && request_idle && !store_access;
     wire store_refused = access_write && !halted;
 
+    // Answer a request that a core reset cut as refused, without performing it again
+    // The ring side holds its request until it sees an acknowledge, so a request left unanswered by a reset must still get one.
+    // It is high with no access in progress and none answered, which after the reset's first cycle happens only when a reset cut it.
+    wire cut = request && !request_idle && !access_acknowledge && !store_access && !store_wait;
+
     wire [31:0] status_word;
     assign status_word[0] = halted;
     assign status_word[1] = clear_done;
@@ -69,7 +74,7 @@ module tmu_engine_access #(
             trap_clear <= (start && is_status && access_write) ? access_data[8 +: THREADS] : {THREADS{1'b0}};
             if (!request)
                 access_acknowledge <= 1'b0;
-            else if (store_wait || (start && !(is_store && !store_refused)))
+            else if (store_wait || (start && !(is_store && !store_refused)) || cut)
                 access_acknowledge <= 1'b1;
         end
     end
@@ -84,6 +89,8 @@ module tmu_engine_access #(
             access_read_data <= is_overflow ? {30'd0, overflow_armed[access_address[7:0]], overflow_flag[access_address[7:0]]} : status_word;
             access_refused <= is_store ? store_refused : !(is_status || is_overflow);
         end
+        else if (cut)
+            access_refused <= 1'b1;
     end
 
 endmodule

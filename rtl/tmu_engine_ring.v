@@ -26,9 +26,9 @@ module tmu_engine_ring (
     reg mine;
     reg local_read;
     reg core_pending;
-    reg want;
-    reg request_held;
-    reg acknowledge_low;
+    reg frame_whole;
+    reg frame_control;
+    reg control_bit;
     reg performed;
     reg refused;
     reg read_ok;
@@ -57,16 +57,25 @@ module tmu_engine_ring (
     wire read_resolve = at_byte && position == 4'd7 && mine && command == COMMAND_READ;
     wire frame_end = !ring_in_valid || position == 4'd11;
 
+    // Hold the access registers while a request is high
+    // The core side samples address, data and direction at a time the ring side cannot know, so they change only while no request is high.
+    // A frame that began while a request was still high has none of its address captured, and its core-clock accesses are refused.
+    wire capture = !access_request && (first_byte || frame_whole);
+
     // Decode the address
-    wire is_control = access_address == 16'h0100;
+    // The control register is decoded from the frame itself, so it is reached while the access registers are held.
+    wire is_control = frame_control;
     wire is_status = access_address == 16'h0101;
     wire is_store = access_address[15:8] == 8'h00;
     wire is_overflow = access_address[15:8] == 8'h02;
-    wire core_read = is_status | is_store | is_overflow;
-    wire core_write = is_status | is_store;
+    wire core_read = frame_whole && (is_status | is_store | is_overflow);
+    wire core_write = frame_whole && (is_status | is_store);
 
     wire core_now = (read_decide && core_read) || (write_decide && core_write);
-    wire answered = access_request && acknowledge_low && acknowledge;
+
+    // The request stays high until its own acknowledge is seen, so every acknowledge seen while it is high answers it.
+    // Only an answer that comes while the frame still waits for it counts for the frame.
+    wire answered = access_request && acknowledge && core_pending;
 
     // Answer a pending read at byte 7
     // The core holds the read data and refusal stable while the synchronized acknowledge is high.
@@ -122,22 +131,39 @@ module tmu_engine_ring (
 
     // Capture the header, address and write data
     always @(posedge ring_clk) begin
-        if (first_byte) begin
+        if (first_byte)
             command <= ring_in_data[6:5];
+        if (first_byte && capture)
             access_write <= ring_in_data[6:5] == COMMAND_WRITE;
-        end
-        if (at_byte && position == 4'd1)
+        if (at_byte && position == 4'd1 && capture)
             access_address[15:8] <= ring_in_data;
-        if (at_byte && position == 4'd2)
+        if (at_byte && position == 4'd2 && capture)
             access_address[7:0] <= ring_in_data;
-        if (at_byte && position == 4'd3)
+        if (at_byte && position == 4'd3 && capture)
             access_data[7:0] <= ring_in_data;
-        if (at_byte && position == 4'd4)
+        if (at_byte && position == 4'd4 && capture)
             access_data[15:8] <= ring_in_data;
-        if (at_byte && position == 4'd5)
+        if (at_byte && position == 4'd5 && capture)
             access_data[23:16] <= ring_in_data;
-        if (at_byte && position == 4'd6)
+        if (at_byte && position == 4'd6 && capture)
             access_data[31:24] <= ring_in_data;
+    end
+
+    // Record whether the frame's address reached the access registers, and decode the control register and its bit from the frame
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n)
+            frame_whole <= 1'b0;
+        else if (first_byte)
+            frame_whole <= !access_request;
+    end
+
+    always @(posedge ring_clk) begin
+        if (at_byte && position == 4'd1)
+            frame_control <= ring_in_data == 8'h01;
+        if (at_byte && position == 4'd2)
+            frame_control <= frame_control && ring_in_data == 8'h00;
+        if (at_byte && position == 4'd3)
+            control_bit <= ring_in_data[0];
     end
 
     // Decide whether the frame is for this node
@@ -176,7 +202,7 @@ module tmu_engine_ring (
             end
             if (write_decide) begin
                 if (is_control)
-                    halt <= access_data[0];
+                    halt <= control_bit;
                 performed <= is_control;
                 core_pending <= core_write && running;
                 refused <= !is_control && !(core_write && running);
@@ -187,6 +213,9 @@ module tmu_engine_ring (
                 refused <= !read_now;
                 core_pending <= 1'b0;
             end
+            // A write is resolved with the last byte, and no request may rise for it after that
+            if (frame_end)
+                core_pending <= 1'b0;
         end
     end
 
@@ -198,29 +227,20 @@ module tmu_engine_ring (
     end
 
     // Run the request and acknowledge handshake with the core clock
-    // An acknowledge counts only after it was seen low in the cycle after the request rose, so a late acknowledge of an access abandoned at a frame end never answers a new request.
+    // Four phases on both sides: the request rises only while the synchronized acknowledge is low, and falls only once the acknowledge is seen high.
+    // A frame that ends first gives up waiting for the answer and reports the access refused, but the request stays high until its own acknowledge comes,
+    // so no late acknowledge can answer a later request. A write refused in this way takes effect later, once, with its own data.
+    // A read's request falls after byte 7 and a write's at the end of its frame, so the core side holds the answer while the frame takes it.
+    // A request that waits for the acknowledge of the access before to fall rises while its frame still waits for it, and never after.
     always @(posedge ring_clk) begin
-        if (!ring_rst_n) begin
+        if (!ring_rst_n)
             access_request <= 1'b0;
-            want <= 1'b0;
-            request_held <= 1'b0;
-            acknowledge_low <= 1'b0;
+        else if (access_request) begin
+            if (acknowledge && (frame_end || !core_pending))
+                access_request <= 1'b0;
         end
-        else if (frame_end) begin
-            access_request <= 1'b0;
-            want <= 1'b0;
-            request_held <= 1'b0;
-            acknowledge_low <= 1'b0;
-        end
-        else begin
-            if ((core_now && running) || want)
-                want <= 1'b1;
-            if (((core_now && running) || want) && !acknowledge)
-                access_request <= 1'b1;
-            request_held <= access_request;
-            if (request_held && !acknowledge)
-                acknowledge_low <= 1'b1;
-        end
+        else if (!frame_end && ((core_now && running) || core_pending) && !acknowledge)
+            access_request <= 1'b1;
     end
 
 endmodule
