@@ -11,6 +11,29 @@ read_design() {
   python3 -c "import json,sys; d=json.load(open('design.json')); print('\n'.join($1))"
 }
 mapfile -t rtl < <(read_design "d['files']")
+
+# Build with the files of BENCH_RTL_FROM in place of the RTL files of the same name
+if [ -n "${BENCH_RTL_FROM:-}" ]; then
+  replaced=0
+  for index in "${!rtl[@]}"; do
+    file="$BENCH_RTL_FROM/$(basename "${rtl[$index]}")"
+    if [ -f "$file" ]; then
+      echo "bench: ${rtl[$index]} replaced by $file"
+      rtl[$index]=$file
+      replaced=$((replaced + 1))
+    fi
+  done
+  if [ "$replaced" -eq 0 ]; then
+    echo "bench: FAIL no RTL file replaced from $BENCH_RTL_FROM"
+    exit 1
+  fi
+fi
+
+# Release 1.0's handshake is four-phase, and the monitors must know
+defines=(-DTMU_MONITORS)
+if [ -n "${BENCH_FOUR_PHASE:-}" ]; then
+  defines+=(-DTMU_FOUR_PHASE_HANDSHAKE)
+fi
 mapfile -t bench < <(read_design "d['bench']['files']")
 period=$(read_design "[str(d['clocks'][0]['period_ns'])]")
 
@@ -38,7 +61,7 @@ done
 
 # Build once with the simulator's Verilator interface
 echo "bench: building with the monitors"
-if ! poppy verilate --binary --timing --assert -Wno-fatal -j "$threads" -Mdir "$out/obj" -DTMU_MONITORS \
+if ! poppy verilate --binary --timing --assert -Wno-fatal -j "$threads" -Mdir "$out/obj" "${defines[@]}" \
      --top-module tmu_tb tb/macros/*.v "${rtl[@]}" "${sources[@]}" -o tb_rtl > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "bench: build failed"
@@ -57,7 +80,8 @@ for run in "${runs[@]}"; do
   last=$(grep -E "BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   figures=$(grep -E "^FIGURE" "$log" | tr '\n' ' ' || true)
   reported=1
-  for monitor in "append_phase checked [0-9]+ done issues in 4 engines" "release_crossing [0-9]+ of [0-9]+ " "handover [0-9]+ header hand-overs"; do
+  for monitor in "append_phase checked [0-9]+ done issues in 4 engines" "release_crossing [0-9]+ of [0-9]+ " "handover [0-9]+ header hand-overs" \
+                 "ring_handshake [0-9]+ requests, .* at 5 nodes"; do
     grep -qE "^MONITOR $monitor" "$log" || reported=0
   done
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$reported" -eq 1 ] && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" "$log"; then
