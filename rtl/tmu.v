@@ -211,6 +211,8 @@ module tmu (
     wire [1:0] request_clear;
     wire acknowledge;
     wire [9:0] response;
+    wire register_refused;
+    wire register_running;
 
     tmu_register_bridge u_register_bridge (
         .clk(clk),
@@ -224,7 +226,9 @@ module tmu (
         .sticky_discard(sticky_discard),
         .sticky_replace(sticky_replace),
         .clear_discard(clear_discard),
-        .clear_replace(clear_replace)
+        .clear_replace(clear_replace),
+        .refused(register_refused),
+        .running(register_running)
     );
 
     tmu_ring_node u_ring_node (
@@ -242,7 +246,9 @@ module tmu (
         .request_write(request_write),
         .request_clear(request_clear),
         .acknowledge(acknowledge),
-        .response(response)
+        .response(response),
+        .refused(register_refused),
+        .core_running(register_running)
     );
 
     // Scan enters engine 0 until the top segment is inserted

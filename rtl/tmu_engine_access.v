@@ -23,7 +23,6 @@ module tmu_engine_access #(
 );
 
     reg store_wait;
-    reg request_idle;
     wire request;
 
     // Bring the request into the core clock
@@ -33,20 +32,15 @@ module tmu_engine_access #(
         .q(request)
     );
 
-    // The ring node holds the address and data stable while the request is high
+    // The ring node holds the address and data stable while an access is outstanding
     wire is_status = access_address == 16'h0101;
     wire is_store = access_address[15:8] == 8'h00;
     wire is_overflow = access_address[15:8] == 8'h02;
 
-    // Start only on a request that rose after the core reset and after the previous access
-    // A request that a core reset cut may still be high when the reset ends, and answering it would send a late acknowledge.
-    wire start = request && request_idle && !store_access;
+    // An access is outstanding while the request phase differs from the acknowledge phase
+    wire pending = request != access_acknowledge;
+    wire start = pending && !store_access && !store_wait;
     wire store_refused = access_write && !halted;
-
-    // Answer a request that a core reset cut as refused, without performing it again
-    // The ring side holds its request until it sees an acknowledge, so a request left unanswered by a reset must still get one.
-    // It is high with no access in progress and none answered, which after the reset's first cycle happens only when a reset cut it.
-    wire cut = request && !request_idle && !access_acknowledge && !store_access && !store_wait;
 
     wire [31:0] status_word;
     assign status_word[0] = halted;
@@ -55,33 +49,31 @@ module tmu_engine_access #(
     assign status_word[8 +: THREADS] = trapped;
     assign status_word[31:8 + THREADS] = {(24 - THREADS){1'b0}};
 
-    // Answer a request
+    // Answer a request by copying its phase into the acknowledge
+    // A core reset answers an outstanding access as refused, without performing it, so the ring node always gets an answer.
     always @(posedge clk) begin
         if (!rst_n) begin
-            access_acknowledge <= 1'b0;
+            access_acknowledge <= request;
             store_access <= 1'b0;
             store_wait <= 1'b0;
-            request_idle <= 1'b0;
             trap_clear <= {THREADS{1'b0}};
         end
         else begin
             store_access <= start && is_store && !store_refused;
-            store_wait <= store_access && request;
-            if (!request)
-                request_idle <= 1'b1;
-            else if (start)
-                request_idle <= 1'b0;
+            store_wait <= store_access;
             trap_clear <= (start && is_status && access_write) ? access_data[8 +: THREADS] : {THREADS{1'b0}};
-            if (!request)
-                access_acknowledge <= 1'b0;
-            else if (store_wait || (start && !(is_store && !store_refused)) || cut)
-                access_acknowledge <= 1'b1;
+            if (store_wait || (start && !(is_store && !store_refused)))
+                access_acknowledge <= request;
         end
     end
 
-    // Hold the answer until the request falls
+    // Hold the answer until the next access
     always @(posedge clk) begin
-        if (store_wait) begin
+        if (!rst_n) begin
+            if (pending)
+                access_refused <= 1'b1;
+        end
+        else if (store_wait) begin
             access_read_data <= store_read_data;
             access_refused <= 1'b0;
         end
@@ -89,8 +81,6 @@ module tmu_engine_access #(
             access_read_data <= is_overflow ? {30'd0, overflow_armed[access_address[7:0]], overflow_flag[access_address[7:0]]} : status_word;
             access_refused <= is_store ? store_refused : !(is_status || is_overflow);
         end
-        else if (cut)
-            access_refused <= 1'b1;
     end
 
 endmodule

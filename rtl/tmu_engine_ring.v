@@ -57,10 +57,13 @@ module tmu_engine_ring (
     wire read_resolve = at_byte && position == 4'd7 && mine && command == COMMAND_READ;
     wire frame_end = !ring_in_valid || position == 4'd11;
 
-    // Hold the access registers while a request is high
-    // The core side samples address, data and direction at a time the ring side cannot know, so they change only while no request is high.
-    // A frame that began while a request was still high has none of its address captured, and its core-clock accesses are refused.
-    wire capture = !access_request && (first_byte || frame_whole);
+    // Request and acknowledge phases
+    wire busy = access_request != acknowledge;
+
+    // Hold the access registers while an access is outstanding
+    // The core samples address, data and direction at a time the ring side cannot know, so they change only while none is.
+    // A frame that begins while one is has none of its address captured, and its core-clock accesses are refused.
+    wire capture = !busy && (first_byte || frame_whole);
 
     // Decode the address
     // The control register is decoded from the frame itself, so it is reached while the access registers are held.
@@ -73,12 +76,11 @@ module tmu_engine_ring (
 
     wire core_now = (read_decide && core_read) || (write_decide && core_write);
 
-    // The request stays high until its own acknowledge is seen, so every acknowledge seen while it is high answers it.
-    // Only an answer that comes while the frame still waits for it counts for the frame.
-    wire answered = access_request && acknowledge && core_pending;
+    // Only an answer to this frame's own access, while the frame still waits for it, counts
+    wire answered = core_pending && !busy;
 
     // Answer a pending read at byte 7
-    // The core holds the read data and refusal stable while the synchronized acknowledge is high.
+    // The core holds the read data and refusal stable until the next access.
     wire read_now = local_read || (core_pending && answered && !access_refused);
     wire [31:0] read_source = local_read ? {31'd0, halt} : access_read_data;
 
@@ -149,12 +151,12 @@ module tmu_engine_ring (
             access_data[31:24] <= ring_in_data;
     end
 
-    // Record whether the frame's address reached the access registers, and decode the control register and its bit from the frame
+    // Frame capture and control decode
     always @(posedge ring_clk) begin
         if (!ring_rst_n)
             frame_whole <= 1'b0;
         else if (first_byte)
-            frame_whole <= !access_request;
+            frame_whole <= !busy;
     end
 
     always @(posedge ring_clk) begin
@@ -213,34 +215,31 @@ module tmu_engine_ring (
                 refused <= !read_now;
                 core_pending <= 1'b0;
             end
-            // A write is resolved with the last byte, and no request may rise for it after that
+            // A write is resolved with the last byte
             if (frame_end)
                 core_pending <= 1'b0;
         end
     end
 
     // Hold the read answer for bytes 8 to 10
-    // Capture only under read_now, so core read data is taken while the synchronized acknowledge is high.
+    // Capture only under read_now, so core read data is taken once the access is answered.
     always @(posedge ring_clk) begin
         if (read_resolve && read_now)
             read_value <= read_source[31:8];
     end
 
     // Run the request and acknowledge handshake with the core clock
-    // Four phases on both sides: the request rises only while the synchronized acknowledge is low, and falls only once the acknowledge is seen high.
-    // A frame that ends first gives up waiting for the answer and reports the access refused, but the request stays high until its own acknowledge comes,
-    // so no late acknowledge can answer a later request. A write refused in this way takes effect later, once, with its own data.
-    // A read's request falls after byte 7 and a write's at the end of its frame, so the core side holds the answer while the frame takes it.
-    // A request that waits for the acknowledge of the access before to fall rises while its frame still waits for it, and never after.
+    // Two phases: an access toggles the request, and the access is outstanding until the synchronized acknowledge equals it.
+    // A frame that ends first reports the access refused, but the access stays outstanding, so no later access starts before
+    // the core has answered this one; a write refused in this way takes effect later, once, with its own data.
+    // A ring reset keeps an outstanding access while the core runs, since the core may already act on it.
     always @(posedge ring_clk) begin
-        if (!ring_rst_n)
-            access_request <= 1'b0;
-        else if (access_request) begin
-            if (acknowledge && (frame_end || !core_pending))
+        if (!ring_rst_n) begin
+            if (!running)
                 access_request <= 1'b0;
         end
-        else if (!frame_end && ((core_now && running) || core_pending) && !acknowledge)
-            access_request <= 1'b1;
+        else if (core_now && running)
+            access_request <= !access_request;
     end
 
 endmodule

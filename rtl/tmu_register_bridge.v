@@ -9,6 +9,8 @@ module tmu_register_bridge (
     input  wire [1:0] request_clear,
     output reg  acknowledge,
     output reg  [9:0] response,
+    output reg  refused,
+    output reg  running,
 
     input  wire [3:0] engine_running,
     input  wire sticky_discard,
@@ -26,21 +28,27 @@ module tmu_register_bridge (
         .q(request_synced)
     );
 
-    // Write and clear fields are stable while the request is high
-    assign access = request_synced & !acknowledge;
+    // Write and clear fields are stable while an access is outstanding
+    // An access is outstanding while the request phase differs from the acknowledge phase, and is
+    // performed in the cycle that the acknowledge takes the request's phase.
+    assign access = rst_n & (request_synced != acknowledge);
     assign clear_discard = access & request_write & request_clear[0];
     assign clear_replace = access & request_write & request_clear[1];
 
+    // A core reset answers an outstanding access as refused, without performing it
     always @(posedge clk) begin
-        if (!rst_n)
-            acknowledge <= 1'b0;
-        else
-            acknowledge <= request_synced;
+        running <= rst_n;
+        acknowledge <= request_synced;
     end
 
     always @(posedge clk) begin
-        if (access)
+        if (!rst_n) begin
+            if (request_synced != acknowledge)
+                refused <= 1'b1;
+        end else if (access) begin
+            refused <= 1'b0;
             response <= {sticky_replace, sticky_discard, 4'd0, engine_running};
+        end
     end
 
 endmodule

@@ -18,14 +18,12 @@ module tmu_ring_node (
     output reg  request_write,
     output reg  [1:0] request_clear,
     input  wire acknowledge,
-    input  wire [9:0] response
+    input  wire [9:0] response,
+    input  wire refused,
+    input  wire core_running
 );
 
     localparam [31:0] IDENTIFIER = 32'h544D5530;
-
-    localparam [1:0] IDLE = 2'd0;
-    localparam [1:0] WAIT_ACK = 2'd1;
-    localparam [1:0] WAIT_RELEASE = 2'd2;
 
     reg in_previous;
     reg in_frame;
@@ -41,7 +39,6 @@ module tmu_ring_node (
     reg answer_wait;
     reg [31:0] answer_data;
     reg [1:0] answer_status;
-    reg [1:0] handshake;
 
     reg out_previous;
     reg out_frame;
@@ -49,6 +46,8 @@ module tmu_ring_node (
     reg [3:0] out_count;
 
     wire acknowledge_synced;
+    wire running;
+    wire busy;
     wire in_start;
     wire in_byte;
     wire [3:0] in_position;
@@ -67,6 +66,15 @@ module tmu_ring_node (
         .d(acknowledge),
         .q(acknowledge_synced)
     );
+
+    tmu_sync u_running_sync (
+        .clk(ring_clk),
+        .d(core_running),
+        .q(running)
+    );
+
+    // An access toggles the request, and is outstanding until the synchronized acknowledge equals it
+    assign busy = request != acknowledge_synced;
 
     // Input register, kept out of reset so a frame can follow a ring reset at once
     always @(posedge ring_clk) begin
@@ -112,7 +120,8 @@ module tmu_ring_node (
     assign core_register = (address == 16'h0001);
 
     // Start reads after the address and writes with write data bits [15:8]
-    assign launch = in_byte & ours & core_register & (handshake == IDLE)
+    // A frame whose access would meet another still outstanding is refused, and launches nothing
+    assign launch = in_byte & ours & core_register & !busy
                     & (command == 2'd2 ? in_position == 4'd3 : in_position == 4'd4);
 
     // Track the byte position of the returning frame
@@ -150,7 +159,7 @@ module tmu_ring_node (
     // Give up on the core once its answer is due
     assign deadline = (out_start | out_byte) & answer_active & answer_wait
                       & (answer_read ? out_position == 4'd7 : out_position == 4'd11);
-    assign answered = (handshake == WAIT_ACK) & acknowledge_synced & !deadline;
+    assign answered = !busy & !deadline;
 
     // Answer the frame
     always @(posedge ring_clk) begin
@@ -163,53 +172,44 @@ module tmu_ring_node (
         end else if (in_byte && in_position == 4'd3) begin
             answer_active <= ours;
             answer_read <= (command == 2'd2);
-            answer_wait <= ours & core_register;
+            answer_wait <= launch;
             answer_data <= (address == 16'h0000 && command == 2'd2) ? IDENTIFIER : 32'd0;
             if (address == 16'h0000 && command == 2'd2)
                 answer_status <= 2'b01;
-            else if (core_register)
+            else if (core_register && (command == 2'd1 || !busy))
                 answer_status <= 2'b00;
             else
+                answer_status <= 2'b10;
+        end else if (in_byte && in_position == 4'd4 && answer_active && !answer_read && core_register) begin
+            answer_wait <= launch;
+            if (!launch)
                 answer_status <= 2'b10;
         end else if (deadline) begin
             answer_wait <= 1'b0;
             answer_status <= 2'b10;
         end else if (answered && answer_wait) begin
             answer_wait <= 1'b0;
-            answer_status <= 2'b01;
-            if (answer_read)
+            answer_status <= refused ? 2'b10 : 2'b01;
+            if (answer_read && !refused)
                 answer_data <= {22'd0, response};
         end
     end
 
-    // Four-phase handshake with the core domain
+    // Two-phase handshake with the core domain
+    // A frame that gives up on the core at its deadline leaves its access outstanding, so no later
+    // access starts before the core has answered it. A ring reset keeps an outstanding access while
+    // the core domain runs, since the core may already act on it.
     always @(posedge ring_clk) begin
         if (!rst_n) begin
-            handshake <= WAIT_RELEASE;
-            request <= 1'b0;
-            request_write <= 1'b0;
-            request_clear <= 2'd0;
-        end else begin
-            case (handshake)
-                IDLE: begin
-                    if (launch) begin
-                        handshake <= WAIT_ACK;
-                        request <= 1'b1;
-                        request_write <= (command == 2'd1);
-                        request_clear <= chain_in_data[1:0];
-                    end
-                end
-                WAIT_ACK: begin
-                    if (acknowledge_synced || deadline) begin
-                        handshake <= WAIT_RELEASE;
-                        request <= 1'b0;
-                    end
-                end
-                default: begin
-                    if (!acknowledge_synced)
-                        handshake <= IDLE;
-                end
-            endcase
+            if (!running) begin
+                request <= 1'b0;
+                request_write <= 1'b0;
+                request_clear <= 2'd0;
+            end
+        end else if (launch) begin
+            request <= !request;
+            request_write <= (command == 2'd1);
+            request_clear <= chain_in_data[1:0];
         end
     end
 
