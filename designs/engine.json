@@ -79,7 +79,7 @@
       "+test=posting_burst",
       "+test=engine_burst",
       "+test=back_pressure",
-      "+test=ring",
+      "+test=ring +with_slow_core +slow_core_periods=1.0667,5,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24 +slow_core_words=32",
       "+test=trap",
       "+test=core_reset",
       "+test=ring_reset"

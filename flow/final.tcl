@@ -22,7 +22,8 @@ puts "fill: $fillers filler cells"
 set final_dir $::env(FINAL_DIR)
 set final_name $::env(FINAL_NAME)
 file mkdir $final_dir
-save_stage 10_final
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "10_final"}]
+save_stage $final_stage
 write_db $final_dir/$final_name.odb
 write_def $final_dir/$final_name.def
 write_verilog $final_dir/$final_name.v
@@ -33,4 +34,4 @@ set_wire_model
 set_extraction_rules_file [check_file $platform_dir/rcx_patterns.rules]
 extract_parasitics -for_timing
 write_spef $final_dir/$final_name.spef
-report_corners 10_final
+report_corners $final_stage

@@ -89,5 +89,9 @@ for info in [layout.get_info(index) for index in layout.layer_indexes()]:
         copied += 1
 print(f"gds: {copied} pin shapes drawn as metal")
 
-layout.write(out_path)
+# Write without the time of writing, so that a rebuild gives the same file
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(out_path, options)
 print(f"gds: wrote {out_path}, {len(top.called_cells())} cells under {top.name}")

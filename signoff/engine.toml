@@ -1,4 +1,4 @@
-include = "signoff/engine.limits.toml"
+include = ["signoff/engine.limits.toml", "signoff/engine.frozen.toml"]
 design = "designs/engine.json"
 
 [files]
@@ -56,12 +56,12 @@ reason = "halt, the ring's register request, its acknowledge and the core's runn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.access_write*", "u_ring.access_address*", "u_ring.access_data*"]
-reason = "held by the ring node while the request is high, and read by the core only after the synchronized request"
+reason = "held by the ring node while its access is outstanding, and read by the core only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_access.access_read_data*", "u_access.access_refused*"]
-reason = "held by the core while the acknowledge is high, and read by the ring node only after the synchronized acknowledge"
+reason = "held by the core from its answer to the next access, and read by the ring node only after the synchronized acknowledge"
 
 # Scan
 [[inserted]]

@@ -1,4 +1,4 @@
-include = ["signoff/tmu.limits.toml", "signoff/tmu.bumps.toml"]
+include = ["signoff/tmu.limits.toml", "signoff/tmu.bumps.toml", "signoff/tmu.frozen.toml"]
 design = "design.json"
 
 [files]
@@ -59,17 +59,17 @@ reason = "outside pins, each through a two-flop synchronizer in its own clock do
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write*", "u_ring_node.request_clear*"]
-reason = "held by the ring node while the request is high, and read by the core only after the synchronized request"
+reason = "held by the ring node while its access is outstanding, and read by the core only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_bridge.response*"]
-reason = "held by the core while the acknowledge is high, and read by the ring node only after the synchronized acknowledge"
+from = ["u_register_bridge.response*", "u_register_bridge.refused*"]
+reason = "held by the core from its answer to the next access, and read by the ring node only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request*", "u_register_bridge.acknowledge*"]
-reason = "the ring node's register request and the core's acknowledge, each through a two-flop synchronizer"
+from = ["u_ring_node.request*", "u_register_bridge.acknowledge*", "u_register_bridge.running*"]
+reason = "the ring node's request phase, the core's acknowledge phase and its running state, each through a two-flop synchronizer"
 
 # Scan outputs in the functional mode, with a nominal budget
 [[timing.port]]

@@ -26,13 +26,25 @@ package tmu_monitor_pkg;
     int handover_lengths [LENGTHS];
     int handover_violations = 0;
 
+    // Ring handshakes between a ring node and its core side
+    int handshake_nodes = 0;
+    longint handshake_requests = 0;
+    longint handshake_starts = 0;
+    longint handshake_answers = 0;
+    int handshake_violations = 0;
+
     function automatic int violations();
-        return append_violations + handover_violations + crossing_violations;
+        return append_violations + handover_violations + crossing_violations + handshake_violations;
     endfunction
 
     // Print every monitor's count, and return the violations
     function automatic int report();
         string lengths;
+        if (handshake_nodes == 0)
+            $display("MONITOR ring_handshake not bound");
+        else
+            $display("MONITOR ring_handshake %0d requests, %0d core accesses and %0d answers taken as performed at %0d nodes, %0d violations",
+                     handshake_requests, handshake_starts, handshake_answers, handshake_nodes, handshake_violations);
         if (append_engines == 0)
             $display("MONITOR append_phase not bound");
         else
@@ -244,6 +256,129 @@ module tmu_dispatcher_monitor #(
     end
 
 endmodule
+
+// Every answer that a ring node takes as performed comes from a core access of its own request
+// Request numbers follow the request through copies of both synchronizers, so the check sees which request each access and acknowledge belongs to.
+// With four phases a request and its acknowledge are each a rise, and with two phases (TWO_PHASE) each change is one.
+module tmu_handshake_monitor #(
+    parameter string NODE = "node",
+    parameter bit TWO_PHASE = 0
+) (
+    input wire ring_clk,
+    input wire clk,
+    input wire request,
+    input wire acknowledge,
+    input wire start,
+    input wire taken
+);
+
+    longint request_number = 0;
+    longint core_first = 0;
+    longint core_second = 0;
+    longint started = 0;
+    longint access_number = 0;
+    longint acknowledge_number = 0;
+    longint ring_first = 0;
+    longint ring_second = 0;
+    longint answered = 0;
+    logic request_seen = 1'b0;
+    logic acknowledge_seen = 1'b0;
+
+    initial
+        tmu_monitor_pkg::handshake_nodes++;
+
+    // Tell a new request or acknowledge, a rise or with two phases a change between known values
+    function automatic bit is_new(logic now, logic previous);
+        return TWO_PHASE ? now !== previous && !$isunknown({now, previous}) : now === 1'b1 && previous !== 1'b1;
+    endfunction
+
+    // Number each request
+    always @(request) begin
+        if (is_new(request, request_seen)) begin
+            request_number++;
+            tmu_monitor_pkg::handshake_requests++;
+        end
+        request_seen = request;
+    end
+
+    // Follow the request into the core clock and number each access
+    always @(posedge clk) begin
+        if (start === 1'b1) begin
+            tmu_monitor_pkg::handshake_starts++;
+            if (core_second == 0) begin
+                tmu_monitor_pkg::handshake_violations++;
+                $error("ring_handshake: %s core access started with no request in its synchronizer", NODE);
+            end else if (core_second == started) begin
+                tmu_monitor_pkg::handshake_violations++;
+                $error("ring_handshake: %s core access started twice for request %0d", NODE, started);
+            end
+            access_number = core_second;
+            started = core_second;
+        end
+        core_second = core_first;
+        core_first = request === 1'b1 || TWO_PHASE ? request_number : 0;
+    end
+
+    always @(acknowledge) begin
+        if (is_new(acknowledge, acknowledge_seen))
+            acknowledge_number = access_number;
+        acknowledge_seen = acknowledge;
+    end
+
+    // Follow the acknowledge into the ring clock and check each answer taken
+    always @(posedge ring_clk) begin
+        if (taken === 1'b1) begin
+            if (answered != request_number)
+                tmu_monitor_pkg::handshake_answers++;
+            answered = request_number;
+            if (ring_second != request_number) begin
+                tmu_monitor_pkg::handshake_violations++;
+                if (ring_second == 0)
+                    $error("ring_handshake: %s took an answer for request %0d with no acknowledge in its synchronizer", NODE, request_number);
+                else
+                    $error("ring_handshake: %s took the acknowledge of request %0d as the answer to request %0d", NODE, ring_second, request_number);
+            end
+        end
+        ring_second = ring_first;
+        ring_first = acknowledge === 1'b1 || TWO_PHASE ? acknowledge_number : 0;
+    end
+
+endmodule
+
+// Release 1.1's handshakes are two-phase; the bad case that runs release 1.0 defines TMU_FOUR_PHASE_HANDSHAKE
+`ifdef TMU_FOUR_PHASE_HANDSHAKE
+`define TMU_HANDSHAKE_TWO_PHASE 0
+`else
+`define TMU_HANDSHAKE_TWO_PHASE 1
+`endif
+
+bind tmu_engine tmu_handshake_monitor #(
+    .NODE("engine"),
+    .TWO_PHASE(`TMU_HANDSHAKE_TWO_PHASE)
+) u_handshake_monitor (
+    .ring_clk(ring_clk),
+    .clk(clk),
+    .request(access_request),
+    .acknowledge(access_acknowledge),
+    .start(u_access.start),
+    .taken(u_ring.core_pending && u_ring.answered && !access_refused)
+);
+
+bind tmu tmu_handshake_monitor #(
+    .NODE("top"),
+    .TWO_PHASE(`TMU_HANDSHAKE_TWO_PHASE)
+) u_handshake_monitor (
+    .ring_clk(ring_clk),
+    .clk(clk),
+    .request(request),
+    .acknowledge(acknowledge),
+    .start(u_register_bridge.access && u_register_bridge.rst_n),
+`ifdef TMU_FOUR_PHASE_HANDSHAKE
+    .taken(u_ring_node.answered && u_ring_node.answer_wait)
+`else
+    .taken(u_ring_node.answered && u_ring_node.answer_wait && !u_register_bridge.refused)
+`endif
+);
 
 bind tmu_engine tmu_append_phase_monitor u_append_phase_monitor (
     .clk(clk),

@@ -38,6 +38,7 @@ module tmu_tb;
         int latency;
         bit done;
         bit dropped;
+        int gap;
 
         function new();
             foreach (reply[index])
@@ -46,6 +47,7 @@ module tmu_tb;
             latency = 0;
             done = 0;
             dropped = 0;
+            gap = 1;
         endfunction
 
         function bit [31:0] read_data();
@@ -175,11 +177,21 @@ module tmu_tb;
     endtask
 
     // Generate the clocks
+    // The core clock can be held low between two cycles, so that a new period starts at a chosen point of ring_clk.
+    bit clk_hold = 0;
+    bit clk_held = 0;
+
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
         forever begin
             #(period_ns / 2.0);
             clk = ~clk;
+            if (clk_hold && !clk) begin
+                clk_held = 1;
+                wait (!clk_hold);
+                clk_held = 0;
+                clk = 1;
+            end
         end
     end
 
@@ -446,7 +458,7 @@ module tmu_tb;
                 ring_index++;
                 if (ring_index == 12) begin
                     ring_sending = 0;
-                    ring_gap = 1;
+                    ring_gap = ring_current.gap;
                 end
             end else begin
                 ring_in_valid <= 0;
@@ -2246,86 +2258,491 @@ module tmu_tb;
         expect_type(again, EVENT_HEADER_STORED, "header after the short core resets");
     endtask
 
-    // Reads of engine 0 in frames one idle cycle apart, after the core clock is slowed
-    // The start-up runs at the normal period, because at a slow core clock every access to a core-clock register is refused and the image cannot be loaded.
-    task automatic test_slow_core();
-        real read_period;
-        int reads;
-        tmu_frame frames[$];
-        bit [15:0] addresses[$];
-        bit [31:0] expected[$];
-        bit [31:0] mask[$];
-        int kind;
-        int stale_kind[3];
-        bit [7:0] status;
-        bit [31:0] data;
-        int performed;
-        int refused;
-        int stale;
-        int wrong;
-        read_period = 26.3;
-        reads = 200;
-        void'($value$plusargs("read_period_ns=%f", read_period));
-        void'($value$plusargs("reads=%d", reads));
+    // Slow-core sweep
+    // At any core clock period and phase, every ring access to a core-clock register must be performed with its own address, data and word, or refused.
+    localparam int SWEEP_WINDOW = 16;
+    localparam int SWEEP_GROUP = 8;
+    localparam string SWEEP_PERIODS = "1.0667,5,8,14,23.7,26.0,26.1,26.2,26.3,26.4,26.5,26.6,26.7,26.8,26.9,27.0,30,33,36,40,43.9,100,1000";
 
-        // Slow the core clock from its next edge
-        period_ns = read_period;
-        wait_cycles(16);
-        $display("slow core: clk period %0.4f ns, %0d reads of engine 0 in frames one idle cycle apart", period_ns, reads);
+    real sweep_normal_period;
+    int sweep_words = 256;
+    bit [31:0] store_word[256];
+    bit [31:0] store_pending[256][$];
+    int store_writes = 0;
+    int store_landed = 0;
+    int store_refused = 0;
+    bit store_sent[bit [31:0]];
+    int discard_state = 0;
+    int point_reads;
+    int point_writes;
+    int point_performed;
+    int point_refused;
+    int point_wrong;
 
-        // The back-to-back pattern of the ring run, over and over
-        for (int index = 0; index < reads; index++) begin
-            case (index % 7)
-                0, 6: addresses.push_back(ENGINE_STATUS);
-                1: addresses.push_back(16'h0000);
-                5: addresses.push_back(16'(image_length - 1));
-                default: addresses.push_back(ENGINE_OVERFLOW + 16'(random.below(256)));
-            endcase
-            if (addresses[index] == ENGINE_STATUS) begin
-                expected.push_back(32'h2);
-                mask.push_back(32'hFFFF_FFFF);
-            end else if (addresses[index][15:8] == 8'h00) begin
-                expected.push_back(image_words[addresses[index][7:0]]);
-                mask.push_back(32'hFFFF_FFFF);
-            end else begin
-                // The armed bit is only defined while the flag is set, and no list has one here
-                expected.push_back(32'h0);
-                mask.push_back(32'hFFFF_FFFD);
+    // Count of handshake violations that the monitors have seen, when they are built in
+    function automatic string handshake_note(int mark);
+        string note;
+        note = "";
+`ifdef TMU_MONITORS
+        note = $sformatf(", %0d handshake violations", tmu_monitor_pkg::handshake_violations - mark);
+`endif
+        return note;
+    endfunction
+
+    function automatic int handshake_mark();
+        int mark;
+        mark = 0;
+`ifdef TMU_MONITORS
+        mark = tmu_monitor_pkg::handshake_violations;
+`endif
+        return mark;
+    endfunction
+
+    // Start a new core clock period at a chosen time after a rising ring_clk edge
+    task automatic change_core_clock(real period, real offset_ns);
+        clk_hold = 1;
+        wait (clk_held);
+        period_ns = period;
+        @(posedge ring_clk);
+        #(offset_ns);
+        clk_hold = 0;
+        wait (!clk_held);
+    endtask
+
+    function automatic void parse_periods(string text, ref real periods[$]);
+        int first;
+        first = 0;
+        for (int index = 0; index <= text.len(); index++)
+            if (index == text.len() || text.getc(index) == ",") begin
+                if (index > first)
+                    periods.push_back(text.substr(first, index - 1).atoreal());
+                first = index + 1;
             end
-            frames.push_back(new_frame(1, RING_READ, addresses[index], 0));
+    endfunction
+
+    // Give every store write its own data, with the word's address in the low byte
+    function automatic bit [31:0] next_store_data(bit [7:0] address);
+        bit [31:0] data;
+        store_writes++;
+        data = {4'hC, 16'(store_writes), 4'h0, address};
+        store_sent[data] = 1;
+        return data;
+    endfunction
+
+    function automatic string describe_word(bit [31:0] word, bit [31:0] previous);
+        string origin;
+        if (word == 32'h3)
+            origin = "the engine status word";
+        else if (word == 0)
+            origin = "zero";
+        else if (word == 32'h2)
+            origin = "an overflow state";
+        else if (store_sent.exists(word))
+            origin = $sformatf("the data of a write to word %0d", word[7:0]);
+        else
+            origin = "data that no access sent";
+        if (word == previous)
+            origin = {origin, ", the word of the access before"};
+        return origin;
+    endfunction
+
+    task automatic count_access(bit write, bit [7:0] status);
+        if (write)
+            point_writes++;
+        else
+            point_reads++;
+        if (status == RING_PERFORMED)
+            point_performed++;
+        else if (status == RING_REFUSED)
+            point_refused++;
+    endtask
+
+    // Keep the read-back at the normal clock out of a point's counts
+    int saved_counts[4];
+
+    task automatic save_counts();
+        saved_counts = '{point_reads, point_writes, point_performed, point_refused};
+    endtask
+
+    task automatic restore_counts();
+        point_reads = saved_counts[0];
+        point_writes = saved_counts[1];
+        point_performed = saved_counts[2];
+        point_refused = saved_counts[3];
+    endtask
+
+    // Print every wrong answer, also past the first ten that the model prints as failures
+    task automatic sweep_wrong(string where, string access, string problem);
+        string message;
+        point_wrong++;
+        message = $sformatf("slow core: wrong answer at %s: %s %s", where, access, problem);
+        model.fail(message);
+        if (model.errors > model.error_limit)
+            $display("%s", message);
+    endtask
+
+    // Judge an engine access against the words that the store may hold
+    // A refused write may take effect later, once, so its data stays possible until a read shows it or a performed write replaces it.
+    task automatic judge_engine(tmu_frame frame, bit must_perform, string where, inout bit [31:0] previous);
+        bit write;
+        bit [15:0] address;
+        bit [7:0] word_address;
+        bit [31:0] data;
+        bit [31:0] word;
+        bit [7:0] status;
+        int landed;
+        string access;
+        string problem;
+        write = frame.bytes[0][6:5] == 2'(RING_WRITE);
+        address = {frame.bytes[1], frame.bytes[2]};
+        word_address = address[7:0];
+        data = {frame.bytes[6], frame.bytes[5], frame.bytes[4], frame.bytes[3]};
+        word = frame.read_data();
+        status = frame.reply[11];
+        access = write ? $sformatf("write of %h to %h", data, address) : $sformatf("read of %h", address);
+        problem = "";
+        count_access(write, status);
+
+        if (status == RING_REFUSED) begin
+            if (write) begin
+                store_refused++;
+                store_pending[word_address].push_back(data);
+            end
+            if (must_perform)
+                problem = "refused at the normal core clock";
+        end else if (status != RING_PERFORMED)
+            problem = $sformatf("answered with status %h", status);
+        else if (write) begin
+            store_word[word_address] = data;
+            store_pending[word_address].delete();
+            previous = data;
+        end else if (address == ENGINE_STATUS) begin
+            if (word != 32'h3)
+                problem = $sformatf("performed with %h (%s), expected 00000003", word, describe_word(word, previous));
+            previous = word;
+        end else if (address[15:8] == 8'h02) begin
+            if ((word & ~32'h2) != 0)
+                problem = $sformatf("performed with %h (%s), expected 00000000 or 00000002", word, describe_word(word, previous));
+            previous = word;
+        end else begin
+            landed = -1;
+            foreach (store_pending[word_address][index])
+                if (store_pending[word_address][index] == word)
+                    landed = index;
+            if (landed >= 0) begin
+                store_landed++;
+                store_word[word_address] = word;
+                store_pending[word_address].delete(landed);
+            end else if (word != store_word[word_address])
+                problem = $sformatf("performed with %h (%s), expected %h", word, describe_word(word, previous), store_word[word_address]);
+            previous = word;
+        end
+        if (problem != "")
+            sweep_wrong(where, access, problem);
+    endtask
+
+    // Judge an access to the top status register against the state of its discard bit
+    // State 1 is set, 0 clear, and 2 set with a refused clear that may still take effect.
+    task automatic judge_top(tmu_frame frame, bit must_perform, string where);
+        bit write;
+        bit [31:0] data;
+        bit [31:0] word;
+        bit [7:0] status;
+        string access;
+        string problem;
+        write = frame.bytes[0][6:5] == 2'(RING_WRITE);
+        data = {frame.bytes[6], frame.bytes[5], frame.bytes[4], frame.bytes[3]};
+        word = frame.read_data();
+        status = frame.reply[11];
+        access = write ? $sformatf("write of %h", data) : "read";
+        problem = "";
+        count_access(write, status);
+
+        if (status == RING_REFUSED) begin
+            if (write && data[8] && discard_state == 1)
+                discard_state = 2;
+            if (must_perform)
+                problem = "refused at the normal core clock";
+        end else if (status != RING_PERFORMED)
+            problem = $sformatf("answered with status %h", status);
+        else if (write) begin
+            if (data[8])
+                discard_state = 0;
+        end else if (word[31:9] != 0 || word[7:0] != 8'h0F)
+            problem = $sformatf("performed with %h, expected 0000000F or 0000010F", word);
+        else if (discard_state == 0 && word[8])
+            problem = $sformatf("performed with %h, bit 8 set after a performed write cleared it", word);
+        else if (discard_state == 1 && !word[8])
+            problem = $sformatf("performed with %h, bit 8 clear with no clearing write sent before it", word);
+        else if (discard_state == 2 && !word[8])
+            discard_state = 0;
+        if (problem != "")
+            sweep_wrong(where, access, problem);
+    endtask
+
+    task automatic wait_frames(tmu_frame frames[$]);
+        foreach (frames[index])
+            wait_frame(frames[index], "slow-core frame");
+    endtask
+
+    // Read store words of engine 0 in frames one idle cycle apart and judge them
+    task automatic read_store(int first, int count, string where);
+        tmu_frame frames[$];
+        bit [31:0] previous;
+        for (int index = 0; index < count; index++) begin
+            frames.push_back(new_frame(1, RING_READ, 16'(first + index), 0));
             ring_queue.push_back(frames[index]);
         end
-        wait_frame(frames[reads - 1]);
+        wait_frames(frames);
+        previous = 0;
+        foreach (frames[index])
+            judge_engine(frames[index], 1, $sformatf("%s, word %0d", where, first + index), previous);
+    endtask
 
-        // Sort the answers, and show the reads that were performed with the word of the read before
-        performed = 0;
-        refused = 0;
-        stale = 0;
-        wrong = 0;
-        stale_kind = '{0, 0, 0};
-        foreach (frames[index]) begin
-            status = frames[index].reply[11];
-            data = frames[index].read_data();
-            kind = addresses[index] == ENGINE_STATUS ? 0 : (addresses[index][15:8] == 8'h00 ? 1 : 2);
-            if (status == RING_REFUSED)
-                refused++;
-            else if (status == RING_PERFORMED && (data & mask[index]) == expected[index])
-                performed++;
-            else if (status == RING_PERFORMED && index > 0 && data == expected[index - 1]) begin
-                stale++;
-                stale_kind[kind]++;
-                if (stale <= 5)
-                    $display("slow core: read %0d of address %h performed with %h, the word of the read before", index, addresses[index], data);
-            end else begin
-                wrong++;
-                if (wrong <= 5)
-                    $display("slow core: read %0d of address %h status %h data %h, expected %h", index, addresses[index], status, data, expected[index]);
-            end
+    // Halt engine 0 and give every store word of the sweep its own data
+    task automatic prepare_engine();
+        tmu_frame frames[$];
+        bit [31:0] previous;
+        ring_write(1, ENGINE_CONTROL, 1, RING_PERFORMED);
+        wait_halted(0);
+        for (int index = 0; index < sweep_words; index++) begin
+            frames.push_back(new_frame(1, RING_WRITE, 16'(index), next_store_data(8'(index))));
+            ring_queue.push_back(frames[index]);
         end
-        $display("slow core: %0d performed with the right word, %0d refused, %0d performed with the word of the read before (%0d status, %0d instruction store, %0d overflow state), %0d other answers",
-                 performed, refused, stale, stale_kind[0], stale_kind[1], stale_kind[2], wrong);
-        if (stale + wrong != 0)
-            bench_fail($sformatf("slow core: %0d of %0d reads at %0.1f ns performed with a wrong word", stale + wrong, reads, read_period));
+        wait_frames(frames);
+        previous = 0;
+        foreach (frames[index])
+            judge_engine(frames[index], 1, $sformatf("first write of word %0d", index), previous);
+        read_store(0, sweep_words, "store read at the start");
+    endtask
+
+    task automatic prepare_top();
+        tmu_frame frames[$];
+        frames.push_back(new_frame(NODE_TOP, RING_WRITE, TOP_STATUS, 32'h300));
+        frames.push_back(new_frame(NODE_TOP, RING_READ, TOP_STATUS, 0));
+        foreach (frames[index])
+            ring_queue.push_back(frames[index]);
+        wait_frames(frames);
+        discard_state = 0;
+        foreach (frames[index])
+            judge_top(frames[index], 1, "start");
+    endtask
+
+    // One point of the engine sweep: a mix of store writes and reads of status, store and overflow state
+    // The first half of the frames are one idle cycle apart, and the rest have gaps of up to 24 cycles.
+    task automatic engine_point(real period, real offset, int count, bit must_perform, string label, output int read_back_wrong);
+        tmu_frame frames[$];
+        tmu_frame frame;
+        bit [7:0] base;
+        bit [7:0] address;
+        bit [31:0] previous;
+        int pick;
+        int wrong;
+        base = 8'(random.below(sweep_words / SWEEP_WINDOW) * SWEEP_WINDOW);
+        change_core_clock(period, offset);
+
+        // Send the mix
+        for (int index = 0; index < count; index++) begin
+            pick = random.below(100);
+            address = base + 8'(random.below(SWEEP_WINDOW));
+            if (pick < 30)
+                frame = new_frame(1, RING_WRITE, {8'h00, address}, next_store_data(address));
+            else if (pick < 65)
+                frame = new_frame(1, RING_READ, {8'h00, address}, 0);
+            else if (pick < 85)
+                frame = new_frame(1, RING_READ, ENGINE_STATUS, 0);
+            else
+                frame = new_frame(1, RING_READ, ENGINE_OVERFLOW + 16'(random.below(256)), 0);
+            if (index >= count / 2)
+                frame.gap = 1 + random.below(24);
+            frames.push_back(frame);
+            ring_queue.push_back(frame);
+        end
+        wait_frames(frames);
+        previous = 0;
+        foreach (frames[index])
+            judge_engine(frames[index], must_perform, $sformatf("%s, access %0d", label, index), previous);
+
+        // Read the window back at the normal clock, once the last request has settled
+        change_core_clock(sweep_normal_period, 0.5 * RING_PERIOD_NS);
+        repeat (20)
+            @(negedge ring_clk);
+        wrong = point_wrong;
+        save_counts();
+        read_store(base, SWEEP_WINDOW, $sformatf("%s, read-back", label));
+        restore_counts();
+        read_back_wrong = point_wrong - wrong;
+    endtask
+
+    // One point of the top sweep: groups of reads and clearing writes, each after a lone second posting beat sets bit 8
+    task automatic top_point(real period, real offset, int count, bit must_perform, string label, output int read_back_wrong);
+        tmu_frame frames[$];
+        tmu_frame frame;
+        tmu_request beat;
+        int sent;
+        int group;
+        int wrong;
+        change_core_clock(period, offset);
+        sent = 0;
+        while (sent < count) begin
+            beat = new_posting(list_of_engine(0), 0, 0);
+            beat.shape = SHAPE_SECOND_ONLY;
+            send_posting(beat);
+            wait_sent(1000);
+            wait_cycles(4);
+            discard_state = 1;
+
+            // Send a group of reads and writes with every clear pattern
+            group = count - sent < SWEEP_GROUP ? count - sent : SWEEP_GROUP;
+            frames.delete();
+            for (int index = 0; index < group; index++) begin
+                if (random.chance(50))
+                    frame = new_frame(NODE_TOP, RING_READ, TOP_STATUS, 0);
+                else
+                    frame = new_frame(NODE_TOP, RING_WRITE, TOP_STATUS, {16'(random.next()), 6'd0, 2'(random.below(4)), 8'(random.next())});
+                frames.push_back(frame);
+                ring_queue.push_back(frame);
+            end
+            wait_frames(frames);
+            foreach (frames[index])
+                judge_top(frames[index], must_perform, $sformatf("%s, access %0d", label, sent + index));
+            sent += group;
+
+            // Let a late answer or a late clear land before bit 8 is set again
+            wait_cycles(6);
+            repeat (4)
+                @(negedge ring_clk);
+        end
+
+        // Read back, clear and read again at the normal clock
+        change_core_clock(sweep_normal_period, 0.5 * RING_PERIOD_NS);
+        repeat (20)
+            @(negedge ring_clk);
+        wrong = point_wrong;
+        save_counts();
+        frames.delete();
+        frames.push_back(new_frame(NODE_TOP, RING_READ, TOP_STATUS, 0));
+        frames.push_back(new_frame(NODE_TOP, RING_WRITE, TOP_STATUS, 32'h300));
+        frames.push_back(new_frame(NODE_TOP, RING_READ, TOP_STATUS, 0));
+        foreach (frames[index])
+            ring_queue.push_back(frames[index]);
+        wait_frames(frames);
+        foreach (frames[index])
+            judge_top(frames[index], 1, $sformatf("%s, read-back %0d", label, index));
+        restore_counts();
+        read_back_wrong = point_wrong - wrong;
+    endtask
+
+    // Sweep the core clock over periods and phases against the ring clock
+    // The start-up runs at the normal period, because at a slow core clock every core-clock access may be refused and the image could not be loaded.
+    task automatic test_slow_core();
+        string text;
+        string name;
+        string label;
+        real periods[$];
+        real offset;
+        real longest_performed;
+        real shortest_refused;
+        int phases;
+        int accesses;
+        int node;
+        int read_back_wrong;
+        int mark;
+        int total_accesses;
+        int total_performed;
+        int total_refused;
+        int total_wrong;
+        bit all_performed;
+        bit all_refused;
+        bit must_perform;
+        sweep_normal_period = period_ns;
+        text = SWEEP_PERIODS;
+        phases = 4;
+        accesses = 48;
+        node = 1;
+        void'($value$plusargs("slow_core_periods=%s", text));
+        void'($value$plusargs("slow_core_phases=%d", phases));
+        void'($value$plusargs("slow_core_accesses=%d", accesses));
+        void'($value$plusargs("slow_core_node=%d", node));
+        void'($value$plusargs("slow_core_words=%d", sweep_words));
+        parse_periods(text, periods);
+        if (periods.size() == 0 || phases < 1 || accesses < 1 || (node != NODE_TOP && node != 1)
+            || sweep_words < SWEEP_WINDOW || sweep_words > 256 || sweep_words % SWEEP_WINDOW != 0)
+            stop_with_failure($sformatf("slow core: cannot run periods '%s', %0d phases, %0d accesses, %0d store words at node %0d",
+                                        text, phases, accesses, sweep_words, node));
+        name = node == NODE_TOP ? "top" : "engine 0";
+        $display("slow core: %s, %0d periods, %0d phases, %0d accesses a point", name, periods.size(), phases, accesses);
+
+        // Bring the registers to known words at the normal clock
+        point_wrong = 0;
+        if (node == NODE_TOP)
+            prepare_top();
+        else
+            prepare_engine();
+        if (point_wrong != 0)
+            stop_with_failure("slow core: registers not ready at the normal clock");
+
+        // Run every period at every phase
+        total_accesses = 0;
+        total_performed = 0;
+        total_refused = 0;
+        total_wrong = 0;
+        longest_performed = -1.0;
+        shortest_refused = -1.0;
+        foreach (periods[period_index]) begin
+            all_performed = 1;
+            all_refused = 1;
+            must_perform = periods[period_index] <= sweep_normal_period * 1.01;
+            for (int phase = 0; phase < phases; phase++) begin
+                offset = RING_PERIOD_NS * (phase + 0.3) / phases;
+                label = $sformatf("%s at %0.4f ns, phase %0d of %0d (%0.2f ns)", name, periods[period_index], phase + 1, phases, offset);
+                point_reads = 0;
+                point_writes = 0;
+                point_performed = 0;
+                point_refused = 0;
+                point_wrong = 0;
+                mark = handshake_mark();
+                if (node == NODE_TOP)
+                    top_point(periods[period_index], offset, accesses, must_perform, label, read_back_wrong);
+                else
+                    engine_point(periods[period_index], offset, accesses, must_perform, label, read_back_wrong);
+
+                $display("slow core: %s: %0d accesses (%0d reads, %0d writes), %0d performed, %0d refused, %0d wrong, read-back at the normal clock %0d wrong%s",
+                         label, point_reads + point_writes, point_reads, point_writes, point_performed, point_refused,
+                         point_wrong - read_back_wrong, read_back_wrong, handshake_note(mark));
+                total_accesses += point_reads + point_writes;
+                total_performed += point_performed;
+                total_refused += point_refused;
+                total_wrong += point_wrong;
+                if (point_performed != point_reads + point_writes || point_wrong != 0)
+                    all_performed = 0;
+                if (point_performed != 0)
+                    all_refused = 0;
+            end
+            if (all_performed && periods[period_index] > longest_performed)
+                longest_performed = periods[period_index];
+            if (all_refused && (shortest_refused < 0.0 || periods[period_index] < shortest_refused))
+                shortest_refused = periods[period_index];
+        end
+
+        // Read the whole store back at the normal clock
+        if (node != NODE_TOP) begin
+            point_wrong = 0;
+            read_store(0, sweep_words, "store read at the end");
+            $display("slow core: store of engine 0 read back at the normal clock, %0d words, %0d wrong, %0d of %0d refused writes seen to take effect later, %0d writes sent",
+                     sweep_words, point_wrong, store_landed, store_refused, store_writes);
+            total_wrong += point_wrong;
+        end
+
+        $display("slow core: %s, %0d accesses, %0d performed, %0d refused, %0d wrong", name, total_accesses, total_performed, total_refused, total_wrong);
+        if (longest_performed < 0.0)
+            $display("slow core: no period with every access performed");
+        else
+            $display("slow core: longest period with every access performed %0.4f ns", longest_performed);
+        if (shortest_refused < 0.0)
+            $display("slow core: no period with every access refused");
+        else
+            $display("slow core: shortest period with every access refused %0.4f ns", shortest_refused);
     endtask
 
     task automatic test_ring_reset();
@@ -2421,6 +2838,10 @@ module tmu_tb;
             "slow_core": test_slow_core();
             default: bench_fail($sformatf("unknown test %s", test_name));
         endcase
+
+        // Append the slow-core sweep to another test
+        if (test_name != "slow_core" && $test$plusargs("with_slow_core"))
+            test_slow_core();
 
         // Final checks
         model.check_drained();

@@ -7,7 +7,7 @@ source $flow_dir/engine/settings.tcl
 set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
-open_stage 10_final $corner
+open_stage $::env(VIEWS_STAGE) $corner
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -58,6 +58,6 @@ if {$corner eq "ss"} {
     puts "wrote $views_dir/tmu_engine.lef"
 }
 
-set stamp [open $build_dir/11_views_$corner.done w]
+set stamp [open $build_dir/$::env(VIEWS_NAME).done w]
 puts $stamp "tmu_engine_$corner.lib"
 close $stamp
