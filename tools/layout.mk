@@ -154,7 +154,8 @@ $(eval $(call stage,tmu,$(TMU_LAYOUT),10_final,flow/final.tcl,$(TMU_LAYOUT)/9_1_
 $(TMU_START_FINAL)/tmu.def: $(TMU_LAYOUT)/10_final.odb ;
 
 # The 1.1 ECO of the top's register node, timed with the ECO'd engine's views
-$(eval $(call eco_patch,$(TMU_LAYOUT),$(TMU_ECO_NETLIST),$(TMU_LEFS),u_ring_node. u_register_bridge.,tmu))
+# The bridge's clear outputs are combinational, so the sticky bits that they clear are in the scope as well.
+$(eval $(call eco_patch,$(TMU_LAYOUT),$(TMU_ECO_NETLIST),$(TMU_LEFS),u_ring_node. u_register_bridge. u_posting_station.sticky_,tmu))
 $(eval $(call stage,tmu,$(TMU_LAYOUT),11_eco,flow/functional_eco.tcl,$(TMU_LAYOUT)/10_final.odb $(TMU_LAYOUT)/11_eco_patch.tcl $(ENGINE_VIEWS) $(ENGINE_LAYOUT)/13_views_ss.done $(ENGINE_LAYOUT)/13_views_tt.done $(ENGINE_LAYOUT)/13_views_ff.done $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/functional_eco.tcl,$(TMU_ECO_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) START_STAGE=10_final ECO_PATCH=$(TMU_LAYOUT)/11_eco_patch.tcl))
 $(eval $(call stage,tmu,$(TMU_LAYOUT),12_final,flow/final.tcl,$(TMU_LAYOUT)/11_eco.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/final.tcl,$(TMU_ECO_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) ROUTED_STAGE=11_eco FINAL_STAGE=12_final FINAL_DIR=$(TMU_FINAL) FINAL_NAME=tmu))
 $(TMU_FINAL)/tmu.def: $(TMU_LAYOUT)/12_final.odb ;

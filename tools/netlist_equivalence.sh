@@ -49,6 +49,14 @@ done
 python3 "$(dirname "$0")/strip_ports.py" "$golden" "$work/in/golden.v" "$top" scan_out
 python3 "$(dirname "$0")/strip_ports.py" "$netlist" "$work/in/net.v" "$top" scan_out
 
+# Blocks' scan inputs, which the chains stitched after synthesis drive, tied to 0 in both (EQ_TIE_PINS="INSTANCES:PIN")
+if [[ -n ${EQ_TIE_PINS:-} ]]; then
+    for side in golden net; do
+        python3 "$(dirname "$0")/tie_pins.py" "$work/in/$side.v" "$work/in/$side.tied.v" "${EQ_TIE_PINS%%:*}" "${EQ_TIE_PINS##*:}"
+        mv "$work/in/$side.tied.v" "$work/in/$side.v"
+    done
+fi
+
 # Drop the physical cells, which have no function
 physical=$(grep -ohE '\b(TAPCELL|TAPCELL_WITH_FILLER|FILLER|FILLERxp5|DECAPx[0-9]+b?)_ASAP7_75t_(L|R|SL)\b' "$work/in/net.v" | sort -u | tr '\n' ' ' || true)
 ignored=""

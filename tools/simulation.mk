@@ -1,6 +1,6 @@
 # Simulation
 
-.PHONY: bench bench-monitor-bad-cases bench-slow-core bench-slow-core-bad-case bench-slow-core-top bench-handovers
+.PHONY: bench bench-monitor-bad-cases bench-slow-core bench-slow-core-bad-case bench-slow-core-top bench-slow-core-top-bad-case bench-handovers
 
 bench:
 	tools/run_bench.sh
@@ -58,17 +58,34 @@ bench-slow-core-bad-case:
 	if [ $$missing -ne 0 ]; then tail -n 5 $(SLOW_CORE_BAD_OUT)/run.log; echo "  failed, but not with the expected messages"; exit 1; fi; \
 	echo "  failed as expected"
 
-# The same sweep on the top's register node, a listed miss kept out of CI and sign-off
-# The target fails while the node takes an answer of another request, so the miss stays visible as a failure.
+# The same sweep on the top's register node
 SLOW_CORE_TOP_OUT := build/bench_slow_core_top
 
 bench-slow-core-top:
 	@rm -rf $(SLOW_CORE_TOP_OUT)
 	@status=0; \
 	BENCH_OUT=$(SLOW_CORE_TOP_OUT) tools/run_bench.sh "$(SLOW_CORE_RUN) +slow_core_node=0" || status=$$?; \
-	grep -h "^slow core: \|^BENCH FAIL: " $(SLOW_CORE_TOP_OUT)/test_*.log || status=1; \
-	if [ $$status -ne 0 ]; then echo "bench-slow-core-top: FAIL, see Verification, Listed misses"; exit 1; fi; \
+	grep -h "^slow core: " $(SLOW_CORE_TOP_OUT)/test_*.log | grep -v " phase " || status=1; \
+	if [ $$status -ne 0 ]; then echo "bench-slow-core-top: FAIL"; exit 1; fi; \
 	echo "bench-slow-core-top: every access performed with its own word or refused"
+
+# The top's sweep on release 1.0's register node must fail
+SLOW_CORE_TOP_BAD_OUT := build/bench_slow_core_top_bad_case
+
+bench-slow-core-top-bad-case:
+	@rm -rf $(SLOW_CORE_TOP_BAD_OUT)
+	@mkdir -p $(SLOW_CORE_TOP_BAD_OUT)
+	@echo "bench slow-core sweep of the top on a bad case: the RTL of eco/start_rtl (must fail with every line of tests/cases/slow_core_top_release_1_0.expect)"
+	@if BENCH_RTL_FROM=eco/start_rtl BENCH_FOUR_PHASE=1 BENCH_OUT=$(SLOW_CORE_TOP_BAD_OUT) tools/run_bench.sh "$(SLOW_CORE_RUN) +slow_core_node=0" > $(SLOW_CORE_TOP_BAD_OUT)/run.log 2>&1; then \
+	  tail -n 5 $(SLOW_CORE_TOP_BAD_OUT)/run.log; echo "  passed a bad case"; exit 1; \
+	fi; \
+	grep -h "^slow core: " $(SLOW_CORE_TOP_BAD_OUT)/test_*.log | grep -v " phase \|wrong answer"; \
+	missing=0; \
+	while IFS= read -r expect; do \
+	  if grep -h -m1 -F "$$expect" $(SLOW_CORE_TOP_BAD_OUT)/test_*.log; then :; else echo "  no line with: $$expect"; missing=1; fi; \
+	done < tests/cases/slow_core_top_release_1_0.expect; \
+	if [ $$missing -ne 0 ]; then tail -n 5 $(SLOW_CORE_TOP_BAD_OUT)/run.log; echo "  failed, but not with the expected messages"; exit 1; fi; \
+	echo "  failed as expected"
 
 # Hand-overs on all 24 threads against the 8-cycle limit
 # The run goes on past the first failed check, so that its report gives the longest hand-over.

@@ -127,7 +127,7 @@ eq-engine-eco: build/engine/synth/engine.v build/engine/final/engine.v
 
 eq-tmu-eco: build/tmu/synth/tmu.v build/tmu/final/tmu.v
 	tools/equivalence.sh tmu build/tmu/synth/tmu.v build/tmu/synth/stages build/tmu/eq/synth "$(TOP_MACROS)" tmu_engine $(TOP_RTL) rtl/tmu_engine.v
-	EQ_BLOCK_LIBS=build/engine/views/tmu_engine_ss.lib tools/netlist_equivalence.sh tmu build/tmu/synth/tmu.v build/tmu/final/tmu.v build/tmu/eq/eco "$(TOP_MACROS)"
+	EQ_BLOCK_LIBS=build/engine/views/tmu_engine_ss.lib EQ_TIE_PINS='u_engine[0-3]:scan_in' tools/netlist_equivalence.sh tmu build/tmu/synth/tmu.v build/tmu/final/tmu.v build/tmu/eq/eco "$(TOP_MACROS)"
 
 eq-tmu: build/tmu/synth/tmu.v
 	tools/equivalence.sh tmu $< build/tmu/synth/stages build/tmu/eq/synth "$(TOP_MACROS)" tmu_engine $(TOP_RTL) rtl/tmu_engine.v
