@@ -43,10 +43,14 @@ def main():
         "keep = [" + ", ".join(f'"{item}"' for item in keep) + "]",
         "except = [",
     ]
+    # A bus bit's brackets stand as wildcards, since a pattern would read them as a set of characters
+    def pattern(name):
+        return re.sub(r"\\?[\[\]]", "*", name)
+
     for name, master in sorted(removed):
-        lines.append(f'    "{name}",  # removed, {master}')
+        lines.append(f'    "{pattern(name)}",  # removed, {master}')
     for name, master in sorted(sinks):
-        lines.append(f'    "{name}",  # added register, {master}')
+        lines.append(f'    "{pattern(name)}",  # added register, {master}')
     lines.append("]")
     reason = (f"the ECO of {args.what} removes {len(removed)} cells, the registers of the old handshake and "
               "the gates that only the old logic used")

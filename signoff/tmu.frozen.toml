@@ -109,8 +109,8 @@ except = [
     "rebuffer5398",  # removed, BUFx3_ASAP7_75t_R
     "rebuffer6996",  # removed, BUFx2_ASAP7_75t_R
     "rebuffer7060",  # removed, BUFx2_ASAP7_75t_L
-    "u_ring_node.handshake\[0\]$_DFFE_PP_",  # removed, SDFHx1_ASAP7_75t_L
-    "u_ring_node.handshake\[1\]$_DFFE_PP_",  # removed, SDFHx1_ASAP7_75t_L
+    "u_ring_node.handshake*0*$_DFFE_PP_",  # removed, SDFHx1_ASAP7_75t_L
+    "u_ring_node.handshake*1*$_DFFE_PP_",  # removed, SDFHx1_ASAP7_75t_L
     "u_register_bridge.refused$_DFFE_PP_",  # added register, SDFHx1_ASAP7_75t_L
     "u_register_bridge.running$_DFF_P_",  # added register, SDFHx1_ASAP7_75t_L
     "u_ring_node.u_running_sync.first_stage$_DFF_P_",  # added register, SDFHx1_ASAP7_75t_L
