@@ -120,8 +120,8 @@ module tmu_ring_node (
     assign core_register = (address == 16'h0001);
 
     // Start reads after the address and writes with write data bits [15:8]
-    // A frame whose access would meet another still outstanding is refused, and launches nothing
-    assign launch = in_byte & ours & core_register & !busy
+    // A frame whose access would meet another still outstanding, or a core domain in reset, is refused and launches nothing
+    assign launch = in_byte & ours & core_register & !busy & running
                     & (command == 2'd2 ? in_position == 4'd3 : in_position == 4'd4);
 
     // Track the byte position of the returning frame
@@ -176,7 +176,7 @@ module tmu_ring_node (
             answer_data <= (address == 16'h0000 && command == 2'd2) ? IDENTIFIER : 32'd0;
             if (address == 16'h0000 && command == 2'd2)
                 answer_status <= 2'b01;
-            else if (core_register && (command == 2'd1 || !busy))
+            else if (core_register && (command == 2'd1 || (!busy && running)))
                 answer_status <= 2'b00;
             else
                 answer_status <= 2'b10;
