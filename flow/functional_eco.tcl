@@ -1,12 +1,4 @@
 # Functional ECO on a routed level of release 1.0
-#
-# Brings the new logic of the changed modules into the routed start
-# database: the patch (flow/eco_patch.py) lists the registers removed and
-# added and the cells that build the changed registers' inputs. No start
-# cell moves: new cells go into free sites, new registers into the places
-# and scan slots of the removed ones. Only the nets whose pins changed
-# are routed again. The stage stops on a timing miss, which a repair would
-# then have to mend.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
@@ -410,18 +402,22 @@ set unplaced [lmap inst $new_cells {expr {[$inst getPlacementStatus] eq "NONE" ?
 if {[llength $unplaced] > 0} {
     fail "eco: [llength $unplaced] new cells have no placed neighbour: [lrange $unplaced 0 4]"
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize_new_cells {} {
+    global before
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new_cells
 
 # Join each new input to the copy of its value whose driver is nearest
 set moved_inputs 0
@@ -457,6 +453,74 @@ foreach choice $choices {
     }
 }
 puts "eco: [llength $choices] new inputs had copies of their value to choose from, $moved_inputs joined a nearer copy"
+
+# Repair slew, capacitance and fanout of the changed nets, with every start cell kept as it is
+# Synthesis leaves the buffering of wide nets to layout, and the new logic brings some. The
+# estimate before routing reads these nets' slew well below the routed one (320 against 456 ps
+# at SS on a net of 26 loads), so the repair works with margins.
+set kept {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+    }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 20
+
+# Repair setup on the new logic, which synthesis sized for no wires, where the level asks for it
+# The top's clear path from the bridge to the posting station's sticky bits crosses the block, and
+# missed by 188 ps after the route without this. The engine's new logic meets setup as it is, and
+# the repair there moved a start cell, so the engine leaves it out.
+if {$eco_setup_repair} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 20
+}
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
+legalize_new_cells
+
+# Mend hold where the change took it below the start's own slack, a delay buffer at each endpoint
+# The repair buffers change some loads, and a scan path of the engine read -1.4 ps at FF after
+# the route without this. The general hold repair put 65 buffers on 2 endpoints and moved start
+# cells, so each endpoint below the margin takes one buffer at its pin, in up to four rounds.
+# The margin sits just under the worst hold slack of both starts (10.0 ps at FF), and leaves
+# room for the few picoseconds that the route and flat timing take.
+set hold_margin 9
+set hold_buffers 0
+foreach round {1 2 3 4} {
+    estimate_parasitics -placement
+    set pins {}
+    foreach scene {ff ff_shift} {
+        foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 100 -slack_max $hold_margin] {
+            set pin [get_full_name [get_property $path_end endpoint]]
+            if {[lsearch -exact $pins $pin] < 0} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        break
+    }
+    foreach pin $pins {
+        set name [new_name hold_$pin]
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name ${name}_net
+        lappend new_cells [$block findInst $name]
+        incr hold_buffers
+    }
+    legalize_new_cells
+}
+puts "eco: $hold_buffers hold buffers at endpoints below $hold_margin ps"
+
+# Every net on a cell that the start lacks is routed again
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+}
 
 # Count what changed against the start
 set added 0
@@ -497,8 +561,8 @@ dict for {name state} $before {
 }
 close $channel
 puts "eco: $added cells added, $gone removed ($removed_cells swept), $resized resized, $moved moved"
-if {$moved > 0} {
-    fail "eco: $moved start cells moved"
+if {$moved > 0 || $resized > 0} {
+    fail "eco: $moved start cells moved and $resized resized"
 }
 
 # Strip the wires of every net whose pins changed, and route them again
