@@ -417,11 +417,11 @@ No clock groups and no full false paths are used, so every crossing keeps a boun
 Excepted endpoints
 ~~~~~~~~~~~~~~~~~~
 
-Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,368 for the engine and 15,504 for the top in run signoff-4. It counts, for each path exception (``set_max_delay``, ``set_false_path`` and the like, not case analysis) in each mode, the endpoints of the paths that the exception's ``-from``, ``-to`` and ``-through`` lists match. An endpoint is therefore counted once for each exception that names it. A crossing endpoint counts twice in a mode, once for its ``set_max_delay`` and once for its ``set_false_path -hold``, and again in the other mode. The figure is not a share of ``timed_endpoints`` (34,115 and 40,693), which counts each endpoint once per mode. You can read the count of each exception in the audit report that sign-off writes for each mode (``timing/MODE/SS/audit.tsv`` in its output folder), and these counts add up to the figure.
+Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,366 for the engine and 15,608 for the top in run make-signoff-4, the release run of release 1.1 (13,368 and 15,504 in release 1.0). The ECO removed one ``clk`` register of the engine. At the top it added a synchronizer, two ``clk`` registers in the bridge, and crossing paths to every bit of the ring node's answer, because the bridge's refusal now decides whether the answer loads. It counts, for each path exception (``set_max_delay``, ``set_false_path`` and the like, not case analysis) in each mode, the endpoints of the paths that the exception's ``-from``, ``-to`` and ``-through`` lists match. An endpoint is therefore counted once for each exception that names it. A crossing endpoint counts twice in a mode, once for its ``set_max_delay`` and once for its ``set_false_path -hold``, and again in the other mode. The figure is not a share of ``timed_endpoints`` (34,115 and 40,693), which counts each endpoint once per mode. You can read the count of each exception in the audit report that sign-off writes for each mode (``timing/MODE/SS/audit.tsv`` in its output folder), and these counts add up to the figure.
 
-``make excepted-endpoints`` lists the same endpoints by kind on the final layout of each level. The tables give the distinct endpoints of each kind and what they add to the figure, which is the endpoints times the exceptions times the modes. The crossing endpoints are excepted in both modes and the scan enable pins in ``shift`` only, so the engine has 97 excepted endpoints in ``func`` and the top 16. For every exception in both modes the check finds as many endpoints as sign-off's audit report gives.
+``make excepted-endpoints`` lists the same endpoints by kind on the final layout of each level. The tables give the distinct endpoints of each kind and what they add to the figure, which is the endpoints times the exceptions times the modes. The crossing endpoints are excepted in both modes and the scan enable pins in ``shift`` only, so the engine has 97 excepted endpoints in ``func`` and the top 41. For every exception in both modes the check finds as many endpoints as sign-off's audit report gives.
 
-.. list-table:: Engine, 13,368
+.. list-table:: Engine, 13,366
    :header-rows: 1
    :widths: 40 11 11 38
 
@@ -436,7 +436,7 @@ Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,36
    * - Ring registers that load core data under the handshake (``u_ring.read_value``, ``u_ring.ring_out_data``, ``performed``, ``read_ok``, ``refused``)
      - 35
      - 140
-     - The core holds the data while the acknowledge is high, and the ring loads it only after the synchronized acknowledge.
+     - The core side changes its answer only when it answers an access, and the ring loads it only once the synchronized acknowledge phase equals its request phase.
    * - First stages of the ring-to-core synchronizers (``u_access.u_request_sync``, ``u_halt_sync``)
      - 2
      - 8
@@ -444,7 +444,7 @@ Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,36
    * - Core registers that load ring data under the handshake (``u_access.access_read_data``, ``trap_clear``, ``access_acknowledge``, ``access_refused``, ``store_access``)
      - 17
      - 68
-     - The ring holds the address and data while the request is high, and the core reads them only after the synchronized request.
+     - The ring changes the address and data only while no access is outstanding, and the core reads them only after the synchronized request phase has changed.
    * - Instruction store pins written from the ring (``u_store.u_macro``, 8 ``addr_in``, 32 ``wd_in`` and ``we_in``)
      - 41
      - 164
@@ -454,15 +454,15 @@ Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,36
      - 206
      - ``scan_en`` has an input delay on both clocks, so its ``clk`` arrival reaches these pins as a crossing. The arrival on their own clock stays timed.
    * - Scan enable pins of ``clk`` registers (``shift`` only)
-     - 6,387
-     - 12,774
+     - 6,386
+     - 12,772
      - The same for the ``ring_clk`` arrival of ``scan_en``.
    * - Total
-     - 6,587
-     - 13,368
+     - 6,586
+     - 13,366
      -
 
-.. list-table:: Top, 15,504
+.. list-table:: Top, 15,608
    :header-rows: 1
    :widths: 40 11 11 38
 
@@ -474,14 +474,14 @@ Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,36
      - 2
      - 8
      - ``rst_n`` and ``ring_rst_n`` are asynchronous and enter two-flop synchronizers, so only their delay is bounded and hold is cut.
-   * - First stage of the core-to-ring synchronizer (``u_ring_node.u_acknowledge_sync``)
-     - 1
-     - 4
+   * - First stages of the core-to-ring synchronizers (``u_ring_node.u_acknowledge_sync``, ``u_running_sync``)
+     - 2
+     - 8
      - A synchronizer takes an asynchronous input.
-   * - Ring node registers that load the bridge's response (``u_ring_node.answer_data``)
-     - 10
-     - 40
-     - The core holds the response while the acknowledge is high, and the ring node reads it only after the synchronized acknowledge.
+   * - Ring node registers that load the bridge's answer (``u_ring_node.answer_data``, ``answer_status``)
+     - 34
+     - 136
+     - The bridge changes its response and refusal only when it answers an access, and the ring node reads them only once the synchronized acknowledge phase equals its request phase.
    * - First stage of the ring-to-core synchronizer (``u_register_bridge.u_request_sync``)
      - 1
      - 4
@@ -489,23 +489,23 @@ Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,36
    * - Core registers that load the ring node's request (``u_posting_station.sticky_discard``, ``sticky_replace``)
      - 2
      - 8
-     - The ring node holds the request words while the request is high, and the core reads them only after the synchronized request.
+     - The ring node changes the request words only while no access is outstanding, and the core reads them only after the synchronized request phase has changed.
    * - Scan enable pins of ``ring_clk`` registers (``shift`` only)
      - 110
      - 220
      - ``scan_en`` has an input delay on both clocks, so its ``clk`` arrival reaches these pins as a crossing. The arrival on their own clock stays timed.
    * - Scan enable pins of ``clk`` registers (``shift`` only)
-     - 7,610
-     - 15,220
+     - 7,612
+     - 15,224
      - The same for the ``ring_clk`` arrival of ``scan_en``.
    * - Total
-     - 7,736
-     - 15,504
+     - 7,763
+     - 15,608
      -
 
 No exception at either level excepts a data path between two ``clk`` registers. The check shows this on the final layouts of run final-3, with the DEF and SPEF of each level at SS, in one timer session for each level and mode. It reads the SDC with the path exceptions held back and lists the endpoints that each exception matches. It then looks for matched paths that start at a ``clk`` register, memory or engine and end at a pin captured by ``clk``, and finds none. An exception whose ``-from`` or ``-to`` names neither ``clk`` nor such a register can match none, and for any other the timer is asked.
 
-Finally the check applies the exceptions and compares the worst ``clk``-to-``clk`` setup and hold path at every endpoint before and after. A path that is lost or bounded, or a slack that moves by more than 0.01 ps, fails the check. None does, at 13,426 engine endpoints and 15,960 top endpoints in either mode. The second timing can differ by a few thousandths of a ps, so two paths that close may swap places without a failure, and the check prints how many did. This comparison would not see a removed path behind a worse one at the same endpoint, which is why the search for matched paths comes first.
+Finally the check applies the exceptions and compares the worst ``clk``-to-``clk`` setup and hold path at every endpoint before and after. A path that is lost or bounded, or a slack that moves by more than 0.01 ps, fails the check. None does, at 13,426 engine endpoints and 15,960 top endpoints in either mode. The second timing can differ by a few thousandths of a ps, so two paths that close may swap places without a failure, and the check prints how many did. This comparison would not see a removed path behind a worse one at the same endpoint, which is why the search for matched paths comes first. On the ECO'd layouts of release 1.1 (run eco-3) it passed again, at 26,848 engine and 31,928 top endpoint checks in each mode.
 
 Some excepted endpoints also end ``clk`` paths (26 in the engine, the core registers and instruction store address and write pins above, and the top's ``sticky_discard`` and ``sticky_replace``). Those paths keep their setup and hold checks with the same slack, and the check lists them with both slacks in ``build/checks/excepted/LEVEL_MODE.tsv``.
 

@@ -184,13 +184,18 @@ The first full pass, with both levels signed off against the first limits, was r
    * - 6
      - The run with a slowed core clock that showed stale acknowledges on the ring handshake was not in the repository.
      - minor
-     - ``make bench-slow-core`` keeps it, outside CI and sign-off, and fails while the miss shows. The core clock of the specification is 937.5 MHz, so no design change follows.
-     - ``make bench-slow-core``
-     - listed: stale words from 26.4 ns
+     - Release 1.0 kept it as a listed miss. Release 1.1 makes both ring handshakes two-phase and fixes them by ECO (see finding 8).
+     - ``make bench-slow-core``, in CI
+     - closed in release 1.1, see finding 8
    * - 7
      - With one-turn arms or clears behind walks on all 24 threads, a slow header hand-over waited behind header refills of lower-numbered entries and took 10 cycles against the limit of 8.
      - serious
      - The read arbiter grants slow header hand-overs ahead of refills. The RTL change is recorded with this reason.
      - ``make bench-handovers`` in CI, the RTL assertion in every run
      - passed: 5 cycles at most with 24 threads
-
+   * - 8
+     - A chip runs its core clock slow at times, and a ring access then returned the word of another access: the ring nodes paired a late acknowledge of an abandoned request with the next one (finding 6). The same construction stood in the top's register node.
+     - serious
+     - Release 1.1: both handshakes are two-phase. An access stays outstanding until its own answer comes, the held address and data change only while none is, a frame that ends first reports the access refused, and a core reset answers an outstanding access as refused. Made as a functional ECO on the routed layouts of release 1.0 (Release 1.1 ECO).
+     - ``make bench-slow-core`` and ``make bench-slow-core-top`` with their bad cases, in CI; the handshake models in ``make model``
+     - closed. Before (release 1.0, run slow-core-2): engine 323 wrong answers and 112 answers taken from another request, from 23.7 ns up; top 16 and 476, from 26.1 ns up. After (release 1.1): 0 wrong and 0 taken from another request at every period from 1.0667 ns to 1 us, at four phases

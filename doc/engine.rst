@@ -409,9 +409,23 @@ The rewrite of byte 0 sits between ``ring_in_data`` and the ring register, as a 
      - Core
      - Bit 0 overflow flag, bit 1 armed bit of engine list n. Writes are refused.
 
-Other addresses are refused. The node captures the address from bytes 1 and 2 and the write data from bytes 3 to 6. The control register is handled on the ring clock. A core-clock register is reached through a four-phase request and acknowledge handshake. The request and the acknowledge each pass a ``tmu_sync`` synchronizer, and the address, write data, read data and refusal are held stable while the request or acknowledge is high, so they cross without synchronizers. The ring side takes the read data and refusal only while its synchronized acknowledge is counted, and the core side loads them in the cycle that it raises the acknowledge. A read raises its request while byte 3 passes and a write while byte 7 passes, once the address or the write data is complete. The acknowledge must then be back within two ring cycles (20 ns) to pass its synchronizer in time for byte 7 (read data) or byte 11 (status), and the core side answers in about 6 ns. The request falls at the end of the frame, whether the acknowledge came or not. An access that finds the core domain in reset, or whose acknowledge has not arrived in time, is refused.
+Other addresses are refused. The node captures the address from bytes 1 and 2 and the write data from bytes 3 to 6. The control register is handled on the ring clock, and is decoded from the frame's own bytes. A core-clock register is reached through a two-phase handshake: ``access_request`` and ``access_acknowledge`` carry phases, each through a ``tmu_sync`` synchronizer. The address, write data and direction are held stable while an access is outstanding, and the read data and refusal from the core's answer to the next access, so they cross without synchronizers. A read starts its access while byte 3 passes and a write while byte 7 passes, once the address or the write data is complete. The answer must be back, through its synchronizer, by byte 7 (read data) or byte 11 (status); otherwise the frame reports the access refused. An access that finds the core domain in reset is refused at once.
 
-Neither side pairs a stale acknowledge with a new request. The ring side raises a request only while its synchronized acknowledge is low, and counts an acknowledge only after it has seen it low one ring cycle after the request rose, which is a sample taken after the rise. The core side starts an access only on a request that it has seen low since its own reset and since its previous access, and it acknowledges a store access only if the request is still high. A request that a core reset cut is therefore never answered after the reset, and its access is refused. A write that the core started before the reset may still have taken effect. These rules hold while the core answers a request within about 70 ns, which is five ring cycles after the previous request fell. At 937.5 MHz the core answers within five core cycles (about 5.3 ns). With a core clock slower than about 14 ns the ring side can count a stale acknowledge. The slow-core testbench run saw reads reported as performed with the word of the access before at core clock periods from 26.4 ns (see :doc:`verification`, Listed misses).
+Handshake (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Neither side pairs an answer with any access but its own, at any ratio and phase of the two clocks:
+
+* An access toggles the request phase. It is outstanding until the synchronized acknowledge phase equals the request phase again, and no access starts while one is outstanding.
+* The core side performs an access when its synchronized request phase differs from its acknowledge phase, and answers by copying the request phase into the acknowledge, with the read data and refusal loaded in the same cycle (a store access two cycles later).
+* A frame that ends before the answer comes reports the access refused, but the access stays outstanding until the core answers it, in its own time and with its own address and data. A write refused in this way takes effect later, once, with its own data.
+* The address, data and direction registers change only while no access is outstanding. A frame that starts while one is captures none of them, and its accesses to core-clock registers are refused. Its access to the control register is served as usual.
+* During a core reset the core side copies the request phase into the acknowledge every cycle. An outstanding access is therefore answered as refused, and is not performed. A write that the core performed before the reset has taken effect once.
+* A ring reset clears the request phase only while the synchronized ``core_running`` is low, since a core that runs may already act on an outstanding access. The core reset must not end during a ring reset or shortly after it (see :doc:`integration`, Resets); otherwise the cleared phase can reach a core that has just left reset, which then performs the held access once more.
+
+How slow a core clock the node serves depends on how fast the answer comes back. At 937.5 MHz every access is performed, as in release 1.0, with the same frame format and timing at the ring ports. With a slower core clock more answers miss their byte, and those accesses are refused. No access is performed with another access's address, data or word. The sweep of ``make bench-slow-core`` gives the figures (see :doc:`verification`, Slow-core sweep).
+
+Release 1.0's handshake was four-phase. It dropped an unanswered request at the end of its frame and counted an acknowledge only after it had seen it low once after the request rose. With a core clock slower than about 14 ns, a late acknowledge of the dropped request could still answer the next one, and the slow-core run saw reads performed with the word of the read before at core clock periods from 26.4 to 36 ns. Release 1.1 fixes it by ECO (see :doc:`eco`).
 
 Halt
 ----

@@ -14,4 +14,5 @@ Congleton-TMU is the tag-matching unit of a 400 Gb/s HPC NIC, built in ASAP7 at 
    floorplan
    verification
    integration
+   eco
    design_review

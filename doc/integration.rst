@@ -136,7 +136,9 @@ Resets
 
 At power-on, assert both resets, start both clocks, and release the resets in either order. The ring reset leaves every engine halted, so both request ports stay not ready until bring-up has cleared halt.
 
-After a core reset alone, the block returns to service by itself. The host must treat every receive that it had posted, and every message that was held unexpected, as lost. A posting that the reset cut in two is realigned by the block, as the Interface document describes. A ring access to a core-clock register that meets a core reset is refused (status bit 1), and you repeat it once the core is running.
+Once the ring has carried an access to a core-clock register, keep the end of a core reset clear of ring resets: ``rst_n`` must not rise while ``ring_rst_n`` is low, nor within 12 ``ring_clk`` cycles (120 ns) of a ring reset's start or end. Otherwise a ring reset can clear a node's request after the core domain has left reset, and the core domain performs the access last held in the node once more. The handshake model checks the rule at the engine's own reset inputs, where it reads: the core reset ends no sooner than 3 ``clk`` cycles and then 5 ``ring_clk`` cycles after the ring reset ends, and no ring reset starts within 2 ``ring_clk`` cycles after the core reset ends (Ordering protocol models, section Ring handshake models). The figure at the pins adds the reset synchronizers' stages and one cycle for each crossing; it was worked out from the RTL and not checked in the model.
+
+After a core reset alone, the block returns to service by itself. The host must treat every receive that it had posted, and every message that was held unexpected, as lost. A posting that the reset cut in two is realigned by the block, as the Interface document describes. A ring access to a core-clock register that meets a core reset is refused (status bit 1), and you repeat it once the core is running; a write refused in this way has taken effect once or not at all.
 
 After a ring reset alone, you only need to clear halt again (step 4 of the bring-up below).
 
@@ -444,12 +446,96 @@ Each figure names the run that made it. The flat timing comes from the routed la
 
 The flat figures come from the routed netlists and SPEF of both levels. Their worst paths run between registers. The paths to and from the memories are timed on the memories' typical-only views with a 10% derate, so they are estimates.
 
+Release notes
+-------------
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 fixes the ring handshakes of both levels, so that a ring access to a core-clock register is performed with its own address, data and word, or refused, at any core clock period and phase. Release 1.0 could return the word of another access when the core clock ran slower than about 23 ns. Both levels were changed by a functional ECO on their release 1.0 layouts (Release 1.1 ECO).
+
+What you see at the ports:
+
+* Frame format and ring timing are unchanged. At 937.5 MHz every access is performed, as in release 1.0.
+* Slow core clocks: in the sweep of run slow-core-3 (the same figures as run slow-core-2), at 192 accesses per period over four phases, the engines performed every access at 1.0667 ns, some at 5 and 8 ns (61 and 34 of 192), and refused every access from 14 ns up. The top's register performed every access up to 14 ns and refused every access from 40 ns up, since its answer is due later in the frame. No access returned a word of another access at any period from 1.0667 ns to 1 us.
+* A refused write to a core-clock register may take effect later, once, with its own data. While it is in flight, the node refuses other accesses to its core-clock registers (Interface, section Ring).
+* The end of a core reset must keep clear of ring resets once the ring has carried an access (section Resets above). Power-on is unchanged.
+
+Views of the hand-off (``make handoff-diff``, the manifest of release 1.1 against that of release 1.0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - View
+     - In 1.1
+     - Why
+   * - Engine GDS, netlist, SPEF and Liberty at SS, TT and FF
+     - changed
+     - The ECO added 548 cells and removed 748 in the ring node and register access unit. No other cell moved, and only the changed nets were routed again. The Liberty tables change by fractions of a picosecond at the ports.
+   * - Engine LEF
+     - changed
+     - Pins, pin order, outline and every obstruction on the routing and cut layers are as in 1.0 (``make lef-check``). Only the obstruction shapes of the threshold-voltage implant layers differ, where cells were added and removed, and the top's layout reads none of them.
+   * - Top GDS, netlist, SPEF and Liberty
+     - changed
+     - The top's GDS merges the new engine GDS. The top's own ECO added 203 cells and removed 107 in the register node and bridge, with no other cell moved.
+   * - Hand-off SDC of both levels, every mode and corner
+     - changed
+     - Each file derives its port budgets from the mean clock arrival at the level's registers on the final layout, which the ECO's registers and buffers shift.
+   * - Flat timing reports
+     - changed
+     - Rerun on the ECO'd netlists and SPEF.
+   * - Top LEF, pin order files of both levels
+     - unchanged
+     - The outline, pins and pin order of both levels are kept (``make pins-check``).
+
+The top was not placed or routed again as a whole. Its ECO changed only the register node and bridge, by the same stage as the engine's, and every other cell, the clock tree, the pins and the outline are kept (the frozen table of sign-off at the top).
+
+Figures that moved, from the whole sign-off runs of run make-signoff-4 and the own checks of run eco-3, on the same layouts (release 1.0 from run make-signoff-3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Engine setup slack at SS, hold slack
+     - +30.8 ps, +9.0 ps
+     - +31.0 ps, +7.8 ps
+   * - Top setup slack at SS, hold slack
+     - +67.3 ps, +11.7 ps
+     - +61.9 ps, +11.7 ps
+   * - Flat timing, setup at SS, hold at SS and FF
+     - +23.4 ps, +22.2 ps and +10.0 ps
+     - +23.7 ps, +18.8 ps and +7.8 ps
+   * - Cells after synthesis, engine and top
+     - 27,112 and 31,179
+     - 26,824 and 31,692
+   * - Wire length, engine and top
+     - 265,823 um and 578,635 um
+     - 274,379 um and 581,720 um
+   * - Power at the workload, engine and top (estimates)
+     - 60.8 mW and 304.5 mW
+     - 60.8 mW and 304.6 mW
+   * - Excepted endpoints of sign-off, engine and top
+     - 13,368 and 15,504
+     - 13,366 and 15,608
+   * - Scan chains at the top
+     - 8,270 to 8,275 and 522 flops
+     - 8,267 to 8,275 and 522 flops
+
+The static IR drop (engine 0.58% and 0.60%, top 1.43% and 1.77%), the die areas and the throughput (3.435 cycles per header) did not move.
+
+Release 1.0 stays buildable from its own commit (``git checkout 8ecddbe``, then ``make signoff RELEASE=1``).
+
 Known limits
 ------------
 
 * The kit's memories have no layout, so their cells are empty in the GDS. Their timing views are typical only, so every figure that rests on them, or on the abstract of a level, is an estimate.
-* Three mutants of the engine survive sign-off's mutant run and are argued to change no port at the specified clock. One inverts an outcome bit of an append that no instruction reads, a premise that the testbench's append-phase monitor checks. Two keep the ring node's acknowledge-low flag set, which matters only with a core clock period above about 14 ns. A fourth survivor, the stop value of the ring node's byte counter, changes no port at any clock (Verification, section Not covered).
-* The ring handshake between the ring node and the core holds only with a core clock period below about 14 ns. The slow-core run is kept as a listed miss, because with ``clk`` slowed to 26.4 to 36 ns some engine reads over the ring returned the word of the read before (``make bench-slow-core``, Verification, section Listed misses). The specification gives ``clk`` only at 937.5 MHz.
+* Two mutants of the engine survive sign-off's mutant run and are argued to change no port. One inverts an outcome bit of an append that no instruction reads, a premise that the testbench's append-phase monitor checks. The other, the stop value of the ring node's byte counter, changes no port at any clock (Verification, section Not covered).
+* The ring handshakes are proved in their models only under the reset order of section Resets. Without it, a ring reset during the end of a core reset can make the core domain perform the access held in its node once more (Ordering protocol models, section Ring handshake models; the runs stay as listed misses). For the top's register node under the reset order the model checks safety only, since its liveness pass would take hours. The return to rest is checked with one kind of reset at a time.
+* A ring reset while an access to a core-clock register is in flight to a running core domain lets the core domain perform that access once, after the reset (Interface, section Resets).
 * The cycle-by-cycle model of the ordering protocol was checked with one thread per engine and requests of 12 cycles at the shortest, against 32 for a header or a posting in the design, and without arm, clear and the engine queue. It reached no hand-over through a wait-buffer read (Ordering protocol models, section What the models leave out).
 * No proof bounds how many slow header hand-overs meet at the wait buffer's read port. The RTL assertion of the 8-cycle hand-over limit and the testbench's hand-over cases are the cover (Verification, section Monitors).
 * The slow hand-over of a posting has no bound, because header refills go ahead of it at the read port (Specification, section Slow hand-over).

@@ -268,7 +268,14 @@ The ring is an 8-bit stream on ``ring_clk``. It enters at ``ring_in``, passes th
    * - 11
      - Status. The host sends 0. Bit 0 is set by a node that performed the access, bit 1 by a node that refused it.
 
-A frame that addresses no node, or a read addressed to node 7, comes back with status 0. A node refuses an access to an address it does not have, a write to the instruction store while its engine is not halted, and an access to a core-clock register while the core domain is in reset. A refused write has no effect.
+A frame that addresses no node, or a read addressed to node 7, comes back with status 0. A node refuses an access to an address it does not have, a write to the instruction store while its engine is not halted, and an access to a core-clock register while the core domain is in reset. A refused write to a ring-clock register (0x0100 of an engine) or to an address that the node does not have has no effect.
+
+Core-clock registers (0x0001 of the top, 0x0000 to 0x00FF, 0x0101 and 0x0200 to 0x02FF of an engine) are reached across the clocks, and each node has one such access in flight at a time:
+
+* Every access is either performed with its own address, data and word, or refused. No access returns the word of another, and none is performed twice or at another address, at any core clock period and phase between the clocks.
+* An access whose answer misses its frame is refused, but it stays in flight until the core domain answers it. A refused write to a core-clock register has therefore taken effect once, with its own data, or not at all; read the register back to know which. A refused read has no effect.
+* While an access is in flight, the node refuses every other access to a core-clock register. Its other registers are served as usual.
+* At 937.5 MHz every access is answered in its frame and performed. At slower core clocks more of them are refused. In the sweep of run slow-core-3 an engine performed every access at a core clock period of 1.0667 ns and refused every access from 14 ns up, and the top performed every access up to 14 ns and refused every access from 40 ns up (Integration notes, section Release notes).
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -330,7 +337,9 @@ Each clock domain can be reset alone. Hold ``rst_n`` low for at least 8 ``clk`` 
 
 ``hdr_ready`` and ``post_ready`` fall one cycle before the core logic enters reset, and stay low until every engine has finished clearing its lists and is running. ``evt_valid`` is low from the first reset cycle until the first event after it. The first request sent in the cycle that ready rises is accepted and handled as usual. While any engine is halted, both request ports are not ready.
 
-A ring access to a core-clock register that meets a core reset is refused (status bit 1), and a write may or may not have taken effect. Repeat it once the core is running. A ring reset during such an access ends it on the core side with no further effect. A ring reset ends 4 ``ring_clk`` cycles after ``ring_rst_n`` rises, which covers the synchronizer. A frame can start in the first cycle after that, and a frame that starts sooner may be dropped.
+A ring access to a core-clock register that meets a core reset is refused (status bit 1), and a write may or may not have taken effect, once. Repeat it once the core is running. A ring reset ends 4 ``ring_clk`` cycles after ``ring_rst_n`` rises, which covers the synchronizer. A frame can start in the first cycle after that, and a frame that starts sooner may be dropped. A ring reset does not end an access that is in flight to a running core domain: the core domain performs it once, and it stays in flight, so that the node refuses other core-clock accesses until the core has answered it.
+
+Once the ring has carried an access to a core-clock register, the end of a core reset must keep clear of ring resets: ``rst_n`` must not rise while ``ring_rst_n`` is low, nor within 12 ``ring_clk`` cycles (120 ns) of a ring reset's start or end. Otherwise a ring reset can clear a node's request after the core domain has left reset, and the core domain then performs the access last held in the node once more, or at a partly rewritten address. At power-on no access has been carried yet, and the resets may end in either order.
 
 Throughput
 ----------

@@ -1,7 +1,7 @@
 Ordering protocol models
 ========================
 
-The ordering protocol (dispatcher, lock table, wait buffer, next-request registers and release) is checked in two Murphi models before its RTL is written. The message model follows every message between the top and the engines, with any latency, and treats a message that the receiving state does not expect as an error. The pipeline model follows the lookup and release pipeline cycle by cycle, with its tables and with only the stalls and bypasses that the protocol states. You run both with ``make model``, which calls ``model/run.sh``. The script needs the Debian package rumur, builds into ``build/model/``, compiles each verifier with ``-O2 -mcx16`` and stops any run after five minutes. It is not part of CI.
+The ordering protocol (dispatcher, lock table, wait buffer, next-request registers and release) is checked in two Murphi models before its RTL is written. The message model follows every message between the top and the engines, with any latency, and treats a message that the receiving state does not expect as an error. The pipeline model follows the lookup and release pipeline cycle by cycle, with its tables and with only the stalls and bypasses that the protocol states. You run both with ``make model``, which calls ``model/run.sh``, together with the ring handshake models of section `Ring handshake models`_. The script needs the Debian package rumur and a C compiler, builds into ``build/model/``, compiles each verifier with ``-O2 -mcx16`` and stops any run after twenty minutes. CI and ``make signoff`` run it.
 
 Properties
 ----------
@@ -109,3 +109,62 @@ What the models leave out
 - The wait-buffer write port. Both slots of a posting are written in its dispatch cycle.
 - In the pipeline model: beat assembly, arm and clear, and the engine queue (with one thread per engine a request never finds its engine without a free thread). A hand-over through a wait-buffer read (rule D2 with a waiting request) was not reached at this size, so the 8-cycle bound was checked on hand-overs through the next-request register and through rule D5 only. The shortest request is 12 cycles instead of 32, which leaves the refill less time than the engine has. Liveness is not checked, because its pass ran past four minutes at 3 requests.
 - Two requests for one engine in one cycle (a wait-buffer read and a direct dispatch to another thread of the same engine) cannot occur with one thread per engine. The protocol states no stall for it, and the pipeline model asserts that it does not happen. With two or more threads per engine it can happen, and the RTL needs either a stall of the lookup or a second output station.
+
+Ring handshake models
+---------------------
+
+``model/tmu_handshake.m`` models the handshake between the engine's ring node and its register access unit (Engine, section Ring node), and ``model/tmu_node_handshake.m`` the one between the top's register node and its bridge. Each side takes any number of its own clock steps between the other's, so every ratio and phase of the two clocks is covered. The request and the acknowledge each pass a synchronizer, and the frame moves byte by byte from the decide byte to the byte that takes the answer and on to its end, where the node gives up. Each access carries an identity on the held address and data, which the ring side may be writing while the core side samples them. Core resets and ring resets of any length come at any step.
+
+The models check that no answer that a node counts for a frame belongs to another access, that the core side never performs an access with an identity other than its request's, that no access is performed twice or without a frame that asked for it, that a read reported as performed returns its own word, and that the handshake always returns to rest. Covers show that each kind of interleaving is reached.
+
+Release 1.0's four-phase handshakes are kept as bad cases (``HANDSHAKE_1_0``, ``NODE_1_0``), and each fails: in the engine a late acknowledge answers the next request, and a write is performed after the next frame has changed its direction bit. A first version of release 1.1's engine fix, which held the request high until its acknowledge, also failed with a core reset: a reset between an acknowledge and the request's fall made the core answer the same request again. The two-phase handshake of release 1.1 replaced it.
+
+``model/run.sh`` runs the engine's model without resets, with core resets, with ring resets, with both under the reset-order rule of the Interface document (section Resets), with frames cut at any byte, and with each bound of that rule cut by one step, which must fail. It then runs the top's node without resets, with core resets and with ring resets, and release 1.0's node. The top's node with both resets under the reset order explores about 23 million states, far more than the engine's, because the node also waits for the synchronized running bit of the core domain. ``model/run.sh node-long`` runs it alone, with the safety properties only, since the liveness pass would take hours. ``model/run.sh misses`` runs both models with both resets and no rule, which fail (Verification, section Listed misses).
+
+The table gives the runs of ``model/run.sh`` and ``model/run.sh node-long`` on the models of release 1.1, at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run
+     - States
+     - Result
+   * - ``handshake_no_core_reset``
+     - 2,567
+     - passed
+   * - ``handshake`` (core resets)
+     - 248,746
+     - passed
+   * - ``handshake_ring_reset``
+     - 2,647
+     - passed
+   * - ``handshake_ordered_resets``
+     - 1,884,536
+     - passed
+   * - ``handshake_release_2_core_cycles``, ``_release_4_ring_cycles``, ``_quiet_1_ring_cycle``
+     - 19,529, 108,130, 6,554
+     - each fails as it must, with an access that no frame asked for or of another identity
+   * - ``handshake_cut_frames``, ``handshake_cut_frames_ring_reset``
+     - 258,634, 2,704
+     - passed
+   * - ``handshake_1_0``, ``handshake_1_0_late_acknowledge``
+     - 530, 1,530
+     - each fails as it must, with an access of another identity and with an acknowledge that answered another request
+   * - ``node_handshake_no_resets``
+     - 10,371
+     - passed
+   * - ``node_handshake`` (core resets)
+     - 938,359
+     - passed
+   * - ``node_handshake_ring_reset``
+     - 84,954
+     - passed
+   * - ``node_handshake_1_0``
+     - 2,421
+     - fails as it must, with an access performed twice
+   * - ``node_handshake_ordered_resets_safety`` (``node-long``)
+     - 23,454,030
+     - passed, without the liveness property
+
+Before the top's node launched only while the core domain runs, ``node_handshake_ordered_resets`` failed within 216,370 states. A read was launched while the core ran, the core entered reset, a ring reset cleared the request, the core in reset copied the old phase into its acknowledge, and the next read took that acknowledge as its own answer.

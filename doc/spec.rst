@@ -425,3 +425,5 @@ RTL freeze
 The RTL is frozen at commit 0a70a3f, the last commit that changed ``rtl/``. At that commit the bench reaches 100% of lines and 98.7% of branches in the engine and 100% and 99.3% at the top, and the mutant check of ``signoff`` passes at both levels. Any later change to ``rtl/`` must give its reason in the commit message, which is a report, a review finding or a failing test. The layout is then built again from synthesis, and both levels get a whole sign-off run.
 
 One change followed. Commit cc3a218 gives slow header hand-overs the wait-buffer read ahead of refills (section Hand-over limit), because the hand-over case on all 24 threads failed the 8-cycle assertion. Only the top's dispatcher changed, so the engine kept its layout, and the top was built again from synthesis and signed off whole (runs signoff-6 and the release run).
+
+Release 1.0 is commit 8ecddbe. After it, a changed module is brought into the released layout by a functional ECO, not by a new layout (Release 1.1 ECO). Release 1.1 changes the ring handshakes of both levels (commits bfb745c and 25b20db, and the node's launch gate after the handshake model), because the slow-core run of release 1.0 returned words of other accesses at core clock periods from 23.7 ns, in the engine and at the top (Design review, second table, finding 8). Only the engine's ring node and register access unit and the top's register node, bridge and their wiring in ``tmu`` changed.

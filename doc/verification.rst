@@ -36,8 +36,18 @@ Running the testbench
      - Simulated time after which the run fails, 400,000 ns by default
    * - ``+handover_lists=N``
      - Lists in the hand-over case of the deep and ``handovers`` runs, one per thread, 20 by default
-   * - ``+read_period_ns=T``, ``+reads=N``
-     - Core clock period during the reads of the ``slow_core`` run, 26.3 ns by default, and the number of reads, 200 by default
+   * - ``+slow_core_periods=T,T,...``
+     - Core clock periods of the slow-core sweep in ns, by default the 23 periods of `Slow-core sweep`_
+   * - ``+slow_core_phases=N``
+     - Phases of the core clock against ``ring_clk`` at each period of the sweep, 4 by default
+   * - ``+slow_core_accesses=N``
+     - Frames at each period and phase of the sweep, 48 by default
+   * - ``+slow_core_words=N``
+     - Instruction store words that the engine sweep writes and reads back, from word 0, 256 by default (a multiple of 16)
+   * - ``+slow_core_node=N``
+     - Node of the sweep, 1 (engine 0) by default, or 0 for the top's register node
+   * - ``+with_slow_core``
+     - Runs the slow-core sweep after the test that ``+test`` names
 
 Every run starts the same way. Both resets are applied, the image is written to every engine at once (node 7) and three words of each engine are read back, halt is cleared, and the top status register is polled until it shows all four engines running. The request ports must stay not ready while the engines are halted.
 
@@ -75,7 +85,7 @@ The source was also run in a small instruction-set model outside the repository 
 Runs
 ----
 
-The twelve runs below are the ones that sign-off makes, and every run has the watchdog. Built with the monitors and run by ``make bench``, they took 19.8 seconds together and 21.6 seconds with the build, the trap run the longest at 4.8 seconds and the deep run next at 2.8 seconds. Two more tests are not among them. ``handovers`` serves the hand-over stress run under `Monitors`_, and ``slow_core`` the target under `Listed misses`_.
+The twelve runs below are the ones that sign-off makes, and every run has the watchdog. Built with the monitors and run by ``make bench`` on the sources of the slow-core sweep, they took 36.4 seconds together and 38.5 seconds with the build, the trap run the longest at 8.4 seconds and the ring run next at 6.7 seconds, while sign-off ran on the same machine. Two more tests are not among them. ``handovers`` serves the hand-over stress run under `Monitors`_, and ``slow_core`` the sweep under `Slow-core sweep`_, whose short form the ring run appends.
 
 .. list-table::
    :header-rows: 1
@@ -97,14 +107,14 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
      - Groups of 16 head-match headers and 16 postings on the lists of one engine, then the next engine, over 32 lists per engine and 256 headers.
    * - ``+test=back_pressure``
      - ``evt_ready`` low until both request ports have been not ready for 300 cycles in a row, then random ``evt_ready`` (50% and then 20% high) with more traffic.
-   * - ``+test=ring``
-     - Identifier and top status, engine status and control. Seven reads of each engine's core-clock registers (status, instruction store and overflow state) in frames one idle cycle apart, each compared with its expected value. Each engine halted alone with no traffic: the top status must show the other three running, both request ports must be not ready for 32 cycles, and both must be ready again after halt is cleared. Refused writes to the instruction store while running (one engine and node 7, with the word read back unchanged), unknown addresses on the top and the engines, a write to a read-only register, a read of node 7 and frames for nodes 5 and 6. A first beat replaced by another first beat and a lone second beat, with the sticky bits read and cleared. One engine halted in mid-traffic, with the ports not ready, the top status showing the other three running, and a write to its instruction store read back. Finally, for each engine in turn, 1,000 head-match pairs as in the workload run while that engine's instruction store is read in frames one idle cycle apart. Every read must return the loaded word, and the header rate over the steady window must meet the Interface document's one header every 4 cycles (section Throughput), because each read takes the store from the threads' fetch for one cycle. The run prints the four rates, which were 3.422 to 3.554 cycles per header in the runs timed above.
+   * - ``+test=ring +with_slow_core``, with ``+slow_core_periods=1.0667,5,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24 +slow_core_words=32``
+     - Identifier and top status, engine status and control. Seven reads of each engine's core-clock registers (status, instruction store and overflow state) in frames one idle cycle apart, each compared with its expected value. Each engine halted alone with no traffic: the top status must show the other three running, both request ports must be not ready for 32 cycles, and both must be ready again after halt is cleared. Refused writes to the instruction store while running (one engine and node 7, with the word read back unchanged), unknown addresses on the top and the engines, a write to a read-only register, a read of node 7 and frames for nodes 5 and 6. A first beat replaced by another first beat and a lone second beat, with the sticky bits read and cleared. One engine halted in mid-traffic, with the ports not ready, the top status showing the other three running, and a write to its instruction store read back. Finally, for each engine in turn, 1,000 head-match pairs as in the workload run while that engine's instruction store is read in frames one idle cycle apart. Every read must return the loaded word, and the header rate over the steady window must meet the Interface document's one header every 4 cycles (section Throughput), because each read takes the store from the threads' fetch for one cycle. The run prints the four rates, which were 3.422 to 3.554 cycles per header in the runs timed above. It ends with a short slow-core sweep of engine 0 (see `Slow-core sweep`_) at 1.0667, 5, 26.5 and 1,000 ns, at two phases, with 24 frames at each point and the first 32 store words.
    * - ``+test=trap``
      - Starts with the self-check image. 60 headers, postings, arms and clears on 12 lists must all return their normal events, and no engine may show a trapped thread. Then one receive is posted on a list of each engine, which takes entry 0 of the empty pool with a next pointer of 0, and words 0 to 2 are replaced by ``tm.walk`` (to word 2 if empty), a ``tm.match`` that branches to itself at the tail, and an illegal word. A header that matches nothing then compares entry 0 again and again, and must return an error event with cause 2 (walk longer than 256 steps). Then word 0 is replaced, one word at a time, by list instructions that must trap with cause 1: funct3 3 to 7 with every other field zero, ``tm.unlink`` with a nonzero immediate, ``tm.walk`` with a nonzero rs1 and ``tm.match`` with a nonzero rd, each with one header per engine. Then the image in ``tests/cases/tmu_trap_image.hex`` (every word 0x00000000, an illegal instruction) is loaded. Every header, posting, arm and clear must return an error event with cause 1 and change no list, and every engine must show trapped threads, which are then cleared. The engines are halted, the working image is loaded, and a posting with the reserved operation must return cause 3 among normal traffic.
    * - ``+test=core_reset``
      - A core reset alone during traffic, asserted while both ports are ready, with a first posting beat taken just before it and valid held high on both ports across assertion and release. ``rst_n`` falls 0.3 cycles before a ``clk`` edge. The two-flop synchronizer and the ready register of the Specification (section Resets) then put the fall of ready at the third edge, and the logic enters reset one cycle later, so both ready outputs and ``evt_valid`` must be low at the fourth edge and no transfer can be taken in that cycle. Ready must stay low while ``rst_n`` is low and for at least 200 cycles after, and ``evt_valid`` must stay low until the first request after the reset. A read and a write of the top status register and a read of a list's overflow state, in frames one idle cycle apart during the reset, must be refused. After the reset the held header is taken in the first cycle that ready is high and must be stored, not matched against a receive posted before the reset. The held second beat must be discarded and set the sticky bit. The ring is not reloaded. After more traffic, each engine's status is read while a 9-cycle core reset passes over the engine's side of the access: the reset starts 6 to 8 ns before the engine decides the read, while its synchronized running flag is still set, so the request rises during the reset and is still high when it ends. The read must be refused. Then the back-to-back reads of the ring run are repeated on every engine.
-   * - ``+test=ring_reset``
-     - A ring reset alone during traffic, asserted in the middle of a frame. That frame must never come back. ``ring_rst_n`` is released just after a ``ring_clk`` edge, ``ring_in`` stays idle for the 4 cycles that the reset takes to end, and a frame whose first byte is sampled at the fifth edge after the release (the first cycle after the reset) must come back complete and answered. Every engine must halt with its halt bit set, and both ports must stay not ready. Halt is then cleared, receives posted before the reset must still match, and every request must have its event.
+   * - ``+test=ring_reset +with_slow_core``, with ``+slow_core_node=0 +slow_core_periods=1.0667,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24``
+     - A ring reset alone during traffic, asserted in the middle of a frame. That frame must never come back. ``ring_rst_n`` is released just after a ``ring_clk`` edge, ``ring_in`` stays idle for the 4 cycles that the reset takes to end, and a frame whose first byte is sampled at the fifth edge after the release (the first cycle after the reset) must come back complete and answered. Every engine must halt with its halt bit set, and both ports must stay not ready. Halt is then cleared, receives posted before the reset must still match, and every request must have its event. It ends with a short slow-core sweep of the top's register node at 1.0667, 26.5 and 1,000 ns, at two phases, with 24 frames at each point. The sweep was added because the top's mutant run of run make-signoff-4 left the ring node's deadline stuck at 0 alive: with the deadline gone, a frame whose answer comes late returns status 0 instead of refused, which only a slow core clock shows. The short sweep fails on that mutant at 26.5 ns.
 
 Ordering cases
 --------------
@@ -169,7 +179,7 @@ Figures
 Monitors
 --------
 
-``make bench`` builds the testbench with ``tb/tmu_monitors.sv``, which binds three monitors into the RTL, and defines ``TMU_MONITORS``, so that the testbench prints their report at the end of every run, before its verdict. Sign-off's design check counts every ``bind`` as a place where the bench reaches inside the design, so the file is not listed in ``design.json``. The runs that sign-off makes, with its coverage, mutant and gate-level runs, and the four-state runs are therefore built without the monitors. A run of ``make bench`` fails when a monitor reports a violation, which it does with ``$error`` and which also stops the run, and when one of the three report lines is missing.
+``make bench`` builds the testbench with ``tb/tmu_monitors.sv``, which binds four monitors into the RTL, and defines ``TMU_MONITORS``, so that the testbench prints their report at the end of every run, before its verdict. Sign-off's design check counts every ``bind`` as a place where the bench reaches inside the design, so the file is not listed in ``design.json``. The runs that sign-off makes, with its coverage, mutant and gate-level runs, and the four-state runs are therefore built without the monitors. A run of ``make bench`` fails when a monitor reports a violation, which it does with ``$error`` and which also stops the run, and when one of the four report lines is missing.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +201,10 @@ Monitors
      - ``tmu_dispatcher``, with the engine pins of ``tmu``
      - Measures every header hand-over that the RTL assertion ``handover_limit`` watches, between the same points. It counts from the cycle in which the engine's release register shows the release (``rel_valid`` at the engine) to the cycle in which the first beat reaches the engine's request input (``disp_valid``). Only hand-overs loaded from a wait-buffer read are counted. A hand-over fails as soon as it can no longer arrive within 8 cycles.
      - ``MONITOR handover N header hand-overs through the wait buffer, longest L cycles, V violations``, with the count of each length, and ``FIGURE handover_max_cycles L`` when N is not 0
+   * - ``ring_handshake``
+     - ``tmu_engine``, all four, and ``tmu``
+     - Numbers every rise of a ring node's request and follows the number through copies of the request's and the acknowledge's synchronizers. A core access must start for a request that is in the synchronizer and that it has not started before. An answer that the ring node takes as performed must carry the number of the request that is high. In an engine that answer is an acknowledge counted while the frame waits for it and not refused, and at the top an acknowledge counted while the frame waits for it.
+     - ``MONITOR ring_handshake N requests, A core accesses and P answers taken as performed at 5 nodes, V violations``
 
 The table gives each run of ``make bench`` on the RTL with the read-port order of the Specification (section Hand-over limit). Every run passed, and no monitor reported a violation. On the RTL of commit 0a70a3f the deep run counted 8 of 1,898 next requests in flight and 2 hand-overs of 8 cycles, and every other row was the same.
 
@@ -253,7 +267,9 @@ The table gives each run of ``make bench`` on the RTL with the read-port order o
 
 In the deep run 5 of the 36 release-crossing trials released with the posting in flight. The longest hand-over of any run took 5 cycles, in the ring run. The mixed runs, whose simultaneous releases and refill case aim at hand-overs, had none through the wait buffer, because every waiting header had been sent to its thread's next-request register before the thread released.
 
-Each bound can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs the three bad cases in ``tests/cases/``, each with the bound in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. It took 5.9 seconds, and every case failed as expected.
+The ``ring_handshake`` monitor counted no violation in any run of ``make bench``. Its largest counts came from the trap run (2,179 requests) and the ring run (586 requests and 517 answers taken as performed, with the short sweep). It has no bound to set. It is seen to fail in ``make bench-slow-core-bad-case`` and ``make bench-slow-core-top-bad-case``, on release 1.0's ring nodes (see `Slow-core sweep`_).
+
+Each bound of the other three monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs the three bad cases in ``tests/cases/``, each with the bound in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. It took 5.9 seconds, and every case failed as expected.
 
 ``make bench-handovers`` runs the deep run's hand-over case on all 24 threads (``+test=handovers +handover_lists=24``) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it.
 
@@ -274,23 +290,166 @@ Each bound can be set by a plusarg, so that each monitor is seen to fail. ``make
      - 8
      - ``monitor_handover``: the ``handovers`` run with N at 3. It fails at the first hand-over that cannot arrive within 3 cycles.
 
-Listed misses
--------------
+Slow-core sweep
+---------------
 
-One target shows the design outside a limit. It stays out of CI and out of the runs that sign-off makes, and it fails for as long as its miss shows, so that the miss is never reported as a pass.
+A ring node must keep its handshake with the core side at any core clock period up to at least 1 us, and at any phase between the two clocks. Every ring access to a core-clock register is then either performed with its own address, data and word, or refused. A refused write takes effect once, with its own data, or not at all. At 937.5 MHz every access that release 1.0 performs must still be performed. ``make bench-slow-core`` checks this on engine 0 with the ``slow_core`` test, at the ring ports and by reading the registers back at the normal clock. CI runs it.
+
+The test starts up at the normal period, halts engine 0 and writes every instruction store word with data of its own. For each period and phase it then holds the core clock low, sets the new period and starts the next cycle at the phase's offset after a rising ``ring_clk`` edge. The four offsets are 0.75, 3.25, 5.75 and 8.25 ns. At each of these points 48 frames go to engine 0, on a window of 16 store words:
+
+* writes of store words (30%), each with data that no other write sends and with the word's address in its low byte,
+* reads of store words (35%),
+* status reads (20%) and overflow-state reads (15%).
+
+The first 24 frames are one idle cycle apart, and the rest have gaps of 1 to 24 cycles. The core clock then returns to the normal period, and the window is read back once the last request has settled. After the last point the whole store is read back. The periods are 1.0667, 5, 8, 14 and 23.7 ns, 26.0 to 27.0 ns in steps of 0.1 ns, and 30, 33, 36, 40, 43.9, 100 and 1,000 ns. At 5 and 8 ns some accesses are performed and others refused, which puts the most answers of both kinds side by side.
+
+Every answer is judged in the order sent, against the words that each register may hold:
+
+* A performed write replaces the word. A refused write leaves its data possible until a read shows it or a performed write replaces the word. Data that a read has shown cannot come back after another write.
+* A performed store read returns the word or one of its possible data. The status word of the halted engine is 0x00000003, and an overflow state is 0 or 2, because the armed bit is undefined while the flag is clear.
+* Every frame comes back performed or refused, and at the normal period performed.
+
+A read that returns another access's word, a write reported as performed that did not take effect, a write that landed at another address or with torn data, and a refused write that took effect twice each break one of these rules at the next read of the word. The run prints one line for each period and phase, and at the end the totals, the longest period at which every access was performed and the shortest at which every access was refused.
+
+``make bench-slow-core-bad-case`` runs the same sweep with the ring node and register access unit of release 1.0 (``eco/start_rtl``) in place of those in ``rtl/``. It passes only if the run fails with both lines of ``tests/cases/slow_core_release_1_0.expect``, a wrong answer of engine 0 and a ``ring_handshake`` violation. CI runs it too.
+
+``make bench-slow-core-top`` runs the same sweep on the top's register node (``+slow_core_node=0``), and ``make bench-slow-core-top-bad-case`` runs it on release 1.0's node and bridge, where it must fail with both lines of ``tests/cases/slow_core_top_release_1_0.expect``. The top's sweep sends groups of 8 frames one idle cycle apart, reads and writes of the top status register (0x0001) with every pattern of the two clear bits. Before each group a lone second posting beat sets bit 8, so that a clearing write changes the word that the next read returns. The ports show a stale answer only when it changes bit 8, so the ``ring_handshake`` monitor gives the full count. CI runs both targets.
+
+The table gives all four targets, each with 192 accesses per period over the four phases, from run slow-core-2 (commit 25b20db, the release 1.1 RTL). On release 1.1 no answer was wrong and the monitor counted no violation at any period, at either node. The engine performed every access at 1.0667 ns and refused every access from 14 ns up; its store read back whole at the end. The top's node performed every access up to 14 ns and refused every access from 40 ns up, because its answer is due later in the frame (byte 7 or 11 of the returning frame, after the four engines). In all, the engine performed 287 of 4,416 accesses and refused 4129, and the top performed 2012 and refused 2404.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 12 18 26 18 26
 
-   * - Target
-     - Run
-     - Result
-   * - ``make bench-slow-core``
-     - ``+test=slow_core`` with the core clock at 26.3, 26.4 and 30.0 ns during the reads
-     - At 26.3 ns all 200 reads were refused. At 26.4 ns 198 were refused and 2 were performed with the word of the read before, and at 30.0 ns 191 were refused and 9 were performed with it.
+   * - Period (ns)
+     - Engine, release 1.1: performed / refused
+     - Engine, release 1.0: performed / refused, wrong, handshake violations
+     - Top, release 1.1: performed / refused
+     - Top, release 1.0: performed / refused, wrong, handshake violations
+   * - 1.0667
+     - 192 / 0
+     - 192 / 0, 0, 0
+     - 192 / 0
+     - 192 / 0, 0, 0
+   * - 5
+     - 61 / 131
+     - 61 / 131, 0, 0
+     - 192 / 0
+     - 192 / 0, 0, 0
+   * - 8
+     - 34 / 158
+     - 34 / 158, 0, 0
+     - 192 / 0
+     - 192 / 0, 0, 0
+   * - 14
+     - 0 / 192
+     - 0 / 192, 0, 0
+     - 192 / 0
+     - 151 / 41, 0, 0
+   * - 23.7
+     - 0 / 192
+     - 0 / 192, 6, 0
+     - 104 / 88
+     - 60 / 132, 0, 0
+   * - 26
+     - 0 / 192
+     - 0 / 192, 7, 0
+     - 92 / 100
+     - 50 / 142, 0, 0
+   * - 26.1
+     - 0 / 192
+     - 0 / 192, 15, 0
+     - 93 / 99
+     - 43 / 149, 0, 3
+   * - 26.2
+     - 0 / 192
+     - 0 / 192, 6, 0
+     - 99 / 93
+     - 54 / 138, 0, 4
+   * - 26.3
+     - 0 / 192
+     - 3 / 189, 18, 6
+     - 97 / 95
+     - 70 / 122, 0, 24
+   * - 26.4
+     - 0 / 192
+     - 0 / 192, 15, 0
+     - 97 / 95
+     - 71 / 121, 0, 28
+   * - 26.5
+     - 0 / 192
+     - 0 / 192, 13, 0
+     - 92 / 100
+     - 72 / 120, 2, 25
+   * - 26.6
+     - 0 / 192
+     - 2 / 190, 12, 4
+     - 96 / 96
+     - 73 / 119, 0, 23
+   * - 26.7
+     - 0 / 192
+     - 7 / 185, 31, 14
+     - 88 / 104
+     - 64 / 128, 0, 17
+   * - 26.8
+     - 0 / 192
+     - 5 / 187, 15, 10
+     - 92 / 100
+     - 60 / 132, 0, 15
+   * - 26.9
+     - 0 / 192
+     - 0 / 192, 12, 0
+     - 106 / 86
+     - 71 / 121, 0, 18
+   * - 27
+     - 0 / 192
+     - 3 / 189, 20, 6
+     - 91 / 101
+     - 63 / 129, 0, 21
+   * - 30
+     - 0 / 192
+     - 5 / 187, 21, 10
+     - 72 / 120
+     - 72 / 120, 0, 33
+   * - 33
+     - 0 / 192
+     - 10 / 182, 18, 15
+     - 7 / 185
+     - 36 / 156, 4, 34
+   * - 36
+     - 0 / 192
+     - 11 / 181, 13, 15
+     - 18 / 174
+     - 62 / 130, 4, 51
+   * - 40
+     - 0 / 192
+     - 6 / 186, 12, 10
+     - 0 / 192
+     - 67 / 125, 4, 67
+   * - 43.9
+     - 0 / 192
+     - 7 / 185, 7, 12
+     - 0 / 192
+     - 60 / 132, 0, 60
+   * - 100
+     - 0 / 192
+     - 8 / 184, 20, 10
+     - 0 / 192
+     - 53 / 139, 2, 53
+   * - 1,000
+     - 0 / 192
+     - 0 / 192, 13, 0
+     - 0 / 192
+     - 0 / 192, 0, 0
 
-The slow-core run starts up at the normal period, because with a slow core clock every access to a core-clock register is refused and the image cannot be loaded. It then slows the core clock and reads engine 0 in frames one idle cycle apart, in the pattern of the ring run's back-to-back reads (status, word 0, three overflow states, the last word, status). Every read is compared with its expected word, and a refused read is counted without failing. A sweep with the same target (``SLOW_CORE_PERIODS`` from 26.0 to 27.0 ns in steps of 0.1 ns, and 1.0667, 14, 23.7, 30, 33, 36, 40 and 43.9 ns) found reads performed with the word of the read before from 26.4 to 36 ns, and none at 26.3 ns and below or at 40 and 43.9 ns. At every one of these periods they included overflow-state reads that followed the read of word 0, and from 26.5 to 27.0 ns also status reads that followed the read of the last word. A read that follows a read of the same word, such as an overflow state after another, is counted as right even if it took the stale acknowledge. At 1.0667 ns every read was performed with the right word. The Interface document gives the core clock only at 937.5 MHz, so these periods are outside the specification.
+On release 1.0 the engine's sweep found 323 wrong answers, 274 at the points and 49 in the read-back of the whole store at the end: reads performed with the word of another access, and words read back at the normal clock that held zero, torn data that no access sent, or the data of a write to another word. Its monitor counted 112 answers that belonged to another request. The top's sweep on release 1.0 found 16 wrong answers at the ports and 476 answers taken from another request, from 26.1 ns up; from 40 ns up every answer that the node took as performed was of this kind. Each sweep took about 30 seconds (engine) and 10 seconds (top).
+
+Listed misses
+-------------
+
+The slow-core run of release 1.0, a listed miss until this release, is now the sweep above and passes (Design review, second table, finding 8). One target shows the design outside what its models prove, and fails for as long as that shows:
+
+* ``model/run.sh misses`` runs both ring handshake models with core and ring resets at any time, without the reset order of the Interface document (section Resets). Both fail: a ring reset during the end of a core reset clears a node's request after the core domain has left reset, and the core domain performs the held access once more (Ordering protocol models, section Ring handshake models). On the models of release 1.1 the engine's run failed after 1,146 states and the node's after 1,225,333, each with an access performed with another identity. Under the reset order both models pass. The integration notes state the order, and no bench run tests it.
 
 Not covered
 -----------
@@ -300,14 +459,14 @@ Not covered
 * A ring access that meets the start of a core reset, and a ring reset during a core-register access, are not tested. Accesses inside a core reset and an engine read whose request is still high when a short reset ends are.
 * The armed bit is not checked after a successful clear, because the Interface document does not define it there.
 * Timing between ``rst_n`` and the internal reset is checked only as far as the ports show it, with ``rst_n`` always falling 0.3 cycles before an edge. The check that ``evt_valid`` is low in the first cycle of the logic's reset has not been seen to fail, because in the runs so far no event was offered in that cycle.
-* An engine's core side that repeats a status or overflow-state access while its ring request is still high is not caught. A repeated write-1-to-clear would also clear a trap that arrives later in the same frame, and a repeated read would return the newest value, but the Interface document does not say at which byte of a frame an access takes effect, so both answers are allowed. A repeated instruction-store read is caught only through the header rate of the ring run.
+* An engine's core side that repeats a status or overflow-state access while its ring request is still high is caught only by the ``ring_handshake`` monitor of ``make bench``, which sign-off's runs leave out. A repeated write-1-to-clear would also clear a trap that arrives later in the same frame, and a repeated read would return the newest value, but the Interface document does not say at which byte of a frame an access takes effect, so both answers are allowed. A repeated instruction-store read is caught only through the header rate of the ring run.
 * The ring node of an engine stops its byte counter at 12 when valid stays high past the twelfth byte. No logic decodes a count above 11, so a fault in the value at which the counter stops changes no port, even with frames longer than the Interface document allows.
 * The self-check image exercises the RV32E instructions with chosen operands, not with every operand. Whether a wrong result reaches the port depends on the check that reads it, so a fault that leaves all of the chosen results right is not caught.
 * The ordering cases are timed from the ports. Whether a trial met the exact internal timing is counted by the monitors of ``make bench``, but no run requires it, and sign-off's runs do not count it. In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the hand-over case took 4 cycles. No run bounds the number of slow header hand-overs that meet at the read port in general. A release in the same cycle as a lookup is not counted.
+* The top register node's handshake model with both resets under the reset order (``model/run.sh node-long``) checks safety only, in 13 minutes at 4 threads, and is not in CI or ``make signoff``. Its liveness pass would take hours, so the return to rest is checked only in the node's runs with one kind of reset.
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
-* The mutant run of the engine on this bench (``signoff run signoff/engine.toml --only mutants`` on the sources of commit 80aea18) caught 28 of 30 mutants in the whole draw and 18 of 20 in the control draw. None of its four survivors changes a port at the specified clocks, so no trial was added for them. One is the stop value of the byte counter above. The other three are described in the next two items.
+* The mutant run of the engine on this bench, with the ring run's short slow-core sweep (``signoff run signoff/engine.toml --only bench,coverage,mutants``), caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw. The same run of the top caught 30 of 30 and 20 of 20. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item.
 * One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,343 done issues (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of a short workload run. Sign-off's mutant runs are built without the monitor.
-* The other two survivors keep the ring node's acknowledge-low flag set, one stuck at 1 and one never cleared at the end of a frame. Either one lets the node count an acknowledge that was already in its synchronizer when the request rose. Such an acknowledge can only belong to an earlier access, whose request fell at the end of its frame at least 5 ring cycles before the new one rose. The core would therefore have to raise it more than 70 ns after the earlier request rose (a write followed by a read). The core side raises it within five core cycles, about 5.3 ns at 1066.7 ps, so the case needs a core clock period above 14 ns. The slow-core run (``make bench-slow-core``, see `Listed misses`_) reads engine 0 in 200 frames one idle cycle apart after the core clock is slowed. The unchanged design refused every read at 26.3 ns, and it performed some reads with the word of the read before at every period tried from 26.4 to 36 ns. The two mutants were not simulated at slow clocks. The Interface document gives the core clock only at 937.5 MHz, so slower clocks are outside the specification, and the run is kept out of CI and sign-off.
 * Pool decisions near a full pool are settled by the design as described above, so an off-by-a-few error in a pool's count under heavy traffic on several lists of one engine is not caught. The overflow run fills its pools from one list, where the count is exact.
 
 Scan, four-state, Vt and clock checks

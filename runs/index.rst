@@ -287,6 +287,46 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 0
      - 0
      - layouts of final-4, rebuilt byte for byte
+   * - slow-core-2
+     - 25b20db
+     - both
+     - slow-core sweeps of both ring nodes, release 1.1 and release 1.0 RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.1: 0 wrong of 4,416 accesses at each node; 1.0: 323 (engine) and 16 (top) wrong
+   * - eco-3
+     - d1e9d5d
+     - engine
+     - functional ECO of release 1.0's routed engine, fill, GDS and views
+     - +24.1
+     - 0
+     - +18.7 / +7.8
+     - 0
+     - 0
+     - 548 cells added, 748 removed, 0 moved
+   * - eco-3
+     - d1e9d5d
+     - tmu
+     - functional ECO of release 1.0's routed top, fill and GDS
+     - +53.0
+     - 0
+     - +35.7 / +12.1
+     - 0
+     - 0
+     - 203 cells added, 107 removed, 0 moved
+   * - slow-core-3
+     - 0f0b47d
+     - both
+     - slow-core sweeps of both ring nodes on the release 1.1 RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 wrong of 4,416 accesses at each node, as in slow-core-2
 
 Records:
 
@@ -304,3 +344,4 @@ Records:
 * ``final_4.rst``: the dispatcher's read-port order for slow hand-overs, found by the 24-thread hand-over run, and the top's placement density that routed the new netlist.
 * ``signoff_6.rst``: whole sign-off of the top of run final-4, which renewed the record.
 * ``release_1.rst``: the release run of release 1.0, with every step, the figures and the manifest's SHA-256.
+* ``eco_1.rst``: the functional ECO runs of release 1.1 on both levels, with their figures and checks, and the slow-core sweeps that decided the fix.

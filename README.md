@@ -8,9 +8,9 @@ The picture shows the routed top of run final-4 (commit ce147d8), drawn by `make
 
 ## Status
 
-**Release 1.0 is commit 8ecddbe, and it is signed off.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-3, runs/release_1.rst) rebuilt both levels, wrote the hand-off, and gave SIGNOFF PASS with `--release` at both levels, the engine with 29 checks passed and the top with 30, and every own check passed. The pending list is empty. The figures below come from that run unless a row names another. Later commits change only documents and records.
+**Release 1.0 is commit 8ecddbe, and it is signed off.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-3, runs/release_1.rst) rebuilt both levels, wrote the hand-off, and gave SIGNOFF PASS with `--release` at both levels. It stays buildable: `git checkout 8ecddbe`, then `make signoff RELEASE=1`. The table below gives its figures unless a row names another run.
 
-Closed:
+Closed in release 1.0:
 
 * The specification in `doc/`, with the interface, the engine, the ordering protocol and its two Murphi models (`make model`), the constraints, the floorplan, the test plan, the integration notes and the design review with both of its tables.
 * The RTL of both levels and the self-checking testbench with its reference model and its monitors (`tb/tmu_monitors.sv`): 12 runs pass, the monitors report no violation, and sign-off's coverage and mutant checks pass at both levels.
@@ -21,10 +21,18 @@ Closed:
 * The project's own checks, each seen to fail on a bad input: floorplan and scan targets, scan shift through every chain, the four-state run, the SLVT share, flat timing with every engine instance against its budgets, the clock tree of each level, the bump feed points, the pin order, the hand-off SDC against the project's constraints, the excepted endpoints, and the testbench monitors.
 * Equivalence of the placed engine and the synthesized top with the RTL, with every unknown of the RTL free (`golden_x: free`).
 
-Open, and listed in doc/verification.rst:
+**Release 1.1 (ring handshakes correct at any core clock) is built and checked, and its release run is not yet recorded.** Release 1.0's ring nodes could pair a late acknowledge with a later access when the core clock ran slow, and return the word of another access (from 23.7 ns in the engine and 26.1 ns at the top, run slow-core-2). Release 1.1 makes both handshakes two-phase and brings the change into the routed layouts of release 1.0 by a functional ECO (doc/eco.rst):
 
-* Four engine mutants survive that no test can kill at the specified clock: the ring node's byte-counter stop value, which changes no port at any clock, an append-phase bit that is never read (the append-phase monitor checks the argument in every bench run), and two faults of the ring node's acknowledge-low flag, which differ only with a core clock slower than about 14 ns.
-* The ring handshake pairs stale acknowledges at core clock periods from 26.4 to 36 ns (`make bench-slow-core`, a listed miss outside CI). The specified clock is 937.5 MHz.
+* The RTL of the engine's ring node and register access unit and of the top's register node and bridge (commits bfb745c, 25b20db, 0f0b47d, each with its failing run in its message). `eco/start_rtl` keeps 1.0's modules, from which the build makes the start; `make start-check` finds it equal to release 1.0.
+* The slow-core sweeps of both nodes (`make bench-slow-core`, `make bench-slow-core-top`, in CI): 23 core clock periods from 1.0667 ns to 1 us at four phases, reads and writes; 0 wrong answers and 0 answers taken from another access. On release 1.0's modules (the bad cases, also in CI) they find 323 and 16 wrong answers. A short sweep rides on the ring run of sign-off's bench.
+* The handshake models of both nodes (`make model`, in CI): release 1.1 passes at any clock ratio with core and ring resets under the reset order of doc/interface.rst (Resets); release 1.0's handshakes are the bad cases and fail.
+* The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`): no start cell moved, only the changed nets rerouted, no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
+
+Open:
+
+* The release run of 1.1 (`make signoff RELEASE=1` from a clean checkout) and its record.
+* Two engine mutants survive that no test can kill: the ring node's byte-counter stop value, which changes no port at any clock, and an append-phase bit that is never read (the append-phase monitor checks the argument in every bench run).
+* The handshake models without the reset order fail (`model/run.sh misses`, a listed miss): a ring reset during the end of a core reset makes the core perform the held access once more. The integration notes state the order.
 * The pipeline model has one thread per engine and 12-cycle requests, and no proof bounds how many slow header hand-overs meet at the wait buffer's read port. The RTL assertion and the testbench's hand-over runs are the cover (5 cycles at most).
 * The slow hand-over of a posting has no bound, as the specification allows.
 * The kit's memories have no layout, so their 32 cells are empty in the GDS, and every figure that rests on their typical-only timing views is an estimate.
@@ -62,17 +70,25 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the testbench runs with their monitors and the monitors' bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the RTL, and the early constraint check of both levels (which builds the routed engine's views for the top). It takes about 16 minutes. Other targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors and the monitors' bad cases, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the start's RTL, and the early constraint check of both levels (which builds the engine's start, its ECO and its views for the top). Other targets:
 
 | Target | Result |
 |---|---|
 | `make bench` | every testbench run on the RTL, in the simulator, with the monitors of `tb/tmu_monitors.sv` |
 | `make bench-monitor-bad-cases` | each monitor on a bound that must fail |
 | `make bench-handovers` | the hand-over case on all 24 threads, which fails on any hand-over past 8 cycles |
-| `make bench-slow-core` | the listed miss of doc/verification.rst at a slow core clock, which fails while the miss shows (not in CI) |
-| `make synth` | synthesis of both levels into `build/engine/synth` and `build/tmu/synth` |
-| `make layout` | engine and top through detailed placement |
-| `make final` | both levels through the clock tree, routing, the top's routed repair, fill and GDS, with the engine's views from its routed layout |
+| `make bench-slow-core` | engine 0's ring accesses over a sweep of core clock periods from 1.0667 ns to 1 us, each at four phases against the ring clock |
+| `make bench-slow-core-bad-case` | the same sweep on the ring node and register access unit of release 1.0, which must fail |
+| `make bench-slow-core-top`, `make bench-slow-core-top-bad-case` | the same sweep on the top's register node, and on release 1.0's node, which must fail |
+| `make synth` | synthesis of both levels into `build/engine/synth` and `build/tmu/synth`, and of release 1.0's netlists, the start of the ECO, into `build/engine/start_synth` and `build/tmu/start_synth` |
+| `make layout` | engine and top of the start through detailed placement |
+| `make final` | both levels of the start through the clock tree, routing, the top's routed repair and fill, then the 1.1 ECO of each level, its fill and GDS, with the engine's views from its ECO'd layout |
+| `make start-check` | the rebuilt start against the SHA-256 of release 1.0's DEFs, netlists and engine views |
+| `make eq-engine-eco`, `make eq-tmu-eco` | the new RTL's synthesis against the RTL, and the ECO'd netlist against that synthesis, for each level |
+| `make eco-frozen`, `make eco-frozen-check` | sign-off's frozen tables of both levels from the ECOs' cell lists, and the check that the committed tables still match |
+| `make lef-check` | the engine's abstract after the ECO against the start's, on what the top reads |
+| `make eco-picture` | the region of the engine's ECO in `doc/engine_eco.png` |
+| `make handoff-diff` | the hand-off files that differ from release 1.0's, from the two manifests |
 | `make flat-timing` | timing of the top with the routed engines flat, in both modes at SS and FF |
 | `make scan-check`, `make four-state`, `make slvt-check` | scan shift through every chain of the final netlists, the four-state run, and the SLVT share |
 | `make floorplan-check` | the floorplan and scan targets on both placed levels, and the check's bad cases |
@@ -83,11 +99,11 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make signoff` | both levels rebuilt with their hand-off views, the whole sign-off run of the engine and then of the top, and every own check with its bad case, ending with one PASS, OPEN or FAIL line per step; `RELEASE=1` runs sign-off with `--release` |
 | `make excepted-endpoints` | the excepted endpoints of both levels by exception, and the check that none removes or bounds a path between two `clk` registers |
 | `make pins`, `make pins-check` | the pin order of both levels from their routed DEFs, and the check that the committed files still match |
-| `make model` | the Murphi models of the ordering protocol (needs Debian's `rumur`, not in CI) |
+| `make model` | the Murphi models of the ordering protocol and of both ring handshakes (needs the model checker `rumur` and a C compiler, which CI installs from Debian's packages) |
 | `make pictures` | the layout pictures in `doc/` |
 
-The project needs the installed sign-off command `signoff` (it judges every level; only SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the implementation tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step. Make `build/` a link to a roomy folder before you start; every result is rebuilt from the committed files.
+The project needs the installed sign-off command `signoff` (it judges every level; only SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, the Murphi model checker `rumur` with a C compiler (Debian packages `rumur` and `gcc`), and the implementation tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step. Make `build/` a link to a roomy folder before you start; every result is rebuilt from the committed files.
 
 ## Documents
 
-The specification is in `doc/` (reStructuredText, start at `doc/index.rst`): the specification and its sizes and margins, the interface (ports, formats, registers, order, resets), the engine, the ordering protocol and its models, the constraints and budgets, the floorplan, the test plan, the integration notes and the design review table. `runs/` holds the run table and the records of the runs that decided something.
+The specification is in `doc/` (reStructuredText, start at `doc/index.rst`): the specification and its sizes and margins, the interface (ports, formats, registers, order, resets), the engine, the ordering protocol and its models, the constraints and budgets, the floorplan, the test plan, the integration notes with the release notes, the release 1.1 ECO and the design review table. `runs/` holds the run table and the records of the runs that decided something.
