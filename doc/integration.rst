@@ -452,7 +452,7 @@ Release notes
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 fixes the ring handshakes of both levels, so that a ring access to a core-clock register is performed with its own address, data and word, or refused, at any core clock period and phase. Release 1.0 could return the word of another access when the core clock ran slower than about 23 ns. Both levels were changed by a functional ECO on their release 1.0 layouts (Release 1.1 ECO).
+Release 1.1 (commit 4777fa8, release run make-signoff-5) fixes the ring handshakes of both levels, so that a ring access to a core-clock register is performed with its own address, data and word, or refused, at any core clock period and phase. Release 1.0 could return the word of another access when the core clock ran slower than about 23 ns. Both levels were changed by a functional ECO on their release 1.0 layouts (Release 1.1 ECO).
 
 What you see at the ports:
 
@@ -491,7 +491,7 @@ Views of the hand-off (``make handoff-diff``, the manifest of release 1.1 agains
 
 The top was not placed or routed again as a whole. Its ECO changed only the register node and bridge, by the same stage as the engine's, and every other cell, the clock tree, the pins and the outline are kept (the frozen table of sign-off at the top).
 
-Figures that moved, from the whole sign-off runs of run make-signoff-4 and the own checks of run eco-3, on the same layouts (release 1.0 from run make-signoff-3):
+Figures that moved, from the release run make-signoff-5 (release 1.0 from its release run make-signoff-3 unless a row names another run):
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +521,9 @@ Figures that moved, from the whole sign-off runs of run make-signoff-4 and the o
    * - Excepted endpoints of sign-off, engine and top
      - 13,368 and 15,504
      - 13,366 and 15,608
+   * - Worst top port register against its engine's mean clock arrival (clock check, SS)
+     - 26.1 ps, measured on the rebuilt start of run eco-3 (the release 1.0 README gave 12.7 ps, the last line of the check rather than its worst)
+     - 26.4 ps (limit 30 ps)
    * - Scan chains at the top
      - 8,270 to 8,275 and 522 flops
      - 8,267 to 8,275 and 522 flops

@@ -327,6 +327,26 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 
      - 
      - 0 wrong of 4,416 accesses at each node, as in slow-core-2
+   * - make-signoff-4
+     - 5ca960e
+     - both
+     - release run of 1.1 from a clean checkout; SIGNOFF FAIL at both levels on the record check alone (release 1.0's figures), stopped in the model step
+     - +31.0 / +61.9
+     - 0
+     - +7.8 / +11.7
+     - 0
+     - 0
+     - layouts of eco-3, rebuilt byte for byte
+   * - make-signoff-5
+     - 4777fa8
+     - both
+     - release run of 1.1 from a clean checkout, both levels SIGNOFF PASS with --release, every step passed
+     - +31.0 / +61.9
+     - 0
+     - +7.8 / +11.7
+     - 0
+     - 0
+     - layouts of eco-3, rebuilt byte for byte
 
 Records:
 
@@ -345,3 +365,4 @@ Records:
 * ``signoff_6.rst``: whole sign-off of the top of run final-4, which renewed the record.
 * ``release_1.rst``: the release run of release 1.0, with every step, the figures and the manifest's SHA-256.
 * ``eco_1.rst``: the functional ECO runs of release 1.1 on both levels, with their figures and checks, and the slow-core sweeps that decided the fix.
+* ``release_1_1.rst``: the release runs of release 1.1, with every step, the figures and the manifest's SHA-256.

@@ -8,7 +8,14 @@ The picture shows the routed top of run final-4 (commit ce147d8), drawn by `make
 
 ## Status
 
-**Release 1.0 is commit 8ecddbe, and it is signed off.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-3, runs/release_1.rst) rebuilt both levels, wrote the hand-off, and gave SIGNOFF PASS with `--release` at both levels. It stays buildable: `git checkout 8ecddbe`, then `make signoff RELEASE=1`. The table below gives its figures unless a row names another run.
+**Release 1.1 is commit 4777fa8, and it is signed off.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-5, runs/release_1_1.rst) rebuilt release 1.0's layouts of both levels, applied the 1.1 ECO to each, wrote the hand-off and gave SIGNOFF PASS with `--release` at both levels, the engine with 30 checks passed and the top with 31, and every own check passed. The pending list is empty. The table below gives its figures unless a row names another run. Later commits change only documents and records.
+
+| Release | Commit | Release run | What it is |
+|---|---|---|---|
+| 1.0 | 8ecddbe | make-signoff-3 (runs/release_1.rst) | the first release |
+| 1.1 | 4777fa8 | make-signoff-5 (runs/release_1_1.rst) | both ring handshakes two-phase, so that no ring access returns the word of another at any core clock; a functional ECO on the routed layouts of 1.0, with pins, pin order, outline and the top's floorplan kept |
+
+Each release builds from its own commit: `git checkout 8ecddbe` (or 4777fa8), then `make signoff RELEASE=1` with an empty build folder. The release notes for the integrator, with the views that 1.1 changes and the figures that moved, are in doc/integration.rst (Release notes).
 
 Closed in release 1.0:
 
@@ -21,17 +28,18 @@ Closed in release 1.0:
 * The project's own checks, each seen to fail on a bad input: floorplan and scan targets, scan shift through every chain, the four-state run, the SLVT share, flat timing with every engine instance against its budgets, the clock tree of each level, the bump feed points, the pin order, the hand-off SDC against the project's constraints, the excepted endpoints, and the testbench monitors.
 * Equivalence of the placed engine and the synthesized top with the RTL, with every unknown of the RTL free (`golden_x: free`).
 
-**Release 1.1 (ring handshakes correct at any core clock) is built and checked, and its release run is not yet recorded.** Release 1.0's ring nodes could pair a late acknowledge with a later access when the core clock ran slow, and return the word of another access (from 23.7 ns in the engine and 26.1 ns at the top, run slow-core-2). Release 1.1 makes both handshakes two-phase and brings the change into the routed layouts of release 1.0 by a functional ECO (doc/eco.rst):
+Closed in release 1.1 (ring handshakes correct at any core clock). Release 1.0's ring nodes could pair a late acknowledge with a later access when the core clock ran slow, and return the word of another access (from 23.7 ns in the engine and 26.1 ns at the top, run slow-core-2). Release 1.1 makes both handshakes two-phase and brings the change into the routed layouts of release 1.0 by a functional ECO (doc/eco.rst):
 
 * The RTL of the engine's ring node and register access unit and of the top's register node and bridge (commits bfb745c, 25b20db, 0f0b47d, each with its failing run in its message). `eco/start_rtl` keeps 1.0's modules, from which the build makes the start; `make start-check` finds it equal to release 1.0.
 * The slow-core sweeps of both nodes (`make bench-slow-core`, `make bench-slow-core-top`, in CI): 23 core clock periods from 1.0667 ns to 1 us at four phases, reads and writes; 0 wrong answers and 0 answers taken from another access. On release 1.0's modules (the bad cases, also in CI) they find 323 and 16 wrong answers. A short sweep rides on the ring run of sign-off's bench.
-* The handshake models of both nodes (`make model`, in CI): release 1.1 passes at any clock ratio with core and ring resets under the reset order of doc/interface.rst (Resets); release 1.0's handshakes are the bad cases and fail.
-* The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`): no start cell moved, only the changed nets rerouted, no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
+* The handshake models of both nodes (`make model`, in CI): release 1.1 passes at any clock ratio with core resets, with ring resets, and in the engine with both under the reset order of doc/interface.rst (Resets); release 1.0's handshakes are the bad cases and fail. The top's node with both resets under the reset order explores 23.5 million states and runs on its own (`model/run.sh node-long`, 13 minutes, safety properties only): it passes.
+* The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`): no start cell moved, only the wires of the changed nets stripped and routed again (the router also moved wires of some neighbouring nets: sign-off counts 2,792 nets of the engine and 998 of the top whose routing differs), no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
 
 Open:
 
-* The release run of 1.1 (`make signoff RELEASE=1` from a clean checkout) and its record.
 * Two engine mutants survive that no test can kill: the ring node's byte-counter stop value, which changes no port at any clock, and an append-phase bit that is never read (the append-phase monitor checks the argument in every bench run).
+* The engine's LEF is not byte for byte 1.0's: its pins, pin order, outline and every obstruction on the routing and cut layers are, but 2,275 obstruction shapes on the threshold-voltage implant layers differ where the ECO added and removed cells (`make lef-check`). The top reads none of them.
+* The top node's handshake model with both resets under the reset order is checked for safety only (`model/run.sh node-long`, outside CI); its liveness pass would take hours.
 * The handshake models without the reset order fail (`model/run.sh misses`, a listed miss): a ring reset during the end of a core reset makes the core perform the held access once more. The integration notes state the order.
 * The pipeline model has one thread per engine and 12-cycle requests, and no proof bounds how many slow header hand-overs meet at the wait buffer's read port. The RTL assertion and the testbench's hand-over runs are the cover (5 cycles at most).
 * The slow hand-over of a posting has no bound, as the specification allows.
@@ -39,30 +47,32 @@ Open:
 
 ## Targets and results
 
-Run make-signoff-3 is the release run at commit 8ecddbe. It rebuilt the layouts of run final-4 byte for byte (routed DEFs of both levels), and its own checks (flat timing, clock check, scan shift, SLVT share and the others) ran on them. Figures that rest on the memories' typical-only views or stated power are estimates.
+Run make-signoff-5 is the release run of release 1.1 at commit 4777fa8. It rebuilt release 1.0's layouts of both levels and the layouts of run eco-3 byte for byte (routed DEFs and GDS of both levels), and its own checks (flat timing, clock check, scan shift, SLVT share and the others) ran on them. Release 1.0's figures are in runs/release_1.rst, and those that moved are listed in doc/integration.rst (Release notes). Figures that rest on the memories' typical-only views or stated power are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at SS | 1066.7 ps, 32 ps uncertainty, 5% OCV | engine +30.8 ps, top +67.3 ps (the engines as blocks) | make-signoff-3 (8ecddbe) |
-| Hold at SS and FF | 8 ps uncertainty | engine +9.0 ps, top +11.7 ps (worst of both modes and corners) | make-signoff-3 (8ecddbe) |
-| Flat timing across both levels | same targets | setup +23.4 ps at SS, hold +22.2 / +10.0 ps at SS / FF, both modes pass | flat-final-4 (ce147d8), make-signoff-3 (8ecddbe) |
-| Engine port budgets at the top | 690 ps request, event and release, 350 ps `rst_n`, 6.5 ns ring | every instance within, least setup spare 108.7 ps (E3 `evt_data`), least hold spare 15.9 ps | flat-final-4 (ce147d8), make-signoff-3 (8ecddbe) |
-| Throughput, sustained workload | 1 header per 4 cycles at 6 threads | 3.435 cycles per header | make-signoff-3 (8ecddbe) |
+| Core clock, setup at SS | 1066.7 ps, 32 ps uncertainty, 5% OCV | engine +31.0 ps, top +61.9 ps (the engines as blocks) | make-signoff-5 (4777fa8) |
+| Hold at SS and FF | 8 ps uncertainty | engine +7.8 ps, top +11.7 ps (worst of both modes and corners) | make-signoff-5 (4777fa8) |
+| Flat timing across both levels | same targets | setup +23.7 ps at SS, hold +18.8 / +7.8 ps at SS / FF, both modes pass | make-signoff-5 (4777fa8) |
+| Engine port budgets at the top | 690 ps request, event and release, 350 ps `rst_n`, 6.5 ns ring | every instance within, least setup spare 106.4 ps (E3 `evt_data`), least hold spare 15.7 ps | make-signoff-5 (4777fa8) |
+| Throughput, sustained workload | 1 header per 4 cycles at 6 threads | 3.435 cycles per header | make-signoff-5 (4777fa8) |
 | Hand-over limit | 8 cycles from release to request input | at most 5 cycles in the 12 bench runs and in the hand-over case on all 24 threads (10 before commit cc3a218) | make bench, make bench-handovers (cc3a218) |
-| SLVT share | at most 32% of cells | engine 1.5%, top 21.3% (7.1% with the engines), final netlists | make-signoff-3 (8ecddbe) |
-| Static IR drop | 3% per rail (engine 1.0%, top 2.0%) | engine 0.58% VDD and 0.60% VSS, top 1.43% VDD and 1.77% VSS (estimates, memories at 4 mW) | make-signoff-3 (8ecddbe) |
-| Power at the workload | none | engine 60.8 mW (51.7 mW in its SRAMs), whole unit 304.5 mW (estimates) | make-signoff-3 (8ecddbe) |
-| Engine size | about 24,000 cells | 27,112 cells at 6 threads | make-signoff-3 (8ecddbe) |
-| Top size | about 14,000 cells (planned 31,192 since the first synthesis) | 31,179 cells | make-signoff-3 (8ecddbe) |
-| Macros | 32 | 32 | make-signoff-3 (8ecddbe) |
-| Die area | engine at most 17,650 um2, top at most 89,030 um2 | 17,649 um2 and 89,023 um2 (2:1) | make-signoff-3 (8ecddbe) |
-| Channels | at most 12 um | 10.8 um | make-signoff-3 (8ecddbe) |
-| Scan | full scan, chains stitched at the top | 5 top chains of 8,270 to 8,275 and 522 flops, shift check passes on the final netlists | make-signoff-3 (8ecddbe) |
-| Clock skew and insertion delay | skew within 5% of the period (the project's bound) | sign-off: engine 19 ps and 188 ps, top 19 ps and 351 ps; clock check: every level and corner within its bounds, worst engine port register 12.7 ps from the engine's mean arrival | make-signoff-3 (8ecddbe) |
-| Router violations, DRC, LVS | none | 0 at both levels, DRC and LVS pass at both | make-signoff-3 (8ecddbe) |
-| Coverage of the RTL | 90% of lines and branches | engine 100% and 98.7%, top 100% and 99.3% | make-signoff-3 (8ecddbe) |
-| Mutants | 26 of 30, 14 of 20 in control logic | engine 28 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | make-signoff-3 (8ecddbe) |
-| Hand-off SDC | readable without the sign-off command | every port within 0.001 ps of the project's constraints, both modes at SS, TT and FF | make-signoff-3 (8ecddbe) |
+| SLVT share | at most 32% of cells | engine 1.5%, top 21.3% (7.1% with the engines), final netlists | make-signoff-5 (4777fa8) |
+| Static IR drop | 3% per rail (engine 1.0%, top 2.0%) | engine 0.58% VDD and 0.60% VSS, top 1.43% VDD and 1.77% VSS (estimates, memories at 4 mW) | make-signoff-5 (4777fa8) |
+| Power at the workload | none | engine 60.8 mW (51.7 mW in its SRAMs), whole unit 304.6 mW (estimates) | make-signoff-5 (4777fa8) |
+| Engine size | about 24,000 cells | 26,824 cells at 6 threads after synthesis | make-signoff-5 (4777fa8) |
+| Top size | about 14,000 cells (planned 31,192 since the first synthesis) | 31,692 cells | make-signoff-5 (4777fa8) |
+| Macros | 32 | 32 | make-signoff-5 (4777fa8) |
+| Die area | engine at most 17,650 um2, top at most 89,030 um2 | 17,649 um2 and 89,023 um2 (2:1) | make-signoff-5 (4777fa8) |
+| Channels | at most 12 um | 10.8 um | make-signoff-5 (4777fa8) |
+| Scan | full scan, chains stitched at the top | 5 top chains of 8,267 to 8,275 and 522 flops, shift check passes on the final netlists | make-signoff-5 (4777fa8) |
+| Clock skew and insertion delay | skew within 5% of the period (the project's bound) | sign-off: engine 19 ps and 188 ps, top 19 ps and 350 ps; clock check: every level and corner within its bounds, worst engine port register 26.4 ps from the engine's mean arrival (limit 30 ps) | make-signoff-5 (4777fa8) |
+| Router violations, DRC, LVS | none | 0 at both levels, DRC and LVS pass at both | make-signoff-5 (4777fa8) |
+| Release 1.1 ECO | start cells not moved, ports, pins, pin order and outline kept | engine 548 cells added, 748 removed, 0 resized or moved; top 203 added, 107 removed, 0 resized or moved, clock tree kept; sign-off's frozen check passes at both levels | make-signoff-5 (4777fa8), eco-3 |
+| Ring accesses at slow core clocks | performed with their own word or refused, 1.0667 ns to 1 us | 0 wrong of 4,416 accesses at each node over 23 periods and 4 phases; engine performs all at 1.0667 ns, top up to 14 ns | make bench-slow-core, make bench-slow-core-top (make-signoff-5 (4777fa8)) |
+| Coverage of the RTL | 90% of lines and branches | engine 100% and 98.8%, top 99.8% and 98.9% | make-signoff-5 (4777fa8) |
+| Mutants | 26 of 30, 14 of 20 in control logic | engine 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | make-signoff-5 (4777fa8) |
+| Hand-off SDC | readable without the sign-off command | every port within 0.001 ps of the project's constraints, both modes at SS, TT and FF | make-signoff-5 (4777fa8) |
 
 ## Using the repository
 
@@ -70,7 +80,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors and the monitors' bad cases, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the start's RTL, and the early constraint check of both levels (which builds the engine's start, its ECO and its views for the top). Other targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors and the monitors' bad cases, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the start's RTL, and the early constraint check of both levels (which builds the engine's start, its ECO and its views for the top). It took 17 minutes on a clean clone of commit 4777fa8. Other targets:
 
 | Target | Result |
 |---|---|
