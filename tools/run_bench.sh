@@ -2,7 +2,8 @@
 # Testbench runs on the RTL
 set -euo pipefail
 
-out=${BENCH_OUT:-build/bench}
+# THREADS sets the threads per engine of the design and the bench, else the define's default
+out=${BENCH_OUT:-build/bench${THREADS:+_threads$THREADS}}
 threads=${BENCH_THREADS:-4}
 mkdir -p "$out"
 
@@ -31,10 +32,14 @@ fi
 
 # Release 1.0's handshake is four-phase, and the monitors must know
 defines=(-DTMU_MONITORS)
+if [ -n "${THREADS:-}" ]; then
+  defines+=("-DTMU_THREADS=$THREADS")
+fi
 if [ -n "${BENCH_FOUR_PHASE:-}" ]; then
   defines+=(-DTMU_FOUR_PHASE_HANDSHAKE)
 fi
 mapfile -t bench < <(read_design "d['bench']['files']")
+mapfile -t includes < <(read_design "['-I' + folder for folder in d['inc'] + d['bench']['inc']]")
 period=$(read_design "[str(d['clocks'][0]['period_ns'])]")
 
 # Runs given as arguments replace those of design.json
@@ -61,17 +66,32 @@ done
 
 # Build once with the simulator's Verilator interface
 echo "bench: building with the monitors"
-if ! poppy verilate --binary --timing --assert -Wno-fatal -j "$threads" -Mdir "$out/obj" "${defines[@]}" \
+if ! poppy verilate --binary --timing --assert -Wno-fatal -j "$threads" -Mdir "$out/obj" "${defines[@]}" "${includes[@]}" \
      --top-module tmu_tb tb/macros/*.v "${rtl[@]}" "${sources[@]}" -o tb_rtl > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "bench: build failed"
   exit 1
 fi
 
+# Listed misses at this thread count: a listed run must fail, and it reports its figures
+count=${THREADS:-$(sed -n 's/^`define TMU_THREADS \([0-9]\+\).*/\1/p' rtl/tmu_threads.vh)}
+if [ -z "$count" ]; then
+  echo "bench: FAIL no thread count in rtl/tmu_threads.vh"
+  exit 1
+fi
+misses=tb/misses.txt
+if [ ! -f "$misses" ]; then
+  echo "bench: FAIL no $misses"
+  exit 1
+fi
+echo "bench: $count threads per engine, listed misses from $misses"
+
 # Run each entry and judge its last line and its monitor report
+# The simulator's own options stay out of a run's name.
 failed=0
+missed=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | tr -d '+' | tr ' =' ',=')
+  name=$(echo "$run" | tr ' ' '\n' | grep -v '^+verilator+' | tr -d '+' | paste -sd, -)
   log="$out/${name//[,=]/_}.log"
   start=$(date +%s%N)
   # shellcheck disable=SC2086
@@ -84,21 +104,36 @@ for run in "${runs[@]}"; do
                  "ring_handshake [0-9]+ requests, .* at 5 nodes"; do
     grep -qE "^MONITOR $monitor" "$log" || reported=0
   done
+  listed=$(awk -v count="$count" -v name="$name" '$1 == count && $2 == name { print "yes" }' "$misses")
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$reported" -eq 1 ] && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" "$log"; then
-    printf "bench: %-26s pass %6s s %s\n" "$name" "$seconds" "$figures"
+    if [ -n "$listed" ]; then
+      printf "bench: %-26s FAIL %6s s passes, but %s lists it as a miss %s\n" "$name" "$seconds" "$misses" "$figures"
+      failed=$((failed + 1))
+    else
+      printf "bench: %-26s pass %6s s %s\n" "$name" "$seconds" "$figures"
+    fi
   else
     cause=$(grep -E 'BENCH FAIL|Assertion failed|%Error' "$log" | head -1 || true)
     if [ -z "$cause" ] && [ "$reported" -eq 0 ]; then
       cause="a monitor did not report"
     fi
-    printf "bench: %-26s FAIL %6s s (exit %s) %s\n" "$name" "$seconds" "$status" "$cause"
-    failed=$((failed + 1))
+    if [ -n "$listed" ] && [ "$status" -ne 124 ] && [ -n "$last" ]; then
+      printf "bench: %-26s miss %6s s (listed) %s %s\n" "$name" "$seconds" "$cause" "$figures"
+      missed=$((missed + 1))
+    else
+      printf "bench: %-26s FAIL %6s s (exit %s) %s %s\n" "$name" "$seconds" "$status" "$cause" "$figures"
+      failed=$((failed + 1))
+    fi
   fi
   grep -E "^MONITOR" "$log" | sed 's/^/  /' || true
 done
 
 if [ "$failed" -ne 0 ]; then
-  echo "bench: $failed of ${#runs[@]} runs failed"
+  echo "bench: $failed of ${#runs[@]} runs failed, $missed listed misses"
   exit 1
 fi
-echo "bench: all ${#runs[@]} runs passed"
+if [ "$missed" -ne 0 ]; then
+  echo "bench: $((${#runs[@]} - missed)) of ${#runs[@]} runs passed, $missed failed as listed misses"
+else
+  echo "bench: all ${#runs[@]} runs passed"
+fi

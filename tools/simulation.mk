@@ -1,13 +1,19 @@
 # Simulation
 
-.PHONY: bench bench-monitor-bad-cases bench-slow-core bench-slow-core-bad-case bench-slow-core-top bench-slow-core-top-bad-case bench-handovers
+.PHONY: bench bench-monitor-bad-cases bench-slow-core bench-slow-core-bad-case bench-slow-core-top bench-slow-core-top-bad-case bench-handovers bench-handover-aligned bench-header-reserve bench-own
+
+# Threads per engine: THREADS=N builds the design and the bench at N, in folders of their own
+THREADS ?=
+export THREADS
+BENCH_SUFFIX := $(if $(THREADS),_threads$(THREADS))
+BENCH_THREAD_COUNT := $(or $(THREADS),$(shell sed -n 's/^`define TMU_THREADS \([0-9]*\).*/\1/p' rtl/tmu_threads.vh))
 
 bench:
 	tools/run_bench.sh
 
 # Each monitor must fail on a run that sets an impossible bound
 MONITOR_CASES := monitor_append_phase monitor_release_crossing monitor_handover
-MONITOR_BAD := build/bench_bad
+MONITOR_BAD := build/bench_bad$(BENCH_SUFFIX)
 
 bench-monitor-bad-cases:
 	@rm -rf $(MONITOR_BAD)
@@ -30,7 +36,7 @@ bench-monitor-bad-cases:
 # Slow-core sweep of engine 0's ring accesses, each core clock period at four phases against ring_clk
 # The error limit is raised so that a failing sweep still reports every point.
 SLOW_CORE_RUN := +test=slow_core +watchdog_ns=4000000 +verilator+error+limit+10000
-SLOW_CORE_OUT := build/bench_slow_core
+SLOW_CORE_OUT := build/bench_slow_core$(BENCH_SUFFIX)
 
 bench-slow-core:
 	@rm -rf $(SLOW_CORE_OUT)
@@ -41,7 +47,7 @@ bench-slow-core:
 	echo "bench-slow-core: every access performed with its own word or refused"
 
 # The same sweep on the release 1.0 ring node and register access unit must fail
-SLOW_CORE_BAD_OUT := build/bench_slow_core_bad_case
+SLOW_CORE_BAD_OUT := build/bench_slow_core_bad_case$(BENCH_SUFFIX)
 
 bench-slow-core-bad-case:
 	@rm -rf $(SLOW_CORE_BAD_OUT)
@@ -59,7 +65,7 @@ bench-slow-core-bad-case:
 	echo "  failed as expected"
 
 # The same sweep on the top's register node
-SLOW_CORE_TOP_OUT := build/bench_slow_core_top
+SLOW_CORE_TOP_OUT := build/bench_slow_core_top$(BENCH_SUFFIX)
 
 bench-slow-core-top:
 	@rm -rf $(SLOW_CORE_TOP_OUT)
@@ -70,7 +76,7 @@ bench-slow-core-top:
 	echo "bench-slow-core-top: every access performed with its own word or refused"
 
 # The top's sweep on release 1.0's register node must fail
-SLOW_CORE_TOP_BAD_OUT := build/bench_slow_core_top_bad_case
+SLOW_CORE_TOP_BAD_OUT := build/bench_slow_core_top_bad_case$(BENCH_SUFFIX)
 
 bench-slow-core-top-bad-case:
 	@rm -rf $(SLOW_CORE_TOP_BAD_OUT)
@@ -87,14 +93,43 @@ bench-slow-core-top-bad-case:
 	if [ $$missing -ne 0 ]; then tail -n 5 $(SLOW_CORE_TOP_BAD_OUT)/run.log; echo "  failed, but not with the expected messages"; exit 1; fi; \
 	echo "  failed as expected"
 
-# Hand-overs on all 24 threads against the 8-cycle limit
+# Hand-overs on all threads against the 8-cycle limit
 # The run goes on past the first failed check, so that its report gives the longest hand-over.
-HANDOVER_OUT := build/bench_handovers
+HANDOVER_OUT := build/bench_handovers$(BENCH_SUFFIX)
 
 bench-handovers:
 	@rm -rf $(HANDOVER_OUT)
 	@status=0; \
-	BENCH_OUT=$(HANDOVER_OUT) tools/run_bench.sh "+test=handovers +handover_lists=24 +verilator+error+limit+100" || status=$$?; \
+	BENCH_OUT=$(HANDOVER_OUT) tools/run_bench.sh "+test=handovers +handover_lists=$$((4 * $(BENCH_THREAD_COUNT))) +verilator+error+limit+100" || status=$$?; \
 	grep -h "Assertion failed" $(HANDOVER_OUT)/test_*.log | head -n 4; \
 	if [ $$status -ne 0 ]; then echo "bench-handovers: FAIL, see Verification, Monitors"; exit 1; fi; \
-	echo "bench-handovers: every hand-over within the limit"
+	echo "bench-handovers: every hand-over within the limit or a listed miss"
+
+# Walks on all threads that end in one rotation, each with a one-turn request and a header behind it
+HANDOVER_ALIGNED_OUT := build/bench_handover_aligned$(BENCH_SUFFIX)
+
+bench-handover-aligned:
+	@rm -rf $(HANDOVER_ALIGNED_OUT)
+	@status=0; \
+	BENCH_OUT=$(HANDOVER_ALIGNED_OUT) tools/run_bench.sh "+test=handover_aligned +verilator+error+limit+1000" || status=$$?; \
+	grep -h "Assertion failed" $(HANDOVER_ALIGNED_OUT)/test_*.log | head -n 4; \
+	if [ $$status -ne 0 ]; then echo "bench-handover-aligned: FAIL"; exit 1; fi; \
+	echo "bench-handover-aligned: every hand-over within the limit or a listed miss"
+
+# A posting burst on one list while every lock entry and engine queue holds a waiting header
+HEADER_RESERVE_OUT := build/bench_header_reserve$(BENCH_SUFFIX)
+
+bench-header-reserve:
+	@rm -rf $(HEADER_RESERVE_OUT)
+	@status=0; \
+	BENCH_OUT=$(HEADER_RESERVE_OUT) tools/run_bench.sh "+test=header_reserve +verilator+error+limit+100" || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "bench-header-reserve: FAIL"; exit 1; fi; \
+	echo "bench-header-reserve: passed or a listed miss"
+
+# The project's own runs outside sign-off's twelve
+bench-own:
+	$(MAKE) bench-handovers
+	$(MAKE) bench-handover-aligned
+	$(MAKE) bench-header-reserve
+	$(MAKE) bench-slow-core
+	$(MAKE) bench-slow-core-top

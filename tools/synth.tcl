@@ -55,6 +55,11 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
         lappend read_options -parameter $parameter
     }
 }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define [split [string trim $::env(SYNTH_DEFINES)]] {
+        lappend read_options -define $define
+    }
+}
 foreach box [split [string trim $::env(SYNTH_BLACKBOXES)]] {
     lappend read_options -blackbox $box
 }

@@ -13,35 +13,45 @@ TOP_RTL := $(sort $(filter-out rtl/tmu_engine.v $(wildcard rtl/tmu_engine_*.v) $
 ENGINE_VIEW_SS := build/engine/start_views/tmu_engine_ss.lib
 ENGINE_PLACED ?= build/engine/layout/6_detail_place.v
 
-# Trial settings: ENGINE_THREADS overrides the RTL's THREADS, SYNTH_LEAK_PRICE weighs SLVT against LVT
-ENGINE_THREADS ?=
+# Threads per engine
+# THREADS sets the define that both levels read, and a level built with it goes to
+# build/threads$(THREADS), apart from the release's, which the layout reads.
+THREADS ?=
+THREADS_HEADER := rtl/tmu_threads.vh
+SYNTH_DEFINES := $(if $(THREADS),TMU_THREADS=$(THREADS))
+SYNTH_BUILD := $(if $(THREADS),build/threads$(THREADS),build)
+ENGINE_SYNTH := $(SYNTH_BUILD)/engine/synth
+TOP_SYNTH := $(SYNTH_BUILD)/tmu/synth
+
+# Trial setting: SYNTH_LEAK_PRICE weighs SLVT against LVT
 SYNTH_LEAK_PRICE ?=
-ENGINE_PARAMETERS := $(if $(ENGINE_THREADS),THREADS=$(ENGINE_THREADS))
+ENGINE_PARAMETERS :=
 
 # The top reads the engine's Liberty, written by the engine's layout
 TOP_SYNTH_RTL := $(TOP_RTL)
 TOP_BLOCK_LIBS := $(ENGINE_VIEW_SS)
 TOP_BLACKBOXES :=
 
-.PHONY: synth synth-engine synth-engine-start synth-tmu-start synth-tmu synth-tmu-units eq-engine eq-engine-placed eq-engine-eco eq-tmu-eco eq-tmu synth-force
+.PHONY: synth synth-engine synth-engine-start synth-tmu-start synth-tmu synth-units synth-engine-units synth-tmu-units eq-engine eq-engine-placed eq-engine-eco eq-tmu-eco eq-tmu synth-force
 
-synth: synth-engine synth-engine-start synth-tmu synth-tmu-start
-synth-engine: build/engine/synth/engine.v
+# The start is release 1.0's, so it is built at the define's default alone
+synth: synth-engine synth-tmu $(if $(THREADS),,synth-engine-start synth-tmu-start)
+synth-engine: $(ENGINE_SYNTH)/engine.v
 synth-engine-start: build/engine/start_synth/engine.v
 synth-tmu-start: build/tmu/start_synth/tmu.v
-synth-tmu: build/tmu/synth/tmu.v
+synth-tmu: $(TOP_SYNTH)/tmu.v
 
 # Record input content, so that a run follows a change of content and never a date alone
 define record_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) tools/synth.tcl; echo "settings: $(2)"; gatesyn --version; } > $@.new
+	@{ sha256sum $(1) $(THREADS_HEADER) tools/synth.tcl; echo "settings: $(2) $(SYNTH_DEFINES)"; gatesyn --version; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): synthesis inputs changed"; fi
 endef
 
-build/engine/synth/inputs.sha256: synth-force
+$(ENGINE_SYNTH)/inputs.sha256: synth-force
 	$(call record_inputs,$(ENGINE_RTL) constraints/engine_func.sdc,$(ENGINE_PARAMETERS) $(SYNTH_LEAK_PRICE))
 
-build/tmu/synth/inputs.sha256: synth-force $(ENGINE_VIEW_SS)
+$(TOP_SYNTH)/inputs.sha256: synth-force $(ENGINE_VIEW_SS)
 	$(call record_inputs,$(TOP_SYNTH_RTL) $(TOP_BLOCK_LIBS) constraints/tmu_func.sdc,$(TOP_BLACKBOXES) $(SYNTH_LEAK_PRICE))
 
 synth-force:
@@ -53,14 +63,14 @@ define run_synthesis
 	@rm -rf $(@D)/stages
 	@SYNTH_LEVEL=$(1) SYNTH_TOP=$(2) SYNTH_OUT=$(@D) SYNTH_SOURCES="$(3)" SYNTH_MACROS="$(4)" \
 	  SYNTH_BLOCK_LIBS="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_SDC=$(7) SYNTH_PARAMETERS="$(8)" \
-	  SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)" \
+	  SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)" \
 	  gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; echo "synthesis of $(1) failed"; exit 1; }
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log | sort -u
 	@cat $(@D)/summary.txt
 endef
 
-build/engine/synth/engine.v: build/engine/synth/inputs.sha256
+$(ENGINE_SYNTH)/engine.v: $(ENGINE_SYNTH)/inputs.sha256
 	$(call run_synthesis,engine,tmu_engine,$(ENGINE_RTL),$(ENGINE_MACROS),,,constraints/engine_func.sdc,$(ENGINE_PARAMETERS))
 
 # Release 1.0's levels, the start of the 1.1 ECO
@@ -71,6 +81,9 @@ ENGINE_START_RTL := $(call start_rtl,$(ENGINE_RTL))
 TOP_START_RTL := $(call start_rtl,$(TOP_SYNTH_RTL))
 ENGINE_START_SYNTH := build/engine/start_synth
 TOP_START_SYNTH := build/tmu/start_synth
+
+# The start takes the define's default also under THREADS, because the layout below the top's views reads it
+$(ENGINE_START_SYNTH)/inputs.sha256 $(ENGINE_START_SYNTH)/engine.v $(TOP_START_SYNTH)/inputs.sha256 $(TOP_START_SYNTH)/tmu.v: SYNTH_DEFINES :=
 
 $(ENGINE_START_SYNTH)/inputs.sha256: synth-force
 	$(call record_inputs,$(ENGINE_START_RTL) constraints/engine_func.sdc,$(ENGINE_PARAMETERS) $(SYNTH_LEAK_PRICE))
@@ -84,29 +97,43 @@ $(TOP_START_SYNTH)/inputs.sha256: synth-force $(ENGINE_VIEW_SS)
 $(TOP_START_SYNTH)/tmu.v: $(TOP_START_SYNTH)/inputs.sha256
 	$(call run_synthesis,tmu,tmu,$(TOP_START_RTL),$(TOP_MACROS),$(TOP_BLOCK_LIBS),$(TOP_BLACKBOXES),constraints/tmu_func.sdc,)
 
-build/tmu/synth/tmu.v: build/tmu/synth/inputs.sha256
+$(TOP_SYNTH)/tmu.v: $(TOP_SYNTH)/inputs.sha256
 	$(call run_synthesis,tmu,tmu,$(TOP_SYNTH_RTL),$(TOP_MACROS),$(TOP_BLOCK_LIBS),$(TOP_BLACKBOXES),constraints/tmu_func.sdc,)
 
-# Split of the top's cells by unit, from a run that keeps every module
+# Split of each level's cells by unit, from a run that keeps every module
 # It reads the flat run's inputs and leaves the flat netlist alone.
-TOP_UNITS := build/tmu/units
+ENGINE_UNITS := $(SYNTH_BUILD)/engine/units
+TOP_UNITS := $(SYNTH_BUILD)/tmu/units
 
+synth-units: synth-engine-units synth-tmu-units
+synth-engine-units: $(ENGINE_UNITS)/units.txt
 synth-tmu-units: $(TOP_UNITS)/units.txt
+
+$(ENGINE_UNITS)/inputs.sha256: synth-force
+	$(call record_inputs,$(ENGINE_RTL) constraints/engine_func.sdc tools/synth_units.tcl tools/unit_cells.py,$(SYNTH_LEAK_PRICE))
 
 $(TOP_UNITS)/inputs.sha256: synth-force $(ENGINE_VIEW_SS)
 	$(call record_inputs,$(TOP_SYNTH_RTL) $(TOP_BLOCK_LIBS) constraints/tmu_func.sdc tools/synth_units.tcl tools/unit_cells.py,$(TOP_BLACKBOXES) $(SYNTH_LEAK_PRICE))
 
-$(TOP_UNITS)/units.txt: $(TOP_UNITS)/inputs.sha256 build/tmu/synth/tmu.v
-	@echo "synthesis of tmu with its units kept, log in $(@D)/synth.log"
-	@rm -f $@ $(@D)/tmu_paths.v
-	@SYNTH_LEVEL=tmu SYNTH_TOP=tmu SYNTH_OUT=$(@D) SYNTH_SOURCES="$(TOP_SYNTH_RTL)" SYNTH_MACROS="$(TOP_MACROS)" \
-	  SYNTH_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" SYNTH_SDC=constraints/tmu_func.sdc SYNTH_PARAMETERS="" \
-	  SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)" \
+# Run one level with its units kept: LEVEL, TOP, SOURCES, MACROS, BLOCK_LIBS, SDC, SPLIT, FLAT_SUMMARY
+define run_unit_synthesis
+	@echo "synthesis of $(1) with its units kept, log in $(@D)/synth.log"
+	@rm -f $@ $(@D)/$(1)_paths.v
+	@SYNTH_LEVEL=$(1) SYNTH_TOP=$(2) SYNTH_OUT=$(@D) SYNTH_SOURCES="$(3)" SYNTH_MACROS="$(4)" \
+	  SYNTH_BLOCK_LIBS="$(5)" SYNTH_BLACKBOXES="" SYNTH_SDC=$(6) SYNTH_PARAMETERS="" \
+	  SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_LEAK_PRICE="$(SYNTH_LEAK_PRICE)" \
 	  gatesyn --run-record $(@D)/run.json tools/synth_units.tcl > $(@D)/synth.log 2>&1 \
-	  || { tail -30 $(@D)/synth.log; echo "synthesis of tmu with its units kept failed"; exit 1; }
-	@python3 tools/unit_cells.py $(@D)/tmu_paths.v --split u_dispatcher --flat build/tmu/synth/summary.txt > $@.new
+	  || { tail -30 $(@D)/synth.log; echo "synthesis of $(1) with its units kept failed"; exit 1; }
+	@python3 tools/unit_cells.py $(@D)/$(1)_paths.v $(if $(7),--split $(7)) --flat $(8) > $@.new
 	@mv -f $@.new $@
 	@cat $@
+endef
+
+$(ENGINE_UNITS)/units.txt: $(ENGINE_UNITS)/inputs.sha256 $(ENGINE_SYNTH)/engine.v
+	$(call run_unit_synthesis,engine,tmu_engine,$(ENGINE_RTL),$(ENGINE_MACROS),,constraints/engine_func.sdc,,$(ENGINE_SYNTH)/summary.txt)
+
+$(TOP_UNITS)/units.txt: $(TOP_UNITS)/inputs.sha256 $(TOP_SYNTH)/tmu.v
+	$(call run_unit_synthesis,tmu,tmu,$(TOP_SYNTH_RTL),$(TOP_MACROS),$(TOP_BLOCK_LIBS),constraints/tmu_func.sdc,u_dispatcher,$(TOP_SYNTH)/summary.txt)
 
 # Equivalence with the RTL; only a proof passes
 eq-engine: build/engine/synth/engine.v
