@@ -40,12 +40,12 @@ help:
 	@echo "make signoff     rebuild, whole sign-off of both levels and every own check"
 
 # Program images, generated from their assembly
-firmware: fw/engine.hex tests/cases/engine_selfcheck.hex
+firmware: fw/engine.hex tb/images/engine_selfcheck.hex
 
 fw/engine.hex: fw/engine.s fw/assemble.py
 	python3 fw/assemble.py $< -o $@
 
-tests/cases/engine_selfcheck.hex: tests/cases/engine_selfcheck.s fw/assemble.py
+tb/images/engine_selfcheck.hex: tb/images/engine_selfcheck.s fw/assemble.py
 	python3 fw/assemble.py $< -o $@
 
 # Protocol models

@@ -31,7 +31,9 @@
     "rtl/tmu_ring_reset.v",
     "rtl/tmu_wait_buffer.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -62,11 +64,13 @@
       "tb/tmu_model.sv",
       "tb/tmu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "fw/engine.hex",
-      "tests/cases/tmu_trap_image.hex",
-      "tests/cases/engine_selfcheck.hex"
+      "tb/images/tmu_trap_image.hex",
+      "tb/images/engine_selfcheck.hex"
     ],
     "seconds": 40,
     "plusargs": [

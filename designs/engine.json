@@ -17,7 +17,9 @@
     "rtl/tmu_engine_ring.v",
     "rtl/tmu_engine_thread.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -62,11 +64,13 @@
       "tb/tmu_model.sv",
       "tb/tmu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "fw/engine.hex",
-      "tests/cases/tmu_trap_image.hex",
-      "tests/cases/engine_selfcheck.hex"
+      "tb/images/tmu_trap_image.hex",
+      "tb/images/engine_selfcheck.hex"
     ],
     "seconds": 40,
     "instance": "dut.u_engine0",

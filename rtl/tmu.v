@@ -1,5 +1,7 @@
 // Tag-matching unit top level
 
+`include "tmu_threads.vh"
+
 module tmu (
     input  wire clk,
     input  wire ring_clk,
@@ -28,8 +30,15 @@ module tmu (
     output wire [4:0] scan_out
 );
 
-    // Threads per engine, equal to the engine's default
-    localparam THREADS = 6;
+    // Threads per engine, from the define that the engine's default also reads
+    localparam THREADS = `TMU_THREADS;
+
+    // Stop at a thread count that the 3-bit thread ports and the dispatcher's 32-entry find-first cannot hold
+    generate
+        if (THREADS < 6 || THREADS > 8) begin : g_unsupported_threads
+            $fatal(1, "tmu: %0d threads per engine are not supported, only 6 to 8", THREADS);
+        end
+    endgenerate
 
     // Resets
     wire port_run;

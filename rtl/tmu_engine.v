@@ -1,7 +1,9 @@
 // Tag-matching engine
 
+`include "tmu_threads.vh"
+
 module tmu_engine #(
-    parameter THREADS = 6,
+    parameter THREADS = `TMU_THREADS,
     localparam TW = (THREADS > 8) ? 4 : 3
 ) (
     input  wire clk,

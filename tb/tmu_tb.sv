@@ -2,15 +2,21 @@
 
 `timescale 1ns/1ps
 
+`include "tmu_threads.vh"
+
 module tmu_tb;
 
     import tmu_model_pkg::*;
 
     localparam string IMAGE_DEFAULT = "fw/engine.hex";
-    localparam string TRAP_IMAGE = "tests/cases/tmu_trap_image.hex";
-    localparam string SELFCHECK_IMAGE = "tests/cases/engine_selfcheck.hex";
+    localparam string TRAP_IMAGE = "tb/images/tmu_trap_image.hex";
+    localparam string SELFCHECK_IMAGE = "tb/images/engine_selfcheck.hex";
     localparam real RING_PERIOD_NS = 10.0;
     localparam int HANDOVER_DEPTH = 12;
+
+    // Threads per engine, from the define that the design reads
+    localparam int THREADS = `TMU_THREADS;
+    localparam int ALL_THREADS = 4 * THREADS;
 
     // Ring addresses
     localparam bit [15:0] TOP_IDENTIFIER = 16'h0000;
@@ -1304,6 +1310,16 @@ module tmu_tb;
                 if (entry != walk[index])
                     send_header(new_header(lists[index], {16'hAB0F, 6'h0, lists[index], 32'(entry)}));
         drain();
+    endtask
+
+    // Aligned hand-overs
+    task automatic test_handover_aligned();
+        bench_fail("handover_aligned: no case yet");
+    endtask
+
+    // Header reserve under a posting burst
+    task automatic test_header_reserve();
+        bench_fail("header_reserve: no case yet");
     endtask
 
     // Head-match pairs over all 1,024 lists, with the rate over the steady window from the fifth header on
@@ -2835,6 +2851,8 @@ module tmu_tb;
             "core_reset": test_core_reset();
             "ring_reset": test_ring_reset();
             "handovers": wait_buffer_handovers();
+            "handover_aligned": test_handover_aligned();
+            "header_reserve": test_header_reserve();
             "slow_core": test_slow_core();
             default: bench_fail($sformatf("unknown test %s", test_name));
         endcase

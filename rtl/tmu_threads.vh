@@ -1,0 +1,5 @@
+// Threads per engine
+
+`ifndef TMU_THREADS
+`define TMU_THREADS 6
+`endif
