@@ -21,13 +21,18 @@ help:
 	@echo "make ci          what every landing runs (the README's test command)"
 	@echo "make bench       every testbench run on the RTL, with the monitors"
 	@echo "make bench-monitor-bad-cases   each monitor on a bound that must fail"
-	@echo "make bench-handovers   the hand-over case on all 24 threads"
+	@echo "make bench-handovers   the hand-over case on all threads"
+	@echo "make bench-handover-aligned   walks on all threads that end in one rotation, against the hand-over limit"
+	@echo "make bench-header-reserve   a posting burst while every lock entry and engine queue holds a waiting header"
+	@echo "make bench-own   the project's own runs outside sign-off's twelve"
+	@echo "                 (THREADS=8 on any bench target builds the design and the bench at eight threads)"
 	@echo "make bench-slow-core   engine 0's ring accesses over a sweep of core clock periods and phases"
 	@echo "make bench-slow-core-bad-case   the same sweep on the release 1.0 ring node, which must fail"
 	@echo "make bench-slow-core-top   the same sweep on the top's register node"
 	@echo "make bench-slow-core-top-bad-case   the top's sweep on the release 1.0 register node, which must fail"
 	@echo "make model       the ordering and handshake models"
-	@echo "make synth       synthesis of both levels"
+	@echo "make synth       synthesis of both levels (THREADS=8 into build/threads8)"
+	@echo "make synth-units   both levels' cells by unit"
 	@echo "make layout      engine and top through placement"
 	@echo "make floorplan-check   floorplan and scan targets on the placed levels"
 	@echo "make flat-timing     flat timing of the top with the routed engines, both modes at SS and FF"
@@ -88,8 +93,14 @@ ci:
 
 ci-flow:
 	$(MAKE) bench
+	$(MAKE) bench THREADS=8
 	$(MAKE) bench-monitor-bad-cases
 	$(MAKE) bench-handovers
+	$(MAKE) bench-handovers THREADS=8
+	$(MAKE) bench-handover-aligned
+	$(MAKE) bench-handover-aligned THREADS=8
+	$(MAKE) bench-header-reserve
+	$(MAKE) bench-header-reserve THREADS=8
 	$(MAKE) bench-slow-core
 	$(MAKE) bench-slow-core-bad-case
 	$(MAKE) bench-slow-core-top
