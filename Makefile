@@ -15,7 +15,7 @@ include tools/handoff.mk
 include tools/simulation.mk
 include checks/checks.mk
 
-.PHONY: handoff-diff help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures eco-picture bumps bumps-check pins pins-check pins-check-case start-check start-check-case eco-frozen eco-frozen-check
+.PHONY: handoff-diff help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures eco-picture bumps bumps-check pins pins-check pins-check-case outline-check-case start-check start-check-case eco-frozen eco-frozen-check
 
 help:
 	@echo "make ci          what every landing runs (the README's test command)"
@@ -33,6 +33,7 @@ help:
 	@echo "make flat-timing     flat timing of the top with the routed engines, both modes at SS and FF"
 	@echo "make clock-check     clock tree of both routed levels at SS and FF"
 	@echo "make pins-check      committed pin order of both levels against their routed DEFs"
+	@echo "make outline-check-case   the netlist area script on a netlist with a cell the kit lacks, which must fail"
 	@echo "make lef-check       engine abstract after the ECO against the start's, on what the top reads"
 	@echo "make eco-picture     picture of the engine's ECO region in doc/engine_eco.png"
 	@echo "make handoff     hand-off views of both levels in build/handoff"
@@ -95,6 +96,7 @@ ci-flow:
 	$(MAKE) bench-slow-core-top
 	$(MAKE) bench-slow-core-top-bad-case
 	$(MAKE) engine-ci
+	$(MAKE) outline-check-case
 	$(MAKE) eq-engine-placed
 	$(MAKE) early
 
@@ -146,6 +148,19 @@ pins-check-case: $(ENGINE_FINAL)/engine.def
 	  tail -n 1 $(PINS_CASE)/check.log; echo "failed as expected"; \
 	else \
 	  tail -n 20 $(PINS_CASE)/check.log; echo "pin order check failed, but not at $$(cat tests/cases/pins_moved.expect)"; exit 1; \
+	fi
+
+# The area script must stop on a netlist cell that no kit LEF defines
+OUTLINE_CASE := build/checks/outline_unknown_cell
+outline-check-case:
+	@echo "netlist area on a bad case: tests/cases/outline_unknown_cell.v (must fail at $$(cat tests/cases/outline_unknown_cell.expect))"
+	@mkdir -p $(OUTLINE_CASE)
+	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/outline.py tests/cases/outline_unknown_cell.v > $(OUTLINE_CASE)/check.log; then \
+	  cat $(OUTLINE_CASE)/check.log; echo "netlist area script passed a bad case"; exit 1; \
+	elif grep "^outline: FAIL masters not in the LEFs.*$$(cat tests/cases/outline_unknown_cell.expect)" $(OUTLINE_CASE)/check.log; then \
+	  echo "failed as expected"; \
+	else \
+	  cat $(OUTLINE_CASE)/check.log; echo "netlist area script failed, but not at $$(cat tests/cases/outline_unknown_cell.expect)"; exit 1; \
 	fi
 
 # The 1.1 ECO
