@@ -39,6 +39,8 @@ The outline was derived from the synthesized netlist at RTL freeze and is fixed 
 
 Both outlines stand in ``flow/tmu/plan.tcl``, which both levels read. The engine's floorplan stage places the fixed outline and prints the utilization that the netlist gives in it (53.9% at RTL freeze). It stops when a netlist would start above 58%, because such a netlist needs a new outline. The top's floorplan stage checks that the engine abstract and the sum of engines, column, channels and strips match its fixed outline. The specification's goals bound the die area of both levels at these outlines (17,650 um2 and 89,030 um2), so a later change of either outline needs a reason from a report and must stay within them.
 
+Release 2.0 has outlines of its own, derived in section `Release 2.0 outlines`_.
+
 Macro columns
 ~~~~~~~~~~~~~
 
@@ -170,7 +172,7 @@ The routed order of the engine's pins is kept in ``flow/engine/pins.csv``, which
 Layers and the M6 share
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Engine signals route on M2 to M6 (M1 is used inside the cells only). A third of M6 is kept free for the top's buses that cross E1 and E2 towards the far engines. The floorplan puts routing blockages on M6 in three bands, from 1/9 to 2/9, 4/9 to 5/9 and 7/9 to 8/9 of the height, snapped to the M6 pitch. Each band is about 22.7 um high (354 or 355 tracks), which gives 1,064 free tracks across the engine and 33.4% of its height. The buses to one far engine and the header bus need about 400 of them.
+Engine signals route on M2 to M6 (M1 is used inside the cells only). A third of M6 is kept free for the top's buses that cross E1 and E2 towards the far engines. The floorplan puts routing blockages on M6 in three bands, from 1/9 to 2/9, 4/9 to 5/9 and 7/9 to 8/9 of the height, snapped to the M6 pitch. In the 1.x outline each band is about 21.7 um high (339 or 340 tracks), which gives 1,019 free tracks across the engine and 33.4% of its height (floorplan stage of release 1.1's build). The buses to one far engine and the header bus need about 400 of them.
 
 The abstract of the engine shows the bands as free. Its M1 to M5 are blocked over the whole outline, and M6 is blocked everywhere outside the bands.
 
@@ -376,6 +378,207 @@ The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one o
 The unit is fed from 16 um bumps. VDD and VSS bumps alternate on a 21.6 um lattice turned by 45 degrees, so each rail has a bump every 43.2 um in x and y, and the nearest bump of the other rail is 30.5 um away. Sign-off feeds each bump at five points along every M9 strap of its rail under the pad (``power.sources``). ``make bumps`` writes these points into ``signoff/tmu.bumps.toml`` from the routed DEF, and ``make bumps-check`` fails when the committed file no longer matches the layout.
 
 The sign-off model joins each engine's current to its M6 pins near the engine's centre line, so the M7 straps there carry most of it. With M7 at 10.8 um and 1.6 um M8 and M9 straps at 21.6 um, the top dropped 6.3%, and the engines and the event queue's register files were the worst points (runs/ir_grid.rst).
+
+Release 2.0 outlines
+--------------------
+
+Release 2.0 runs eight threads per engine. Its outlines are derived here in the same way as those of release 1.x, from the trial synthesis at eight threads (run synth-trial-2). They are planned only: the flow's plan keeps the 1.x outlines until they are applied. The eight-thread engine, with scan flops and macros, fills 58.9% of the 1.x engine core, so the engine's floorplan stage would stop on it at its limit of 58%.
+
+You can print the area figures of a netlist without a layout run:
+
+.. code-block:: sh
+
+   python3 flow/outline.py build/threads8/engine/synth/engine.v
+   python3 flow/outline.py build/threads8/tmu/synth/tmu.v --block tmu_engine --settings flow/tmu/settings.tcl
+
+The script reads the kit's cell and memory LEFs, counts every flop that ``scan_swap`` names at the area of its scan twin and prints the same ``netlist:`` line as the engine's floorplan stage. For the engine's start netlist of release 1.1 it prints the stage's line of that build, 27,112 cells, 4,476.4 um2 with scan flops, 7 macros and 4,705.5 um2. It stops with an error on a line it cannot read, on a cell that no LEF defines and on a flop without a scan twin. ``--block`` names a hardened partition, whose instances are counted apart and left out of both sums. ``make outline-check-case`` runs the script on ``tests/cases/outline_unknown_cell.v``, which holds a ``NAND2x9`` that the kit lacks, and passes only when the script fails at that cell.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The spare cells of section `Spare cells`_ are counted in with the standard cells. The register files stay ``fakeregfile_64x64`` at eight threads, so the seven macros are those of release 1.x. The core height is chosen for a 2:1 top with the 1.x column (39.96 um), channels (10.8 um) and strips (7.56 um), and is rounded down to a whole row, as in release 1.x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Value
+     - Source
+   * - Standard cells, with scan flops
+     - 5,326 um2
+     - netlist at eight threads, 31,825 cells
+   * - Spare cells
+     - 36 um2
+     - 330 cells
+   * - Macros (seven)
+     - 4,706 um2
+     - kit LEFs
+   * - Core area needed at 54%
+     - 18,644 um2
+     - derived
+   * - Core height for a 2:1 top
+     - 201.96 um (748 rows)
+     - derived
+   * - Core width, rounded up
+     - 92.448 um (18,671 um2)
+     - derived
+   * - Outline with a 1.08 um margin
+     - 94.608 x 204.12 um (19,311 um2)
+     - derived
+
+The netlist starts at 53.9% of this core with its spare cells and at 53.7% without them. Both macro columns still fit. Below the north core edge less the keep-out (200.88 um above the south core edge), the west column of 168.5 um leaves 32.4 um and the east column of 154.4 um leaves 46.4 um. The logic east of the columns is 47.1 um wide, against 42.8 um in release 1.x. The M6 bands keep their shares of the height, so each is about 22.7 um high (354 or 355 tracks), and 1,064 tracks are free across the engine.
+
+The engine's ports are the same at six and eight threads, because the thread fields are 3 bits wide at both. One pin assignment serves all four instances as in release 1.x. Each east group stays centred in its band, and the north pins still start at x = 48 um, east of the macro columns' keep-out at 46.4 um.
+
+Top outline
+~~~~~~~~~~~
+
+The die is four engine widths plus the column and two channels, and the engine height plus two strips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Size
+     - Source
+   * - Engines, four
+     - 94.608 x 204.12 um each
+     - derived above
+   * - Channels, two
+     - 10.8 um (at most 12 um)
+     - as release 1.x
+   * - Column
+     - 39.96 um
+     - as release 1.x, checked below
+   * - Strips, two
+     - 7.56 um
+     - as release 1.x
+   * - Die
+     - 439.992 x 219.24 um (96,464 um2, aspect 2.007)
+     - derived
+
+The top's own logic must fit the column, the channels and the strips at the starting utilization of 54%, and it does so with a wide margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Value
+     - Source
+   * - Standard cells, with scan flops
+     - 5,447 um2
+     - netlist at eight threads, 32,886 cells
+   * - Spare cells
+     - 36 um2
+     - 330 cells
+   * - Macros (four ``fakeregfile_128x64``)
+     - 1,124 um2
+     - kit LEFs
+   * - Area needed at 54%
+     - 12,234 um2
+     - derived
+   * - Column, channels and strips
+     - 19,218 um2
+     - die less the four engines
+   * - Starting utilization of the top areas
+     - 34.4%
+     - derived
+
+The column is the tighter test, because it holds the dispatcher with the lock table, the wait buffer and the event queue, 21,341 of the top's 32,886 cells. The synthesis reports give cell counts by unit but no area, so the area of these units is estimated. Their flops are found by name and counted at their scan twins' area, and their other cells at the level's mean of 0.102 um2 per cell. This gives 3,244 um2 at eight threads, and 3,263 um2 with the column's 16 spare groups. At 54%, and with a keep-out of 10.52 x 35.76 um around each of the four register files, the column needs 37.0 um of width at the new engine height. The same estimate gives 37.0 um for release 1.x at six threads, without spare cells. The column therefore stays at 39.96 um, and its logic starts at about 49%.
+
+The channels stay at 10.8 um. The engines' ports do not change, so the channels hold the same repeaters and port registers of the far engines as in release 1.x. The top's pins keep their 1.x edges and layers. The header, posting and event pins stay centred on their engine bands, which move with the taller engine.
+
+Against the plan's first estimates both outlines come out smaller:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 32 24
+
+   * - Level
+     - Plan estimate
+     - Derived
+     - Difference
+   * - Engine
+     - 96 x 207 um (19,900 um2)
+     - 94.608 x 204.12 um (19,311 um2)
+     - 589 um2 (3.0%) less
+   * - Top
+     - 445 x 222 um (98,900 um2)
+     - 439.992 x 219.24 um (96,464 um2)
+     - 2,436 um2 (2.5%) less
+
+Both outlines exceed the die-area goals of the specification, which bound the 1.x outlines (17,650 um2 and 89,030 um2), by 1,661 and 7,434 um2. The goals must be raised for release 2.0 before either level of it can pass sign-off.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level gets spare cells for metal-only ECOs, about 1% of its cells, in 30 groups of 11 cells. Every cell is an LVT cell, the flavour of most of both netlists, and one that synthesis may use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cell
+     - Per group
+     - Per level
+     - Area per level (um2)
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 60
+     - 5.25
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 60
+     - 5.25
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 60
+     - 3.50
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 30
+     - 3.06
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 30
+     - 4.37
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 30
+     - 4.37
+   * - ``DFFHQNx1_ASAP7_75t_L``, without scan
+     - 1
+     - 30
+     - 8.75
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 30
+     - 1.31
+   * - Total
+     - 11
+     - 330
+     - 35.87
+
+The 330 cells are 1.04% of the engine's 31,825 cells and 1.00% of the top's 32,886. The spare flops stay off the scan chains, so they are counted at their own area and not at that of a scan twin.
+
+The groups are spread on a regular grid, so that an ECO finds one near any logic:
+
+* Engine: three columns of nine groups over the logic east of the macro columns, at 1/6, 1/2 and 5/6 of its width and at (k + 0.5)/9 of the core height, and three groups over the macro columns, at 1/6, 1/2 and 5/6 of their width and halfway up the free core above the west column's keep-out. A group is then within about 14 um of any cell east of the columns, and 31 to 33 um from the channel between them.
+* Top: 16 groups in the column, in two columns of eight at 1/4 and 3/4 of its width, four groups on the centre line of each channel, and three in each strip at 1/4, 1/2 and 3/4 of the die width. A group that would fall in a register file's keep-out moves to the nearest free row.
+
+Every input of a group, including the flop's D and CLK, is tied to the group's TIELOx1, and the outputs are left open. The cells are named ``spare_<group>_<cell>`` and are placed FIXED by the floorplan stage after the taps, with dont_touch, so that repair and buffer removal leave them. The functional ECO's sweep leaves them too, because no dropped connection leads to them.
+
+These checks must list the spare cells by their prefix, or they would fail on them:
+
+* The scan swap stage, which would swap the spare flops and join them to ``scan_en``.
+* The stitching stage's ``check_setup``, which would report the spare flops as unclocked registers.
+* The floorplan check's scan line, which counts every flop without scan as a fault.
+* The equivalence of the placed engine with the RTL, where the spare flops are registers that the RTL lacks.
+
+The spare cells are planned and counted here and are not built yet.
 
 Scan
 ----
