@@ -347,6 +347,16 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 0
      - 0
      - layouts of eco-3, rebuilt byte for byte
+   * - synth-trial-2
+     - 8f10c56
+     - both
+     - synthesis, THREADS 6 and 8 (figures at 8)
+     - -53.9 / -115.5
+     - -349.3 / -12,474.5
+     - 
+     - 
+     - 
+     - 31,825 / 32,886 cells
 
 Records:
 
@@ -366,3 +376,4 @@ Records:
 * ``release_1.rst``: the release run of release 1.0, with every step, the figures and the manifest's SHA-256.
 * ``eco_1.rst``: the functional ECO runs of release 1.1 on both levels, with their figures and checks, and the slow-core sweeps that decided the fix.
 * ``release_1_1.rst``: the release runs of release 1.1, with every step, the figures and the manifest's SHA-256.
+* ``synth_trial_2.rst``: synthesis of both levels at six and eight threads, by unit, for the release 2.0 outlines.
