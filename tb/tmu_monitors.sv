@@ -2,6 +2,8 @@
 
 `timescale 1ns/1ps
 
+`include "tmu_threads.vh"
+
 package tmu_monitor_pkg;
 
     localparam int LENGTHS = 16;
@@ -389,7 +391,7 @@ bind tmu_engine tmu_append_phase_monitor u_append_phase_monitor (
 );
 
 bind tmu_dispatcher tmu_dispatcher_monitor #(
-    .THREADS(THREADS)
+    .THREADS(`TMU_THREADS)
 ) u_dispatcher_monitor (
     .clk(clk),
     .checks_off(checks_off),
