@@ -28,6 +28,35 @@ package tmu_monitor_pkg;
     int handover_lengths [LENGTHS];
     int handover_violations = 0;
 
+    // Wait-buffer ports and the header reserve
+    typedef struct {
+        real at_ns;
+        longint reads;
+        longint writes;
+        longint requests;
+        longint queued;
+        longint waited;
+    } port_sample;
+
+    int port_monitors = 0;
+    longint port_cycles = 0;
+    longint port_reads = 0;
+    longint port_writes = 0;
+    longint port_requests = 0;
+    longint port_queued = 0;
+    longint port_waited = 0;
+    int fewest_free = 128;
+    longint reserve_cycles = 0;
+    longint reserve_headers = 0;
+    int reserve_violations = 0;
+
+    // The testbench samples the ports over its traffic and then names the window
+    bit port_sampling = 0;
+    port_sample port_samples[$];
+    real window_start_ns = 0.0;
+    real window_end_ns = -1.0;
+    int window_violations = 0;
+
     // Ring handshakes between a ring node and its core side
     int handshake_nodes = 0;
     longint handshake_requests = 0;
@@ -36,7 +65,47 @@ package tmu_monitor_pkg;
     int handshake_violations = 0;
 
     function automatic int violations();
-        return append_violations + handover_violations + crossing_violations + handshake_violations;
+        return append_violations + handover_violations + crossing_violations + handshake_violations
+               + reserve_violations + window_violations;
+    endfunction
+
+    // Find the first sample at or after a time, or -1
+    function automatic int sample_at(real at_ns);
+        foreach (port_samples[index])
+            if (port_samples[index].at_ns > at_ns - 0.001)
+                return index;
+        return -1;
+    endfunction
+
+    // Print the port use over the window, from the samples at its two ends
+    function automatic void report_window();
+        int first;
+        int last;
+        longint cycles;
+        longint requests;
+        port_sample start;
+        port_sample finish;
+        first = sample_at(window_start_ns);
+        last = sample_at(window_end_ns);
+        if (first < 0 || last <= first || port_samples[first].at_ns > window_start_ns + 0.001
+            || port_samples[last].at_ns > window_end_ns + 0.001) begin
+            window_violations++;
+            $error("wait_buffer: the samples (%0d, from %0.1f ns) do not cover the window %0.1f to %0.1f ns",
+                   port_samples.size(), port_samples.size() == 0 ? 0.0 : port_samples[0].at_ns, window_start_ns, window_end_ns);
+            return;
+        end
+        start = port_samples[first];
+        finish = port_samples[last];
+        cycles = longint'(last - first);
+        requests = finish.requests - start.requests;
+        $display("MONITOR wait_buffer window %0.1f to %0.1f ns: %0d cycles, %0d reads, %0d writes, %0d requests, %0d through an engine queue, %0d through a wait queue",
+                 window_start_ns, window_end_ns, cycles, finish.reads - start.reads, finish.writes - start.writes,
+                 requests, finish.queued - start.queued, finish.waited - start.waited);
+        $display("FIGURE wait_read_use %0.3f", real'(finish.reads - start.reads) / real'(cycles));
+        $display("FIGURE wait_write_use %0.3f", real'(finish.writes - start.writes) / real'(cycles));
+        $display("FIGURE queued_share %0.3f", requests == 0 ? 0.0 : real'(finish.queued - start.queued) / real'(requests));
+        $display("FIGURE buffered_share %0.3f", requests == 0 ? 0.0
+                 : real'(finish.queued - start.queued + finish.waited - start.waited) / real'(requests));
     endfunction
 
     // Print every monitor's count, and return the violations
@@ -52,6 +121,20 @@ package tmu_monitor_pkg;
         else
             $display("MONITOR append_phase checked %0d done issues in %0d engines, %0d violations",
                      append_checked, append_engines, append_violations);
+        if (port_monitors == 0) begin
+            $display("MONITOR wait_buffer not bound");
+            if (window_end_ns >= 0.0) begin
+                window_violations++;
+                $error("wait_buffer: a window was set, but no monitor counted the ports");
+            end
+        end else begin
+            $display("MONITOR wait_buffer %0d reads and %0d writes in %0d cycles, %0d requests, %0d through an engine queue, %0d through a wait queue",
+                     port_reads, port_writes, port_cycles, port_requests, port_queued, port_waited);
+            $display("MONITOR header_reserve fewest free slots %0d, %0d cycles at the reserve with a posting at its station, %0d headers placed in those cycles, %0d violations",
+                     fewest_free, reserve_cycles, reserve_headers, reserve_violations);
+            if (window_end_ns >= 0.0)
+                report_window();
+        end
         if (dispatchers == 0) begin
             $display("MONITOR release_crossing not bound");
             $display("MONITOR handover not bound");
@@ -259,6 +342,65 @@ module tmu_dispatcher_monitor #(
 
 endmodule
 
+// Wait-buffer port use, and postings kept out of the header reserve
+module tmu_wait_buffer_monitor (
+    input wire clk,
+    input wire checks_off,
+    input wire read_enable,
+    input wire write_enable,
+    input wire go,
+    input wire use_posting,
+    input wire append_wait,
+    input wire append_queue,
+    input wire posting_valid,
+    input wire posting_room,
+    input wire [7:0] free_count
+);
+
+    int reserve = 32;
+
+    initial begin
+        void'($value$plusargs("header_reserve_slots=%d", reserve));
+        tmu_monitor_pkg::port_monitors++;
+    end
+
+    always @(posedge clk) begin
+        if (checks_off === 1'b0) begin
+            tmu_monitor_pkg::port_cycles++;
+            if (read_enable === 1'b1)
+                tmu_monitor_pkg::port_reads++;
+            if (write_enable === 1'b1)
+                tmu_monitor_pkg::port_writes++;
+            if (go === 1'b1) begin
+                tmu_monitor_pkg::port_requests++;
+                if (append_queue === 1'b1)
+                    tmu_monitor_pkg::port_queued++;
+                if (append_wait === 1'b1)
+                    tmu_monitor_pkg::port_waited++;
+            end
+            if (int'(free_count) < tmu_monitor_pkg::fewest_free)
+                tmu_monitor_pkg::fewest_free = int'(free_count);
+
+            // Count the cycles at the reserve, and check that no posting takes a slot of it
+            if (posting_valid === 1'b1 && posting_room !== 1'b1) begin
+                tmu_monitor_pkg::reserve_cycles++;
+                if (go === 1'b1 && use_posting !== 1'b1 && (append_wait === 1'b1 || append_queue === 1'b1))
+                    tmu_monitor_pkg::reserve_headers++;
+            end
+            if (go === 1'b1 && use_posting === 1'b1 && (append_wait === 1'b1 || append_queue === 1'b1)
+                && int'(free_count) < reserve + 2) begin
+                tmu_monitor_pkg::reserve_violations++;
+                $error("header_reserve: a posting took two slots with %0d free, which leaves less than the reserve of %0d", free_count, reserve);
+            end
+            if (tmu_monitor_pkg::port_sampling)
+                tmu_monitor_pkg::port_samples.push_back('{$realtime, tmu_monitor_pkg::port_reads, tmu_monitor_pkg::port_writes,
+                                                         tmu_monitor_pkg::port_requests, tmu_monitor_pkg::port_queued,
+                                                         tmu_monitor_pkg::port_waited});
+        end
+    end
+
+endmodule
+
 // Every answer that a ring node takes as performed comes from a core access of its own request
 // Request numbers follow the request through copies of both synchronizers, so the check sees which request each access and acknowledge belongs to.
 // With four phases a request and its acknowledge are each a rise, and with two phases (TWO_PHASE) each change is one.
@@ -417,4 +559,18 @@ bind tmu_dispatcher tmu_dispatcher_monitor #(
     .disp_valid(tmu.disp_valid),
     .disp_beat(tmu.disp_beat),
     .disp_thread(tmu.disp_thread)
+);
+
+bind tmu_dispatcher tmu_wait_buffer_monitor u_wait_buffer_monitor (
+    .clk(clk),
+    .checks_off(checks_off),
+    .read_enable(read_enable),
+    .write_enable(write_enable),
+    .go(go),
+    .use_posting(use_posting),
+    .append_wait(append_wait),
+    .append_queue(append_queue),
+    .posting_valid(posting_valid),
+    .posting_room(posting_room),
+    .free_count(free_count)
 );

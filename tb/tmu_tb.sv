@@ -1362,12 +1362,22 @@ module tmu_tb;
         real cycles_per_header;
         count = 3000;
         void'($value$plusargs("count=%d", count));
+`ifdef TMU_MONITORS
+        tmu_monitor_pkg::port_sampling = 1;
+`endif
         head_match_traffic(count, cycles_per_header, first, last);
         $display("FIGURE cycles_per_header %0.3f", cycles_per_header);
         $display("FIGURE steady_headers %0d", last - first);
         $display("FIGURE steady_cycles %0d", header_cycles[last] - header_cycles[first]);
         $display("FIGURE steady_start_ns %0.1f", header_times[first]);
         $display("FIGURE steady_end_ns %0.1f", header_times[last]);
+
+        // Give the monitors the steady window, for the wait buffer's port use
+`ifdef TMU_MONITORS
+        tmu_monitor_pkg::port_sampling = 0;
+        tmu_monitor_pkg::window_start_ns = header_times[first];
+        tmu_monitor_pkg::window_end_ns = header_times[last];
+`endif
         drain();
         $display("workload: %0d headers, %0d matched at once", count, model.type_count[1]);
     endtask
