@@ -27,6 +27,12 @@ package tmu_monitor_pkg;
     int handover_longest = 0;
     int handover_lengths [LENGTHS];
     int handover_violations = 0;
+    int release_burst = 0;
+
+    // Event instructions that found no event space and issue again a turn later
+    int event_engines = 0;
+    longint event_instructions = 0;
+    longint event_retries = 0;
 
     // Wait-buffer ports and the header reserve
     typedef struct {
@@ -148,6 +154,12 @@ package tmu_monitor_pkg;
                 lengths = {lengths, $sformatf(" %0d:%0d", length, handover_lengths[length])};
         $display("MONITOR handover %0d header hand-overs through the wait buffer, longest %0d cycles, %0d violations (cycles:count%s)",
                  handovers, handover_longest, handover_violations, lengths);
+        $display("MONITOR release_burst at most %0d releases in 8 consecutive cycles", release_burst);
+        if (event_engines == 0)
+            $display("MONITOR event_space not bound");
+        else
+            $display("MONITOR event_space %0d of %0d event instructions in %0d engines found no event space and issue again",
+                     event_retries, event_instructions, event_engines);
         if (handovers_direct != 0)
             $display("MONITOR handover %0d header hand-overs loaded without a wait-buffer read, not in the figure", handovers_direct);
         if (handovers != 0)
@@ -182,6 +194,26 @@ module tmu_append_phase_monitor (
             end
         end
     end
+
+endmodule
+
+// Event instructions held back by a full event buffer, which also holds back their release
+module tmu_event_space_monitor (
+    input wire clk,
+    input wire rst_n,
+    input wire event_instruction,
+    input wire event_space
+);
+
+    initial
+        tmu_monitor_pkg::event_engines++;
+
+    always @(posedge clk)
+        if (rst_n === 1'b1 && event_instruction === 1'b1) begin
+            tmu_monitor_pkg::event_instructions++;
+            if (event_space !== 1'b1)
+                tmu_monitor_pkg::event_retries++;
+        end
 
 endmodule
 
@@ -241,6 +273,7 @@ module tmu_dispatcher_monitor #(
     bit [ENTRIES - 1:0] through_read = '0;
     bit [ENTRIES - 1:0] late = '0;
     longint start_cycle [ENTRIES];
+    int recent_releases [8] = '{default: 0};
 
     function automatic bit pin_release(int entry);
         int engine;
@@ -257,6 +290,7 @@ module tmu_dispatcher_monitor #(
     always @(posedge clk) begin
         int engine;
         int length;
+        int burst;
         cycle++;
         if (checks_off !== 1'b0) begin
             open = '0;
@@ -264,6 +298,14 @@ module tmu_dispatcher_monitor #(
             late = '0;
             released_at_pins = '0;
         end else begin
+            // Find the most releases in 8 cycles
+            recent_releases[cycle % 8] = $countones(release_hit);
+            burst = 0;
+            foreach (recent_releases[index])
+                burst += recent_releases[index];
+            if (burst > tmu_monitor_pkg::release_burst)
+                tmu_monitor_pkg::release_burst = burst;
+
             for (int entry = 0; entry < ENTRIES; entry++) begin
                 engine = entry / THREADS;
 
@@ -530,6 +572,13 @@ bind tmu_engine tmu_append_phase_monitor u_append_phase_monitor (
     .issue(s2_valid),
     .done(is_done),
     .phase(s2_state[W_PHASE +: 2])
+);
+
+bind tmu_engine tmu_event_space_monitor u_event_space_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .event_instruction(event_instruction),
+    .event_space(event_space)
 );
 
 bind tmu_dispatcher tmu_dispatcher_monitor #(
