@@ -1312,9 +1312,182 @@ module tmu_tb;
         drain();
     endtask
 
-    // Aligned hand-overs
+    // Walks on every thread that end in one rotation, each with a clear and a waiting header behind it
+    // The case relies on the thread order of the round-robin pick from reset, and on its requests spaced so that the thread after the last one picked is always free.
+    // It measures the rotation from the ports first, then sizes each walk from the cycle and thread at which it starts.
     task automatic test_handover_aligned();
-        bench_fail("handover_aligned: no case yet");
+        localparam int SLOTS = THREADS > 8 ? THREADS : 8;
+        localparam int FIRST_THREAD = THREADS > 8 ? 8 : 0;
+        localparam int DEPTH = 18;
+        bit [9:0] pool[$];
+        bit [9:0] probe_lists[4][SLOTS];
+        bit [9:0] lists[$];
+        tmu_request probe[4][SLOTS];
+        tmu_request running[$];
+        tmu_request command[$];
+        tmu_request waiting[$];
+        tmu_request order[$];
+        longint planned[4][SLOTS];
+        longint base;
+        longint delay;
+        longint latency;
+        longint fastest[4];
+        longint first_event;
+        longint last_event;
+        int picked[4];
+        int phase[4];
+        int rotation[$];
+        int walk[$];
+        int thread;
+        int earliest;
+        int shortest;
+        int engine;
+        int handovers_before;
+        bit seen[SLOTS];
+        distinct_lists(pool, SLOTS + THREADS);
+        for (engine = 0; engine < 4; engine++) begin
+            picked[engine] = 0;
+            for (int index = 0; index < SLOTS; index++)
+                probe_lists[engine][index] = pool[engine * (SLOTS + THREADS) + index];
+        end
+        for (int index = 0; index < ALL_THREADS; index++)
+            lists.push_back(pool[(index % 4) * (SLOTS + THREADS) + SLOTS + index / 4]);
+
+        // Measure the rotation of each engine from one stored header per thread and start phase
+        $display("handover_aligned: measuring the rotation of each engine with %0d stored headers", 4 * SLOTS);
+        base = cycle + 16;
+        for (int index = 0; index < SLOTS; index++)
+            for (engine = 0; engine < 4; engine++) begin
+                thread = (FIRST_THREAD + picked[engine]) % THREADS;
+                planned[engine][index] = base + longint'((4 * index + engine) * 2 * SLOTS)
+                                         + longint'(((thread - index - int'(base % SLOTS)) % SLOTS + SLOTS) % SLOTS);
+                probe[engine][index] = new_header(probe_lists[engine][index], {16'hA11E, 6'h1, probe_lists[engine][index], 32'(index)});
+                send_header(probe[engine][index], planned[engine][index]);
+                picked[engine]++;
+            end
+        drain();
+        delay = probe[0][0].accept_cycle - planned[0][0];
+        for (engine = 0; engine < 4; engine++) begin
+            fastest[engine] = 0;
+            foreach (seen[index])
+                seen[index] = 0;
+            for (int index = 0; index < SLOTS; index++) begin
+                expect_type(probe[engine][index], EVENT_HEADER_STORED, "header that measures the rotation");
+                if (probe[engine][index].accept_cycle - planned[engine][index] != delay)
+                    bench_fail($sformatf("handover_aligned: measuring header %0d of engine %0d taken %0d cycles after its send cycle, not %0d",
+                                         index, engine, probe[engine][index].accept_cycle - planned[engine][index], delay));
+                latency = probe[engine][index].event_cycle - probe[engine][index].accept_cycle;
+                if (index == 0 || latency < fastest[engine]) begin
+                    fastest[engine] = latency;
+                    thread = (FIRST_THREAD + index) % THREADS;
+                    phase[engine] = int'((probe[engine][index].accept_cycle - longint'(thread)) % SLOTS);
+                end
+            end
+
+            // Every start phase must add its own wait to the fastest latency
+            for (int index = 0; index < SLOTS; index++) begin
+                latency = probe[engine][index].event_cycle - probe[engine][index].accept_cycle - fastest[engine];
+                if (latency >= 0 && latency < SLOTS)
+                    seen[latency] = 1;
+            end
+            foreach (seen[index])
+                if (!seen[index])
+                    bench_fail($sformatf("handover_aligned: engine %0d latencies do not step through one rotation, no wait of %0d cycles", engine, index));
+            $display("handover_aligned: engine %0d fastest stored header %0d cycles, rotation phase %0d", engine, fastest[engine], phase[engine]);
+            if (phase[engine] != phase[0] || fastest[engine] != fastest[0])
+                bench_fail($sformatf("handover_aligned: engine %0d does not rotate in step with engine 0", engine));
+        end
+
+        // Receives, spaced so that each takes the next thread in turn and finds its list free
+        $display("handover_aligned: %0d receives on each of %0d lists, one list per thread", DEPTH + 1, ALL_THREADS);
+        base = cycle + 8;
+        for (int entry = 0; entry <= DEPTH; entry++)
+            foreach (lists[index]) begin
+                send_posting(new_posting(lists[index], {16'hA11E, 6'h2, lists[index], 32'(entry)}, 0),
+                             base + longint'(4 * (entry * ALL_THREADS + index)));
+                picked[index % 4]++;
+            end
+        drain();
+
+        // Size the walks, one receive shorter for each rotation that a walk starts later
+        base = cycle + 16;
+        earliest = 0;
+        foreach (lists[index]) begin
+            engine = index % 4;
+            thread = (FIRST_THREAD + picked[engine] + index / 4) % THREADS;
+            rotation.push_back(int'((base + longint'(index) + delay - longint'(thread) - longint'(phase[engine]) + longint'(2 * SLOTS) + longint'(SLOTS - 1)
+                                     - base / SLOTS * SLOTS) / SLOTS));
+            if (index == 0 || rotation[index] < earliest)
+                earliest = rotation[index];
+        end
+        shortest = DEPTH;
+        foreach (lists[index]) begin
+            walk.push_back(DEPTH - (rotation[index] - earliest));
+            if (walk[index] < shortest)
+                shortest = walk[index];
+        end
+        $display("handover_aligned: walks of %0d to %0d receives on %0d threads, sent one per cycle", shortest, DEPTH, ALL_THREADS);
+
+        // Walks one per cycle, then a clear and a waiting header on each list
+        foreach (lists[index]) begin
+            running.push_back(new_header(lists[index], {16'hA11E, 6'h2, lists[index], 32'(walk[index])}));
+            send_header(running[index], base + longint'(index));
+        end
+        foreach (lists[index]) begin
+            command.push_back(new_command(lists[index], OP_CLEAR));
+            command[index].after = running[ALL_THREADS - 1];
+            command[index].after_cycles = 1;
+            send_posting(command[index]);
+        end
+        foreach (lists[index]) begin
+            waiting.push_back(new_header(lists[index], {16'hA11E, 6'h2, lists[index], 32'd0}));
+            waiting[index].after = command[index];
+            waiting[index].after_cycles = 2;
+            send_header(waiting[index], base + longint'(ALL_THREADS));
+        end
+`ifdef TMU_MONITORS
+        handovers_before = int'(tmu_monitor_pkg::handovers);
+`endif
+        drain();
+
+        // Every walk taken as planned, and every list's events in order
+        first_event = running[0].event_cycle;
+        last_event = running[0].event_cycle;
+        foreach (lists[index]) begin
+            if (running[index].accept_cycle != base + longint'(index) + delay)
+                bench_fail($sformatf("handover_aligned: walk %0d taken at cycle %0d, planned for %0d", index, running[index].accept_cycle, base + longint'(index) + delay));
+            if (!running[index].done || !command[index].done || !waiting[index].done)
+                continue;
+            if (running[index].event_cycle < first_event)
+                first_event = running[index].event_cycle;
+            if (running[index].event_cycle > last_event)
+                last_event = running[index].event_cycle;
+            if (command[index].accept_cycle >= running[index].event_cycle)
+                bench_fail($sformatf("handover_aligned: clear on list %0d sent after its walk ended", lists[index]));
+            order.delete();
+            order.push_back(running[index]);
+            order.push_back(command[index]);
+            order.push_back(waiting[index]);
+            expect_order(order, "aligned hand-overs");
+            expect_type(running[index], EVENT_HEADER_MATCHED, "walk before a clear");
+            expect_type(command[index], EVENT_CLEARED, "clear between a walk and a waiting header");
+            expect_type(waiting[index], EVENT_HEADER_MATCHED, "header waiting behind a clear");
+        end
+        $display("handover_aligned: the %0d walks left their events from cycle %0d to %0d", ALL_THREADS, first_event, last_event);
+`ifdef TMU_MONITORS
+        $display("MONITOR handover_aligned %0d header hand-overs through the wait buffer in the case, longest %0d cycles in the run",
+                 int'(tmu_monitor_pkg::handovers) - handovers_before, tmu_monitor_pkg::handover_longest);
+`endif
+
+        // Take the receives and stored headers that are left
+        foreach (lists[index])
+            for (int entry = 1; entry <= DEPTH; entry++)
+                if (entry != walk[index])
+                    send_header(new_header(lists[index], {16'hA11E, 6'h2, lists[index], 32'(entry)}));
+        for (engine = 0; engine < 4; engine++)
+            for (int index = 0; index < SLOTS; index++)
+                send_posting(new_posting(probe_lists[engine][index], probe[engine][index].match, 0));
+        drain();
     endtask
 
     // Header reserve under a posting burst
