@@ -1491,8 +1491,157 @@ module tmu_tb;
     endtask
 
     // Header reserve under a posting burst
+    // Every lock entry holds a long walk, a next header and a header waiting in the wait buffer, and headers wait in every engine queue.
+    // A burst of postings on one held list then fills the free slots down to the reserve, and more headers take the reserve while the burst waits at its port.
     task automatic test_header_reserve();
-        bench_fail("header_reserve: no case yet");
+        localparam int DEPTH = 25;
+        localparam int QUEUED = 4;
+        localparam int BURST = 36;
+        bit [9:0] pool[$];
+        bit [9:0] lists[$];
+        bit [9:0] spare[$];
+        tmu_request running[$];
+        tmu_request next[$];
+        tmu_request waiting[$];
+        tmu_request second[$];
+        tmu_request queued[$];
+        tmu_request burst[$];
+        tmu_request order[$];
+        longint base;
+        longint gap;
+        longint walks_end;
+        longint last_header;
+        int placed;
+        int stall;
+        int fitting;
+        distinct_lists(pool, THREADS + 2 * QUEUED);
+        for (int index = 0; index < ALL_THREADS; index++)
+            lists.push_back(pool[(index % 4) * (THREADS + 2 * QUEUED) + index / 4]);
+        for (int index = 0; index < 8 * QUEUED; index++)
+            spare.push_back(pool[(index % 4) * (THREADS + 2 * QUEUED) + THREADS + index / 4]);
+
+        // Receives for the walks and the headers behind them
+        $display("header_reserve: %0d receives on each of %0d lists, one list per thread", DEPTH, ALL_THREADS);
+        for (int entry = 0; entry < DEPTH; entry++)
+            foreach (lists[index])
+                send_posting(new_posting(lists[index], {16'h4E5E, 6'h1, lists[index], 32'(entry)}, 0));
+        drain();
+
+        // Walks on every thread, each with a next header and a header in the wait buffer
+        $display("header_reserve: walks on all %0d threads, a next and a waiting header on each, %0d headers in the engine queues", ALL_THREADS, 4 * QUEUED);
+        base = cycle + 16;
+        foreach (lists[index]) begin
+            running.push_back(new_header(lists[index], {16'h4E5E, 6'h1, lists[index], 32'(DEPTH - 1)}));
+            send_header(running[index], base + longint'(index));
+        end
+        foreach (lists[index]) begin
+            next.push_back(new_header(lists[index], {16'h4E5E, 6'h1, lists[index], 32'd0}));
+            send_header(next[index], base + longint'(ALL_THREADS + index));
+        end
+        foreach (lists[index]) begin
+            waiting.push_back(new_header(lists[index], {16'h4E5E, 6'h1, lists[index], 32'd1}));
+            send_header(waiting[index], base + longint'(2 * ALL_THREADS + index));
+        end
+        for (int index = 0; index < 4 * QUEUED; index++) begin
+            queued.push_back(new_header(spare[index], {16'h4E5E, 6'h2, spare[index], 32'(index)}));
+            send_header(queued[index], base + longint'(3 * ALL_THREADS + index));
+        end
+
+        // The burst on the first list, more than the slots outside the reserve can hold
+        for (int index = 0; index < BURST; index++) begin
+            burst.push_back(new_posting(lists[0], {16'h4E5E, 6'h3, lists[0], 32'(index)}, 0));
+            send_posting(burst[index], base + longint'(3 * ALL_THREADS + 4 * QUEUED));
+        end
+        header_stall_max = 0;
+
+        // Headers that take the reserve, one more on every list and more for the engine queues
+        // They follow once the postings that fit outside the 32 reserved of 128 slots have had their two cycles each at the port.
+        fitting = (128 - ALL_THREADS - 4 * QUEUED - 34) / 2 + 1;
+        foreach (lists[index]) begin
+            second.push_back(new_header(lists[index], {16'h4E5E, 6'h1, lists[index], 32'd2}));
+            second[index].after = burst[0];
+            second[index].after_cycles = 2 * fitting + 8;
+            send_header(second[index], base + longint'(3 * ALL_THREADS + 4 * QUEUED));
+        end
+        for (int index = 4 * QUEUED; index < 8 * QUEUED; index++) begin
+            queued.push_back(new_header(spare[index], {16'h4E5E, 6'h2, spare[index], 32'(index)}));
+            queued[index].after = burst[0];
+            queued[index].after_cycles = 2 * fitting + 8;
+            send_header(queued[index], base + longint'(3 * ALL_THREADS + 4 * QUEUED));
+        end
+        drain();
+        $display("header_reserve: longest header stall at the port %0d cycles", header_stall_max);
+`ifdef TMU_MONITORS
+        $display("MONITOR header_reserve_case fewest free slots %0d, %0d headers placed while a posting was held by the reserve",
+                 tmu_monitor_pkg::fewest_free, tmu_monitor_pkg::reserve_headers);
+`endif
+
+        // Find where the burst stopped at its port, and check that every walk still held its thread then
+        placed = BURST;
+        stall = 0;
+        for (int index = 1; index < BURST; index++) begin
+            gap = burst[index].accept_cycle - burst[index - 1].accept_cycle;
+            if (gap > 16) begin
+                placed = index;
+                stall = int'(gap);
+                break;
+            end
+        end
+        walks_end = running[0].event_cycle;
+        last_header = 0;
+        foreach (lists[index]) begin
+            if (running[index].event_cycle < walks_end)
+                walks_end = running[index].event_cycle;
+            if (second[index].accept_cycle > last_header)
+                last_header = second[index].accept_cycle;
+        end
+        foreach (queued[index])
+            if (queued[index].accept_cycle > last_header)
+                last_header = queued[index].accept_cycle;
+        $display("header_reserve: %0d of %0d burst postings taken at the port before it stalled for %0d cycles (%0d fit outside the reserve), first walk ended at cycle %0d",
+                 placed, BURST, stall, fitting, walks_end);
+        $display("header_reserve: the last of %0d headers behind the burst taken at cycle %0d, the last burst posting at cycle %0d",
+                 ALL_THREADS + 4 * QUEUED, last_header, burst[BURST - 1].accept_cycle);
+        if (placed == BURST)
+            bench_fail("header_reserve: the burst never stalled at its port, so it did not reach the reserve");
+        else if (burst[placed - 1].accept_cycle >= walks_end)
+            bench_fail($sformatf("header_reserve: the burst stalled at cycle %0d, after the first walk ended at %0d", burst[placed - 1].accept_cycle, walks_end));
+        if (last_header >= burst[BURST - 1].accept_cycle)
+            bench_fail("header_reserve: a header behind the burst was taken after the burst's last posting");
+
+        // Every list's events in order, and the burst in order behind the waiting header
+        // The second header of the burst's list passes the postings that are still at their port, so its place among them is free.
+        foreach (lists[index]) begin
+            order.delete();
+            order.push_back(running[index]);
+            order.push_back(next[index]);
+            order.push_back(waiting[index]);
+            order.push_back(second[index]);
+            expect_order(order, "header reserve");
+            expect_type(running[index], EVENT_HEADER_MATCHED, "walk in the header reserve case");
+            expect_type(next[index], EVENT_HEADER_MATCHED, "next header in the header reserve case");
+            expect_type(waiting[index], EVENT_HEADER_MATCHED, "waiting header in the header reserve case");
+            expect_type(second[index], EVENT_HEADER_MATCHED, "header in the reserve");
+        end
+        order.delete();
+        order.push_back(waiting[0]);
+        foreach (burst[index]) begin
+            order.push_back(burst[index]);
+            expect_type(burst[index], EVENT_POSTING_STORED, "posting of the burst");
+        end
+        expect_order(order, "posting burst behind a waiting header");
+        foreach (queued[index])
+            expect_type(queued[index], EVENT_HEADER_STORED, "header through an engine queue");
+
+        // Take what is left, the receives, the burst and the stored headers
+        foreach (lists[index])
+            for (int entry = 3; entry < DEPTH - 1; entry++)
+                send_header(new_header(lists[index], {16'h4E5E, 6'h1, lists[index], 32'(entry)}));
+        foreach (burst[index])
+            send_header(new_header(lists[0], burst[index].match));
+        foreach (queued[index])
+            send_posting(new_posting(queued[index].list, queued[index].match, 0));
+        drain();
     endtask
 
     // Head-match pairs over all 1,024 lists, with the rate over the steady window from the fifth header on
