@@ -1496,7 +1496,6 @@ module tmu_tb;
     task automatic test_header_reserve();
         localparam int DEPTH = 25;
         localparam int QUEUED = 4;
-        localparam int BURST = 36;
         bit [9:0] pool[$];
         bit [9:0] lists[$];
         bit [9:0] spare[$];
@@ -1514,6 +1513,9 @@ module tmu_tb;
         int placed;
         int stall;
         int fitting;
+        int burst_size;
+        burst_size = 36;
+        void'($value$plusargs("header_reserve_burst=%d", burst_size));
         distinct_lists(pool, THREADS + 2 * QUEUED);
         for (int index = 0; index < ALL_THREADS; index++)
             lists.push_back(pool[(index % 4) * (THREADS + 2 * QUEUED) + index / 4]);
@@ -1548,7 +1550,7 @@ module tmu_tb;
         end
 
         // The burst on the first list, more than the slots outside the reserve can hold
-        for (int index = 0; index < BURST; index++) begin
+        for (int index = 0; index < burst_size; index++) begin
             burst.push_back(new_posting(lists[0], {16'h4E5E, 6'h3, lists[0], 32'(index)}, 0));
             send_posting(burst[index], base + longint'(3 * ALL_THREADS + 4 * QUEUED));
         end
@@ -1577,9 +1579,9 @@ module tmu_tb;
 `endif
 
         // Find where the burst stopped at its port, and check that every walk still held its thread then
-        placed = BURST;
+        placed = burst_size;
         stall = 0;
-        for (int index = 1; index < BURST; index++) begin
+        for (int index = 1; index < burst_size; index++) begin
             gap = burst[index].accept_cycle - burst[index - 1].accept_cycle;
             if (gap > 16) begin
                 placed = index;
@@ -1599,14 +1601,14 @@ module tmu_tb;
             if (queued[index].accept_cycle > last_header)
                 last_header = queued[index].accept_cycle;
         $display("header_reserve: %0d of %0d burst postings taken at the port before it stalled for %0d cycles (%0d fit outside the reserve), first walk ended at cycle %0d",
-                 placed, BURST, stall, fitting, walks_end);
+                 placed, burst_size, stall, fitting, walks_end);
         $display("header_reserve: the last of %0d headers behind the burst taken at cycle %0d, the last burst posting at cycle %0d",
-                 ALL_THREADS + 4 * QUEUED, last_header, burst[BURST - 1].accept_cycle);
-        if (placed == BURST)
+                 ALL_THREADS + 4 * QUEUED, last_header, burst[burst_size - 1].accept_cycle);
+        if (placed == burst_size)
             bench_fail("header_reserve: the burst never stalled at its port, so it did not reach the reserve");
         else if (burst[placed - 1].accept_cycle >= walks_end)
             bench_fail($sformatf("header_reserve: the burst stalled at cycle %0d, after the first walk ended at %0d", burst[placed - 1].accept_cycle, walks_end));
-        if (last_header >= burst[BURST - 1].accept_cycle)
+        if (last_header >= burst[burst_size - 1].accept_cycle)
             bench_fail("header_reserve: a header behind the burst was taken after the burst's last posting");
 
         // Every list's events in order, and the burst in order behind the waiting header
