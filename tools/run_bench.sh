@@ -101,7 +101,7 @@ for run in "${runs[@]}"; do
   figures=$(grep -E "^FIGURE" "$log" | tr '\n' ' ' || true)
   reported=1
   for monitor in "append_phase checked [0-9]+ done issues in 4 engines" "release_crossing [0-9]+ of [0-9]+ " "handover [0-9]+ header hand-overs" \
-                 "ring_handshake [0-9]+ requests, .* at 5 nodes"; do
+                 "ring_handshake [0-9]+ requests, .* at 5 nodes" "header_reserve fewest free slots [0-9]+" "event_space [0-9]+ of [0-9]+ .* in 4 engines"; do
     grep -qE "^MONITOR $monitor" "$log" || reported=0
   done
   listed=$(awk -v count="$count" -v name="$name" '$1 == count && $2 == name { print "yes" }' "$misses")

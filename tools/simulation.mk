@@ -11,8 +11,8 @@ BENCH_THREAD_COUNT := $(or $(THREADS),$(shell sed -n 's/^`define TMU_THREADS \([
 bench:
 	tools/run_bench.sh
 
-# Each monitor must fail on a run that sets an impossible bound
-MONITOR_CASES := monitor_append_phase monitor_release_crossing monitor_handover
+# Each monitor, and the header reserve case, must fail on a run that sets an impossible bound
+MONITOR_CASES := monitor_append_phase monitor_release_crossing monitor_handover monitor_header_reserve header_reserve_small_burst
 MONITOR_BAD := build/bench_bad$(BENCH_SUFFIX)
 
 bench-monitor-bad-cases:
