@@ -36,6 +36,8 @@ Running the testbench
      - Simulated time after which the run fails, 400,000 ns by default
    * - ``+handover_lists=N``
      - Lists in the hand-over case of the deep and ``handovers`` runs, one per thread, 20 by default
+   * - ``+header_reserve_burst=N``
+     - Postings in the burst of the ``header_reserve`` run, 36 by default
    * - ``+slow_core_periods=T,T,...``
      - Core clock periods of the slow-core sweep in ns, by default the 23 periods of `Slow-core sweep`_
    * - ``+slow_core_phases=N``
@@ -85,7 +87,7 @@ The source was also run in a small instruction-set model outside the repository 
 Runs
 ----
 
-The twelve runs below are the ones that sign-off makes, and every run has the watchdog. Built with the monitors and run by ``make bench`` on the sources of the slow-core sweep, they took 36.4 seconds together and 38.5 seconds with the build, the trap run the longest at 8.4 seconds and the ring run next at 6.7 seconds, while sign-off ran on the same machine. Two more tests are not among them. ``handovers`` serves the hand-over stress run under `Monitors`_, and ``slow_core`` the sweep under `Slow-core sweep`_, whose short form the ring run appends.
+The twelve runs below are the ones that sign-off makes, and every run has the watchdog. Built with the monitors and run by ``make bench`` on the sources of the slow-core sweep, they took 36.4 seconds together and 38.5 seconds with the build, the trap run the longest at 8.4 seconds and the ring run next at 6.7 seconds, while sign-off ran on the same machine. Four more tests are not among them. ``handovers``, ``handover_aligned`` and ``header_reserve`` serve the hand-over and header reserve runs under `Monitors`_, and ``slow_core`` the sweep under `Slow-core sweep`_, whose short form the ring run appends.
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +177,15 @@ Figures
      - Cycles per header when all the traffic goes to one engine at a time (engine burst run)
    * - ``FIGURE handover_max_cycles``
      - Longest header hand-over through the wait buffer in the run, in core cycles (see `Monitors`_). Only ``make bench`` prints it, and only in a run that had such a hand-over. Sign-off never sees it, because its runs are built without the monitors.
+   * - ``FIGURE wait_read_use``, ``FIGURE wait_write_use``
+     - Share of the cycles of the workload's steady window in which the wait buffer was read, and written (see `Wait-buffer port use`_). Only ``make bench`` prints them.
+   * - ``FIGURE queued_share``, ``FIGURE buffered_share``
+     - Share of the requests dispatched in the workload's steady window that went to an engine queue, and that went to an engine queue or a wait queue, so were written into the wait buffer instead of being sent to a thread at once. Only ``make bench`` prints them.
 
 Monitors
 --------
 
-``make bench`` builds the testbench with ``tb/tmu_monitors.sv``, which binds four monitors into the RTL, and defines ``TMU_MONITORS``, so that the testbench prints their report at the end of every run, before its verdict. Sign-off's design check counts every ``bind`` as a place where the bench reaches inside the design, so the file is not listed in ``design.json``. The runs that sign-off makes, with its coverage, mutant and gate-level runs, and the four-state runs are therefore built without the monitors. A run of ``make bench`` fails when a monitor reports a violation, which it does with ``$error`` and which also stops the run, and when one of the four report lines is missing.
+``make bench`` builds the testbench with ``tb/tmu_monitors.sv``, which binds the monitors below into the RTL, and defines ``TMU_MONITORS``, so that the testbench prints their report at the end of every run, before its verdict. Sign-off's design check counts every ``bind`` as a place where the bench reaches inside the design, so the file is not listed in ``design.json``. The runs that sign-off makes, with its coverage, mutant and gate-level runs, and the four-state runs are therefore built without the monitors. A run of ``make bench`` fails when a monitor reports a violation, which it does with ``$error`` and which also stops the run, and when the report line of ``append_phase``, ``release_crossing``, ``handover``, ``ring_handshake``, ``header_reserve`` or ``event_space`` is missing. The monitors take the thread count from ``rtl/tmu_threads.vh``, as the testbench does.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +207,18 @@ Monitors
      - ``tmu_dispatcher``, with the engine pins of ``tmu``
      - Measures every header hand-over that the RTL assertion ``handover_limit`` watches, between the same points. It counts from the cycle in which the engine's release register shows the release (``rel_valid`` at the engine) to the cycle in which the first beat reaches the engine's request input (``disp_valid``). Only hand-overs loaded from a wait-buffer read are counted. A hand-over fails as soon as it can no longer arrive within 8 cycles.
      - ``MONITOR handover N header hand-overs through the wait buffer, longest L cycles, V violations``, with the count of each length, and ``FIGURE handover_max_cycles L`` when N is not 0
+   * - ``release_burst``
+     - ``tmu_dispatcher``
+     - Finds the most lock-entry releases in any 8 consecutive cycles, which shows how many walks ended together. It sets no bound.
+     - ``MONITOR release_burst at most N releases in 8 consecutive cycles``
+   * - ``wait_buffer``, ``header_reserve``
+     - ``tmu_dispatcher``
+     - Counts the wait buffer's reads and writes and the dispatched requests that went to an engine queue or a wait queue, and prints their use over the steady window that the workload run gives it (see `Wait-buffer port use`_). It finds the fewest free slots and counts the cycles in which a posting is at its station while fewer than 34 slots are free. A posting that takes its two slots with fewer than the reserve plus two free fails the run.
+     - ``MONITOR wait_buffer N reads and M writes in C cycles, R requests, Q through an engine queue, W through a wait queue`` and ``MONITOR header_reserve fewest free slots F, ..., V violations``, and in the workload run a window line and four ``FIGURE`` lines
+   * - ``event_space``
+     - ``tmu_engine``, all four
+     - Counts the instructions that send an event (done, arm, clear, trap) and those that found the engine's event buffer full. Such an instruction issues again a turn later, and its thread releases only then. It sets no bound.
+     - ``MONITOR event_space N of M event instructions in 4 engines found no event space and issue again``
    * - ``ring_handshake``
      - ``tmu_engine``, all four, and ``tmu``
      - Numbers every rise of a ring node's request and follows the number through copies of the request's and the acknowledge's synchronizers. A core access must start for a request that is in the synchronizer and that it has not started before. An answer that the ring node takes as performed must carry the number of the request that is high. In an engine that answer is an acknowledge counted while the frame waits for it and not refused, and at the top an acknowledge counted while the frame waits for it.
@@ -269,7 +287,7 @@ In the deep run 5 of the 36 release-crossing trials released with the posting in
 
 The ``ring_handshake`` monitor counted no violation in any run of ``make bench``. Its largest counts came from the trap run (2,179 requests) and the ring run (586 requests and 517 answers taken as performed, with the short sweep). It has no bound to set. It is seen to fail in ``make bench-slow-core-bad-case`` and ``make bench-slow-core-top-bad-case``, on release 1.0's ring nodes (see `Slow-core sweep`_).
 
-Each bound of the other three monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs the three bad cases in ``tests/cases/``, each with the bound in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. It took 5.9 seconds, and every case failed as expected.
+Each bound of the ``append_phase``, ``release_crossing``, ``handover`` and ``header_reserve`` monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs their bad cases in ``tests/cases/``, and the bad case of the header reserve run below, each with the plusargs in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. Every case failed as expected.
 
 ``make bench-handovers`` runs the deep run's hand-over case on all 24 threads (``+test=handovers +handover_lists=24``) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it.
 
@@ -289,6 +307,111 @@ Each bound of the other three monitors can be set by a plusarg, so that each mon
    * - ``+handover_limit_cycles=N``
      - 8
      - ``monitor_handover``: the ``handovers`` run with N at 3. It fails at the first hand-over that cannot arrive within 3 cycles.
+   * - ``+header_reserve_slots=N``
+     - 32
+     - ``monitor_header_reserve``: the posting burst run with N at 40. It fails at the first posting that takes two slots with fewer than 42 free.
+
+Wait-buffer port use
+~~~~~~~~~~~~~~~~~~~~
+
+The wait buffer has one read port and one write port. A request that waits costs one write and one read if it is a header and two of each if it is a posting. In the workload run the testbench gives the monitor package the steady window, the times that ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns`` print, and the ``wait_buffer`` monitor counts the cycles after the start up to the end, as many as ``FIGURE steady_cycles``. It prints the share of those cycles with a read and with a write, and the share of the requests dispatched in them that went to an engine queue (``queued_share``) or to an engine queue or a wait queue (``buffered_share``). The figures appear only in ``make bench`` runs, because sign-off's bench has no monitors. The traffic and the window are the same with and without them, so ``cycles_per_header`` does not change. The monitor fails the run when a window is set and its samples do not cover it, which it did once by hand with the window's end moved 100 us past the traffic.
+
+The table comes from ``make bench`` and ``make bench THREADS=8``. The last two columns count the whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 12 12 12 12 16
+
+   * - Threads
+     - ``cycles_per_header``
+     - ``wait_read_use``
+     - ``wait_write_use``
+     - ``queued_share``
+     - ``buffered_share``
+     - Fewest free slots
+     - Cycles at the reserve with a posting waiting
+   * - 6
+     - 3.435
+     - 0.819
+     - 0.815
+     - 0.940
+     - 0.940
+     - 29
+     - 5,621
+   * - 8
+     - 2.752
+     - 0.828
+     - 0.827
+     - 0.770
+     - 0.770
+     - 30
+     - 792
+
+No request of the workload went through a wait queue, so every buffered request passed through an engine queue. At six threads 4,485 of the window's 4,770 requests were queued and took 6,748 reads, 1.5 reads each. At eight threads 3,662 of 4,758 were queued. If every request were queued, a header and its posting would need three reads, which at 2.752 cycles per header is 1.09 reads per cycle, more than the one read port can give. The rate at eight threads is below 3 cycles per header only because 23% of the requests went to a thread at once. Note also that at six threads the workload drives the buffer down to its reserve, so postings wait at their port for part of the run.
+
+Aligned hand-overs
+~~~~~~~~~~~~~~~~~~
+
+``make bench-handover-aligned`` (add ``THREADS=8`` for eight threads) runs ``+test=handover_aligned``, in which every walk is sized to end in the same rotation. After the start-up the four engines rotate in step. The case first measures the rotation at the ports. On fresh lists of each engine it sends 8 headers, each stored in an empty list, to the threads that the round-robin pick gives in turn from reset, one for each wait for the thread's issue slot, and takes the phase from the fastest. The run fails unless each engine's latencies step through all 8 waits, and every engine has the phase and fastest latency of engine 0.
+
+Then one list per thread (24 or 32 lists) gets 19 receives, spaced 4 cycles apart so that each takes the next thread and finds its list free. The walk headers follow one per cycle. Each walk is one receive shorter for each rotation that its thread starts later (15 to 18 receives), so that all issue their done instruction in one rotation. A clear follows each walk as its next request, and a header that matches the head of its list waits behind the clear in the wait buffer. The run fails if a walk header is not taken at its planned cycle, and each list's walk, clear and header must leave in order, matched, cleared and matched. The hand-overs are judged by the RTL assertion ``handover_limit`` and the ``handover`` monitor, and the run goes on past a failed check, so that its ``FIGURE handover_max_cycles`` is the longest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 20 22 16
+
+   * - Threads
+     - Hand-overs through the wait buffer
+     - Longest
+     - Releases in 8 cycles
+     - Event instructions that found no space
+     - Result
+   * - 6
+     - 3
+     - 5 cycles
+     - 17 of 24
+     - 36 of 1,036
+     - pass, 0.62 s
+   * - 8
+     - 5
+     - 4 cycles
+     - 19 of 32
+     - 104 of 1,416
+     - pass, 0.94 s
+
+Every event was right and in order, and no hand-over came near the limit, so the case passes at both thread counts and is not a listed miss. The walks do issue their done instructions in one rotation, but a thread releases only when its done instruction finds space for its event. Each engine holds two events and the merger two more for each engine, and the merger passes one event per cycle, so only 17 of the 24 threads (19 of 32) released within 8 cycles, and the others issued their done again a turn later. The clears then also wait for event space, so they release at about one per cycle, the rate at which the read port serves refills, and most refills arrive before their clear ends. The Design review's estimate (about 24 slow hand-overs at eight threads, the last after about 21 cycles, and about 15 cycles at six) assumes that every walk releases in the same rotation, which the event path does not allow. The staggered ``handovers`` run reaches about as many releases in 8 cycles (16 of 24 and 18 of 32), and its longest hand-overs were 5 and 4 cycles.
+
+Header reserve
+~~~~~~~~~~~~~~
+
+A posting takes its two slots only while at least 34 of the 128 slots are free, so 32 slots stay for headers. At eight threads the reserve equals the 32 lock entries. ``make bench-header-reserve`` (add ``THREADS=8``) runs ``+test=header_reserve``. One list per thread gets 25 receives. A header that walks all of them holds every thread for 28 turns, and each list also gets a next header and a header that waits in the wait buffer, one slot for every lock entry. Four headers for new lists of each engine then wait in the engine queues (16 slots). Next come 36 postings on the first list, which go to the queue of engine 0 behind its waiting headers. They fill the buffer until fewer than 34 slots are free, which is 28 postings at six threads and 24 at eight, and the rest wait at the port. A second header on every list and four more headers for each engine's queue follow, 40 and 48 headers for the 32 reserved slots, so the buffer fills and the header port waits until the walks end.
+
+The run fails if the burst never stalls at its port, if it stalls only after the first walk has ended, or if a header sent behind the burst is taken after the burst's last posting. Every list's walk, next, waiting and second header must leave in order and match, the burst must leave in order behind the waiting header and be stored, and the queued headers must be stored. The second header of the burst's list passes the postings that are still at the port, so its place among them is not checked. The bad case ``tests/cases/header_reserve_small_burst.args`` sends 8 postings, which never reach the reserve, and must fail with the message in its ``.expect`` file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 14 22 16 16
+
+   * - Threads
+     - Burst postings taken before the port stalled (placed)
+     - Fewest free slots
+     - Headers placed while a posting waited at the reserve
+     - Longest header stall
+     - Result
+   * - 6
+     - 32 (28)
+     - 0
+     - 40
+     - 41 cycles
+     - pass, 0.67 s
+   * - 8
+     - 28 (24)
+     - 0
+     - 48
+     - 24 cycles
+     - pass, 1.00 s
+
+The port count includes the four postings that the posting station holds. Every event was right and in order, and the watchdog never fired, so the case passes at six and at eight threads. It cannot deadlock, because a refill, a slow hand-over or an engine-queue service frees slots and needs none, and a header needs one free slot while a posting needs 34. At eight threads a second waiting header for every lock entry no longer fits once headers wait in the engine queues, and the header port then stalls until a walk ends. That costs header throughput, not order.
 
 Slow-core sweep
 ---------------
@@ -451,6 +574,8 @@ The slow-core run of release 1.0, a listed miss until this release, is now the s
 
 * ``model/run.sh misses`` runs both ring handshake models with core and ring resets at any time, without the reset order of the Interface document (section Resets). Both fail: a ring reset during the end of a core reset clears a node's request after the core domain has left reset, and the core domain performs the held access once more (Ordering protocol models, section Ring handshake models). On the models of release 1.1 the engine's run failed after 1,146 states and the node's after 1,225,333, each with an access performed with another identity. Under the reset order both models pass. The integration notes state the order, and no bench run tests it.
 
+The aligned hand-over and header reserve runs were expected to fail, but both pass at six and at eight threads (see `Aligned hand-overs`_ and `Header reserve`_), so ``tb/misses.txt`` lists no run.
+
 Not covered
 -----------
 
@@ -468,6 +593,9 @@ Not covered
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
 * In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item.
 * One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,343 done issues (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of a short workload run. Sign-off's mutant runs are built without the monitor.
+* The wait buffer's port use is counted only by the monitor of ``make bench``, so sign-off records no such figure. The figures count cycles with a read or a write and requests by where they were dispatched. They do not show how long a request waited in its queue, and a request that a relink moves from an engine queue onto a wait queue counts as queued only.
+* The aligned hand-over case relies on the round-robin thread order from reset and on its receives taking the threads in turn. If that order changed, its walks would no longer end together, and only the monitors' counts (``release_burst``, ``handover``) would show it. The event path lets at most 19 of 32 threads release within 8 cycles in this case, so no run reaches the larger bursts that the Design review estimated, and the 8-cycle limit is not tested for them.
+* The header reserve case makes one burst, on a list of engine 0, at one timing. The ``header_reserve`` monitor reads the RTL's own count of free slots, so an error in that count is not caught by it, only by the assertion ``no_lost_slot`` when the queues are idle.
 * Pool decisions near a full pool are settled by the design as described above, so an off-by-a-few error in a pool's count under heavy traffic on several lists of one engine is not caught. The overflow run fills its pools from one list, where the count is exact.
 
 Scan, four-state, Vt and clock checks
