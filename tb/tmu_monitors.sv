@@ -2,6 +2,8 @@
 
 `timescale 1ns/1ps
 
+`include "tmu_threads.vh"
+
 package tmu_monitor_pkg;
 
     localparam int LENGTHS = 16;
@@ -25,6 +27,41 @@ package tmu_monitor_pkg;
     int handover_longest = 0;
     int handover_lengths [LENGTHS];
     int handover_violations = 0;
+    int release_burst = 0;
+
+    // Event instructions that found no event space and issue again a turn later
+    int event_engines = 0;
+    longint event_instructions = 0;
+    longint event_retries = 0;
+
+    // Wait-buffer ports and the header reserve
+    typedef struct {
+        real at_ns;
+        longint reads;
+        longint writes;
+        longint requests;
+        longint queued;
+        longint waited;
+    } port_sample;
+
+    int port_monitors = 0;
+    longint port_cycles = 0;
+    longint port_reads = 0;
+    longint port_writes = 0;
+    longint port_requests = 0;
+    longint port_queued = 0;
+    longint port_waited = 0;
+    int fewest_free = 128;
+    longint reserve_cycles = 0;
+    longint reserve_headers = 0;
+    int reserve_violations = 0;
+
+    // The testbench samples the ports over its traffic and then names the window
+    bit port_sampling = 0;
+    port_sample port_samples[$];
+    real window_start_ns = 0.0;
+    real window_end_ns = -1.0;
+    int window_violations = 0;
 
     // Ring handshakes between a ring node and its core side
     int handshake_nodes = 0;
@@ -34,7 +71,47 @@ package tmu_monitor_pkg;
     int handshake_violations = 0;
 
     function automatic int violations();
-        return append_violations + handover_violations + crossing_violations + handshake_violations;
+        return append_violations + handover_violations + crossing_violations + handshake_violations
+               + reserve_violations + window_violations;
+    endfunction
+
+    // Find the first sample at or after a time, or -1
+    function automatic int sample_at(real at_ns);
+        foreach (port_samples[index])
+            if (port_samples[index].at_ns > at_ns - 0.001)
+                return index;
+        return -1;
+    endfunction
+
+    // Print the port use over the window, from the samples at its two ends
+    function automatic void report_window();
+        int first;
+        int last;
+        longint cycles;
+        longint requests;
+        port_sample start;
+        port_sample finish;
+        first = sample_at(window_start_ns);
+        last = sample_at(window_end_ns);
+        if (first < 0 || last <= first || port_samples[first].at_ns > window_start_ns + 0.001
+            || port_samples[last].at_ns > window_end_ns + 0.001) begin
+            window_violations++;
+            $error("wait_buffer: the samples (%0d, from %0.1f ns) do not cover the window %0.1f to %0.1f ns",
+                   port_samples.size(), port_samples.size() == 0 ? 0.0 : port_samples[0].at_ns, window_start_ns, window_end_ns);
+            return;
+        end
+        start = port_samples[first];
+        finish = port_samples[last];
+        cycles = longint'(last - first);
+        requests = finish.requests - start.requests;
+        $display("MONITOR wait_buffer window %0.1f to %0.1f ns: %0d cycles, %0d reads, %0d writes, %0d requests, %0d through an engine queue, %0d through a wait queue",
+                 window_start_ns, window_end_ns, cycles, finish.reads - start.reads, finish.writes - start.writes,
+                 requests, finish.queued - start.queued, finish.waited - start.waited);
+        $display("FIGURE wait_read_use %0.3f", real'(finish.reads - start.reads) / real'(cycles));
+        $display("FIGURE wait_write_use %0.3f", real'(finish.writes - start.writes) / real'(cycles));
+        $display("FIGURE queued_share %0.3f", requests == 0 ? 0.0 : real'(finish.queued - start.queued) / real'(requests));
+        $display("FIGURE buffered_share %0.3f", requests == 0 ? 0.0
+                 : real'(finish.queued - start.queued + finish.waited - start.waited) / real'(requests));
     endfunction
 
     // Print every monitor's count, and return the violations
@@ -50,6 +127,20 @@ package tmu_monitor_pkg;
         else
             $display("MONITOR append_phase checked %0d done issues in %0d engines, %0d violations",
                      append_checked, append_engines, append_violations);
+        if (port_monitors == 0) begin
+            $display("MONITOR wait_buffer not bound");
+            if (window_end_ns >= 0.0) begin
+                window_violations++;
+                $error("wait_buffer: a window was set, but no monitor counted the ports");
+            end
+        end else begin
+            $display("MONITOR wait_buffer %0d reads and %0d writes in %0d cycles, %0d requests, %0d through an engine queue, %0d through a wait queue",
+                     port_reads, port_writes, port_cycles, port_requests, port_queued, port_waited);
+            $display("MONITOR header_reserve fewest free slots %0d, %0d cycles at the reserve with a posting at its station, %0d headers placed in those cycles, %0d violations",
+                     fewest_free, reserve_cycles, reserve_headers, reserve_violations);
+            if (window_end_ns >= 0.0)
+                report_window();
+        end
         if (dispatchers == 0) begin
             $display("MONITOR release_crossing not bound");
             $display("MONITOR handover not bound");
@@ -63,6 +154,12 @@ package tmu_monitor_pkg;
                 lengths = {lengths, $sformatf(" %0d:%0d", length, handover_lengths[length])};
         $display("MONITOR handover %0d header hand-overs through the wait buffer, longest %0d cycles, %0d violations (cycles:count%s)",
                  handovers, handover_longest, handover_violations, lengths);
+        $display("MONITOR release_burst at most %0d releases in 8 consecutive cycles", release_burst);
+        if (event_engines == 0)
+            $display("MONITOR event_space not bound");
+        else
+            $display("MONITOR event_space %0d of %0d event instructions in %0d engines found no event space and issue again",
+                     event_retries, event_instructions, event_engines);
         if (handovers_direct != 0)
             $display("MONITOR handover %0d header hand-overs loaded without a wait-buffer read, not in the figure", handovers_direct);
         if (handovers != 0)
@@ -97,6 +194,26 @@ module tmu_append_phase_monitor (
             end
         end
     end
+
+endmodule
+
+// Event instructions held back by a full event buffer, which also holds back their release
+module tmu_event_space_monitor (
+    input wire clk,
+    input wire rst_n,
+    input wire event_instruction,
+    input wire event_space
+);
+
+    initial
+        tmu_monitor_pkg::event_engines++;
+
+    always @(posedge clk)
+        if (rst_n === 1'b1 && event_instruction === 1'b1) begin
+            tmu_monitor_pkg::event_instructions++;
+            if (event_space !== 1'b1)
+                tmu_monitor_pkg::event_retries++;
+        end
 
 endmodule
 
@@ -156,6 +273,7 @@ module tmu_dispatcher_monitor #(
     bit [ENTRIES - 1:0] through_read = '0;
     bit [ENTRIES - 1:0] late = '0;
     longint start_cycle [ENTRIES];
+    int recent_releases [8] = '{default: 0};
 
     function automatic bit pin_release(int entry);
         int engine;
@@ -172,6 +290,7 @@ module tmu_dispatcher_monitor #(
     always @(posedge clk) begin
         int engine;
         int length;
+        int burst;
         cycle++;
         if (checks_off !== 1'b0) begin
             open = '0;
@@ -179,6 +298,14 @@ module tmu_dispatcher_monitor #(
             late = '0;
             released_at_pins = '0;
         end else begin
+            // Find the most releases in 8 cycles
+            recent_releases[cycle % 8] = $countones(release_hit);
+            burst = 0;
+            foreach (recent_releases[index])
+                burst += recent_releases[index];
+            if (burst > tmu_monitor_pkg::release_burst)
+                tmu_monitor_pkg::release_burst = burst;
+
             for (int entry = 0; entry < ENTRIES; entry++) begin
                 engine = entry / THREADS;
 
@@ -252,6 +379,65 @@ module tmu_dispatcher_monitor #(
 
                 released_at_pins[entry] = pin_release(entry);
             end
+        end
+    end
+
+endmodule
+
+// Wait-buffer port use, and postings kept out of the header reserve
+module tmu_wait_buffer_monitor (
+    input wire clk,
+    input wire checks_off,
+    input wire read_enable,
+    input wire write_enable,
+    input wire go,
+    input wire use_posting,
+    input wire append_wait,
+    input wire append_queue,
+    input wire posting_valid,
+    input wire posting_room,
+    input wire [7:0] free_count
+);
+
+    int reserve = 32;
+
+    initial begin
+        void'($value$plusargs("header_reserve_slots=%d", reserve));
+        tmu_monitor_pkg::port_monitors++;
+    end
+
+    always @(posedge clk) begin
+        if (checks_off === 1'b0) begin
+            tmu_monitor_pkg::port_cycles++;
+            if (read_enable === 1'b1)
+                tmu_monitor_pkg::port_reads++;
+            if (write_enable === 1'b1)
+                tmu_monitor_pkg::port_writes++;
+            if (go === 1'b1) begin
+                tmu_monitor_pkg::port_requests++;
+                if (append_queue === 1'b1)
+                    tmu_monitor_pkg::port_queued++;
+                if (append_wait === 1'b1)
+                    tmu_monitor_pkg::port_waited++;
+            end
+            if (int'(free_count) < tmu_monitor_pkg::fewest_free)
+                tmu_monitor_pkg::fewest_free = int'(free_count);
+
+            // Count the cycles at the reserve, and check that no posting takes a slot of it
+            if (posting_valid === 1'b1 && posting_room !== 1'b1) begin
+                tmu_monitor_pkg::reserve_cycles++;
+                if (go === 1'b1 && use_posting !== 1'b1 && (append_wait === 1'b1 || append_queue === 1'b1))
+                    tmu_monitor_pkg::reserve_headers++;
+            end
+            if (go === 1'b1 && use_posting === 1'b1 && (append_wait === 1'b1 || append_queue === 1'b1)
+                && int'(free_count) < reserve + 2) begin
+                tmu_monitor_pkg::reserve_violations++;
+                $error("header_reserve: a posting took two slots with %0d free, which leaves less than the reserve of %0d", free_count, reserve);
+            end
+            if (tmu_monitor_pkg::port_sampling)
+                tmu_monitor_pkg::port_samples.push_back('{$realtime, tmu_monitor_pkg::port_reads, tmu_monitor_pkg::port_writes,
+                                                         tmu_monitor_pkg::port_requests, tmu_monitor_pkg::port_queued,
+                                                         tmu_monitor_pkg::port_waited});
         end
     end
 
@@ -388,8 +574,15 @@ bind tmu_engine tmu_append_phase_monitor u_append_phase_monitor (
     .phase(s2_state[W_PHASE +: 2])
 );
 
+bind tmu_engine tmu_event_space_monitor u_event_space_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .event_instruction(event_instruction),
+    .event_space(event_space)
+);
+
 bind tmu_dispatcher tmu_dispatcher_monitor #(
-    .THREADS(THREADS)
+    .THREADS(`TMU_THREADS)
 ) u_dispatcher_monitor (
     .clk(clk),
     .checks_off(checks_off),
@@ -415,4 +608,18 @@ bind tmu_dispatcher tmu_dispatcher_monitor #(
     .disp_valid(tmu.disp_valid),
     .disp_beat(tmu.disp_beat),
     .disp_thread(tmu.disp_thread)
+);
+
+bind tmu_dispatcher tmu_wait_buffer_monitor u_wait_buffer_monitor (
+    .clk(clk),
+    .checks_off(checks_off),
+    .read_enable(read_enable),
+    .write_enable(write_enable),
+    .go(go),
+    .use_posting(use_posting),
+    .append_wait(append_wait),
+    .append_queue(append_queue),
+    .posting_valid(posting_valid),
+    .posting_room(posting_room),
+    .free_count(free_count)
 );
