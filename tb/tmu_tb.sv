@@ -2196,6 +2196,55 @@ module tmu_tb;
         end
     endtask
 
+    // Hold the core in reset from before the top's status read is launched until its frame is back
+    // The top's node launches a read at the fourth ring_clk edge after it samples byte 0. rst_n falls 12 to 13 ns before that edge, so the node still sees the core running and launches, and the request reaches the bridge inside the reset.
+    task automatic reset_across_top_read();
+        tmu_frame frame;
+        bit [31:0] data;
+        longint launch;
+        int waited;
+        waited = 0;
+        do begin
+            @(negedge clk);
+            if (++waited > 10000)
+                stop_with_failure("request ports never ready before the core reset across the top's read");
+        end while (hdr_ready !== 1'b1 || post_ready !== 1'b1);
+        frame = new_frame(NODE_TOP, RING_READ, TOP_STATUS, 0);
+        ring_queue.push_back(frame);
+        while (frame.sample_cycle == 0)
+            @(negedge ring_clk);
+
+        // Assert rst_n a little over one ring_clk cycle before the launch
+        launch = frame.sample_cycle + 4;
+        while (ring_cycle < launch - 2)
+            @(negedge ring_clk);
+        #(RING_PERIOD_NS * 0.2);
+        @(negedge clk);
+        #(period_ns * 0.2);
+        rst_n = 0;
+        core_reset_count = 0;
+        release_cycle = 0;
+        core_reset_state = 1;
+        wait_frame(frame);
+        $display("core reset: top status read across a core reset, status %h", frame.reply[11]);
+        if (frame.reply[11] != RING_REFUSED)
+            bench_fail($sformatf("top status read cut by a core reset: status %h, expected refused", frame.reply[11]));
+
+        // Release the reset and repeat the read
+        @(negedge clk);
+        #(period_ns * 0.45);
+        rst_n = 1;
+        waited = 0;
+        while (core_reset_state != 0) begin
+            @(negedge clk);
+            if (++waited > 5000)
+                stop_with_failure("request ports never ready after the core reset across the top's read");
+        end
+        ring_read(NODE_TOP, TOP_STATUS, data, RING_PERFORMED);
+        if (data != 32'h0000_000F)
+            bench_fail($sformatf("top status %h after the core reset across the top's read, expected 0000000f", data));
+    endtask
+
     task automatic test_core_reset();
         bit [9:0] lists[$];
         bit [9:0] old_list;
@@ -2262,10 +2311,11 @@ module tmu_tb;
         drain();
         ready_mode = READY_ON;
 
-        // Short resets across engine reads, then reads back to back
+        // Short resets across engine reads and the top's read, then reads back to back
         $display("core reset: short resets across engine status reads");
         for (int engine = 0; engine < 4; engine++)
             reset_across_read(engine);
+        reset_across_top_read();
         for (int engine = 0; engine < 4; engine++)
             back_to_back_reads(engine);
         again = new_header(old_list, {32'h01D, 32'd1});
