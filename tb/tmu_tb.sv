@@ -2811,6 +2811,134 @@ module tmu_tb;
             $display("slow core: shortest period with every access refused %0.4f ns", shortest_refused);
     endtask
 
+    // Core reset with a ring reset in the order of the Interface document, section Resets
+    // Either the ring reset lies inside the core reset and rst_n rises 12 ring_clk cycles after it ends, which is 4 cycles after ring_rst_n rises, or it starts 12 cycles after rst_n rises, while the engines clear their lists.
+    localparam int RESET_SPACING = 12;
+
+    task automatic ordered_resets(bit ring_reset_inside);
+        realtime ring_released;
+        realtime core_released;
+        longint core_cycle;
+        int waited;
+        waited = 0;
+        do begin
+            @(negedge clk);
+            if (++waited > 10000)
+                stop_with_failure("request ports never ready before the ordered resets");
+        end while (hdr_ready !== 1'b1 || post_ready !== 1'b1);
+        #(period_ns * 0.2);
+        rst_n = 0;
+        core_reset_count = 0;
+        release_cycle = 0;
+        core_reset_state = 1;
+        repeat (3)
+            @(negedge ring_clk);
+
+        // Ring reset inside the core reset, which ends at the spacing after it
+        if (ring_reset_inside) begin
+            #(RING_PERIOD_NS * 0.37);
+            ring_rst_n = 0;
+            repeat (5)
+                @(negedge ring_clk);
+            ring_release_pending = 1;
+            wait (ring_rst_n === 1'b1);
+            ring_released = $realtime;
+            #((4 + RESET_SPACING) * RING_PERIOD_NS);
+        end
+        @(negedge clk);
+        #(period_ns * 0.45);
+        rst_n = 1;
+        core_released = $realtime;
+        core_cycle = cycle;
+        if (ring_reset_inside) begin
+            $display("ring reset: rst_n rose %0.1f ns after the end of a ring reset inside the core reset",
+                     core_released - ring_released - 4 * RING_PERIOD_NS);
+            return;
+        end
+
+        // Ring reset at the spacing after the core reset, while the engines clear their lists
+        #(RESET_SPACING * RING_PERIOD_NS);
+        @(negedge ring_clk);
+        #(RING_PERIOD_NS * 0.37);
+        ring_rst_n = 0;
+        $display("ring reset: ring reset %0.1f ns (%0d clk cycles) after rst_n rose", $realtime - core_released, cycle - core_cycle);
+        if (cycle - core_cycle >= 256)
+            bench_fail("ring reset after the list clearing can have ended");
+        repeat (5)
+            @(negedge ring_clk);
+        ring_release_pending = 1;
+        wait (ring_rst_n === 1'b1);
+        repeat (5)
+            @(negedge ring_clk);
+    endtask
+
+    // Clear halt after the ordered resets and read core-clock registers of every node
+    // Each performed core-clock access toggles its node's request once, and a ring reset inside a core reset clears every request. One read of each engine and an odd count at the top then leave every request high for the next pass.
+    task automatic after_ordered_resets(int reads, bit top_odd);
+        tmu_frame frames[$];
+        bit [31:0] data;
+        bit [31:0] expected;
+        bit [15:0] address;
+        int top_reads;
+        int waited;
+
+        // Halt set in every engine
+        for (int engine = 0; engine < 4; engine++) begin
+            frames.push_back(new_frame(engine + 1, RING_READ, ENGINE_CONTROL, 0));
+            ring_queue.push_back(frames[engine]);
+        end
+        wait_frame(frames[3]);
+        foreach (frames[engine])
+            if (frames[engine].reply[11] != RING_PERFORMED || frames[engine].read_data()[0] != 1'b1)
+                bench_fail($sformatf("engine %0d control after the ordered resets: status %h, word %h, expected performed with halt set",
+                                     engine, frames[engine].reply[11], frames[engine].read_data()));
+        frames.delete();
+
+        // Clear halt and poll the top status
+        set_halt(0);
+        top_reads = 0;
+        do begin
+            ring_read(NODE_TOP, TOP_STATUS, data, RING_PERFORMED);
+            if (++top_reads > 100)
+                stop_with_failure($sformatf("engines not running after the ordered resets, top status %h", data));
+        end while (data[3:0] != 4'hF);
+        if (top_odd && top_reads % 2 == 0)
+            ring_read(NODE_TOP, TOP_STATUS, data, RING_PERFORMED);
+        if (data != 32'h0000_000F)
+            bench_fail($sformatf("top status %h after the ordered resets, expected 0000000f", data));
+        waited = 0;
+        while (core_reset_state != 0) begin
+            @(negedge clk);
+            if (++waited > 5000)
+                stop_with_failure("request ports never ready after the ordered resets");
+        end
+
+        // Status, then a store word and an overflow state, of every engine, one idle cycle apart
+        for (int index = 0; index < 4 * reads; index++) begin
+            if (index < 4)
+                address = ENGINE_STATUS;
+            else if (index < 8)
+                address = 16'(random.below(image_length));
+            else
+                address = ENGINE_OVERFLOW + 16'(random.below(256));
+            frames.push_back(new_frame(index % 4 + 1, RING_READ, address, 0));
+            ring_queue.push_back(frames[index]);
+        end
+        wait_frame(frames[frames.size() - 1]);
+        foreach (frames[index]) begin
+            address = {frames[index].bytes[1], frames[index].bytes[2]};
+            if (address == ENGINE_STATUS)
+                expected = 32'h2;
+            else if (address[15:8] == 8'h00)
+                expected = image_words[address[7:0]];
+            else
+                expected = 0;
+            if (frames[index].reply[11] != RING_PERFORMED || frames[index].read_data() != expected)
+                bench_fail($sformatf("engine %0d read of %h after the ordered resets: status %h, word %h, expected performed with %h",
+                                     index % 4, address, frames[index].reply[11], frames[index].read_data(), expected));
+        end
+    endtask
+
     task automatic test_ring_reset();
         bit [9:0] lists[$];
         bit [9:0] kept;
@@ -2876,6 +3004,22 @@ module tmu_tb;
         end
         drain();
         expect_type(request, EVENT_HEADER_MATCHED, "header against a receive posted before the ring reset");
+
+        // Ring resets at the end of a core reset, after the ring has carried core-clock accesses
+        // The first pass meets each node's request in whatever phase the run left it, and the next two meet it high.
+        $display("ring reset: core resets with ring resets in the allowed order");
+        for (int pass = 0; pass < 3; pass++) begin
+            send_posting(new_posting(lists[1], {32'h0DE5, 32'(pass)}, 0));
+            drain();
+            ordered_resets(pass < 2);
+            after_ordered_resets(pass < 2 ? 1 : 3, pass < 2);
+            request = new_header(lists[1], {32'h0DE5, 32'(pass)});
+            send_header(request);
+            drain();
+            expect_type(request, EVENT_HEADER_STORED, "header after the ordered resets against a receive posted before them");
+        end
+        send_pairs(lists, 100, 3, 6, 10, 5, 0);
+        drain();
     endtask
 
     // Run one test
