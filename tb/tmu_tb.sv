@@ -2328,7 +2328,7 @@ module tmu_tb;
     // At any core clock period and phase, every ring access to a core-clock register must be performed with its own address, data and word, or refused.
     localparam int SWEEP_WINDOW = 16;
     localparam int SWEEP_GROUP = 8;
-    localparam string SWEEP_PERIODS = "1.0667,5,8,14,23.7,26.0,26.1,26.2,26.3,26.4,26.5,26.6,26.7,26.8,26.9,27.0,30,33,36,40,43.9,100,1000";
+    localparam string SWEEP_PERIODS = "1.0667,1.3334,1.6,2.1334,3.2001,4.2668,5,8,8.5336,14,23.7,26.0,26.1,26.2,26.3,26.4,26.5,26.6,26.7,26.8,26.9,27.0,30,33,36,40,43.9,100,1000";
 
     real sweep_normal_period;
     int sweep_words = 256;
