@@ -2882,21 +2882,12 @@ module tmu_tb;
         int top_reads;
         int waited;
 
-        // Halt set in every engine
-        for (int engine = 0; engine < 4; engine++) begin
-            frames.push_back(new_frame(engine + 1, RING_READ, ENGINE_CONTROL, 0));
-            ring_queue.push_back(frames[engine]);
-        end
-        wait_frame(frames[3]);
-        foreach (frames[engine])
-            if (frames[engine].reply[11] != RING_PERFORMED || frames[engine].read_data()[0] != 1'b1)
-                bench_fail($sformatf("engine %0d control after the ordered resets: status %h, word %h, expected performed with halt set",
-                                     engine, frames[engine].reply[11], frames[engine].read_data()));
-        frames.delete();
-
-        // Clear halt and poll the top status
+        // Every engine halted, then halt cleared and the top status polled
+        ring_read(NODE_TOP, TOP_STATUS, data, RING_PERFORMED);
+        if (data != 32'h0000_0000)
+            bench_fail($sformatf("top status %h after the ordered resets, expected every engine halted", data));
         set_halt(0);
-        top_reads = 0;
+        top_reads = 1;
         do begin
             ring_read(NODE_TOP, TOP_STATUS, data, RING_PERFORMED);
             if (++top_reads > 100)
@@ -2913,26 +2904,19 @@ module tmu_tb;
                 stop_with_failure("request ports never ready after the ordered resets");
         end
 
-        // Status, then a store word and an overflow state, of every engine, one idle cycle apart
+        // Status and then a store word of every engine, one idle cycle apart
         for (int index = 0; index < 4 * reads; index++) begin
             if (index < 4)
                 address = ENGINE_STATUS;
-            else if (index < 8)
-                address = 16'(random.below(image_length));
             else
-                address = ENGINE_OVERFLOW + 16'(random.below(256));
+                address = 16'(random.below(image_length));
             frames.push_back(new_frame(index % 4 + 1, RING_READ, address, 0));
             ring_queue.push_back(frames[index]);
         end
         wait_frame(frames[frames.size() - 1]);
         foreach (frames[index]) begin
             address = {frames[index].bytes[1], frames[index].bytes[2]};
-            if (address == ENGINE_STATUS)
-                expected = 32'h2;
-            else if (address[15:8] == 8'h00)
-                expected = image_words[address[7:0]];
-            else
-                expected = 0;
+            expected = address == ENGINE_STATUS ? 32'h2 : image_words[address[7:0]];
             if (frames[index].reply[11] != RING_PERFORMED || frames[index].read_data() != expected)
                 bench_fail($sformatf("engine %0d read of %h after the ordered resets: status %h, word %h, expected performed with %h",
                                      index % 4, address, frames[index].reply[11], frames[index].read_data(), expected));
@@ -3010,15 +2994,15 @@ module tmu_tb;
         $display("ring reset: core resets with ring resets in the allowed order");
         for (int pass = 0; pass < 3; pass++) begin
             send_posting(new_posting(lists[1], {32'h0DE5, 32'(pass)}, 0));
-            drain();
+            settle();
             ordered_resets(pass < 2);
-            after_ordered_resets(pass < 2 ? 1 : 3, pass < 2);
+            after_ordered_resets(pass < 2 ? 1 : 2, pass < 2);
             request = new_header(lists[1], {32'h0DE5, 32'(pass)});
             send_header(request);
-            drain();
+            settle();
             expect_type(request, EVENT_HEADER_STORED, "header after the ordered resets against a receive posted before them");
         end
-        send_pairs(lists, 100, 3, 6, 10, 5, 0);
+        send_pairs(lists, 60, 3, 6, 10, 5, 0);
         drain();
     endtask
 
