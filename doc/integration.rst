@@ -136,7 +136,7 @@ Resets
 
 At power-on, assert both resets, start both clocks, and release the resets in either order. The ring reset leaves every engine halted, so both request ports stay not ready until bring-up has cleared halt.
 
-Once the ring has carried an access to a core-clock register, keep the end of a core reset clear of ring resets: ``rst_n`` must not rise while ``ring_rst_n`` is low, nor within 12 ``ring_clk`` cycles (120 ns) of a ring reset's start or end. Otherwise a ring reset can clear a node's request after the core domain has left reset, and the core domain performs the access last held in the node once more. The handshake model checks the rule at the engine's own reset inputs, where it reads: the core reset ends no sooner than 3 ``clk`` cycles and then 5 ``ring_clk`` cycles after the ring reset ends, and no ring reset starts within 2 ``ring_clk`` cycles after the core reset ends (Ordering protocol models, section Ring handshake models). The figure at the pins adds the reset synchronizers' stages and one cycle for each crossing; it was worked out from the RTL and not checked in the model.
+Once the ring has carried an access to a core-clock register, keep the end of a core reset clear of ring resets: ``rst_n`` must not rise while ``ring_rst_n`` is low, nor within 12 ``ring_clk`` cycles (120 ns) of a ring reset's start or end. Otherwise a ring reset can clear a node's request after the core domain has left reset, and the core domain performs the access last held in the node once more. The handshake model checks the rule at the engine's own reset inputs, where it reads: the core reset ends no sooner than 3 ``clk`` cycles and then 5 ``ring_clk`` cycles after the ring reset ends, and no ring reset starts within 2 ``ring_clk`` cycles after the core reset ends (Ordering protocol models, section Ring handshake models). The figure at the pins adds the reset synchronizers' stages and one cycle for each crossing; it was worked out from the RTL and not checked in the model. The testbench's ring-reset run applies the rule at its closest spacing, with a ring reset inside a core reset and with one that starts 12 cycles after ``rst_n`` rises, and both domains then work (Verification, section Runs).
 
 After a core reset alone, the block returns to service by itself. The host must treat every receive that it had posted, and every message that was held unexpected, as lost. A posting that the reset cut in two is realigned by the block, as the Interface document describes. A ring access to a core-clock register that meets a core reset is refused (status bit 1), and you repeat it once the core is running; a write refused in this way has taken effect once or not at all.
 
@@ -175,6 +175,64 @@ A broadcast write is the following frame, sent on 12 consecutive ``ring_clk`` cy
 With one idle cycle between frames, a frame takes 13 ``ring_clk`` cycles, so the program load takes 256 x 13 x 10 ns, about 33 us. The program image and its format are described in the Engine document.
 
 Overflow recovery is the host driver's task on the posting port (Interface, section Order and collisions). The overflow state of every list can also be read over the ring for debug (engine registers 0x0200 to 0x02FF).
+
+Ring accesses at a slowed core clock
+------------------------------------
+
+The ring runs on its own clock, so you can reach the block's registers while ``clk`` runs slower than 937.5 MHz, for example from a divided clock during bring-up. Registers on ``ring_clk`` (the top's identifier and every engine's control register) are served at any core clock period. An access to a core-clock register must be answered within its frame, and the slower the core clock, the more of these accesses come back refused. An access is never performed with the word of another access. If an access is refused, repeat it, and read a refused write's register back, because the write may still have taken effect once.
+
+The table shows what ``make bench-slow-core`` (engine 0's node) and ``make bench-slow-core-top`` (the top's node) measured at this change, with 192 accesses per period over four phases of ``clk`` against ``ring_clk``. No access returned a wrong word at any period, and engine 0's instruction store read back as written at the end. In the engine's sweep 690 of 1,354 refused writes were seen to take effect later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Core clock period
+     - Slowed by
+     - Engine 0: performed / refused
+     - Top status register: performed / refused
+   * - 1.0667 ns
+     - 1
+     - 192 / 0
+     - 192 / 0
+   * - 1.3334 ns
+     - 1.25
+     - 192 / 0
+     - 192 / 0
+   * - 1.6 ns
+     - 1.5
+     - 192 / 0
+     - 192 / 0
+   * - 2.1334 ns
+     - 2
+     - 192 / 0
+     - 192 / 0
+   * - 3.2001 ns
+     - 3
+     - 192 / 0
+     - 192 / 0
+   * - 4.2668 ns
+     - 4
+     - 145 / 47
+     - 192 / 0
+   * - 8.5336 ns
+     - 8
+     - 13 / 179
+     - 192 / 0
+   * - 14 ns
+     -
+     - 0 / 192
+     - 192 / 0
+   * - 23.7 to 36 ns
+     -
+     - 0 / 192
+     - 9 to 108 of 192 performed
+   * - 40 ns to 1 us
+     -
+     - 0 / 192
+     - 0 / 192
+
+Up to a third of the full rate (3.2001 ns) both nodes performed every access of the sweep. At a quarter of the rate and below, expect refused engine accesses. From 14 ns up every engine access was refused, so the instruction store can then be neither loaded nor read. The top's answer is due later in the frame, so its status register still performed every access at 14 ns. Verification, section Slow-core sweep, gives every period of the sweep.
 
 Port timing
 -----------

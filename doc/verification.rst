@@ -37,7 +37,7 @@ Running the testbench
    * - ``+handover_lists=N``
      - Lists in the hand-over case of the deep and ``handovers`` runs, one per thread, 20 by default
    * - ``+slow_core_periods=T,T,...``
-     - Core clock periods of the slow-core sweep in ns, by default the 23 periods of `Slow-core sweep`_
+     - Core clock periods of the slow-core sweep in ns, by default the 29 periods of `Slow-core sweep`_
    * - ``+slow_core_phases=N``
      - Phases of the core clock against ``ring_clk`` at each period of the sweep, 4 by default
    * - ``+slow_core_accesses=N``
@@ -112,9 +112,9 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
    * - ``+test=trap``
      - Starts with the self-check image. 60 headers, postings, arms and clears on 12 lists must all return their normal events, and no engine may show a trapped thread. Then one receive is posted on a list of each engine, which takes entry 0 of the empty pool with a next pointer of 0, and words 0 to 2 are replaced by ``tm.walk`` (to word 2 if empty), a ``tm.match`` that branches to itself at the tail, and an illegal word. A header that matches nothing then compares entry 0 again and again, and must return an error event with cause 2 (walk longer than 256 steps). Then word 0 is replaced, one word at a time, by list instructions that must trap with cause 1: funct3 3 to 7 with every other field zero, ``tm.unlink`` with a nonzero immediate, ``tm.walk`` with a nonzero rs1 and ``tm.match`` with a nonzero rd, each with one header per engine. Then the image in ``tb/images/tmu_trap_image.hex`` (every word 0x00000000, an illegal instruction) is loaded. Every header, posting, arm and clear must return an error event with cause 1 and change no list, and every engine must show trapped threads, which are then cleared. The engines are halted, the working image is loaded, and a posting with the reserved operation must return cause 3 among normal traffic.
    * - ``+test=core_reset``
-     - A core reset alone during traffic, asserted while both ports are ready, with a first posting beat taken just before it and valid held high on both ports across assertion and release. ``rst_n`` falls 0.3 cycles before a ``clk`` edge. The two-flop synchronizer and the ready register of the Specification (section Resets) then put the fall of ready at the third edge, and the logic enters reset one cycle later, so both ready outputs and ``evt_valid`` must be low at the fourth edge and no transfer can be taken in that cycle. Ready must stay low while ``rst_n`` is low and for at least 200 cycles after, and ``evt_valid`` must stay low until the first request after the reset. A read and a write of the top status register and a read of a list's overflow state, in frames one idle cycle apart during the reset, must be refused. After the reset the held header is taken in the first cycle that ready is high and must be stored, not matched against a receive posted before the reset. The held second beat must be discarded and set the sticky bit. The ring is not reloaded. After more traffic, each engine's status is read while a 9-cycle core reset passes over the engine's side of the access: the reset starts 6 to 8 ns before the engine decides the read, while its synchronized running flag is still set, so the request rises during the reset and is still high when it ends. The read must be refused. Then the back-to-back reads of the ring run are repeated on every engine.
+     - A core reset alone during traffic, asserted while both ports are ready, with a first posting beat taken just before it and valid held high on both ports across assertion and release. ``rst_n`` falls 0.3 cycles before a ``clk`` edge. The two-flop synchronizer and the ready register of the Specification (section Resets) then put the fall of ready at the third edge, and the logic enters reset one cycle later, so both ready outputs and ``evt_valid`` must be low at the fourth edge and no transfer can be taken in that cycle. Ready must stay low while ``rst_n`` is low and for at least 200 cycles after, and ``evt_valid`` must stay low until the first request after the reset. A read and a write of the top status register and a read of a list's overflow state, in frames one idle cycle apart during the reset, must be refused. After the reset the held header is taken in the first cycle that ready is high and must be stored, not matched against a receive posted before the reset. The held second beat must be discarded and set the sticky bit. The ring is not reloaded. After more traffic, each engine's status is read while a 9-cycle core reset passes over the engine's side of the access: the reset starts 6 to 8 ns before the engine decides the read, while its synchronized running flag is still set, so the request rises during the reset and is still high when it ends. The read must be refused. A read of the top status register is then cut the same way: ``rst_n`` falls 12 to 13 ns before the top's node launches the read, so the node still sees the core running, and the request reaches the register bridge inside the reset. The reset is held until the frame is back, which must be refused, and the repeated read after the reset must be performed with 0x0000000F. The case reaches the register bridge's refused flag in reset and the top node's refused answer, which no run reached in run make-signoff-5 (99.8% of the top's lines). With it, ``signoff run signoff/tmu.toml --only coverage`` covered 1,231 of 1,231 lines and 566 of 570 branches of the top at this change. Then the back-to-back reads of the ring run are repeated on every engine.
    * - ``+test=ring_reset +with_slow_core``, with ``+slow_core_node=0 +slow_core_periods=1.0667,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24``
-     - A ring reset alone during traffic, asserted in the middle of a frame. That frame must never come back. ``ring_rst_n`` is released just after a ``ring_clk`` edge, ``ring_in`` stays idle for the 4 cycles that the reset takes to end, and a frame whose first byte is sampled at the fifth edge after the release (the first cycle after the reset) must come back complete and answered. Every engine must halt with its halt bit set, and both ports must stay not ready. Halt is then cleared, receives posted before the reset must still match, and every request must have its event. It ends with a short slow-core sweep of the top's register node at 1.0667, 26.5 and 1,000 ns, at two phases, with 24 frames at each point. The sweep was added because the top's mutant run of run make-signoff-4 left the ring node's deadline stuck at 0 alive: with the deadline gone, a frame whose answer comes late returns status 0 instead of refused, which only a slow core clock shows. The short sweep fails on that mutant at 26.5 ns.
+     - A ring reset alone during traffic, asserted in the middle of a frame. That frame must never come back. ``ring_rst_n`` is released just after a ``ring_clk`` edge, ``ring_in`` stays idle for the 4 cycles that the reset takes to end, and a frame whose first byte is sampled at the fifth edge after the release (the first cycle after the reset) must come back complete and answered. Every engine must halt with its halt bit set, and both ports must stay not ready. Halt is then cleared, receives posted before the reset must still match, and every request must have its event. Three core resets with a ring reset follow, in the order of the Interface document (section Resets), after the ring has carried core-clock accesses. In the first two the ring reset lies inside the core reset and ``rst_n`` rises 12 ``ring_clk`` cycles after the ring reset ends. In the third the ring reset starts 12 cycles after ``rst_n`` rises, while the engines clear their lists. The first meets each node's request in the phase that the run left it, and the reads after each reset are counted so that the next two meet every node's request high. After each, the top status must show every engine halted (0x00000000), halt is cleared, the top status must then read 0x0000000F, and reads of each engine's status (and after the third also of a store word) must be performed with their words. A receive posted before each core reset must be gone, and 60 pairs of traffic must match at the end. It ends with a short slow-core sweep of the top's register node at 1.0667, 26.5 and 1,000 ns, at two phases, with 24 frames at each point. The sweep was added because the top's mutant run of run make-signoff-4 left the ring node's deadline stuck at 0 alive: with the deadline gone, a frame whose answer comes late returns status 0 instead of refused, which only a slow core clock shows. The short sweep fails on that mutant at 26.5 ns.
 
 Ordering cases
 --------------
@@ -206,7 +206,7 @@ Monitors
      - Numbers every rise of a ring node's request and follows the number through copies of the request's and the acknowledge's synchronizers. A core access must start for a request that is in the synchronizer and that it has not started before. An answer that the ring node takes as performed must carry the number of the request that is high. In an engine that answer is an acknowledge counted while the frame waits for it and not refused, and at the top an acknowledge counted while the frame waits for it.
      - ``MONITOR ring_handshake N requests, A core accesses and P answers taken as performed at 5 nodes, V violations``
 
-The table gives each run of ``make bench`` on the RTL with the read-port order of the Specification (section Hand-over limit). Every run passed, and no monitor reported a violation. On the RTL of commit 0a70a3f the deep run counted 8 of 1,898 next requests in flight and 2 hand-overs of 8 cycles, and every other row was the same.
+The table gives each run of ``make bench`` on the RTL with the read-port order of the Specification (section Hand-over limit). Every run passed, and no monitor reported a violation. On the RTL of commit 0a70a3f the deep run counted 8 of 1,898 next requests in flight and 2 hand-overs of 8 cycles, and every other row was the same. The ring-reset row is from ``make bench`` at this change, with the ordered resets of that run, and the core-reset row was the same there.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +261,8 @@ The table gives each run of ``make bench`` on the RTL with the read-port order o
      - 5 of 427 (4)
      - 0
    * - ``+test=ring_reset``
-     - 1,173
-     - 9 of 1,048 (7)
+     - 1,297
+     - 10 of 1,147 (7)
      - 0
 
 In the deep run 5 of the 36 release-crossing trials released with the posting in flight. The longest hand-over of any run took 5 cycles, in the ring run. The mixed runs, whose simultaneous releases and refill case aim at hand-overs, had none through the wait buffer, because every waiting header had been sent to its thread's next-request register before the thread released.
@@ -301,7 +301,7 @@ The test starts up at the normal period, halts engine 0 and writes every instruc
 * reads of store words (35%),
 * status reads (20%) and overflow-state reads (15%).
 
-The first 24 frames are one idle cycle apart, and the rest have gaps of 1 to 24 cycles. The core clock then returns to the normal period, and the window is read back once the last request has settled. After the last point the whole store is read back. The periods are 1.0667, 5, 8, 14 and 23.7 ns, 26.0 to 27.0 ns in steps of 0.1 ns, and 30, 33, 36, 40, 43.9, 100 and 1,000 ns. At 5 and 8 ns some accesses are performed and others refused, which puts the most answers of both kinds side by side.
+The first 24 frames are one idle cycle apart, and the rest have gaps of 1 to 24 cycles. The core clock then returns to the normal period, and the window is read back once the last request has settled. After the last point the whole store is read back. The periods are 1.0667 ns and its multiples by 1.25, 1.5, 2, 3, 4 and 8 (1.3334, 1.6, 2.1334, 3.2001, 4.2668 and 8.5336 ns), 5, 8, 14 and 23.7 ns, 26.0 to 27.0 ns in steps of 0.1 ns, and 30, 33, 36, 40, 43.9, 100 and 1,000 ns. The multiples show how far a core clock slowed by a divider still takes ring accesses. From 4.2668 to 8.5336 ns an engine performs some accesses and refuses others, which puts the most answers of both kinds side by side.
 
 Every answer is judged in the order sent, against the words that each register may hold:
 
@@ -315,7 +315,7 @@ A read that returns another access's word, a write reported as performed that di
 
 ``make bench-slow-core-top`` runs the same sweep on the top's register node (``+slow_core_node=0``), and ``make bench-slow-core-top-bad-case`` runs it on release 1.0's node and bridge, where it must fail with both lines of ``tests/cases/slow_core_top_release_1_0.expect``. The top's sweep sends groups of 8 frames one idle cycle apart, reads and writes of the top status register (0x0001) with every pattern of the two clear bits. Before each group a lone second posting beat sets bit 8, so that a clearing write changes the word that the next read returns. The ports show a stale answer only when it changes bit 8, so the ``ring_handshake`` monitor gives the full count. CI runs both targets.
 
-The table gives all four targets, each with 192 accesses per period over the four phases, from run slow-core-2 (commit 25b20db, the release 1.1 RTL). On release 1.1 no answer was wrong and the monitor counted no violation at any period, at either node. The engine performed every access at 1.0667 ns and refused every access from 14 ns up; its store read back whole at the end. The top's node performed every access up to 14 ns and refused every access from 40 ns up, because its answer is due later in the frame (byte 7 or 11 of the returning frame, after the four engines). In all, the engine performed 287 of 4,416 accesses and refused 4129, and the top performed 2012 and refused 2404.
+The table gives all four targets, each with 192 accesses per period over the four phases, from the runs of ``make bench-slow-core``, ``make bench-slow-core-top`` and their bad cases at this change (the release 1.1 RTL). On release 1.1 no answer was wrong and the monitor counted no violation at any period, at either node. The engine performed every access up to 3.2001 ns, refused some from 4.2668 ns and every access from 14 ns up; its store read back whole at the end, and 690 of its 1,354 refused writes were seen to take effect later. The top's node performed every access up to 14 ns and refused every access from 40 ns up, because its answer is due later in the frame (byte 7 or 11 of the returning frame, after the four engines). In all, the engine performed 1,230 of 5,568 accesses and refused 4,338, and the top performed 3,174 and refused 2,394. The figures at 5 and 8 ns differ from those of run slow-core-2 (61 and 34 performed), because the new periods come first and change the random draw of every later point.
 
 .. list-table::
    :header-rows: 1
@@ -331,132 +331,163 @@ The table gives all four targets, each with 192 accesses per period over the fou
      - 192 / 0, 0, 0
      - 192 / 0
      - 192 / 0, 0, 0
+   * - 1.3334
+     - 192 / 0
+     - 192 / 0, 0, 0
+     - 192 / 0
+     - 192 / 0, 0, 0
+   * - 1.6
+     - 192 / 0
+     - 192 / 0, 0, 0
+     - 192 / 0
+     - 192 / 0, 0, 0
+   * - 2.1334
+     - 192 / 0
+     - 192 / 0, 0, 0
+     - 192 / 0
+     - 192 / 0, 0, 0
+   * - 3.2001
+     - 192 / 0
+     - 192 / 0, 0, 0
+     - 192 / 0
+     - 192 / 0, 0, 0
+   * - 4.2668
+     - 145 / 47
+     - 145 / 47, 0, 0
+     - 192 / 0
+     - 192 / 0, 0, 0
    * - 5
-     - 61 / 131
-     - 61 / 131, 0, 0
+     - 73 / 119
+     - 73 / 119, 0, 0
      - 192 / 0
      - 192 / 0, 0, 0
    * - 8
-     - 34 / 158
-     - 34 / 158, 0, 0
+     - 39 / 153
+     - 39 / 153, 0, 0
+     - 192 / 0
+     - 192 / 0, 0, 0
+   * - 8.5336
+     - 13 / 179
+     - 16 / 176, 0, 0
      - 192 / 0
      - 192 / 0, 0, 0
    * - 14
      - 0 / 192
      - 0 / 192, 0, 0
      - 192 / 0
-     - 151 / 41, 0, 0
+     - 152 / 40, 0, 0
    * - 23.7
      - 0 / 192
-     - 0 / 192, 6, 0
-     - 104 / 88
-     - 60 / 132, 0, 0
+     - 0 / 192, 4, 0
+     - 93 / 99
+     - 48 / 144, 0, 0
    * - 26
      - 0 / 192
-     - 0 / 192, 7, 0
-     - 92 / 100
+     - 0 / 192, 5, 0
+     - 96 / 96
      - 50 / 142, 0, 0
    * - 26.1
      - 0 / 192
-     - 0 / 192, 15, 0
-     - 93 / 99
-     - 43 / 149, 0, 3
+     - 1 / 191, 18, 2
+     - 88 / 104
+     - 50 / 142, 0, 3
    * - 26.2
      - 0 / 192
-     - 0 / 192, 6, 0
-     - 99 / 93
-     - 54 / 138, 0, 4
+     - 1 / 191, 9, 2
+     - 92 / 100
+     - 50 / 142, 0, 5
    * - 26.3
      - 0 / 192
-     - 3 / 189, 18, 6
-     - 97 / 95
-     - 70 / 122, 0, 24
+     - 1 / 191, 8, 2
+     - 107 / 85
+     - 69 / 123, 0, 15
    * - 26.4
      - 0 / 192
-     - 0 / 192, 15, 0
-     - 97 / 95
-     - 71 / 121, 0, 28
+     - 2 / 190, 13, 4
+     - 95 / 97
+     - 64 / 128, 0, 19
    * - 26.5
      - 0 / 192
-     - 0 / 192, 13, 0
-     - 92 / 100
-     - 72 / 120, 2, 25
+     - 2 / 190, 19, 4
+     - 101 / 91
+     - 73 / 119, 1, 27
    * - 26.6
      - 0 / 192
-     - 2 / 190, 12, 4
-     - 96 / 96
-     - 73 / 119, 0, 23
+     - 2 / 190, 16, 4
+     - 108 / 84
+     - 63 / 129, 1, 13
    * - 26.7
      - 0 / 192
-     - 7 / 185, 31, 14
-     - 88 / 104
-     - 64 / 128, 0, 17
+     - 3 / 189, 18, 6
+     - 92 / 100
+     - 62 / 130, 2, 14
    * - 26.8
      - 0 / 192
-     - 5 / 187, 15, 10
-     - 92 / 100
-     - 60 / 132, 0, 15
+     - 2 / 190, 14, 4
+     - 97 / 95
+     - 63 / 129, 0, 14
    * - 26.9
      - 0 / 192
-     - 0 / 192, 12, 0
-     - 106 / 86
-     - 71 / 121, 0, 18
+     - 4 / 188, 19, 8
+     - 93 / 99
+     - 70 / 122, 0, 19
    * - 27
      - 0 / 192
-     - 3 / 189, 20, 6
-     - 91 / 101
-     - 63 / 129, 0, 21
+     - 2 / 190, 15, 4
+     - 94 / 98
+     - 70 / 122, 1, 20
    * - 30
      - 0 / 192
-     - 5 / 187, 21, 10
-     - 72 / 120
-     - 72 / 120, 0, 33
+     - 8 / 184, 27, 16
+     - 67 / 125
+     - 72 / 120, 0, 36
    * - 33
      - 0 / 192
-     - 10 / 182, 18, 15
-     - 7 / 185
-     - 36 / 156, 4, 34
+     - 18 / 174, 21, 25
+     - 9 / 183
+     - 43 / 149, 1, 39
    * - 36
      - 0 / 192
-     - 11 / 181, 13, 15
-     - 18 / 174
-     - 62 / 130, 4, 51
+     - 7 / 185, 14, 10
+     - 22 / 170
+     - 59 / 133, 2, 52
    * - 40
      - 0 / 192
-     - 6 / 186, 12, 10
+     - 2 / 190, 16, 2
      - 0 / 192
-     - 67 / 125, 4, 67
+     - 70 / 122, 6, 70
    * - 43.9
      - 0 / 192
-     - 7 / 185, 7, 12
+     - 8 / 184, 15, 14
      - 0 / 192
-     - 60 / 132, 0, 60
+     - 64 / 128, 4, 64
    * - 100
      - 0 / 192
-     - 8 / 184, 20, 10
+     - 3 / 189, 14, 5
      - 0 / 192
-     - 53 / 139, 2, 53
+     - 49 / 143, 1, 49
    * - 1,000
      - 0 / 192
-     - 0 / 192, 13, 0
+     - 1 / 191, 13, 1
      - 0 / 192
      - 0 / 192, 0, 0
 
-On release 1.0 the engine's sweep found 323 wrong answers, 274 at the points and 49 in the read-back of the whole store at the end: reads performed with the word of another access, and words read back at the normal clock that held zero, torn data that no access sent, or the data of a write to another word. Its monitor counted 112 answers that belonged to another request. The top's sweep on release 1.0 found 16 wrong answers at the ports and 476 answers taken from another request, from 26.1 ns up; from 40 ns up every answer that the node took as performed was of this kind. Each sweep took about 30 seconds (engine) and 10 seconds (top).
+On release 1.0 the engine's sweep found 327 wrong answers, 278 at the points and 49 in the read-back of the whole store at the end: reads performed with the word of another access, and words read back at the normal clock that held zero, torn data that no access sent, or the data of a write to another word. Its monitor counted 113 answers that belonged to another request. The top's sweep on release 1.0 found 19 wrong answers at the ports and 459 answers taken from another request, from 26.1 ns up; from 40 ns up every answer that the node took as performed was of this kind. Release 1.0 gave no wrong answer and no violation at the new periods from 1.3334 to 8.5336 ns. On release 1.1 the engine's sweep took 25.6 and 35.6 seconds in two runs and the top's 13.2 and 13.5 seconds, and on release 1.0 they took 31.8 and 15.2 seconds, each after a build of about 40 seconds and while other work ran on the machine. With the design and the bench built at eight threads (``THREADS=8``), both sweeps of release 1.1 gave the same figures at every period, in 40.2 and 17.2 seconds.
 
 Listed misses
 -------------
 
 The slow-core run of release 1.0, a listed miss until this release, is now the sweep above and passes (Design review, second table, finding 8). One target shows the design outside what its models prove, and fails for as long as that shows:
 
-* ``model/run.sh misses`` runs both ring handshake models with core and ring resets at any time, without the reset order of the Interface document (section Resets). Both fail: a ring reset during the end of a core reset clears a node's request after the core domain has left reset, and the core domain performs the held access once more (Ordering protocol models, section Ring handshake models). On the models of release 1.1 the engine's run failed after 1,146 states and the node's after 1,225,333, each with an access performed with another identity. Under the reset order both models pass. The integration notes state the order, and no bench run tests it.
+* ``model/run.sh misses`` runs both ring handshake models with core and ring resets at any time, without the reset order of the Interface document (section Resets). Both fail: a ring reset during the end of a core reset clears a node's request after the core domain has left reset, and the core domain performs the held access once more (Ordering protocol models, section Ring handshake models). On the models of release 1.1 the engine's run failed after 1,146 states and the node's after 1,225,333, each with an access performed with another identity. Under the reset order both models pass. The integration notes state the order, and the ring-reset run applies it at its closest spacing (see `Runs`_), where it passes.
 
 Not covered
 -----------
 
 * The testbench holds the scan ports at 0. Scan is tested by the scan-shift check described below, on the placed netlists.
 * Trap cause 2 (a walk longer than 256 steps) is reached only by a firmware image that lets ``tm.match`` run past the tail of its queue, because a list never holds more than 256 entries. The production firmware cannot reach it.
-* A ring access that meets the start of a core reset, and a ring reset during a core-register access, are not tested. Accesses inside a core reset and an engine read whose request is still high when a short reset ends are.
+* A ring reset during a core-register access is not tested. Accesses inside a core reset, a top read that meets the start of a core reset, and an engine read whose request is still high when a short reset ends are.
+* The ordered resets of the ring-reset run are not seen to fail on a wrong order. In a trial on a modified copy of the testbench, whose third pass started the ring reset 30 to 40 ns before ``rst_n`` rose, against the order, the top's bridge performed its held status read once more after the core reset, and the run still passed. Every access that a node holds in these passes is a read, which changes nothing when it is repeated, and the ``ring_handshake`` monitor counts the request that the ring reset clears as a new one. A repeated write to the top would only clear sticky bits that the core reset has just cleared. The handshake models are the check of the order.
 * The armed bit is not checked after a successful clear, because the Interface document does not define it there.
 * Timing between ``rst_n`` and the internal reset is checked only as far as the ports show it, with ``rst_n`` always falling 0.3 cycles before an edge. The check that ``evt_valid`` is low in the first cycle of the logic's reset has not been seen to fail, because in the runs so far no event was offered in that cycle.
 * An engine's core side that repeats a status or overflow-state access while its ring request is still high is caught only by the ``ring_handshake`` monitor of ``make bench``, which sign-off's runs leave out. A repeated write-1-to-clear would also clear a trap that arrives later in the same frame, and a repeated read would return the newest value, but the Interface document does not say at which byte of a frame an access takes effect, so both answers are allowed. A repeated instruction-store read is caught only through the header rate of the ring run.
@@ -464,7 +495,6 @@ Not covered
 * The self-check image exercises the RV32E instructions with chosen operands, not with every operand. Whether a wrong result reaches the port depends on the check that reads it, so a fault that leaves all of the chosen results right is not caught.
 * The ordering cases are timed from the ports. Whether a trial met the exact internal timing is counted by the monitors of ``make bench``, but no run requires it, and sign-off's runs do not count it. In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the hand-over case took 4 cycles. No run bounds the number of slow header hand-overs that meet at the read port in general. A release in the same cycle as a lookup is not counted.
 * The top register node's handshake model with both resets under the reset order (``model/run.sh node-long``) checks safety only, in 13 minutes at 4 threads, and is not in CI or ``make signoff``. Its liveness pass would take hours, so the return to rest is checked only in the node's runs with one kind of reset.
-* No run of sign-off's bench meets the top's bridge with a core reset while a register access is outstanding, so the two lines that answer it as refused (``tmu_register_bridge.v``, the refused flag set in reset) and the refused answer of the top's node are not covered (99.8% of the top's lines in run make-signoff-5). The top's handshake model reaches the case (cover "a core reset finds an access outstanding").
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
 * In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item.
 * One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,343 done issues (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of a short workload run. Sign-off's mutant runs are built without the monitor.
