@@ -2834,7 +2834,7 @@ module tmu_tb;
         repeat (3)
             @(negedge ring_clk);
 
-        // Ring reset inside the core reset, which ends at the spacing after it
+        // Apply the ring reset inside the core reset, and end the core reset at the spacing after it
         if (ring_reset_inside) begin
             #(RING_PERIOD_NS * 0.37);
             ring_rst_n = 0;
@@ -2856,7 +2856,7 @@ module tmu_tb;
             return;
         end
 
-        // Ring reset at the spacing after the core reset, while the engines clear their lists
+        // Start the ring reset at the spacing after the core reset, while the engines clear their lists
         #(RESET_SPACING * RING_PERIOD_NS);
         @(negedge ring_clk);
         #(RING_PERIOD_NS * 0.37);
@@ -2882,7 +2882,7 @@ module tmu_tb;
         int top_reads;
         int waited;
 
-        // Every engine halted, then halt cleared and the top status polled
+        // Check every engine halted, then clear halt and poll the top status
         ring_read(NODE_TOP, TOP_STATUS, data, RING_PERFORMED);
         if (data != 32'h0000_0000)
             bench_fail($sformatf("top status %h after the ordered resets, expected every engine halted", data));
@@ -2904,7 +2904,7 @@ module tmu_tb;
                 stop_with_failure("request ports never ready after the ordered resets");
         end
 
-        // Status and then a store word of every engine, one idle cycle apart
+        // Read the status and then a store word of every engine, one idle cycle apart
         for (int index = 0; index < 4 * reads; index++) begin
             if (index < 4)
                 address = ENGINE_STATUS;
@@ -2989,7 +2989,7 @@ module tmu_tb;
         drain();
         expect_type(request, EVENT_HEADER_MATCHED, "header against a receive posted before the ring reset");
 
-        // Ring resets at the end of a core reset, after the ring has carried core-clock accesses
+        // Apply ring resets at the end of a core reset, after the ring has carried core-clock accesses
         // The first pass meets each node's request in whatever phase the run left it, and the next two meet it high.
         $display("ring reset: core resets with ring resets in the allowed order");
         for (int pass = 0; pass < 3; pass++) begin
