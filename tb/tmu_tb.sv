@@ -2853,23 +2853,22 @@ module tmu_tb;
         if (ring_reset_inside) begin
             $display("ring reset: rst_n rose %0.1f ns after the end of a ring reset inside the core reset",
                      core_released - ring_released - 4 * RING_PERIOD_NS);
-            return;
+        end else begin
+            // Start the ring reset at the spacing after the core reset, while the engines clear their lists
+            #(RESET_SPACING * RING_PERIOD_NS);
+            @(negedge ring_clk);
+            #(RING_PERIOD_NS * 0.37);
+            ring_rst_n = 0;
+            $display("ring reset: ring reset %0.1f ns (%0d clk cycles) after rst_n rose", $realtime - core_released, cycle - core_cycle);
+            if (cycle - core_cycle >= 256)
+                bench_fail("ring reset after the list clearing can have ended");
+            repeat (5)
+                @(negedge ring_clk);
+            ring_release_pending = 1;
+            wait (ring_rst_n === 1'b1);
+            repeat (5)
+                @(negedge ring_clk);
         end
-
-        // Start the ring reset at the spacing after the core reset, while the engines clear their lists
-        #(RESET_SPACING * RING_PERIOD_NS);
-        @(negedge ring_clk);
-        #(RING_PERIOD_NS * 0.37);
-        ring_rst_n = 0;
-        $display("ring reset: ring reset %0.1f ns (%0d clk cycles) after rst_n rose", $realtime - core_released, cycle - core_cycle);
-        if (cycle - core_cycle >= 256)
-            bench_fail("ring reset after the list clearing can have ended");
-        repeat (5)
-            @(negedge ring_clk);
-        ring_release_pending = 1;
-        wait (ring_rst_n === 1'b1);
-        repeat (5)
-            @(negedge ring_clk);
     endtask
 
     // Clear halt after the ordered resets and read core-clock registers of every node
