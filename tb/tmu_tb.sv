@@ -2530,6 +2530,55 @@ module tmu_tb;
         end
     endtask
 
+    // Hold the core in reset from before the top's status read is launched until its frame is back
+    // The top's node launches a read at the fourth ring_clk edge after it samples byte 0. rst_n falls 12 to 13 ns before that edge, so the node still sees the core running and launches, and the request reaches the bridge inside the reset.
+    task automatic reset_across_top_read();
+        tmu_frame frame;
+        bit [31:0] data;
+        longint launch;
+        int waited;
+        waited = 0;
+        do begin
+            @(negedge clk);
+            if (++waited > 10000)
+                stop_with_failure("request ports never ready before the core reset across the top's read");
+        end while (hdr_ready !== 1'b1 || post_ready !== 1'b1);
+        frame = new_frame(NODE_TOP, RING_READ, TOP_STATUS, 0);
+        ring_queue.push_back(frame);
+        while (frame.sample_cycle == 0)
+            @(negedge ring_clk);
+
+        // Assert rst_n a little over one ring_clk cycle before the launch
+        launch = frame.sample_cycle + 4;
+        while (ring_cycle < launch - 2)
+            @(negedge ring_clk);
+        #(RING_PERIOD_NS * 0.2);
+        @(negedge clk);
+        #(period_ns * 0.2);
+        rst_n = 0;
+        core_reset_count = 0;
+        release_cycle = 0;
+        core_reset_state = 1;
+        wait_frame(frame);
+        $display("core reset: top status read across a core reset, status %h", frame.reply[11]);
+        if (frame.reply[11] != RING_REFUSED)
+            bench_fail($sformatf("top status read cut by a core reset: status %h, expected refused", frame.reply[11]));
+
+        // Release the reset and repeat the read
+        @(negedge clk);
+        #(period_ns * 0.45);
+        rst_n = 1;
+        waited = 0;
+        while (core_reset_state != 0) begin
+            @(negedge clk);
+            if (++waited > 5000)
+                stop_with_failure("request ports never ready after the core reset across the top's read");
+        end
+        ring_read(NODE_TOP, TOP_STATUS, data, RING_PERFORMED);
+        if (data != 32'h0000_000F)
+            bench_fail($sformatf("top status %h after the core reset across the top's read, expected 0000000f", data));
+    endtask
+
     task automatic test_core_reset();
         bit [9:0] lists[$];
         bit [9:0] old_list;
@@ -2596,10 +2645,11 @@ module tmu_tb;
         drain();
         ready_mode = READY_ON;
 
-        // Short resets across engine reads, then reads back to back
+        // Short resets across engine reads and the top's read, then reads back to back
         $display("core reset: short resets across engine status reads");
         for (int engine = 0; engine < 4; engine++)
             reset_across_read(engine);
+        reset_across_top_read();
         for (int engine = 0; engine < 4; engine++)
             back_to_back_reads(engine);
         again = new_header(old_list, {32'h01D, 32'd1});
@@ -2612,7 +2662,7 @@ module tmu_tb;
     // At any core clock period and phase, every ring access to a core-clock register must be performed with its own address, data and word, or refused.
     localparam int SWEEP_WINDOW = 16;
     localparam int SWEEP_GROUP = 8;
-    localparam string SWEEP_PERIODS = "1.0667,5,8,14,23.7,26.0,26.1,26.2,26.3,26.4,26.5,26.6,26.7,26.8,26.9,27.0,30,33,36,40,43.9,100,1000";
+    localparam string SWEEP_PERIODS = "1.0667,1.3334,1.6,2.1334,3.2001,4.2668,5,8,8.5336,14,23.7,26.0,26.1,26.2,26.3,26.4,26.5,26.6,26.7,26.8,26.9,27.0,30,33,36,40,43.9,100,1000";
 
     real sweep_normal_period;
     int sweep_words = 256;
@@ -3095,6 +3145,117 @@ module tmu_tb;
             $display("slow core: shortest period with every access refused %0.4f ns", shortest_refused);
     endtask
 
+    // Core reset with a ring reset in the order of the Interface document, section Resets
+    // Either the ring reset lies inside the core reset and rst_n rises 12 ring_clk cycles after it ends, which is 4 cycles after ring_rst_n rises, or it starts 12 cycles after rst_n rises, while the engines clear their lists.
+    localparam int RESET_SPACING = 12;
+
+    task automatic ordered_resets(bit ring_reset_inside);
+        realtime ring_released;
+        realtime core_released;
+        longint core_cycle;
+        int waited;
+        waited = 0;
+        do begin
+            @(negedge clk);
+            if (++waited > 10000)
+                stop_with_failure("request ports never ready before the ordered resets");
+        end while (hdr_ready !== 1'b1 || post_ready !== 1'b1);
+        #(period_ns * 0.2);
+        rst_n = 0;
+        core_reset_count = 0;
+        release_cycle = 0;
+        core_reset_state = 1;
+        repeat (3)
+            @(negedge ring_clk);
+
+        // Apply the ring reset inside the core reset, and end the core reset at the spacing after it
+        if (ring_reset_inside) begin
+            #(RING_PERIOD_NS * 0.37);
+            ring_rst_n = 0;
+            repeat (5)
+                @(negedge ring_clk);
+            ring_release_pending = 1;
+            wait (ring_rst_n === 1'b1);
+            ring_released = $realtime;
+            #((4 + RESET_SPACING) * RING_PERIOD_NS);
+        end
+        @(negedge clk);
+        #(period_ns * 0.45);
+        rst_n = 1;
+        core_released = $realtime;
+        core_cycle = cycle;
+        if (ring_reset_inside) begin
+            $display("ring reset: rst_n rose %0.1f ns after the end of a ring reset inside the core reset",
+                     core_released - ring_released - 4 * RING_PERIOD_NS);
+        end else begin
+            // Start the ring reset at the spacing after the core reset, while the engines clear their lists
+            #(RESET_SPACING * RING_PERIOD_NS);
+            @(negedge ring_clk);
+            #(RING_PERIOD_NS * 0.37);
+            ring_rst_n = 0;
+            $display("ring reset: ring reset %0.1f ns (%0d clk cycles) after rst_n rose", $realtime - core_released, cycle - core_cycle);
+            if (cycle - core_cycle >= 256)
+                bench_fail("ring reset after the list clearing can have ended");
+            repeat (5)
+                @(negedge ring_clk);
+            ring_release_pending = 1;
+            wait (ring_rst_n === 1'b1);
+            repeat (5)
+                @(negedge ring_clk);
+        end
+    endtask
+
+    // Clear halt after the ordered resets and read core-clock registers of every node
+    // Each performed core-clock access toggles its node's request once, and a ring reset inside a core reset clears every request. One read of each engine and an odd count at the top then leave every request high for the next pass.
+    task automatic after_ordered_resets(int reads, bit top_odd);
+        tmu_frame frames[$];
+        bit [31:0] data;
+        bit [31:0] expected;
+        bit [15:0] address;
+        int top_reads;
+        int waited;
+
+        // Check every engine halted, then clear halt and poll the top status
+        ring_read(NODE_TOP, TOP_STATUS, data, RING_PERFORMED);
+        if (data != 32'h0000_0000)
+            bench_fail($sformatf("top status %h after the ordered resets, expected every engine halted", data));
+        set_halt(0);
+        top_reads = 1;
+        do begin
+            ring_read(NODE_TOP, TOP_STATUS, data, RING_PERFORMED);
+            if (++top_reads > 100)
+                stop_with_failure($sformatf("engines not running after the ordered resets, top status %h", data));
+        end while (data[3:0] != 4'hF);
+        if (top_odd && top_reads % 2 == 0)
+            ring_read(NODE_TOP, TOP_STATUS, data, RING_PERFORMED);
+        if (data != 32'h0000_000F)
+            bench_fail($sformatf("top status %h after the ordered resets, expected 0000000f", data));
+        waited = 0;
+        while (core_reset_state != 0) begin
+            @(negedge clk);
+            if (++waited > 5000)
+                stop_with_failure("request ports never ready after the ordered resets");
+        end
+
+        // Read the status and then a store word of every engine, one idle cycle apart
+        for (int index = 0; index < 4 * reads; index++) begin
+            if (index < 4)
+                address = ENGINE_STATUS;
+            else
+                address = 16'(random.below(image_length));
+            frames.push_back(new_frame(index % 4 + 1, RING_READ, address, 0));
+            ring_queue.push_back(frames[index]);
+        end
+        wait_frame(frames[frames.size() - 1]);
+        foreach (frames[index]) begin
+            address = {frames[index].bytes[1], frames[index].bytes[2]};
+            expected = address == ENGINE_STATUS ? 32'h2 : image_words[address[7:0]];
+            if (frames[index].reply[11] != RING_PERFORMED || frames[index].read_data() != expected)
+                bench_fail($sformatf("engine %0d read of %h after the ordered resets: status %h, word %h, expected performed with %h",
+                                     index % 4, address, frames[index].reply[11], frames[index].read_data(), expected));
+        end
+    endtask
+
     task automatic test_ring_reset();
         bit [9:0] lists[$];
         bit [9:0] kept;
@@ -3160,6 +3321,22 @@ module tmu_tb;
         end
         drain();
         expect_type(request, EVENT_HEADER_MATCHED, "header against a receive posted before the ring reset");
+
+        // Apply ring resets at the end of a core reset, after the ring has carried core-clock accesses
+        // The first pass meets each node's request in whatever phase the run left it, and the next two meet it high.
+        $display("ring reset: core resets with ring resets in the allowed order");
+        for (int pass = 0; pass < 3; pass++) begin
+            send_posting(new_posting(lists[1], {32'h0DE5, 32'(pass)}, 0));
+            settle();
+            ordered_resets(pass < 2);
+            after_ordered_resets(pass < 2 ? 1 : 2, pass < 2);
+            request = new_header(lists[1], {32'h0DE5, 32'(pass)});
+            send_header(request);
+            settle();
+            expect_type(request, EVENT_HEADER_STORED, "header after the ordered resets against a receive posted before them");
+        end
+        send_pairs(lists, 60, 3, 6, 10, 5, 0);
+        drain();
     endtask
 
     // Run one test
