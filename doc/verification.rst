@@ -35,7 +35,7 @@ Running the testbench
    * - ``+watchdog_ns=T``
      - Simulated time after which the run fails, 400,000 ns by default
    * - ``+handover_lists=N``
-     - Lists in the hand-over case of the deep and ``handovers`` runs, one per thread, 20 by default
+     - Lists in the hand-over case of the deep and ``handovers`` runs, one per thread, at most every thread. By default one thread of each engine is left out (20 lists at six threads per engine, 28 at eight).
    * - ``+slow_core_periods=T,T,...``
      - Core clock periods of the slow-core sweep in ns, by default the 23 periods of `Slow-core sweep`_
    * - ``+slow_core_phases=N``
@@ -48,6 +48,8 @@ Running the testbench
      - Node of the sweep, 1 (engine 0) by default, or 0 for the top's register node
    * - ``+with_slow_core``
      - Runs the slow-core sweep after the test that ``+test`` names
+
+The testbench takes the threads per engine from ``TMU_THREADS`` in ``rtl/tmu_threads.vh``, as the design does, and every case that needs all threads uses all four engines' threads (24 at six threads per engine, 32 at eight). ``make bench THREADS=8`` builds the design and the testbench at eight threads into ``build/bench_threads8``, and ``THREADS=8 tools/run_bench.sh "+test=deep"`` makes one run. A run that fails at a given thread count because of the design is listed in ``tb/misses.txt`` (see `Listed misses`_).
 
 Every run starts the same way. Both resets are applied, the image is written to every engine at once (node 7) and three words of each engine are read back, halt is cleared, and the top status register is polled until it shows all four engines running. The request ports must stay not ready while the engines are halted.
 
@@ -131,19 +133,19 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - Covers
    * - Engine-queue overtake
      - deep
-     - Six walks on six lists hold every thread of engine 0, one of 6 receives and five of 30. H1 and H2 on list L, with a header for another list between them, go to the engine queue. 16 cycles after the event of the short walk (H1 then holds the freed thread and H2 waits behind the other header), H3 on L is sent. The run fails unless H3 was accepted and H1 had left before any other walk ended, and L's events must leave in the order H1, H2, H3.
+     - One walk on each thread of engine 0, on a list of its own, holds every thread, the first of 6 receives and the others of 30. H1 and H2 on list L, with a header for another list between them, go to the engine queue. 16 cycles after the event of the short walk (H1 then holds the freed thread and H2 waits behind the other header), H3 on L is sent. The run fails unless H3 was accepted and H1 had left before any other walk ended, and L's events must leave in the order H1, H2, H3.
      - Counterexample 1, Design review row 19
    * - Relink onto a wait queue
      - deep
-     - Five walks on five lists and a 30-entry walk on list L take every thread of engine 0, the first walk shortest. A next request and two waiting requests on L follow, then a header for another list, which must queue because no thread is free, and one more header on L, which queues behind it. When the first walk ends the other list's header takes the thread, and the last header on L is moved onto the wait queue of L's thread, which still holds the two waiting requests. The run fails unless the other list's event left before the long walk ended, and L's five events must leave in order, all matched.
+     - A 30-entry walk on list L and one walk on every other thread of engine 0, each on a list of its own, take every thread, the first of those walks shortest. A next request and two waiting requests on L follow, then a header for another list, which must queue because no thread is free, and one more header on L, which queues behind it. When the first walk ends the other list's header takes the thread, and the last header on L is moved onto the wait queue of L's thread, which still holds the two waiting requests. The run fails unless the other list's event left before the long walk ended, and L's five events must leave in order, all matched.
      - Wait-queue relink with a non-empty queue
    * - Hand-overs through the wait buffer
      - deep
-     - One list on each of 20 threads, five in each engine. Each list gets a header that walks 10 to 13 receives, a clear that follows it as the next request, and a header that waits behind the clear. The walks are one receive shorter for every five headers sent before them, so they end within a few cycles of each other and the waiting headers' refills queue at the one read port of the wait buffer. A clear takes one turn, so a refill that is still queued when the clear ends becomes a hand-over through a wait-buffer read. Each list's three events must leave in order, the walk and the waiting header must match, and the clear must be done. In ``make bench`` two hand-overs took the full 8 cycles on the RTL of commit 0a70a3f, and the longest took 4 once slow header hand-overs went ahead of refills at the read port.
+     - One list on each of 20 threads at six threads per engine (28 at eight), which leaves one thread of each engine out. Each list gets a header that walks up to 13 receives (10 to 13 with 20 lists), a clear that follows it as the next request, and a header that waits behind the clear. The walks are one receive shorter for every five headers sent before them, so they end within a few cycles of each other and the waiting headers' refills queue at the one read port of the wait buffer. A clear takes one turn, so a refill that is still queued when the clear ends becomes a hand-over through a wait-buffer read. Each list's three events must leave in order, the walk and the waiting header must match, and the clear must be done. In ``make bench`` two hand-overs took the full 8 cycles on the RTL of commit 0a70a3f, and the longest took 4 once slow header hand-overs went ahead of refills at the read port.
      - Specification, Slow hand-over
    * - Release crossing
      - deep
-     - Five threads of engine 3 stay busy for the whole case with chains of 14 long walks (76 entries deep). On a new list per trial, a header runs on the sixth thread, a posting on the same list follows at an offset that is swept over 36 cycles around the header's release, then a header that must match that posting, then a header on another list of engine 3. The list's three events must leave in order, the last header must match, and the header on the other list, which has no free thread until the list's lock is freed, must leave after all three. The run fails if a busy thread came free before the sweep ended. In ``make bench`` 5 of the 36 trials released with the posting in flight.
+     - Every thread of engine 3 but one stays busy for the whole case with chains of long walks. At six threads per engine these are 14 walks down from 76 entries. Above six the queues are made shallower so that the fillers' queues and the 74 headers that the sweep stores fit the engine's pools, and the chains are longer, with as many walk steps (20 walks down from 60 entries at eight). On a new list per trial, a header runs on the last free thread, a posting on the same list follows at an offset that is swept over 36 cycles around the header's release, then a header that must match that posting, then a header on another list of engine 3. The list's three events must leave in order, the last header must match, and the header on the other list, which has no free thread until the list's lock is freed, must leave after all three. The run fails if a busy thread came free before the sweep ended. In ``make bench`` 5 of the 36 trials released with the posting in flight.
      - Counterexample 2, Design review row 17
    * - Simultaneous releases
      - mixed
@@ -151,7 +153,7 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - Counterexample 3, Design review row 1
    * - Refill case
      - mixed
-     - 24 lists, 6 per engine, with 8 receives each. A header that walks 8 receives and a second header on every list take all 24 threads and their next-request registers. Two postings wait behind them on each list but the last, which has one, and a header behind the postings that must match the last of them. Every list's events must leave in order, and every waiting header must match.
+     - One list for each thread (24 at six threads per engine, 32 at eight), with 8 receives each. A header that walks 8 receives and a second header on every list take every thread and its next-request register, and every lock entry. Two postings wait behind them on each list but the last, which has one, and a header behind the postings that must match the last of them. Every list's events must leave in order, and every waiting header must match.
      - Design review rows 1 and 20
 
 Figures
@@ -271,7 +273,7 @@ The ``ring_handshake`` monitor counted no violation in any run of ``make bench``
 
 Each bound of the other three monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs the three bad cases in ``tests/cases/``, each with the bound in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. It took 5.9 seconds, and every case failed as expected.
 
-``make bench-handovers`` runs the deep run's hand-over case on all 24 threads (``+test=handovers +handover_lists=24``) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it.
+``make bench-handovers`` runs the deep run's hand-over case on all threads (``+test=handovers +handover_lists=N`` with N four times the threads per engine) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it.
 
 .. list-table::
    :header-rows: 1

@@ -896,6 +896,7 @@ module tmu_tb;
             drain();
 
             // One list per engine, second and third headers at the offset
+            // The rotation has eight slots at every thread count up to eight, so the phases stay at eight.
             for (int offset = 0; offset < 21; offset++) begin
                 while (cycle % 8 != phase)
                     @(negedge clk);
@@ -936,14 +937,14 @@ module tmu_tb;
     // Every thread busy with a header, next headers loaded, postings and a header waiting behind
     task automatic refill_case();
         bit [9:0] lists[$];
-        tmu_request running[24];
-        tmu_request next[24];
-        tmu_request first_posting[24];
-        tmu_request second_posting[24];
-        tmu_request waiting[24];
+        tmu_request running[ALL_THREADS];
+        tmu_request next[ALL_THREADS];
+        tmu_request first_posting[ALL_THREADS];
+        tmu_request second_posting[ALL_THREADS];
+        tmu_request waiting[ALL_THREADS];
         tmu_request order[$];
-        distinct_lists(lists, 6);
-        $display("mixed: 24 threads busy, next requests loaded, postings and a header waiting on each list");
+        distinct_lists(lists, THREADS);
+        $display("mixed: %0d threads busy, next requests loaded, postings and a header waiting on each list", ALL_THREADS);
 
         // Eight receives per list, so that the running headers walk
         foreach (lists[list_index])
@@ -966,19 +967,19 @@ module tmu_tb;
             first_posting[list_index] = new_posting(lists[list_index], {16'h4EF2, 6'h0, lists[list_index], 32'(list_index)}, 0);
             send_posting(first_posting[list_index]);
         end
-        first_posting[0].after = next[23];
+        first_posting[0].after = next[ALL_THREADS - 1];
         first_posting[0].after_cycles = 1;
-        for (int list_index = 0; list_index < 23; list_index++) begin
+        for (int list_index = 0; list_index < ALL_THREADS - 1; list_index++) begin
             second_posting[list_index] = new_posting(lists[list_index], {16'h4EF3, 6'h0, lists[list_index], 32'(list_index)}, 0);
             send_posting(second_posting[list_index]);
         end
 
         // A waiting header behind the postings, matching the last of them
         foreach (lists[list_index]) begin
-            waiting[list_index] = new_header(lists[list_index], {list_index < 23 ? 16'h4EF3 : 16'h4EF2, 6'h0, lists[list_index], 32'(list_index)});
+            waiting[list_index] = new_header(lists[list_index], {list_index < ALL_THREADS - 1 ? 16'h4EF3 : 16'h4EF2, 6'h0, lists[list_index], 32'(list_index)});
             send_header(waiting[list_index]);
         end
-        waiting[0].after = second_posting[22];
+        waiting[0].after = second_posting[ALL_THREADS - 2];
         waiting[0].after_cycles = 2;
         drain();
         foreach (lists[list_index]) begin
@@ -986,7 +987,7 @@ module tmu_tb;
             order.push_back(running[list_index]);
             order.push_back(next[list_index]);
             order.push_back(first_posting[list_index]);
-            if (list_index < 23)
+            if (list_index < ALL_THREADS - 1)
                 order.push_back(second_posting[list_index]);
             order.push_back(waiting[list_index]);
             expect_order(order, "refill case");
@@ -997,7 +998,7 @@ module tmu_tb;
         foreach (lists[list_index]) begin
             for (int index = 0; index < 6; index++)
                 send_header(new_header(lists[list_index], {16'h4EF1, 6'h0, lists[list_index], 32'(index)}));
-            if (list_index < 23)
+            if (list_index < ALL_THREADS - 1)
                 send_header(new_header(lists[list_index], {16'h4EF2, 6'h0, lists[list_index], 32'(list_index)}));
         end
         drain();
@@ -1035,30 +1036,30 @@ module tmu_tb;
     // Model counterexample of the engine queue
     task automatic engine_queue_overtake();
         bit [9:0] lists[$];
-        tmu_request filler[6];
+        tmu_request filler[THREADS];
         tmu_request first;
         tmu_request second;
         tmu_request third;
         tmu_request other;
         tmu_request order[$];
         longint second_free;
-        distinct_lists(lists, 8);
-        $display("deep: engine-queue overtake on list %0d", lists[6]);
+        distinct_lists(lists, THREADS + 2);
+        $display("deep: engine-queue overtake on list %0d", lists[THREADS]);
 
-        // Six walks hold every thread of engine 0, the first one shortest
-        for (int filler_index = 0; filler_index < 6; filler_index++)
+        // One walk on each thread of engine 0, the first one shortest
+        for (int filler_index = 0; filler_index < THREADS; filler_index++)
             for (int index = 0; index < (filler_index == 0 ? 6 : 30); index++)
                 send_posting(new_posting(lists[filler_index], {16'hF111, 6'h0, lists[filler_index], 32'(index)}, 0));
         drain();
-        for (int filler_index = 0; filler_index < 6; filler_index++) begin
+        for (int filler_index = 0; filler_index < THREADS; filler_index++) begin
             filler[filler_index] = new_header(lists[filler_index], {16'hF111, 6'h0, lists[filler_index], filler_index == 0 ? 32'd5 : 32'd29});
             send_header(filler[filler_index]);
         end
 
         // H1, a request for another list and H2 go to the engine queue
-        first = new_header(lists[6], {16'hE0E0, 6'h0, lists[6], 32'd1});
-        other = new_header(lists[7], {16'hE0E0, 6'h0, lists[7], 32'd9});
-        second = new_header(lists[6], {16'hE0E0, 6'h0, lists[6], 32'd2});
+        first = new_header(lists[THREADS], {16'hE0E0, 6'h0, lists[THREADS], 32'd1});
+        other = new_header(lists[THREADS + 1], {16'hE0E0, 6'h0, lists[THREADS + 1], 32'd9});
+        second = new_header(lists[THREADS], {16'hE0E0, 6'h0, lists[THREADS], 32'd2});
         send_header(first);
         send_header(other);
         send_header(second);
@@ -1066,12 +1067,12 @@ module tmu_tb;
         // H3 after H1 has taken the freed thread, with H2 still queued
         wait_done(filler[0], 5000, "engine-queue overtake");
         wait_cycles(16);
-        third = new_header(lists[6], {16'hE0E0, 6'h0, lists[6], 32'd3});
+        third = new_header(lists[THREADS], {16'hE0E0, 6'h0, lists[THREADS], 32'd3});
         send_header(third);
         wait_done(third, 5000, "engine-queue overtake");
         drain();
         second_free = filler[1].event_cycle;
-        for (int filler_index = 2; filler_index < 6; filler_index++)
+        for (int filler_index = 2; filler_index < THREADS; filler_index++)
             if (filler[filler_index].event_cycle < second_free)
                 second_free = filler[filler_index].event_cycle;
         $display("deep: first thread free at %0d, H3 accepted at %0d, second thread free at %0d, H1 H2 H3 events at %0d %0d %0d",
@@ -1082,32 +1083,33 @@ module tmu_tb;
         order.push_back(second);
         order.push_back(third);
         expect_order(order, "engine-queue overtake");
+
     endtask
 
     // Engine-queue request relinked onto a wait queue that already holds two requests
     task automatic relink_onto_waits();
         bit [9:0] lists[$];
         bit [9:0] list;
-        tmu_request filler[5];
+        tmu_request filler[THREADS - 1];
         tmu_request held[5];
         tmu_request other;
         tmu_request order[$];
         int picks[5];
-        distinct_lists(lists, 7);
+        distinct_lists(lists, THREADS + 1);
         list = lists[0];
         $display("deep: relink onto a wait queue on list %0d", list);
 
-        // Receives for five fillers, the held list and one more list, all on engine 0
+        // Receives for a filler on every other thread, the held list and one more list, all on engine 0
         for (int index = 0; index < 34; index++)
             send_posting(new_posting(list, {16'hAE11, 6'h0, list, 32'(index)}, 0));
-        for (int filler_index = 0; filler_index < 5; filler_index++)
+        for (int filler_index = 0; filler_index < THREADS - 1; filler_index++)
             for (int index = 0; index < (filler_index == 0 ? 6 : 30); index++)
                 send_posting(new_posting(lists[filler_index + 1], {16'hF222, 6'h0, lists[filler_index + 1], 32'(index)}, 0));
-        send_posting(new_posting(lists[6], {16'hF222, 6'h0, lists[6], 32'd0}, 0));
+        send_posting(new_posting(lists[THREADS], {16'hF222, 6'h0, lists[THREADS], 32'd0}, 0));
         drain();
 
-        // Five walks and a long walk on the list take every thread, the first filler ends first
-        for (int filler_index = 0; filler_index < 5; filler_index++) begin
+        // The filler walks and a long walk on the list take every thread, the first filler ends first
+        for (int filler_index = 0; filler_index < THREADS - 1; filler_index++) begin
             filler[filler_index] = new_header(lists[filler_index + 1],
                                               {16'hF222, 6'h0, lists[filler_index + 1], filler_index == 0 ? 32'd5 : 32'd29});
             send_header(filler[filler_index]);
@@ -1119,7 +1121,7 @@ module tmu_tb;
             held[index] = new_header(list, {16'hAE11, 6'h0, list, 32'(picks[index])});
             send_header(held[index]);
         end
-        other = new_header(lists[6], {16'hF222, 6'h0, lists[6], 32'd0});
+        other = new_header(lists[THREADS], {16'hF222, 6'h0, lists[THREADS], 32'd0});
         send_header(other);
         held[4] = new_header(list, {16'hAE11, 6'h0, list, 32'(picks[4])});
         send_header(held[4]);
@@ -1188,12 +1190,30 @@ module tmu_tb;
         longint latency;
         int trials;
         int crossed;
+        int depth;
+        int chain;
+        int steps;
+        int base;
         distinct_lists(lists, 48);
+        base = 3 * 48;
 
-        // Five threads of engine 3 busy for the whole sweep
-        for (int index = 0; index < 5; index++)
-            fillers.push_back(lists[3 * 48 + index]);
-        occupy_threads(fillers, 76, 14, 16'hC105, last);
+        // Every thread of engine 3 but one busy for the whole sweep
+        // Even fillers fill the posted pool and odd ones the unexpected pool, which also takes the sweep's 74 stored headers. Above six threads the queues are made shallower to fit, and each chain gets as many walk steps as 14 walks down from 76 entries.
+        depth = 76;
+        if ((POOL_ENTRIES - 1) / (THREADS / 2) < depth)
+            depth = (POOL_ENTRIES - 1) / (THREADS / 2);
+        if ((POOL_ENTRIES - 2 * 37) / ((THREADS - 1) / 2) < depth)
+            depth = (POOL_ENTRIES - 2 * 37) / ((THREADS - 1) / 2);
+        chain = 0;
+        steps = 0;
+        while (steps < 14 * 76 - 13 * 14 / 2) begin
+            steps += depth - chain;
+            chain++;
+        end
+        for (int index = 0; index < THREADS - 1; index++)
+            fillers.push_back(lists[base + index]);
+        $display("deep: %0d fillers on engine 3, %0d entries deep, chains of %0d walks", fillers.size(), depth, chain);
+        occupy_threads(fillers, depth, chain, 16'hC105, last);
         wait_cycles(20);
 
         // One trial per posting offset around the header's release
@@ -1201,13 +1221,13 @@ module tmu_tb;
         crossed = 0;
         latency = 0;
         for (int offset = -1; offset < 36; offset++) begin
-            header = new_header(lists[3 * 48 + 6 + trials], {16'hC105, 6'h1, 10'h0, 32'(trials)});
+            header = new_header(lists[base + THREADS + trials], {16'hC105, 6'h1, 10'h0, 32'(trials)});
             send_header(header);
             while (!header.accepted)
                 @(negedge clk);
             posting = new_posting(header.list, {16'hC105, 6'h2, 10'h0, 32'(trials)}, 0);
             follower = new_header(header.list, {16'hC105, 6'h2, 10'h0, 32'(trials)});
-            other = new_header(lists[3 * 48 + 5], {16'hC105, 6'h3, 10'h0, 32'(trials)});
+            other = new_header(lists[base + THREADS - 1], {16'hC105, 6'h3, 10'h0, 32'(trials)});
             if (offset < 0) begin
                 // Measure the header's latency first
                 wait_done(header, 3000, "release crossing");
@@ -1250,7 +1270,7 @@ module tmu_tb;
     endtask
 
     // A walk, a one-turn command as its next request and a header waiting behind it, on one list per thread
-    // The walks end close together because each is one entry shorter for every five headers sent before it, so the header refills queue at the one read port of the wait buffer. A command takes one turn, so a refill still queued when the command ends becomes a hand-over through a wait-buffer read. The deep run uses 20 lists, which stays within the 8-cycle limit, and all 24 exceed it.
+    // The walks end close together because each is one entry shorter for every five headers sent before it, so the header refills queue at the one read port of the wait buffer. A command takes one turn, so a refill still queued when the command ends becomes a hand-over through a wait-buffer read. The lists go to the engines in turn. By default one thread of each engine is left out (20 lists at six threads, 28 at eight), a subset that the deep run keeps within the 8-cycle limit.
     task automatic wait_buffer_handovers();
         bit [9:0] engine_lists[$];
         bit [9:0] lists[$];
@@ -1260,11 +1280,13 @@ module tmu_tb;
         tmu_request order[$];
         int used;
         int walk[$];
-        used = 20;
+        used = 4 * (THREADS - 1);
         void'($value$plusargs("handover_lists=%d", used));
-        distinct_lists(engine_lists, 6);
+        if (used < 1 || used > ALL_THREADS)
+            stop_with_failure($sformatf("handovers: %0d lists, but only 1 to %0d threads", used, ALL_THREADS));
+        distinct_lists(engine_lists, THREADS);
         for (int index = 0; index < used; index++) begin
-            lists.push_back(engine_lists[(index % 4) * 6 + index / 4]);
+            lists.push_back(engine_lists[(index % 4) * THREADS + index / 4]);
             walk.push_back(HANDOVER_DEPTH - index / 5);
         end
         $display("handovers: walk, command and waiting header on %0d lists, one per thread", used);
