@@ -145,7 +145,7 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - Specification, Slow hand-over
    * - Release crossing
      - deep
-     - Every thread of engine 3 but one stays busy for the whole case with chains of long walks. At six threads per engine these are 14 walks down from 76 entries. Above six the queues are made shallower so that the fillers' queues and the 74 headers that the sweep stores fit the engine's pools, and the chains are longer, with as many walk steps (20 walks down from 60 entries at eight). On a new list per trial, a header runs on the last free thread, a posting on the same list follows at an offset that is swept over 36 cycles around the header's release, then a header that must match that posting, then a header on another list of engine 3. The list's three events must leave in order, the last header must match, and the header on the other list, which has no free thread until the list's lock is freed, must leave after all three. The run fails if a busy thread came free before the sweep ended. In ``make bench`` 5 of the 36 trials released with the posting in flight.
+     - Every thread of engine 3 but one stays busy for the whole case with chains of long walks. At six threads per engine these are 14 walks down from 76 entries. Above six the queues are made shallower so that the fillers' queues and the 74 headers that the sweep stores fit the engine's pools, and the chains are longer, with as many walk steps (20 walks down from 60 entries at eight). No more walks wait at once than at six threads, because waiting requests hold wait-buffer slots, and a posting that finds no slot outside the header reserve lets later headers pass it. Above six threads the rest of each chain is therefore sent between trials, as walks end. On a new list per trial, a header runs on the last free thread, a posting on the same list follows at an offset that is swept over 36 cycles around the header's release, then a header that must match that posting, then a header on another list of engine 3. The list's three events must leave in order, the last header must match, and the header on the other list, which has no free thread until the list's lock is freed, must leave after all three. The run fails if a busy thread came free before the sweep ended. In ``make bench`` 5 of the 36 trials released with the posting in flight.
      - Counterexample 2, Design review row 17
    * - Simultaneous releases
      - mixed

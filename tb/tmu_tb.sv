@@ -1192,6 +1192,9 @@ module tmu_tb;
         int crossed;
         int depth;
         int chain;
+        int first_chain;
+        int sent;
+        int open_rounds;
         int steps;
         int base;
         distinct_lists(lists, 48);
@@ -1199,6 +1202,7 @@ module tmu_tb;
 
         // Every thread of engine 3 but one busy for the whole sweep
         // Even fillers fill the posted pool and odd ones the unexpected pool, which also takes the sweep's 74 stored headers. Above six threads the queues are made shallower to fit, and each chain gets as many walk steps as 14 walks down from 76 entries.
+        // The waiting walks must leave the wait buffer as much room as at six threads (84 slots for 12 waiting rounds, a posting taking two), or the sweep's postings could not be placed and later headers would pass them. Above six threads a chain therefore starts shorter and is topped up between trials.
         depth = 76;
         if ((POOL_ENTRIES - 1) / (THREADS / 2) < depth)
             depth = (POOL_ENTRIES - 1) / (THREADS / 2);
@@ -1210,10 +1214,14 @@ module tmu_tb;
             steps += depth - chain;
             chain++;
         end
+        first_chain = 2 + 84 / (THREADS / 2 + 2 * ((THREADS - 1) / 2));
+        if (first_chain > chain)
+            first_chain = chain;
         for (int index = 0; index < THREADS - 1; index++)
             fillers.push_back(lists[base + index]);
-        $display("deep: %0d fillers on engine 3, %0d entries deep, chains of %0d walks", fillers.size(), depth, chain);
-        occupy_threads(fillers, depth, chain, 16'hC105, last);
+        $display("deep: %0d fillers on engine 3, %0d entries deep, chains of %0d walks, %0d sent at once", fillers.size(), depth, chain, first_chain);
+        occupy_threads(fillers, depth, first_chain, 16'hC105, last);
+        sent = first_chain;
         wait_cycles(20);
 
         // One trial per posting offset around the header's release
@@ -1221,6 +1229,27 @@ module tmu_tb;
         crossed = 0;
         latency = 0;
         for (int offset = -1; offset < 36; offset++) begin
+            // Top up the chains
+            do begin
+                open_rounds = 0;
+                foreach (fillers[index])
+                    if (model.list_open[fillers[index]] > open_rounds)
+                        open_rounds = model.list_open[fillers[index]];
+                if (sent < chain && open_rounds < first_chain) begin
+                    last.delete();
+                    foreach (fillers[index])
+                        if (index % 2 == 0) begin
+                            last.push_back(new_header(fillers[index], {16'hC105, 6'h0, fillers[index], 32'(depth - 1 - sent)}));
+                            send_header(last[index]);
+                        end else begin
+                            last.push_back(new_posting(fillers[index], {16'hC105, 6'h0, fillers[index], 32'(depth - 1 - sent)}, 0));
+                            send_posting(last[index]);
+                        end
+                    sent++;
+                    wait_sent(2000);
+                end
+            end while (sent < chain && open_rounds < first_chain);
+
             header = new_header(lists[base + THREADS + trials], {16'hC105, 6'h1, 10'h0, 32'(trials)});
             send_header(header);
             while (!header.accepted)
