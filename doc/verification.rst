@@ -137,7 +137,7 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - Counterexample 1, Design review row 19
    * - Relink onto a wait queue
      - deep
-     - A 30-entry walk on list L and one walk on every other thread of engine 0, each on a list of its own, take every thread, the first of those walks shortest. A next request and two waiting requests on L follow, then a header for another list, which must queue because no thread is free, and one more header on L, which queues behind it. When the first walk ends the other list's header takes the thread, and the last header on L is moved onto the wait queue of L's thread, which still holds the two waiting requests. The run fails unless the other list's event left before the long walk ended, and L's five events must leave in order, all matched.
+     - A 30-entry walk on list L and one walk on every other thread of engine 0, each on a list of its own, take every thread, the first of those walks shortest. A next request and two waiting requests on L follow, then a header for another list, which must queue because no thread is free, and one more header on L, which queues behind it. When the first walk ends the other list's header takes the thread, and the last header on L is moved onto the wait queue of L's thread, which still holds the two waiting requests. The run fails unless the other list's event left before the long walk ended, and L's five events must leave in order, all matched. The overtake before it takes its fillers' receives back, so that the relink's receives fit engine 0's posted pool. In release 1.1 the overtake left 150 receives there, 55 of the relink's receives overflowed, two fillers held no thread and the header for the other list overflowed at once. The case passed then without reaching the relink.
      - Wait-queue relink with a non-empty queue
    * - Hand-overs through the wait buffer
      - deep

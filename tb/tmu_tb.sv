@@ -1084,6 +1084,12 @@ module tmu_tb;
         order.push_back(third);
         expect_order(order, "engine-queue overtake");
 
+        // Take the receives that are left
+        // The relink that follows fills engine 0's posted pool again, and these receives would overflow it.
+        for (int filler_index = 0; filler_index < THREADS; filler_index++)
+            for (int index = 0; index < (filler_index == 0 ? 5 : 29); index++)
+                send_header(new_header(lists[filler_index], {16'hF111, 6'h0, lists[filler_index], 32'(index)}));
+        drain();
     endtask
 
     // Engine-queue request relinked onto a wait queue that already holds two requests
