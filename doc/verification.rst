@@ -30,8 +30,6 @@ Running the testbench
      - Core clock period, 1.0667 ns by default. Sign-off adds it to every run. ``ring_clk`` always runs at 10 ns, with an offset that keeps it asynchronous.
    * - ``+image=PATH``
      - Engine image, ``fw/engine.hex`` by default
-   * - ``+count=N``
-     - Headers in the workload, 3,000 by default
    * - ``+watchdog_ns=T``
      - Simulated time after which the run fails, 400,000 ns by default
    * - ``+handover_lists=N``
@@ -284,7 +282,7 @@ Each bound of the other three monitors can be set by a plusarg, so that each mon
      - Bad case
    * - ``+append_phase_forbidden=P``
      - 2
-     - ``monitor_append_phase``: a workload run of 200 headers with P at 0. It fails at the first done.
+     - ``monitor_append_phase``: the workload run with P at 0. It fails at the first done.
    * - ``+release_crossing_limit=N``
      - no limit
      - ``monitor_release_crossing``: the deep run with N at 0. It fails at the first crossing, in the hand-over case.
@@ -570,10 +568,10 @@ Four-state runs
      - Events
      - Core resets
      - Unknown values
-   * - ``+test=workload +count=20``
-     - 3,568
+   * - ``+test=workload``
+     - 13,882
      - 3,068
-     - 40
+     - 6,000
      - 1
      - 0
    * - ``+test=core_reset``
@@ -583,7 +581,7 @@ Four-state runs
      - 6
      - 0
 
-These figures come from ``make four-state`` on the RTL frozen at commit 0a70a3f. In the bad case ``evt_valid`` is unknown from the first cycle of the window, and the run stops after 10 findings, with the dispatcher's assertions also failing.
+These figures come from ``make four-state`` on the RTL frozen at commit 0a70a3f, the workload row from the whole workload of 3,000 headers, which has no shorter form. In the bad case ``evt_valid`` is unknown from the first cycle of the window, and the run stops after 10 findings, with the dispatcher's assertions also failing.
 
 SLVT share
 ~~~~~~~~~~

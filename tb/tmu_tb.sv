@@ -1417,8 +1417,9 @@ module tmu_tb;
         int first;
         int last;
         real cycles_per_header;
+        if ($test$plusargs("count="))
+            stop_with_failure("workload: the traffic is fixed, and +count is not taken");
         count = 3000;
-        void'($value$plusargs("count=%d", count));
         head_match_traffic(count, cycles_per_header, first, last);
         $display("FIGURE cycles_per_header %0.3f", cycles_per_header);
         $display("FIGURE steady_headers %0d", last - first);
