@@ -2117,6 +2117,7 @@ module tmu_tb;
         end
 
         // Every request traps
+        // A request starts at word 0, so the trap image holds only words 0 to 15, and the self-check code behind them is never fetched.
         $display("trap: every request with the faulty image");
         set_halt(1);
         for (int engine = 0; engine < 4; engine++)
