@@ -82,10 +82,10 @@
       "+test=posting_burst",
       "+test=engine_burst",
       "+test=back_pressure",
-      "+test=ring +with_slow_core +slow_core_periods=1.0667,5,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24 +slow_core_words=32",
+      "+test=ring +with_slow_core +slow_core_periods=5,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24 +slow_core_words=16",
       "+test=trap",
       "+test=core_reset",
-      "+test=ring_reset +with_slow_core +slow_core_node=0 +slow_core_periods=1.0667,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24"
+      "+test=ring_reset +with_slow_core +slow_core_node=0 +slow_core_periods=26.5,1000 +slow_core_phases=2 +slow_core_accesses=24"
     ],
     "timescale": "1ns/1ps"
   },

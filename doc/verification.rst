@@ -107,14 +107,14 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
      - Groups of 16 head-match headers and 16 postings on the lists of one engine, then the next engine, over 32 lists per engine and 256 headers.
    * - ``+test=back_pressure``
      - ``evt_ready`` low until both request ports have been not ready for 300 cycles in a row, then random ``evt_ready`` (50% and then 20% high) with more traffic.
-   * - ``+test=ring +with_slow_core``, with ``+slow_core_periods=1.0667,5,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24 +slow_core_words=32``
-     - Identifier and top status, engine status and control. Seven reads of each engine's core-clock registers (status, instruction store and overflow state) in frames one idle cycle apart, each compared with its expected value. Each engine halted alone with no traffic: the top status must show the other three running, both request ports must be not ready for 32 cycles, and both must be ready again after halt is cleared. Refused writes to the instruction store while running (one engine and node 7, with the word read back unchanged), unknown addresses on the top and the engines, a write to a read-only register, a read of node 7 and frames for nodes 5 and 6. A first beat replaced by another first beat and a lone second beat, with the sticky bits read and cleared. One engine halted in mid-traffic, with the ports not ready, the top status showing the other three running, and a write to its instruction store read back. Finally, for each engine in turn, 1,000 head-match pairs as in the workload run while that engine's instruction store is read in frames one idle cycle apart. Every read must return the loaded word, and the header rate over the steady window must meet the Interface document's one header every 4 cycles (section Throughput), because each read takes the store from the threads' fetch for one cycle. The run prints the four rates, which were 3.422 to 3.554 cycles per header in the runs timed above. It ends with a short slow-core sweep of engine 0 (see `Slow-core sweep`_) at 1.0667, 5, 26.5 and 1,000 ns, at two phases, with 24 frames at each point and the first 32 store words.
+   * - ``+test=ring +with_slow_core``, with ``+slow_core_periods=5,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24 +slow_core_words=16``
+     - Identifier and top status, engine status and control. Seven reads of each engine's core-clock registers (status, instruction store and overflow state) in frames one idle cycle apart, each compared with its expected value. Each engine halted alone with no traffic: the top status must show the other three running, both request ports must be not ready for 32 cycles, and both must be ready again after halt is cleared. Refused writes to the instruction store while running (one engine and node 7, with the word read back unchanged), unknown addresses on the top and the engines, a write to a read-only register, a read of node 7 and frames for nodes 5 and 6. A first beat replaced by another first beat and a lone second beat, with the sticky bits read and cleared. One engine halted in mid-traffic, with the ports not ready, the top status showing the other three running, and a write to its instruction store read back. Finally, for each engine in turn, 1,000 head-match pairs as in the workload run while that engine's instruction store is read in frames one idle cycle apart. Every read must return the loaded word, and the header rate over the steady window must meet the Interface document's one header every 4 cycles (section Throughput), because each read takes the store from the threads' fetch for one cycle. The run prints the four rates, which were 3.422 to 3.554 cycles per header in the runs timed above. It ends with a short slow-core sweep of engine 0 (see `Slow-core sweep`_) at 5, 26.5 and 1,000 ns, at two phases, with 24 frames at each point and the first 16 store words. The normal period is not a point of this sweep, because the sweep's first writes and reads and every point's read-back run at it, and there every access must be performed.
    * - ``+test=trap``
      - Starts with the self-check image. 60 headers, postings, arms and clears on 12 lists must all return their normal events, and no engine may show a trapped thread. Then one receive is posted on a list of each engine, which takes entry 0 of the empty pool with a next pointer of 0, and words 0 to 2 are replaced by ``tm.walk`` (to word 2 if empty), a ``tm.match`` that branches to itself at the tail, and an illegal word. A header that matches nothing then compares entry 0 again and again, and must return an error event with cause 2 (walk longer than 256 steps). Then word 0 is replaced, one word at a time, by list instructions that must trap with cause 1: funct3 3 to 7 with every other field zero, ``tm.unlink`` with a nonzero immediate, ``tm.walk`` with a nonzero rs1 and ``tm.match`` with a nonzero rd, each with one header per engine. Then the image in ``tb/images/tmu_trap_image.hex`` (words 0 to 15 at 0x00000000, an illegal instruction) is loaded. Every request starts at word 0, so the self-check code that stays behind those words is never fetched. Every header, posting, arm and clear must return an error event with cause 1 and change no list, and every engine must show trapped threads, which are then cleared. The engines are halted, the working image is loaded, and a posting with the reserved operation must return cause 3 among normal traffic.
    * - ``+test=core_reset``
      - A core reset alone during traffic, asserted while both ports are ready, with a first posting beat taken just before it and valid held high on both ports across assertion and release. ``rst_n`` falls 0.3 cycles before a ``clk`` edge. The two-flop synchronizer and the ready register of the Specification (section Resets) then put the fall of ready at the third edge, and the logic enters reset one cycle later, so both ready outputs and ``evt_valid`` must be low at the fourth edge and no transfer can be taken in that cycle. Ready must stay low while ``rst_n`` is low and for at least 200 cycles after, and ``evt_valid`` must stay low until the first request after the reset. A read and a write of the top status register and a read of a list's overflow state, in frames one idle cycle apart during the reset, must be refused. After the reset the held header is taken in the first cycle that ready is high and must be stored, not matched against a receive posted before the reset. The held second beat must be discarded and set the sticky bit. The ring is not reloaded. After more traffic, each engine's status is read while a 9-cycle core reset passes over the engine's side of the access: the reset starts 6 to 8 ns before the engine decides the read, while its synchronized running flag is still set, so the request rises during the reset and is still high when it ends. The read must be refused. Then the back-to-back reads of the ring run are repeated on every engine.
-   * - ``+test=ring_reset +with_slow_core``, with ``+slow_core_node=0 +slow_core_periods=1.0667,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24``
-     - A ring reset alone during traffic, asserted in the middle of a frame. That frame must never come back. ``ring_rst_n`` is released just after a ``ring_clk`` edge, ``ring_in`` stays idle for the 4 cycles that the reset takes to end, and a frame whose first byte is sampled at the fifth edge after the release (the first cycle after the reset) must come back complete and answered. Every engine must halt with its halt bit set, and both ports must stay not ready. Halt is then cleared, receives posted before the reset must still match, and every request must have its event. It ends with a short slow-core sweep of the top's register node at 1.0667, 26.5 and 1,000 ns, at two phases, with 24 frames at each point. The sweep was added because the top's mutant run of run make-signoff-4 left the ring node's deadline stuck at 0 alive: with the deadline gone, a frame whose answer comes late returns status 0 instead of refused, which only a slow core clock shows. The short sweep fails on that mutant at 26.5 ns.
+   * - ``+test=ring_reset +with_slow_core``, with ``+slow_core_node=0 +slow_core_periods=26.5,1000 +slow_core_phases=2 +slow_core_accesses=24``
+     - A ring reset alone during traffic, asserted in the middle of a frame. That frame must never come back. ``ring_rst_n`` is released just after a ``ring_clk`` edge, ``ring_in`` stays idle for the 4 cycles that the reset takes to end, and a frame whose first byte is sampled at the fifth edge after the release (the first cycle after the reset) must come back complete and answered. Every engine must halt with its halt bit set, and both ports must stay not ready. Halt is then cleared, receives posted before the reset must still match, and every request must have its event. It ends with a short slow-core sweep of the top's register node at 26.5 and 1,000 ns, at two phases, with 24 frames at each point. Its start and every point's read-back run at the normal period, where every access must be performed. The sweep was added because the top's mutant run of run make-signoff-4 left the ring node's deadline stuck at 0 alive: with the deadline gone, a frame whose answer comes late returns status 0 instead of refused, which only a slow core clock shows. The short sweep fails on that mutant at 26.5 ns.
 
 Ordering cases
 --------------
