@@ -154,6 +154,8 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - One list for each thread (24 at six threads per engine, 32 at eight), with 8 receives each. A header that walks 8 receives and a second header on every list take every thread and its next-request register, and every lock entry. Two postings wait behind them on each list but the last, which has one, and a header behind the postings that must match the last of them. Every list's events must leave in order, and every waiting header must match.
      - Design review rows 1 and 20
 
+At eight threads per engine the deep run first failed in the release crossing, with no event for the trial's posting when the header on the other list left. The case still held five threads of engine 3, so that header found a free thread and left before the posting, and the cause was the testbench, not the design. Once the fillers followed the thread count, two more limits of the testbench showed. Seven filler queues of 76 entries do not fit the engine's pools. Chains with as many walk steps, sent at once, filled the wait buffer up to the header reserve, so the trial's posting stayed at its port while the header behind it passed and was stored. The relink onto a wait queue also failed at eight threads, with a held header overflowed, because the posted pool still held the overtake's receives. The cases now avoid all three as described above. Every run passes at eight threads, so ``tb/misses.txt`` lists no run.
+
 Figures
 -------
 
@@ -271,7 +273,7 @@ The ``ring_handshake`` monitor counted no violation in any run of ``make bench``
 
 Each bound of the other three monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs the three bad cases in ``tests/cases/``, each with the bound in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. It took 5.9 seconds, and every case failed as expected.
 
-``make bench-handovers`` runs the deep run's hand-over case on all threads (``+test=handovers +handover_lists=N`` with N four times the threads per engine) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it.
+``make bench-handovers`` runs the deep run's hand-over case on all threads (``+test=handovers +handover_lists=N`` with N four times the threads per engine) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it. On commit 0578f1d ``make bench-handovers`` (24 lists) found 3 hand-overs through the wait buffer, the longest of 5 cycles, and ``make bench-handovers THREADS=8`` (32 lists) found 4, the longest of 4 cycles. In the deep run, with one thread of each engine left out, the longest took 4 cycles at six threads and 5 at eight.
 
 .. list-table::
    :header-rows: 1

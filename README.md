@@ -86,7 +86,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 |---|---|
 | `make bench` | every testbench run on the RTL, in the simulator, with the monitors of `tb/tmu_monitors.sv` |
 | `make bench-monitor-bad-cases` | each monitor on a bound that must fail |
-| `make bench-handovers` | the hand-over case on all 24 threads, which fails on any hand-over past 8 cycles |
+| `make bench-handovers` | the hand-over case on all threads (24 at six per engine, 32 at eight), which fails on any hand-over past 8 cycles |
 | `make bench-slow-core` | engine 0's ring accesses over a sweep of core clock periods from 1.0667 ns to 1 us, each at four phases against the ring clock |
 | `make bench-slow-core-bad-case` | the same sweep on the ring node and register access unit of release 1.0, which must fail |
 | `make bench-slow-core-top`, `make bench-slow-core-top-bad-case` | the same sweep on the top's register node, and on release 1.0's node, which must fail |
