@@ -102,7 +102,7 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
    * - ``+test=deep``
      - First the hand-overs through the wait buffer (see Ordering cases below), from the thread rotation and round-robin pointers that the start-up leaves. Then 200 receives on one list, with headers that match at the second, last, first, middle and next-to-last positions and one that walks the whole queue. Appends to a non-empty queue. 150 stored headers on another list, with postings that match at chosen positions, a posting with a partial mask and one that ignores every bit. The run prints the cycles that each walk took. Then single-bit masks on 16 lists, four in each engine, so that each engine covers all 64 bits: a receive that compares only bit n, a header that differs from it in bit n alone (stored), a header that differs in every other bit (matched), and a posting that ignores only bit n and differs from the stored header in that bit (matched). The receives' match bits alternate between two complementary patterns, so every stored match and ignore bit is seen at 0 and at 1. Each step waits for the events of the one before, because the two ports are dispatched in no fixed order. Then the engine-queue overtake, the relink onto a wait queue and the release crossing (see Ordering cases below), which use long walks to hold threads.
    * - ``+test=posting_burst``
-     - 200 postings on one list while headers for other lists, whose receives were posted beforehand, are offered every 3 cycles. The run fails if a header waits more than 300 cycles at the port.
+     - 200 postings on one list while headers for other lists, whose receives were posted beforehand, are offered every 3 cycles. The run fails if a header waits more than 300 cycles at the port. Then every thread of the engine with the emptiest pools walks 48 entries, 56 postings go to a list held by one of the walks, which is more than the wait buffer takes outside the 32 slots kept for headers, and 150 cycles later 32 headers go to another list of the engine, which must wait in its engine queue. All 32 headers must be taken before the first walk ends. This part fails on a mutant that lets postings take the slots kept for headers, which only a pool overflow in the relink case of release 1.1 had caught.
    * - ``+test=engine_burst``
      - Groups of 16 head-match headers and 16 postings on the lists of one engine, then the next engine, over 32 lists per engine and 256 headers.
    * - ``+test=back_pressure``

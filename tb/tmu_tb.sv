@@ -1746,6 +1746,58 @@ module tmu_tb;
         release_crossing();
     endtask
 
+    // Headers that must wait in an engine queue, behind postings that fill the wait buffer up to the header reserve
+    // Every thread of one engine walks, and 56 postings on a held list are more than the buffer takes outside the 32 slots kept for headers. The 32 headers sent after them must all be taken while the walks still run.
+    // The engine with the emptiest pools is taken, because the burst before leaves its postings stored.
+    task automatic reserve_behind_postings();
+        bit [9:0] lists[$];
+        bit [9:0] fillers[$];
+        bit [9:0] queued;
+        tmu_request last[$];
+        tmu_request postings[$];
+        tmu_request headers[$];
+        longint first_free;
+        longint start;
+        int engine;
+        engine = 0;
+        for (int other = 1; other < 4; other++)
+            if (model.pool_used[other][0] + model.pool_used[other][1] < model.pool_used[engine][0] + model.pool_used[engine][1])
+                engine = other;
+        distinct_lists(lists, THREADS + 1);
+        for (int index = 0; index < THREADS; index++)
+            fillers.push_back(lists[engine * (THREADS + 1) + index]);
+        queued = lists[engine * (THREADS + 1) + THREADS];
+        $display("posting burst: every thread of engine %0d walking, 56 postings on list %0d and 32 headers on list %0d behind them", engine, fillers[0], queued);
+
+        // One walk of 48 entries on each thread
+        occupy_threads(fillers, 48, 1, 16'hB5E5, last);
+
+        // Postings on the first filler's list, then headers for another list of the engine
+        start = cycle + 4;
+        for (int index = 0; index < 56; index++) begin
+            postings.push_back(new_posting(fillers[0], {16'hB5E6, 6'h0, fillers[0], 32'(index)}, 0));
+            send_posting(postings[index], start);
+        end
+        for (int index = 0; index < 32; index++) begin
+            headers.push_back(new_header(queued, {16'hB5E7, 6'h0, queued, 32'(index)}));
+            send_header(headers[index], start + 150);
+        end
+        drain();
+
+        // Every header taken before the first walk ended
+        first_free = last[0].event_cycle;
+        foreach (last[index])
+            if (last[index].event_cycle < first_free)
+                first_free = last[index].event_cycle;
+        $display("posting burst: last of the 32 headers taken at %0d, first walk ended at %0d", headers[31].accept_cycle, first_free);
+        if (headers[31].accept_cycle >= first_free)
+            bench_fail("posting burst: the postings took wait-buffer slots kept for headers, and a header waited for a walk to end");
+        foreach (headers[index])
+            expect_type(headers[index], EVENT_HEADER_STORED, "header behind postings that fill the wait buffer");
+        foreach (postings[index])
+            expect_type(postings[index], EVENT_POSTING_STORED, "posting on a list held by a walk");
+    endtask
+
     task automatic test_posting_burst();
         bit [9:0] burst;
         bit [9:0] list;
@@ -1787,6 +1839,7 @@ module tmu_tb;
         if (header_stall_max > 300)
             bench_fail($sformatf("headers stalled for %0d cycles behind the posting burst", header_stall_max));
         drain();
+        reserve_behind_postings();
     endtask
 
     task automatic test_engine_burst();
