@@ -30,12 +30,10 @@ Running the testbench
      - Core clock period, 1.0667 ns by default. Sign-off adds it to every run. ``ring_clk`` always runs at 10 ns, with an offset that keeps it asynchronous.
    * - ``+image=PATH``
      - Engine image, ``fw/engine.hex`` by default
-   * - ``+count=N``
-     - Headers in the workload, 3,000 by default
    * - ``+watchdog_ns=T``
      - Simulated time after which the run fails, 400,000 ns by default
    * - ``+handover_lists=N``
-     - Lists in the hand-over case of the deep and ``handovers`` runs, one per thread, 20 by default
+     - Lists in the hand-over case of the deep and ``handovers`` runs, one per thread, at most every thread. By default one thread of each engine is left out (20 lists at six threads per engine, 28 at eight).
    * - ``+header_reserve_burst=N``
      - Postings in the burst of the ``header_reserve`` run, 36 by default
    * - ``+slow_core_periods=T,T,...``
@@ -50,6 +48,8 @@ Running the testbench
      - Node of the sweep, 1 (engine 0) by default, or 0 for the top's register node
    * - ``+with_slow_core``
      - Runs the slow-core sweep after the test that ``+test`` names
+
+The testbench takes the threads per engine from ``TMU_THREADS`` in ``rtl/tmu_threads.vh``, as the design does, and every case that needs all threads uses all four engines' threads (24 at six threads per engine, 32 at eight). ``make bench THREADS=8`` builds the design and the testbench at eight threads into ``build/bench_threads8``, and ``THREADS=8 tools/run_bench.sh "+test=deep"`` makes one run. A run that fails at a given thread count because of the design is listed in ``tb/misses.txt`` (see `Listed misses`_).
 
 Every run starts the same way. Both resets are applied, the image is written to every engine at once (node 7) and three words of each engine are read back, halt is cleared, and the top status register is polled until it shows all four engines running. The request ports must stay not ready while the engines are halted.
 
@@ -104,19 +104,19 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
    * - ``+test=deep``
      - First the hand-overs through the wait buffer (see Ordering cases below), from the thread rotation and round-robin pointers that the start-up leaves. Then 200 receives on one list, with headers that match at the second, last, first, middle and next-to-last positions and one that walks the whole queue. Appends to a non-empty queue. 150 stored headers on another list, with postings that match at chosen positions, a posting with a partial mask and one that ignores every bit. The run prints the cycles that each walk took. Then single-bit masks on 16 lists, four in each engine, so that each engine covers all 64 bits: a receive that compares only bit n, a header that differs from it in bit n alone (stored), a header that differs in every other bit (matched), and a posting that ignores only bit n and differs from the stored header in that bit (matched). The receives' match bits alternate between two complementary patterns, so every stored match and ignore bit is seen at 0 and at 1. Each step waits for the events of the one before, because the two ports are dispatched in no fixed order. Then the engine-queue overtake, the relink onto a wait queue and the release crossing (see Ordering cases below), which use long walks to hold threads.
    * - ``+test=posting_burst``
-     - 200 postings on one list while headers for other lists, whose receives were posted beforehand, are offered every 3 cycles. The run fails if a header waits more than 300 cycles at the port.
+     - 200 postings on one list while headers for other lists, whose receives were posted beforehand, are offered every 3 cycles. The run fails if a header waits more than 300 cycles at the port. Then every thread of the engine with the emptiest pools walks 48 entries, 56 postings go to a list held by one of the walks, which is more than the wait buffer takes outside the 32 slots kept for headers, and 150 cycles later 32 headers go to another list of the engine, which must wait in its engine queue. All 32 headers must be taken before the first walk ends. This part fails on a mutant that lets postings take the slots kept for headers, which only a pool overflow in the relink case of release 1.1 had caught.
    * - ``+test=engine_burst``
      - Groups of 16 head-match headers and 16 postings on the lists of one engine, then the next engine, over 32 lists per engine and 256 headers.
    * - ``+test=back_pressure``
      - ``evt_ready`` low until both request ports have been not ready for 300 cycles in a row, then random ``evt_ready`` (50% and then 20% high) with more traffic.
-   * - ``+test=ring +with_slow_core``, with ``+slow_core_periods=1.0667,5,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24 +slow_core_words=32``
-     - Identifier and top status, engine status and control. Seven reads of each engine's core-clock registers (status, instruction store and overflow state) in frames one idle cycle apart, each compared with its expected value. Each engine halted alone with no traffic: the top status must show the other three running, both request ports must be not ready for 32 cycles, and both must be ready again after halt is cleared. Refused writes to the instruction store while running (one engine and node 7, with the word read back unchanged), unknown addresses on the top and the engines, a write to a read-only register, a read of node 7 and frames for nodes 5 and 6. A first beat replaced by another first beat and a lone second beat, with the sticky bits read and cleared. One engine halted in mid-traffic, with the ports not ready, the top status showing the other three running, and a write to its instruction store read back. Finally, for each engine in turn, 1,000 head-match pairs as in the workload run while that engine's instruction store is read in frames one idle cycle apart. Every read must return the loaded word, and the header rate over the steady window must meet the Interface document's one header every 4 cycles (section Throughput), because each read takes the store from the threads' fetch for one cycle. The run prints the four rates, which were 3.422 to 3.554 cycles per header in the runs timed above. It ends with a short slow-core sweep of engine 0 (see `Slow-core sweep`_) at 1.0667, 5, 26.5 and 1,000 ns, at two phases, with 24 frames at each point and the first 32 store words.
+   * - ``+test=ring +with_slow_core``, with ``+slow_core_periods=5,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24 +slow_core_words=16``
+     - Identifier and top status, engine status and control. Seven reads of each engine's core-clock registers (status, instruction store and overflow state) in frames one idle cycle apart, each compared with its expected value. Each engine halted alone with no traffic: the top status must show the other three running, both request ports must be not ready for 32 cycles, and both must be ready again after halt is cleared. Refused writes to the instruction store while running (one engine and node 7, with the word read back unchanged), unknown addresses on the top and the engines, a write to a read-only register, a read of node 7 and frames for nodes 5 and 6. A first beat replaced by another first beat and a lone second beat, with the sticky bits read and cleared. One engine halted in mid-traffic, with the ports not ready, the top status showing the other three running, and a write to its instruction store read back. Finally, for each engine in turn, 1,000 head-match pairs as in the workload run while that engine's instruction store is read in frames one idle cycle apart. Every read must return the loaded word, and the header rate over the steady window must meet the Interface document's one header every 4 cycles (section Throughput), because each read takes the store from the threads' fetch for one cycle. The run prints the four rates, which were 3.422 to 3.554 cycles per header in the runs timed above. It ends with a short slow-core sweep of engine 0 (see `Slow-core sweep`_) at 5, 26.5 and 1,000 ns, at two phases, with 24 frames at each point and the first 16 store words. The normal period is not a point of this sweep, because the sweep's first writes and reads and every point's read-back run at it, and there every access must be performed.
    * - ``+test=trap``
-     - Starts with the self-check image. 60 headers, postings, arms and clears on 12 lists must all return their normal events, and no engine may show a trapped thread. Then one receive is posted on a list of each engine, which takes entry 0 of the empty pool with a next pointer of 0, and words 0 to 2 are replaced by ``tm.walk`` (to word 2 if empty), a ``tm.match`` that branches to itself at the tail, and an illegal word. A header that matches nothing then compares entry 0 again and again, and must return an error event with cause 2 (walk longer than 256 steps). Then word 0 is replaced, one word at a time, by list instructions that must trap with cause 1: funct3 3 to 7 with every other field zero, ``tm.unlink`` with a nonzero immediate, ``tm.walk`` with a nonzero rs1 and ``tm.match`` with a nonzero rd, each with one header per engine. Then the image in ``tb/images/tmu_trap_image.hex`` (every word 0x00000000, an illegal instruction) is loaded. Every header, posting, arm and clear must return an error event with cause 1 and change no list, and every engine must show trapped threads, which are then cleared. The engines are halted, the working image is loaded, and a posting with the reserved operation must return cause 3 among normal traffic.
+     - Starts with the self-check image. 60 headers, postings, arms and clears on 12 lists must all return their normal events, and no engine may show a trapped thread. Then one receive is posted on a list of each engine, which takes entry 0 of the empty pool with a next pointer of 0, and words 0 to 2 are replaced by ``tm.walk`` (to word 2 if empty), a ``tm.match`` that branches to itself at the tail, and an illegal word. A header that matches nothing then compares entry 0 again and again, and must return an error event with cause 2 (walk longer than 256 steps). Then word 0 is replaced, one word at a time, by list instructions that must trap with cause 1: funct3 3 to 7 with every other field zero, ``tm.unlink`` with a nonzero immediate, ``tm.walk`` with a nonzero rs1 and ``tm.match`` with a nonzero rd, each with one header per engine. Then the image in ``tb/images/tmu_trap_image.hex`` (words 0 to 15 at 0x00000000, an illegal instruction) is loaded. Every request starts at word 0, so the self-check code that stays behind those words is never fetched. Every header, posting, arm and clear must return an error event with cause 1 and change no list, and every engine must show trapped threads, which are then cleared. The engines are halted, the working image is loaded, and a posting with the reserved operation must return cause 3 among normal traffic.
    * - ``+test=core_reset``
      - A core reset alone during traffic, asserted while both ports are ready, with a first posting beat taken just before it and valid held high on both ports across assertion and release. ``rst_n`` falls 0.3 cycles before a ``clk`` edge. The two-flop synchronizer and the ready register of the Specification (section Resets) then put the fall of ready at the third edge, and the logic enters reset one cycle later, so both ready outputs and ``evt_valid`` must be low at the fourth edge and no transfer can be taken in that cycle. Ready must stay low while ``rst_n`` is low and for at least 200 cycles after, and ``evt_valid`` must stay low until the first request after the reset. A read and a write of the top status register and a read of a list's overflow state, in frames one idle cycle apart during the reset, must be refused. After the reset the held header is taken in the first cycle that ready is high and must be stored, not matched against a receive posted before the reset. The held second beat must be discarded and set the sticky bit. The ring is not reloaded. After more traffic, each engine's status is read while a 9-cycle core reset passes over the engine's side of the access: the reset starts 6 to 8 ns before the engine decides the read, while its synchronized running flag is still set, so the request rises during the reset and is still high when it ends. The read must be refused. A read of the top status register is then cut the same way: ``rst_n`` falls 12 to 13 ns before the top's node launches the read, so the node still sees the core running, and the request reaches the register bridge inside the reset. The reset is held until the frame is back, which must be refused, and the repeated read after the reset must be performed with 0x0000000F. The case reaches the register bridge's refused flag in reset and the top node's refused answer, which no run reached in run make-signoff-5 (99.8% of the top's lines). With it, ``signoff run signoff/tmu.toml --only coverage`` covered 1,231 of 1,231 lines and 566 of 570 branches of the top at this change. Then the back-to-back reads of the ring run are repeated on every engine.
-   * - ``+test=ring_reset +with_slow_core``, with ``+slow_core_node=0 +slow_core_periods=1.0667,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24``
-     - A ring reset alone during traffic, asserted in the middle of a frame. That frame must never come back. ``ring_rst_n`` is released just after a ``ring_clk`` edge, ``ring_in`` stays idle for the 4 cycles that the reset takes to end, and a frame whose first byte is sampled at the fifth edge after the release (the first cycle after the reset) must come back complete and answered. Every engine must halt with its halt bit set, and both ports must stay not ready. Halt is then cleared, receives posted before the reset must still match, and every request must have its event. Three core resets with a ring reset follow, in the order of the Interface document (section Resets), after the ring has carried core-clock accesses. In the first two the ring reset lies inside the core reset and ``rst_n`` rises 12 ``ring_clk`` cycles after the ring reset ends. In the third the ring reset starts 12 cycles after ``rst_n`` rises, while the engines clear their lists. The first meets each node's request in the phase that the run left it, and the reads after each reset are counted so that the next two meet every node's request high. After each, the top status must show every engine halted (0x00000000), halt is cleared, the top status must then read 0x0000000F, and reads of each engine's status (and after the third also of a store word) must be performed with their words. A receive posted before each core reset must be gone, and 60 pairs of traffic must match at the end. It ends with a short slow-core sweep of the top's register node at 1.0667, 26.5 and 1,000 ns, at two phases, with 24 frames at each point. The sweep was added because the top's mutant run of run make-signoff-4 left the ring node's deadline stuck at 0 alive: with the deadline gone, a frame whose answer comes late returns status 0 instead of refused, which only a slow core clock shows. The short sweep fails on that mutant at 26.5 ns.
+   * - ``+test=ring_reset +with_slow_core``, with ``+slow_core_node=0 +slow_core_periods=26.5,1000 +slow_core_phases=2 +slow_core_accesses=24``
+     - A ring reset alone during traffic, asserted in the middle of a frame. That frame must never come back. ``ring_rst_n`` is released just after a ``ring_clk`` edge, ``ring_in`` stays idle for the 4 cycles that the reset takes to end, and a frame whose first byte is sampled at the fifth edge after the release (the first cycle after the reset) must come back complete and answered. Every engine must halt with its halt bit set, and both ports must stay not ready. Halt is then cleared, receives posted before the reset must still match, and every request must have its event. Three core resets with a ring reset follow, in the order of the Interface document (section Resets), after the ring has carried core-clock accesses. In the first two the ring reset lies inside the core reset and ``rst_n`` rises 12 ``ring_clk`` cycles after the ring reset ends. In the third the ring reset starts 12 cycles after ``rst_n`` rises, while the engines clear their lists. The first meets each node's request in the phase that the run left it, and the reads after each reset are counted so that the next two meet every node's request high. After each, the top status must show every engine halted (0x00000000), halt is cleared, the top status must then read 0x0000000F, and reads of each engine's status (and after the third also of a store word) must be performed with their words. A receive posted before each core reset must be gone, and 60 pairs of traffic must match at the end. It ends with a short slow-core sweep of the top's register node at 26.5 and 1,000 ns, at two phases, with 24 frames at each point. Its start and every point's read-back run at the normal period, where every access must be performed. The sweep was added because the top's mutant run of run make-signoff-4 left the ring node's deadline stuck at 0 alive: with the deadline gone, a frame whose answer comes late returns status 0 instead of refused, which only a slow core clock shows. The short sweep fails on that mutant at 26.5 ns.
 
 Ordering cases
 --------------
@@ -133,19 +133,19 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - Covers
    * - Engine-queue overtake
      - deep
-     - Six walks on six lists hold every thread of engine 0, one of 6 receives and five of 30. H1 and H2 on list L, with a header for another list between them, go to the engine queue. 16 cycles after the event of the short walk (H1 then holds the freed thread and H2 waits behind the other header), H3 on L is sent. The run fails unless H3 was accepted and H1 had left before any other walk ended, and L's events must leave in the order H1, H2, H3.
+     - One walk on each thread of engine 0, on a list of its own, holds every thread, the first of 6 receives and the others of 30. H1 and H2 on list L, with a header for another list between them, go to the engine queue. 16 cycles after the event of the short walk (H1 then holds the freed thread and H2 waits behind the other header), H3 on L is sent. The run fails unless H3 was accepted and H1 had left before any other walk ended, and L's events must leave in the order H1, H2, H3.
      - Counterexample 1, Design review row 19
    * - Relink onto a wait queue
      - deep
-     - Five walks on five lists and a 30-entry walk on list L take every thread of engine 0, the first walk shortest. A next request and two waiting requests on L follow, then a header for another list, which must queue because no thread is free, and one more header on L, which queues behind it. When the first walk ends the other list's header takes the thread, and the last header on L is moved onto the wait queue of L's thread, which still holds the two waiting requests. The run fails unless the other list's event left before the long walk ended, and L's five events must leave in order, all matched.
+     - A 30-entry walk on list L and one walk on every other thread of engine 0, each on a list of its own, take every thread, the first of those walks shortest. A next request and two waiting requests on L follow, then a header for another list, which must queue because no thread is free, and one more header on L, which queues behind it. When the first walk ends the other list's header takes the thread, and the last header on L is moved onto the wait queue of L's thread, which still holds the two waiting requests. The run fails unless the other list's event left before the long walk ended, and L's five events must leave in order, all matched. The overtake before it takes its fillers' receives back, so that the relink's receives fit engine 0's posted pool. In release 1.1 the overtake left 150 receives there, 55 of the relink's receives overflowed, two fillers held no thread and the header for the other list overflowed at once. The case passed then without reaching the relink.
      - Wait-queue relink with a non-empty queue
    * - Hand-overs through the wait buffer
      - deep
-     - One list on each of 20 threads, five in each engine. Each list gets a header that walks 10 to 13 receives, a clear that follows it as the next request, and a header that waits behind the clear. The walks are one receive shorter for every five headers sent before them, so they end within a few cycles of each other and the waiting headers' refills queue at the one read port of the wait buffer. A clear takes one turn, so a refill that is still queued when the clear ends becomes a hand-over through a wait-buffer read. Each list's three events must leave in order, the walk and the waiting header must match, and the clear must be done. In ``make bench`` two hand-overs took the full 8 cycles on the RTL of commit 0a70a3f, and the longest took 4 once slow header hand-overs went ahead of refills at the read port.
+     - One list on each of 20 threads at six threads per engine (28 at eight), which leaves one thread of each engine out. Each list gets a header that walks up to 13 receives (10 to 13 with 20 lists), a clear that follows it as the next request, and a header that waits behind the clear. The walks are one receive shorter for every five headers sent before them, so they end within a few cycles of each other and the waiting headers' refills queue at the one read port of the wait buffer. A clear takes one turn, so a refill that is still queued when the clear ends becomes a hand-over through a wait-buffer read. Each list's three events must leave in order, the walk and the waiting header must match, and the clear must be done. In ``make bench`` two hand-overs took the full 8 cycles on the RTL of commit 0a70a3f, and the longest took 4 once slow header hand-overs went ahead of refills at the read port.
      - Specification, Slow hand-over
    * - Release crossing
      - deep
-     - Five threads of engine 3 stay busy for the whole case with chains of 14 long walks (76 entries deep). On a new list per trial, a header runs on the sixth thread, a posting on the same list follows at an offset that is swept over 36 cycles around the header's release, then a header that must match that posting, then a header on another list of engine 3. The list's three events must leave in order, the last header must match, and the header on the other list, which has no free thread until the list's lock is freed, must leave after all three. The run fails if a busy thread came free before the sweep ended. In ``make bench`` 5 of the 36 trials released with the posting in flight.
+     - Every thread of engine 3 but one stays busy for the whole case with chains of long walks. At six threads per engine these are 14 walks down from 76 entries. Above six the queues are made shallower so that the fillers' queues and the 74 headers that the sweep stores fit the engine's pools, and the chains are longer, with as many walk steps (20 walks down from 60 entries at eight). No more walks wait at once than at six threads, because waiting requests hold wait-buffer slots, and a posting that finds no slot outside the header reserve lets later headers pass it. Above six threads the rest of each chain is therefore sent between trials, as walks end. On a new list per trial, a header runs on the last free thread, a posting on the same list follows at an offset that is swept over 36 cycles around the header's release, then a header that must match that posting, then a header on another list of engine 3. The list's three events must leave in order, the last header must match, and the header on the other list, which has no free thread until the list's lock is freed, must leave after all three. The run fails if a busy thread came free before the sweep ended. In ``make bench`` 5 of the 36 trials released with the posting in flight.
      - Counterexample 2, Design review row 17
    * - Simultaneous releases
      - mixed
@@ -153,8 +153,10 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - Counterexample 3, Design review row 1
    * - Refill case
      - mixed
-     - 24 lists, 6 per engine, with 8 receives each. A header that walks 8 receives and a second header on every list take all 24 threads and their next-request registers. Two postings wait behind them on each list but the last, which has one, and a header behind the postings that must match the last of them. Every list's events must leave in order, and every waiting header must match.
+     - One list for each thread (24 at six threads per engine, 32 at eight), with 8 receives each. A header that walks 8 receives and a second header on every list take every thread and its next-request register, and every lock entry. Two postings wait behind them on each list but the last, which has one, and a header behind the postings that must match the last of them. Every list's events must leave in order, and every waiting header must match.
      - Design review rows 1 and 20
+
+At eight threads per engine the deep run first failed in the release crossing, with no event for the trial's posting when the header on the other list left. The case still held five threads of engine 3, so that header found a free thread and left before the posting, and the cause was the testbench, not the design. Once the fillers followed the thread count, two more limits of the testbench showed. Seven filler queues of 76 entries do not fit the engine's pools. Chains with as many walk steps, sent at once, filled the wait buffer up to the header reserve, so the trial's posting stayed at its port while the header behind it passed and was stored. The relink onto a wait queue also failed at eight threads, with a held header overflowed, because the posted pool still held the overtake's receives. The cases now avoid all three as described above. Every run passes at eight threads, so ``tb/misses.txt`` lists no run.
 
 Figures
 -------
@@ -289,7 +291,7 @@ The ``ring_handshake`` monitor counted no violation in any run of ``make bench``
 
 Each bound of the ``append_phase``, ``release_crossing``, ``handover`` and ``header_reserve`` monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs their bad cases in ``tests/cases/``, and the bad case of the header reserve run below, each with the plusargs in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. Every case failed as expected.
 
-``make bench-handovers`` runs the deep run's hand-over case on all 24 threads (``+test=handovers +handover_lists=24``) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it.
+``make bench-handovers`` runs the deep run's hand-over case on all threads (``+test=handovers +handover_lists=N`` with N four times the threads per engine) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it. On commit 0578f1d ``make bench-handovers`` (24 lists) found 3 hand-overs through the wait buffer, the longest of 5 cycles, and ``make bench-handovers THREADS=8`` (32 lists) found 4, the longest of 4 cycles. In the deep run, with one thread of each engine left out, the longest took 4 cycles at six threads and 5 at eight.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +302,7 @@ Each bound of the ``append_phase``, ``release_crossing``, ``handover`` and ``hea
      - Bad case
    * - ``+append_phase_forbidden=P``
      - 2
-     - ``monitor_append_phase``: a workload run of 200 headers with P at 0. It fails at the first done.
+     - ``monitor_append_phase``: the workload run with P at 0. It fails at the first done.
    * - ``+release_crossing_limit=N``
      - no limit
      - ``monitor_release_crossing``: the deep run with N at 0. It fails at the first crossing, in the hand-over case.
@@ -726,10 +728,10 @@ Four-state runs
      - Events
      - Core resets
      - Unknown values
-   * - ``+test=workload +count=20``
-     - 3,568
+   * - ``+test=workload``
+     - 13,882
      - 3,068
-     - 40
+     - 6,000
      - 1
      - 0
    * - ``+test=core_reset``
@@ -739,7 +741,7 @@ Four-state runs
      - 6
      - 0
 
-These figures come from ``make four-state`` on the RTL frozen at commit 0a70a3f. In the bad case ``evt_valid`` is unknown from the first cycle of the window, and the run stops after 10 findings, with the dispatcher's assertions also failing.
+These figures come from ``make four-state`` on the RTL frozen at commit 0a70a3f, the workload row from the whole workload of 3,000 headers, which has no shorter form. In the bad case ``evt_valid`` is unknown from the first cycle of the window, and the run stops after 10 findings, with the dispatcher's assertions also failing.
 
 SLVT share
 ~~~~~~~~~~
