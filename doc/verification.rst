@@ -85,7 +85,7 @@ The source was also run in a small instruction-set model outside the repository 
 Runs
 ----
 
-The twelve runs below are the ones that sign-off makes, and every run has the watchdog. Built with the monitors and run by ``make bench`` on the sources of the slow-core sweep, they took 36.4 seconds together and 38.5 seconds with the build, the trap run the longest at 8.4 seconds and the ring run next at 6.7 seconds, while sign-off ran on the same machine. Two more tests are not among them. ``handovers`` serves the hand-over stress run under `Monitors`_, and ``slow_core`` the sweep under `Slow-core sweep`_, whose short form the ring run appends.
+The twelve runs below are the ones that sign-off makes, and every run has the watchdog. Sign-off allows them 40 seconds together. The project holds them to about 34 seconds at eight threads per engine, because gate simulation and the mutant runs repeat them, and puts stress cases that need more time into its own make targets. Their times are given under `Run times`_. Two more tests are not among them. ``handovers`` serves the hand-over stress run under `Monitors`_, and ``slow_core`` the sweep under `Slow-core sweep`_, whose short form the ring run appends.
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +108,93 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
    * - ``+test=back_pressure``
      - ``evt_ready`` low until both request ports have been not ready for 300 cycles in a row, then random ``evt_ready`` (50% and then 20% high) with more traffic.
    * - ``+test=ring +with_slow_core``, with ``+slow_core_periods=5,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24 +slow_core_words=16``
-     - Identifier and top status, engine status and control. Seven reads of each engine's core-clock registers (status, instruction store and overflow state) in frames one idle cycle apart, each compared with its expected value. Each engine halted alone with no traffic: the top status must show the other three running, both request ports must be not ready for 32 cycles, and both must be ready again after halt is cleared. Refused writes to the instruction store while running (one engine and node 7, with the word read back unchanged), unknown addresses on the top and the engines, a write to a read-only register, a read of node 7 and frames for nodes 5 and 6. A first beat replaced by another first beat and a lone second beat, with the sticky bits read and cleared. One engine halted in mid-traffic, with the ports not ready, the top status showing the other three running, and a write to its instruction store read back. Finally, for each engine in turn, 1,000 head-match pairs as in the workload run while that engine's instruction store is read in frames one idle cycle apart. Every read must return the loaded word, and the header rate over the steady window must meet the Interface document's one header every 4 cycles (section Throughput), because each read takes the store from the threads' fetch for one cycle. The run prints the four rates, which were 3.422 to 3.554 cycles per header in the runs timed above. It ends with a short slow-core sweep of engine 0 (see `Slow-core sweep`_) at 5, 26.5 and 1,000 ns, at two phases, with 24 frames at each point and the first 16 store words. The normal period is not a point of this sweep, because the sweep's first writes and reads and every point's read-back run at it, and there every access must be performed.
+     - Identifier and top status, engine status and control. Seven reads of each engine's core-clock registers (status, instruction store and overflow state) in frames one idle cycle apart, each compared with its expected value. Each engine halted alone with no traffic: the top status must show the other three running, both request ports must be not ready for 32 cycles, and both must be ready again after halt is cleared. Refused writes to the instruction store while running (one engine and node 7, with the word read back unchanged), unknown addresses on the top and the engines, a write to a read-only register, a read of node 7 and frames for nodes 5 and 6. A first beat replaced by another first beat and a lone second beat, with the sticky bits read and cleared. One engine halted in mid-traffic, with the ports not ready, the top status showing the other three running, and a write to its instruction store read back. Finally, for each engine in turn, 1,000 head-match pairs as in the workload run while that engine's instruction store is read in frames one idle cycle apart. Every read must return the loaded word, and the header rate over the steady window must meet the Interface document's one header every 4 cycles (section Throughput), because each read takes the store from the threads' fetch for one cycle. The run prints the four rates, which were 3.422 to 3.554 cycles per header at six threads per engine and 2.652 to 2.751 at eight in the runs timed below. It ends with a short slow-core sweep of engine 0 (see `Slow-core sweep`_) at 5, 26.5 and 1,000 ns, at two phases, with 24 frames at each point and the first 16 store words. The normal period is not a point of this sweep, because the sweep's first writes and reads and every point's read-back run at it, and there every access must be performed.
    * - ``+test=trap``
      - Starts with the self-check image. 60 headers, postings, arms and clears on 12 lists must all return their normal events, and no engine may show a trapped thread. Then one receive is posted on a list of each engine, which takes entry 0 of the empty pool with a next pointer of 0, and words 0 to 2 are replaced by ``tm.walk`` (to word 2 if empty), a ``tm.match`` that branches to itself at the tail, and an illegal word. A header that matches nothing then compares entry 0 again and again, and must return an error event with cause 2 (walk longer than 256 steps). Then word 0 is replaced, one word at a time, by list instructions that must trap with cause 1: funct3 3 to 7 with every other field zero, ``tm.unlink`` with a nonzero immediate, ``tm.walk`` with a nonzero rs1 and ``tm.match`` with a nonzero rd, each with one header per engine. Then the image in ``tb/images/tmu_trap_image.hex`` (words 0 to 15 at 0x00000000, an illegal instruction) is loaded. Every request starts at word 0, so the self-check code that stays behind those words is never fetched. Every header, posting, arm and clear must return an error event with cause 1 and change no list, and every engine must show trapped threads, which are then cleared. The engines are halted, the working image is loaded, and a posting with the reserved operation must return cause 3 among normal traffic.
    * - ``+test=core_reset``
      - A core reset alone during traffic, asserted while both ports are ready, with a first posting beat taken just before it and valid held high on both ports across assertion and release. ``rst_n`` falls 0.3 cycles before a ``clk`` edge. The two-flop synchronizer and the ready register of the Specification (section Resets) then put the fall of ready at the third edge, and the logic enters reset one cycle later, so both ready outputs and ``evt_valid`` must be low at the fourth edge and no transfer can be taken in that cycle. Ready must stay low while ``rst_n`` is low and for at least 200 cycles after, and ``evt_valid`` must stay low until the first request after the reset. A read and a write of the top status register and a read of a list's overflow state, in frames one idle cycle apart during the reset, must be refused. After the reset the held header is taken in the first cycle that ready is high and must be stored, not matched against a receive posted before the reset. The held second beat must be discarded and set the sticky bit. The ring is not reloaded. After more traffic, each engine's status is read while a 9-cycle core reset passes over the engine's side of the access: the reset starts 6 to 8 ns before the engine decides the read, while its synchronized running flag is still set, so the request rises during the reset and is still high when it ends. The read must be refused. Then the back-to-back reads of the ring run are repeated on every engine.
    * - ``+test=ring_reset +with_slow_core``, with ``+slow_core_node=0 +slow_core_periods=26.5,1000 +slow_core_phases=2 +slow_core_accesses=24``
      - A ring reset alone during traffic, asserted in the middle of a frame. That frame must never come back. ``ring_rst_n`` is released just after a ``ring_clk`` edge, ``ring_in`` stays idle for the 4 cycles that the reset takes to end, and a frame whose first byte is sampled at the fifth edge after the release (the first cycle after the reset) must come back complete and answered. Every engine must halt with its halt bit set, and both ports must stay not ready. Halt is then cleared, receives posted before the reset must still match, and every request must have its event. It ends with a short slow-core sweep of the top's register node at 26.5 and 1,000 ns, at two phases, with 24 frames at each point. Its start and every point's read-back run at the normal period, where every access must be performed. The sweep was added because the top's mutant run of run make-signoff-4 left the ring node's deadline stuck at 0 alive: with the deadline gone, a frame whose answer comes late returns status 0 instead of refused, which only a slow core clock shows. The short sweep fails on that mutant at 26.5 ns.
+
+Run times
+~~~~~~~~~
+
+The table gives the time of each run as ``make bench`` and ``make bench THREADS=8`` print it, built with the monitors, on commit b7a68e2, from the middle one of three runs at each thread count. The three sums were 26.8, 32.5 and 34.1 seconds at six threads and 37.0, 38.4 and 39.1 seconds at eight, because the machine's speed varied from run to run. Release 1.1's testbench, built at eight threads with the monitors and run between two of these runs, took 41.8 and 38.8 seconds, and this one 37.1 and 33.1 seconds, about 13% less. In simulated core cycles the twelve runs take 402,704 cycles at six threads and 400,008 at eight, against 450,559 for release 1.1's at six. The trap image of 16 words and the short sweeps without the normal period save the most, and the posting-burst run gained the header reserve case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 28 28
+
+   * - Run
+     - Six threads (s)
+     - Eight threads (s)
+     - Figures at six threads
+     - Figures at eight threads
+   * - workload
+     - 1.32
+     - 1.39
+     - ``cycles_per_header`` 3.435, ``steady_headers`` 2,399, ``steady_cycles`` 8,240, ``steady_start_ns`` 5,735.6, ``steady_end_ns`` 14,519.5, ``handover_max_cycles`` 4
+     - ``cycles_per_header`` 2.752, ``steady_headers`` 2,399, ``steady_cycles`` 6,602, ``steady_start_ns`` 5,335.9, ``steady_end_ns`` 12,373.6, ``handover_max_cycles`` 4
+   * - mixed, seed 1
+     - 2.93
+     - 3.94
+     -
+     -
+   * - mixed, seed 2
+     - 3.39
+     - 4.39
+     -
+     -
+   * - overflow
+     - 4.72
+     - 5.85
+     -
+     -
+   * - deep
+     - 4.96
+     - 5.95
+     - ``handover_max_cycles`` 4
+     - ``handover_max_cycles`` 5
+   * - posting_burst
+     - 1.44
+     - 1.74
+     - ``burst_cycles_per_header`` 3.000
+     - ``burst_cycles_per_header`` 3.000
+   * - engine_burst
+     - 0.41
+     - 0.41
+     - ``engine_burst_cycles_per_header`` 2.302
+     - ``engine_burst_cycles_per_header`` 2.294
+   * - back_pressure
+     - 0.69
+     - 0.89
+     - ``handover_max_cycles`` 3
+     - ``handover_max_cycles`` 4
+   * - ring, with its sweep
+     - 4.99
+     - 5.46
+     - ``handover_max_cycles`` 5
+     - ``handover_max_cycles`` 4
+   * - trap
+     - 5.59
+     - 5.88
+     -
+     -
+   * - core_reset
+     - 0.98
+     - 1.28
+     -
+     -
+   * - ring_reset, with its sweep
+     - 1.07
+     - 1.17
+     -
+     -
+   * - Sum
+     - 32.49
+     - 38.35
+     -
+     -
 
 Ordering cases
 --------------
@@ -208,7 +288,7 @@ Monitors
      - Numbers every rise of a ring node's request and follows the number through copies of the request's and the acknowledge's synchronizers. A core access must start for a request that is in the synchronizer and that it has not started before. An answer that the ring node takes as performed must carry the number of the request that is high. In an engine that answer is an acknowledge counted while the frame waits for it and not refused, and at the top an acknowledge counted while the frame waits for it.
      - ``MONITOR ring_handshake N requests, A core accesses and P answers taken as performed at 5 nodes, V violations``
 
-The table gives each run of ``make bench`` on the RTL with the read-port order of the Specification (section Hand-over limit). Every run passed, and no monitor reported a violation. On the RTL of commit 0a70a3f the deep run counted 8 of 1,898 next requests in flight and 2 hand-overs of 8 cycles, and every other row was the same.
+The table gives each run of ``make bench`` at six threads per engine on commit b7a68e2, on the RTL with the read-port order of the Specification (section Hand-over limit). Every run passed, and no monitor reported a violation. On the RTL of commit 0a70a3f the deep run of that time counted 8 of 1,898 next requests in flight and 2 hand-overs of 8 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -235,12 +315,12 @@ The table gives each run of ``make bench`` on the RTL with the read-port order o
      - 0 of 2,559
      - 0
    * - ``+test=deep``
-     - 2,856
-     - 7 of 1,897 (5)
+     - 3,007
+     - 7 of 2,041 (5)
      - 3 (4 cycles)
    * - ``+test=posting_burst``
-     - 600
-     - 2 of 201 (1)
+     - 982
+     - 2 of 570 (1)
      - 0
    * - ``+test=engine_burst``
      - 641
@@ -256,7 +336,7 @@ The table gives each run of ``make bench`` on the RTL with the read-port order o
      - 9 (5 cycles)
    * - ``+test=trap``
      - 272
-     - 9 of 271 (9)
+     - 9 of 269 (8)
      - 0
    * - ``+test=core_reset``
      - 476
@@ -269,7 +349,7 @@ The table gives each run of ``make bench`` on the RTL with the read-port order o
 
 In the deep run 5 of the 36 release-crossing trials released with the posting in flight. The longest hand-over of any run took 5 cycles, in the ring run. The mixed runs, whose simultaneous releases and refill case aim at hand-overs, had none through the wait buffer, because every waiting header had been sent to its thread's next-request register before the thread released.
 
-The ``ring_handshake`` monitor counted no violation in any run of ``make bench``. Its largest counts came from the trap run (2,179 requests) and the ring run (586 requests and 517 answers taken as performed, with the short sweep). It has no bound to set. It is seen to fail in ``make bench-slow-core-bad-case`` and ``make bench-slow-core-top-bad-case``, on release 1.0's ring nodes (see `Slow-core sweep`_).
+The ``ring_handshake`` monitor counted no violation in any run of ``make bench``. Its largest counts came from the trap run (1,219 requests) and the ring run (462 requests and 388 answers taken as performed, with the short sweep). It has no bound to set. It is seen to fail in ``make bench-slow-core-bad-case`` and ``make bench-slow-core-top-bad-case``, on release 1.0's ring nodes (see `Slow-core sweep`_).
 
 Each bound of the other three monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs the three bad cases in ``tests/cases/``, each with the bound in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. It took 5.9 seconds, and every case failed as expected.
 
@@ -468,8 +548,8 @@ Not covered
 * The top register node's handshake model with both resets under the reset order (``model/run.sh node-long``) checks safety only, in 13 minutes at 4 threads, and is not in CI or ``make signoff``. Its liveness pass would take hours, so the return to rest is checked only in the node's runs with one kind of reset.
 * No run of sign-off's bench meets the top's bridge with a core reset while a register access is outstanding, so the two lines that answer it as refused (``tmu_register_bridge.v``, the refused flag set in reset) and the refused answer of the top's node are not covered (99.8% of the top's lines in run make-signoff-5). The top's handshake model reaches the case (cover "a core reset finds an access outstanding").
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
-* In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item.
-* One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,343 done issues (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of a short workload run. Sign-off's mutant runs are built without the monitor.
+* In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item. At six threads on commit b7a68e2, ``signoff run`` with ``--only bench,coverage,mutants`` (runs tmu_t6_final and engine_t6) gave the same figures: the top caught 30 of 30 and 20 of 20 with 99.8% of its lines and 98.9% of its branches, and the engine 28 of 30 and 20 of 20, with the same two survivors, 100% of its lines and 98.8% of its branches. The top's run on commit 0578f1d had left one mutant alive, bit 6 of the wait buffer's free count inverted, which the header reserve case of the posting-burst run now catches.
+* One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,876 done issues at six threads (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of the workload run. Sign-off's mutant runs are built without the monitor.
 * Pool decisions near a full pool are settled by the design as described above, so an off-by-a-few error in a pool's count under heavy traffic on several lists of one engine is not caught. The overflow run fills its pools from one list, where the count is exact.
 
 Scan, four-state, Vt and clock checks
