@@ -21,7 +21,7 @@ help:
 	@echo "make ci          what every landing runs (the README's test command)"
 	@echo "make bench       every testbench run on the RTL, with the monitors"
 	@echo "make bench-monitor-bad-cases   each monitor on a bound that must fail"
-	@echo "make bench-handovers   the hand-over case on all 24 threads"
+	@echo "make bench-handovers   the hand-over case on all threads"
 	@echo "make bench-slow-core   engine 0's ring accesses over a sweep of core clock periods and phases"
 	@echo "make bench-slow-core-bad-case   the same sweep on the release 1.0 ring node, which must fail"
 	@echo "make bench-slow-core-top   the same sweep on the top's register node"
