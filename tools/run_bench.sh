@@ -79,7 +79,7 @@ if [ -z "$count" ]; then
   echo "bench: FAIL no thread count in rtl/tmu_threads.vh"
   exit 1
 fi
-misses=tb/misses.txt
+misses=${BENCH_MISSES:-tb/misses.txt}
 if [ ! -f "$misses" ]; then
   echo "bench: FAIL no $misses"
   exit 1

@@ -1,6 +1,6 @@
 # Simulation
 
-.PHONY: bench bench-monitor-bad-cases bench-slow-core bench-slow-core-bad-case bench-slow-core-top bench-slow-core-top-bad-case bench-handovers bench-handover-aligned bench-header-reserve bench-own
+.PHONY: bench bench-misses-case bench-monitor-bad-cases bench-slow-core bench-slow-core-bad-case bench-slow-core-top bench-slow-core-top-bad-case bench-handovers bench-handover-aligned bench-header-reserve bench-own
 
 # Threads per engine: THREADS=N builds the design and the bench at N, in folders of their own
 THREADS ?=
@@ -125,6 +125,21 @@ bench-header-reserve:
 	BENCH_OUT=$(HEADER_RESERVE_OUT) tools/run_bench.sh "+test=header_reserve +verilator+error+limit+100" || status=$$?; \
 	if [ $$status -ne 0 ]; then echo "bench-header-reserve: FAIL"; exit 1; fi; \
 	echo "bench-header-reserve: passed or a listed miss"
+
+# A run listed as a miss must fail the runner when it passes
+MISSES_CASE_OUT := build/bench_misses_case$(BENCH_SUFFIX)
+
+bench-misses-case:
+	@rm -rf $(MISSES_CASE_OUT)
+	@mkdir -p $(MISSES_CASE_OUT)
+	@echo "listed misses on a bad case: tests/cases/misses_passing.txt lists a run that passes (must fail with: lists it as a miss)"
+	@if BENCH_MISSES=tests/cases/misses_passing.txt BENCH_OUT=$(MISSES_CASE_OUT) tools/run_bench.sh "+test=engine_burst" > $(MISSES_CASE_OUT)/run.log 2>&1; then \
+	  tail -n 5 $(MISSES_CASE_OUT)/run.log; echo "  passed a bad case"; exit 1; \
+	elif grep -h "lists it as a miss" $(MISSES_CASE_OUT)/run.log; then \
+	  echo "  failed as expected"; \
+	else \
+	  tail -n 5 $(MISSES_CASE_OUT)/run.log; echo "  failed, but not with the expected message"; exit 1; \
+	fi
 
 # The project's own runs outside sign-off's twelve
 bench-own:
