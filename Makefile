@@ -25,6 +25,7 @@ help:
 	@echo "make bench-handover-aligned   walks on all threads that end in one rotation, against the hand-over limit"
 	@echo "make bench-header-reserve   a posting burst while every lock entry and engine queue holds a waiting header"
 	@echo "make bench-own   the project's own runs outside sign-off's twelve"
+	@echo "make bench-misses-case   the bench runner on a listed miss that passes, which must fail"
 	@echo "                 (THREADS=8 on any bench target builds the design and the bench at eight threads)"
 	@echo "make bench-slow-core   engine 0's ring accesses over a sweep of core clock periods and phases"
 	@echo "make bench-slow-core-bad-case   the same sweep on the release 1.0 ring node, which must fail"
@@ -96,6 +97,7 @@ ci-flow:
 	$(MAKE) bench
 	$(MAKE) bench THREADS=8
 	$(MAKE) bench-monitor-bad-cases
+	$(MAKE) bench-misses-case
 	$(MAKE) bench-handovers
 	$(MAKE) bench-handovers THREADS=8
 	$(MAKE) bench-handover-aligned

@@ -8,7 +8,24 @@ Run synth-trial-2 synthesized both levels at six and at eight threads per engine
    make synth synth-units
    make synth synth-units THREADS=8
 
-The six-thread results are in ``build/engine`` and ``build/tmu``, and the eight-thread results in ``build/threads8``. Each level has a flat run (``synth/summary.txt``) and a run that keeps every module (``units/units.txt``). The six-thread netlists have the same SHA-256 as those of release 1.1's build (engine ``dcf3fe58``, top ``a4f2892c``). The area figures come from ``flow/outline.py`` on the flat netlists. The outlines that follow from them are derived in the Floorplan document, section Release 2.0 outlines.
+The six-thread results are in ``build/engine`` and ``build/tmu``, and the eight-thread results in ``build/threads8``. Each level has a flat run (``synth/summary.txt``) and a run that keeps every module (``units/units.txt``). The six-thread netlists, and those of the ECO's start built from release 1.0's modules (``make synth-engine-start synth-tmu-start``), are byte for byte those of release 1.1. Their SHA-256 equal those in the build of the release run make-signoff-5 (commit 4777fa8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Netlist
+     - SHA-256, at commit 8f10c56 and in run make-signoff-5
+   * - ``build/engine/synth/engine.v``
+     - ``dcf3fe58d36c95125da09a550dcfa33131853b8681aed2b6f2eb086c53d2b7b3``
+   * - ``build/tmu/synth/tmu.v``
+     - ``a4f2892c65d6d2ca25b731a46df24f590d28691cc8770a4860e89a549a129713``
+   * - ``build/engine/start_synth/engine.v``
+     - ``ad669c0d754403c3ae0000894f335cd66f04e32fbcb6fa77ff4d53a8b54a6b40``
+   * - ``build/tmu/start_synth/tmu.v``
+     - ``130e745ac12abbdfa7eda96d840c68be0f81b3d65091f1fec305c221934eca4d``
+
+A layout stage runs again only when the content of its inputs changes, so the layouts of release 1.1 stand. ``make handoff`` at commit dd32aa6, in the build that had made release 1.1's layouts, ran the top start's synthesis again, because its input record now holds ``rtl/tmu_threads.vh``, which gave the same netlist. It ran no layout stage, and its manifest has the SHA-256 of release 1.1's, ``bc1e2d536b82ab7a37b467dd4a79abb57c95819e0572fcf8a751d18449569031``. The testbench changes after commit 8f10c56 touch no file that synthesis reads. The area figures come from ``flow/outline.py`` on the flat netlists. The outlines that follow from them are derived in the Floorplan document, section Release 2.0 outlines.
 
 Both levels
 -----------
