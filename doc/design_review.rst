@@ -199,3 +199,43 @@ The first full pass, with both levels signed off against the first limits, was r
      - Release 1.1: both handshakes are two-phase. An access stays outstanding until its own answer comes, the held address and data change only while none is, a frame that ends first reports the access refused, and a core reset answers an outstanding access as refused. Made as a functional ECO on the routed layouts of release 1.0 (Release 1.1 ECO).
      - ``make bench-slow-core`` and ``make bench-slow-core-top`` with their bad cases, in CI; the handshake models in ``make model``
      - closed. Before (release 1.0, run slow-core-2): engine 323 wrong answers and 112 answers taken from another request, from 23.7 ns up; top 16 and 476, from 26.1 ns up. After (release 1.1): 0 wrong and 0 taken from another request at every period from 1.0667 ns to 1 us, at four phases
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan for release 2.0, eight threads per engine, was reviewed in the same way. Its findings continue the numbering of the first table after row 14, so rows 15 to 18 below are not the further cases 15 to 18 of that table. The testbench of this step measures each finding at six and at eight threads, with the RTL of release 1.1 changed only by the define ``TMU_THREADS``. Fixes to the RTL follow in the next step, against the testbench as it stands here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - 15
+     - When every engine is busy, nearly every request passes through the wait buffer, and a header with its posting needs three reads of its one read port. The block would then stop at one header per 3 cycles.
+     - serious
+     - Measure the workload at eight threads, with the read-port use and the share of requests that pass through an engine queue, before the rate is pushed. If the buffer limits the rate, send fewer requests through it, within the 32 macros.
+     - The workload run, whose ``make bench`` form prints ``wait_read_use``, ``wait_write_use`` and ``queued_share`` beside ``cycles_per_header`` (Verification, section Wait-buffer port use)
+     - measured (run bench-threads-1): 3.435 cycles per header at six threads, read port 81.9% busy, 94.0% of requests queued; 2.752 at eight, read port 82.8% busy, 77.0% queued. The goal of 3.0 is met at eight threads without a change.
+   * - 16
+     - Walks on all 32 threads that end in one rotation, each with a clear next and a header waiting behind it, were estimated to queue about 24 slow hand-overs at the read port, the last after about 21 cycles against the limit of 8 (about 15 at six threads).
+     - serious
+     - Hold the limit in this aligned case, for example by holding short requests for four turns before their release, with the rate fix of row 15 if one read port is still too few.
+     - ``make bench-handover-aligned`` at six and eight threads, in CI, judged by the RTL assertion and the hand-over monitor
+     - passes (run bench-threads-1): 3 hand-overs through the wait buffer at six threads, the longest 5 cycles; 5 at eight, the longest 4 cycles. A thread releases only when its event has room, so at most 17 of 24 and 19 of 32 threads released within 8 cycles, and the estimated pile-up did not form. Larger bursts stay untested.
+   * - 17
+     - At eight threads the twelve sign-off runs were estimated to grow from 36.4 s to 42 to 45 s, beyond sign-off's 40 s, which gate simulation and the mutant runs repeat.
+     - serious
+     - Time the twelve runs at eight threads and hold them to about 34 s, with stress cases in the project's own runs.
+     - The run times in ``make bench`` and in sign-off's own build (Verification, section Run times)
+     - partly met (run bench-threads-1): in sign-off's own build the twelve runs took 8.6 s at six threads and 12.0 s at eight (its figure ``rtl_simulation_s``), within its 40 s; in ``make bench``, with the monitors, 35.0 s and 38.7 to 39.9 s on a quiet machine, above the 34 s aimed at
+   * - 18
+     - The top's widths were fixed at six-thread values, and the header reserve is a constant 32 slots, which at eight threads equals the lock entries, so a header waiting for every lock entry fits only while no header sits in an engine queue.
+     - moderate
+     - Support 6 to 8 threads in the top and stop elaboration outside them, and derive the reserve from ``TMU_THREADS``.
+     - The define and the top's elaboration stop; ``make bench-header-reserve`` at six and eight threads, in CI
+     - elaboration stop in place. The case passes at both counts with the constant reserve (run bench-threads-1): the burst fills the buffer to the reserve, and at eight threads the header port stalls for up to 24 cycles until a walk ends, with every event in order. The derived reserve follows with the RTL changes.

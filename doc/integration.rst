@@ -181,7 +181,7 @@ Ring accesses at a slowed core clock
 
 The ring runs on its own clock, so you can reach the block's registers while ``clk`` runs slower than 937.5 MHz, for example from a divided clock during bring-up. Registers on ``ring_clk`` (the top's identifier and every engine's control register) are served at any core clock period. An access to a core-clock register must be answered within its frame, and the slower the core clock, the more of these accesses come back refused. An access is never performed with the word of another access. If an access is refused, repeat it, and read a refused write's register back, because the write may still have taken effect once.
 
-The table shows what ``make bench-slow-core`` (engine 0's node) and ``make bench-slow-core-top`` (the top's node) measured at this change, with 192 accesses per period over four phases of ``clk`` against ``ring_clk``. No access returned a wrong word at any period, and engine 0's instruction store read back as written at the end. In the engine's sweep 690 of 1,354 refused writes were seen to take effect later.
+The table shows what ``make bench-slow-core`` (engine 0's node) and ``make bench-slow-core-top`` (the top's node) measured in run slow-core-4 (commit dd32aa6, six threads per engine, and the same at eight), with 192 accesses per period over four phases of ``clk`` against ``ring_clk``. No access returned a wrong word at any period, and engine 0's instruction store read back as written at the end. In the engine's sweep 690 of 1,354 refused writes were seen to take effect later.
 
 .. list-table::
    :header-rows: 1

@@ -114,12 +114,14 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
    * - ``+test=trap``
      - Starts with the self-check image. 60 headers, postings, arms and clears on 12 lists must all return their normal events, and no engine may show a trapped thread. Then one receive is posted on a list of each engine, which takes entry 0 of the empty pool with a next pointer of 0, and words 0 to 2 are replaced by ``tm.walk`` (to word 2 if empty), a ``tm.match`` that branches to itself at the tail, and an illegal word. A header that matches nothing then compares entry 0 again and again, and must return an error event with cause 2 (walk longer than 256 steps). Then word 0 is replaced, one word at a time, by list instructions that must trap with cause 1: funct3 3 to 7 with every other field zero, ``tm.unlink`` with a nonzero immediate, ``tm.walk`` with a nonzero rs1 and ``tm.match`` with a nonzero rd, each with one header per engine. Then the image in ``tb/images/tmu_trap_image.hex`` (words 0 to 15 at 0x00000000, an illegal instruction) is loaded. Every request starts at word 0, so the self-check code that stays behind those words is never fetched. Every header, posting, arm and clear must return an error event with cause 1 and change no list, and every engine must show trapped threads, which are then cleared. The engines are halted, the working image is loaded, and a posting with the reserved operation must return cause 3 among normal traffic.
    * - ``+test=core_reset``
-     - A core reset alone during traffic, asserted while both ports are ready, with a first posting beat taken just before it and valid held high on both ports across assertion and release. ``rst_n`` falls 0.3 cycles before a ``clk`` edge. The two-flop synchronizer and the ready register of the Specification (section Resets) then put the fall of ready at the third edge, and the logic enters reset one cycle later, so both ready outputs and ``evt_valid`` must be low at the fourth edge and no transfer can be taken in that cycle. Ready must stay low while ``rst_n`` is low and for at least 200 cycles after, and ``evt_valid`` must stay low until the first request after the reset. A read and a write of the top status register and a read of a list's overflow state, in frames one idle cycle apart during the reset, must be refused. After the reset the held header is taken in the first cycle that ready is high and must be stored, not matched against a receive posted before the reset. The held second beat must be discarded and set the sticky bit. The ring is not reloaded. After more traffic, each engine's status is read while a 9-cycle core reset passes over the engine's side of the access: the reset starts 6 to 8 ns before the engine decides the read, while its synchronized running flag is still set, so the request rises during the reset and is still high when it ends. The read must be refused. A read of the top status register is then cut the same way: ``rst_n`` falls 12 to 13 ns before the top's node launches the read, so the node still sees the core running, and the request reaches the register bridge inside the reset. The reset is held until the frame is back, which must be refused, and the repeated read after the reset must be performed with 0x0000000F. The case reaches the register bridge's refused flag in reset and the top node's refused answer, which no run reached in run make-signoff-5 (99.8% of the top's lines). With it, ``signoff run signoff/tmu.toml --only coverage`` covered 1,231 of 1,231 lines and 566 of 570 branches of the top at this change. Then the back-to-back reads of the ring run are repeated on every engine.
+     - A core reset alone during traffic, asserted while both ports are ready, with a first posting beat taken just before it and valid held high on both ports across assertion and release. ``rst_n`` falls 0.3 cycles before a ``clk`` edge. The two-flop synchronizer and the ready register of the Specification (section Resets) then put the fall of ready at the third edge, and the logic enters reset one cycle later, so both ready outputs and ``evt_valid`` must be low at the fourth edge and no transfer can be taken in that cycle. Ready must stay low while ``rst_n`` is low and for at least 200 cycles after, and ``evt_valid`` must stay low until the first request after the reset. A read and a write of the top status register and a read of a list's overflow state, in frames one idle cycle apart during the reset, must be refused. After the reset the held header is taken in the first cycle that ready is high and must be stored, not matched against a receive posted before the reset. The held second beat must be discarded and set the sticky bit. The ring is not reloaded. After more traffic, each engine's status is read while a 9-cycle core reset passes over the engine's side of the access: the reset starts 6 to 8 ns before the engine decides the read, while its synchronized running flag is still set, so the request rises during the reset and is still high when it ends. The read must be refused. A read of the top status register is then cut the same way: ``rst_n`` falls 12 to 13 ns before the top's node launches the read, so the node still sees the core running, and the request reaches the register bridge inside the reset. The reset is held until the frame is back, which must be refused, and the repeated read after the reset must be performed with 0x0000000F. The case reaches the register bridge's refused flag in reset and the top node's refused answer, which no run reached in run make-signoff-5 (99.8% of the top's lines). With it, sign-off's coverage check covered 1,231 of 1,231 lines and 566 of 570 branches of the top (run bench-threads-1). Then the back-to-back reads of the ring run are repeated on every engine.
    * - ``+test=ring_reset +with_slow_core``, with ``+slow_core_node=0 +slow_core_periods=26.5,1000 +slow_core_phases=2 +slow_core_accesses=24``
      - A ring reset alone during traffic, asserted in the middle of a frame. That frame must never come back. ``ring_rst_n`` is released just after a ``ring_clk`` edge, ``ring_in`` stays idle for the 4 cycles that the reset takes to end, and a frame whose first byte is sampled at the fifth edge after the release (the first cycle after the reset) must come back complete and answered. Every engine must halt with its halt bit set, and both ports must stay not ready. Halt is then cleared, receives posted before the reset must still match, and every request must have its event. Three core resets with a ring reset follow, in the order of the Interface document (section Resets), after the ring has carried core-clock accesses. In the first two the ring reset lies inside the core reset and ``rst_n`` rises 12 ``ring_clk`` cycles after the ring reset ends. In the third the ring reset starts 12 cycles after ``rst_n`` rises, while the engines clear their lists. The first meets each node's request in the phase that the run left it, and the reads after each reset are counted so that the next two meet every node's request high. After each, the top status must show every engine halted (0x00000000), halt is cleared, the top status must then read 0x0000000F, and reads of each engine's status (and after the third also of a store word) must be performed with their words. A receive posted before each core reset must be gone, and 60 pairs of traffic must match at the end. It ends with a short slow-core sweep of the top's register node at 26.5 and 1,000 ns, at two phases, with 24 frames at each point. Its start and every point's read-back run at the normal period, where every access must be performed. The sweep was added because the top's mutant run of run make-signoff-4 left the ring node's deadline stuck at 0 alive: with the deadline gone, a frame whose answer comes late returns status 0 instead of refused, which only a slow core clock shows. The short sweep fails on that mutant at 26.5 ns.
 
 Run times
 ~~~~~~~~~
+
+Sign-off builds the testbench its own way and gives the simulation time of the twelve runs as its figure ``rtl_simulation_s``. In run bench-threads-1 (commit dd32aa6) it was 8.6 seconds at six threads and 12.0 seconds at eight for the top, and 10.1 and 9.2 seconds for the engine, with four sign-off runs sharing the machine. That is well within sign-off's 40 seconds. In ``make bench``, with the monitors, the twelve runs took 35.0 seconds at six threads and 38.7 and 39.9 seconds at eight on the same commit on a quiet machine, more than the 34 seconds aimed at (Design review, row 17). The table below is from commit b7a68e2, before the top register read cut by a core reset and the ordered resets joined the core-reset and ring-reset runs, which added about a second.
 
 The table gives the time of each run as ``make bench`` and ``make bench THREADS=8`` print it, built with the monitors, on commit b7a68e2, from the middle one of three runs at each thread count. The three sums were 26.8, 32.5 and 34.1 seconds at six threads and 37.0, 38.4 and 39.1 seconds at eight, because the machine's speed varied from run to run. Release 1.1's testbench, built at eight threads with the monitors and run between two of these runs, took 41.8 and 38.8 seconds, and this one 37.1 and 33.1 seconds, about 13% less. In simulated core cycles the twelve runs take 402,704 cycles at six threads and 400,008 at eight, against 450,559 for release 1.1's at six. The trap image of 16 words and the short sweeps without the normal period save the most, and the posting-burst run gained the header reserve case.
 
@@ -306,7 +308,7 @@ Monitors
      - Numbers every rise of a ring node's request and follows the number through copies of the request's and the acknowledge's synchronizers. A core access must start for a request that is in the synchronizer and that it has not started before. An answer that the ring node takes as performed must carry the number of the request that is high. In an engine that answer is an acknowledge counted while the frame waits for it and not refused, and at the top an acknowledge counted while the frame waits for it.
      - ``MONITOR ring_handshake N requests, A core accesses and P answers taken as performed at 5 nodes, V violations``
 
-The table gives each run of ``make bench`` at six threads per engine on commit b7a68e2, on the RTL with the read-port order of the Specification (section Hand-over limit). Every run passed, and no monitor reported a violation. On the RTL of commit 0a70a3f the deep run of that time counted 8 of 1,898 next requests in flight and 2 hand-overs of 8 cycles.
+The table gives each run of ``make bench`` at six threads per engine on commit dd32aa6 (run bench-threads-1), on the RTL with the read-port order of the Specification (section Hand-over limit). Every run passed, and no monitor reported a violation. On the RTL of commit 0a70a3f the deep run of that time counted 8 of 1,898 next requests in flight and 2 hand-overs of 8 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +522,7 @@ A read that returns another access's word, a write reported as performed that di
 
 ``make bench-slow-core-top`` runs the same sweep on the top's register node (``+slow_core_node=0``), and ``make bench-slow-core-top-bad-case`` runs it on release 1.0's node and bridge, where it must fail with both lines of ``tests/cases/slow_core_top_release_1_0.expect``. The top's sweep sends groups of 8 frames one idle cycle apart, reads and writes of the top status register (0x0001) with every pattern of the two clear bits. Before each group a lone second posting beat sets bit 8, so that a clearing write changes the word that the next read returns. The ports show a stale answer only when it changes bit 8, so the ``ring_handshake`` monitor gives the full count. CI runs both targets.
 
-The table gives all four targets, each with 192 accesses per period over the four phases, from the runs of ``make bench-slow-core``, ``make bench-slow-core-top`` and their bad cases at this change (the release 1.1 RTL). On release 1.1 no answer was wrong and the monitor counted no violation at any period, at either node. The engine performed every access up to 3.2001 ns, refused some from 4.2668 ns and every access from 14 ns up; its store read back whole at the end, and 690 of its 1,354 refused writes were seen to take effect later. The top's node performed every access up to 14 ns and refused every access from 40 ns up, because its answer is due later in the frame (byte 7 or 11 of the returning frame, after the four engines). In all, the engine performed 1,230 of 5,568 accesses and refused 4,338, and the top performed 3,174 and refused 2,394. The figures at 5 and 8 ns differ from those of run slow-core-2 (61 and 34 performed), because the new periods come first and change the random draw of every later point.
+The table gives all four targets, each with 192 accesses per period over the four phases, from the runs of ``make bench-slow-core``, ``make bench-slow-core-top`` (run slow-core-4, commit dd32aa6, the release 1.1 RTL) and of their bad cases (commit 000f00d). On release 1.1 no answer was wrong and the monitor counted no violation at any period, at either node. The engine performed every access up to 3.2001 ns, refused some from 4.2668 ns and every access from 14 ns up; its store read back whole at the end, and 690 of its 1,354 refused writes were seen to take effect later. The top's node performed every access up to 14 ns and refused every access from 40 ns up, because its answer is due later in the frame (byte 7 or 11 of the returning frame, after the four engines). In all, the engine performed 1,230 of 5,568 accesses and refused 4,338, and the top performed 3,174 and refused 2,394. The figures at 5 and 8 ns differ from those of run slow-core-2 (61 and 34 performed), because the new periods come first and change the random draw of every later point.
 
 .. list-table::
    :header-rows: 1
@@ -703,7 +705,8 @@ Not covered
 * The ordering cases are timed from the ports. Whether a trial met the exact internal timing is counted by the monitors of ``make bench``, but no run requires it, and sign-off's runs do not count it. In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the hand-over case took 4 cycles. No run bounds the number of slow header hand-overs that meet at the read port in general. A release in the same cycle as a lookup is not counted.
 * The top register node's handshake model with both resets under the reset order (``model/run.sh node-long``) checks safety only, in 13 minutes at 4 threads, and is not in CI or ``make signoff``. Its liveness pass would take hours, so the return to rest is checked only in the node's runs with one kind of reset.
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
-* In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item. At six threads on commit b7a68e2, ``signoff run`` with ``--only bench,coverage,mutants`` (runs tmu_t6_final and engine_t6) gave the same figures: the top caught 30 of 30 and 20 of 20 with 99.8% of its lines and 98.9% of its branches, and the engine 28 of 30 and 20 of 20, with the same two survivors, 100% of its lines and 98.8% of its branches. The top's run on commit 0578f1d had left one mutant alive, bit 6 of the wait buffer's free count inverted, which the header reserve case of the posting-burst run now catches.
+* In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item. In run bench-threads-1 (commit dd32aa6), ``signoff run`` with ``--only design,bench,coverage,mutants`` gave at six threads: the top caught 30 of 30 and 20 of 20, with 100% of its lines and 99.3% of its branches, and the engine 28 of 30 and 20 of 20, with the same two survivors, 100% of its lines and 98.8% of its branches. At eight threads, from a checkout with ``TMU_THREADS`` at 8, the top gave the same figures, and the engine 28 of 30 with the same two survivors and 19 of 20 in the control draw. The top's run on commit 0578f1d had left one mutant alive, bit 6 of the wait buffer's free count inverted, which the header reserve case of the posting-burst run now catches.
+* The control survivor of the engine at eight threads holds ``disp_next_q`` at 0 in the second-beat strobe of thread 6's running request, so that the second beat of a next request would also be taken as the running request's second beat while that request waits for it. The dispatcher sends the two beats of a request in consecutive cycles (the second beat of a wait-buffer posting has the read port first, and a direct posting's second beat the station), so the running request's second beat is always the next beat at the engine, and no sequence at the top's ports reaches the mutant. Only a bench that drives an engine's dispatch port on its own could, and the project has none.
 * One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,876 done issues at six threads (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of the workload run. Sign-off's mutant runs are built without the monitor.
 * The wait buffer's port use is counted only by the monitor of ``make bench``, so sign-off records no such figure. The figures count cycles with a read or a write and requests by where they were dispatched. They do not show how long a request waited in its queue, and a request that a relink moves from an engine queue onto a wait queue counts as queued only.
 * The aligned hand-over case relies on the round-robin thread order from reset and on its receives taking the threads in turn. If that order changed, its walks would no longer end together, and only the monitors' counts (``release_burst``, ``handover``) would show it. The event path lets at most 19 of 32 threads release within 8 cycles in this case, so no run reaches the larger bursts that the Design review estimated, and the 8-cycle limit is not tested for them.

@@ -358,6 +358,27 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 
      - 31,825 / 32,886 cells
 
+   * - slow-core-4
+     - dd32aa6
+     - both
+     - slow-core sweeps of both ring nodes, 29 core clock periods from 1.0667 ns to 1 us, at six and eight threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 wrong of 5,568 accesses at each node; every access performed up to 3.2001 ns (engine) and 14 ns (top)
+   * - bench-threads-1
+     - dd32aa6
+     - both
+     - testbench and sign-off's bench, coverage and mutants at six and eight threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3.435 / 2.752 cycles per header; every run passes at both counts
+
 Records:
 
 * ``synth_trial.rst``: the first synthesis of both levels and the choice of ``THREADS``.
@@ -377,3 +398,4 @@ Records:
 * ``eco_1.rst``: the functional ECO runs of release 1.1 on both levels, with their figures and checks, and the slow-core sweeps that decided the fix.
 * ``release_1_1.rst``: the release runs of release 1.1, with every step, the figures and the manifest's SHA-256.
 * ``synth_trial_2.rst``: synthesis of both levels at six and eight threads, by unit, for the release 2.0 outlines.
+* ``bench_threads_1.rst``: the testbench at six and eight threads, the wait buffer's port use, and sign-off's bench, coverage and mutants at both counts.

@@ -8,7 +8,7 @@ The picture shows the routed top of run final-4 (commit ce147d8), drawn by `make
 
 ## Status
 
-**Release 1.1 is commit 4777fa8, and it is signed off.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-5, runs/release_1_1.rst) rebuilt release 1.0's layouts of both levels, applied the 1.1 ECO to each, wrote the hand-off and gave SIGNOFF PASS with `--release` at both levels, the engine with 30 checks passed and the top with 31, and every own check passed. The pending list is empty. The table below gives its figures unless a row names another run. Later commits change only documents and records.
+**Release 1.1 is commit 4777fa8, and it is signed off.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-5, runs/release_1_1.rst) rebuilt release 1.0's layouts of both levels, applied the 1.1 ECO to each, wrote the hand-off and gave SIGNOFF PASS with `--release` at both levels, the engine with 30 checks passed and the top with 31, and every own check passed. The pending list is empty. The table below gives its figures unless a row names another run. Later commits prepare release 2.0 (below). They change no netlist of either level at six threads, so release 1.1's layouts and hand-off stand (run synth-trial-2: the netlists and the hand-off manifest have release 1.1's SHA-256).
 
 | Release | Commit | Release run | What it is |
 |---|---|---|---|
@@ -35,7 +35,22 @@ Closed in release 1.1 (ring handshakes correct at any core clock). Release 1.0's
 * The handshake models of both nodes (`make model`, in CI): release 1.1 passes at any clock ratio with core resets, with ring resets, and in the engine with both under the reset order of doc/interface.rst (Resets); release 1.0's handshakes are the bad cases and fail. The top's node with both resets under the reset order explores 23.5 million states and runs on its own (`model/run.sh node-long`, 13 minutes, safety properties only): it passes.
 * The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`): no start cell moved, only the wires of the changed nets stripped and routed again (the router also moved wires of some neighbouring nets: sign-off counts 2,792 nets of the engine and 998 of the top whose routing differs), no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
 
-Open:
+Release 2.0, eight threads per engine, first step (the testbench at any thread count, the rate at eight threads and the outlines). The design stays at six threads, and its RTL changed only by the define:
+
+* `rtl/tmu_threads.vh` sets `TMU_THREADS` (6), which the engine's default, the top and the testbench read. The top stops elaboration outside 6 to 8 threads. `make bench`, every other simulation target and `make synth` take `THREADS=8`, into folders of their own, and CI runs the bench and the hand-over and header-reserve runs at both counts. `tb/misses.txt` lists the runs that fail as listed misses; it lists none, because every run passes at six and at eight threads.
+* The testbench: every case that means all threads uses all `4*THREADS`, the workload is fixed in the testbench (no plusarg changes it), and its own files stand under `tb/`. New cases: the aligned hand-over of the Design review's row 16 (`make bench-handover-aligned`), the header reserve of row 18 (`make bench-header-reserve`, and a short form in the posting-burst run), the wait buffer's port use and queued share in the workload (row 15, printed by `make bench`), a core reset during an outstanding top register access, ring resets at the end of a core reset in the order of the Interface document, and the slow-core sweeps at 1.25 to 8 times the core clock period (run slow-core-4). The aligned hand-over case, which the Design review expected to fail, passes at both counts, so release 1.1 has no listed miss for it.
+* Figures of run bench-threads-1 (commit dd32aa6), at six / eight threads: workload 3.435 / 2.752 cycles per header, wait-buffer read port 81.9% / 82.8% busy, 94.0% / 77.0% of requests through an engine queue; longest hand-over 5 / 5 cycles (aligned case 5 / 4, hand-over case on all threads 5 / 4); sign-off's coverage and mutants at six threads: engine 100% of lines and 98.8% of branches, 28 of 30 and 20 of 20 mutants (release 1.1's two survivors); top 100% and 99.3%, 30 of 30 and 20 of 20. At eight threads: engine 100% and 98.8%, 28 of 30 and 19 of 20; top 100% and 99.3%, 30 of 30 and 20 of 20.
+* Trial synthesis at eight threads (run synth-trial-2): engine 31,825 cells (26,824 at six), top 32,886 (31,692), by unit in runs/synth_trial_2.rst. The Floorplan document (section Release 2.0 outlines) derives the outlines with about 1% spare cells: engine 94.608 x 204.12 um, top 439.992 x 219.24 um at 2:1 with 10.8 um channels. They are applied in the next step.
+
+Open after this step:
+
+* The twelve runs take 38.7 to 39.9 s together at eight threads in `make bench` (35.0 s at six) on a quiet machine, above the 34 s aimed at for the Design review's row 17. Sign-off's own build ran them in 12.0 s at eight threads and 8.6 s at six (its figure `rtl_simulation_s` at the top, run bench-threads-1), within its 40 s.
+* Both release 2.0 outlines exceed the specification's die-area goals, which bound the 1.x outlines; the goals are to be raised with the outlines.
+* The header reserve is still the constant 32 slots, and the ordered-reset case passes even when the order is broken (a repeated read changes nothing), so the order is checked only by the handshake models.
+* At eight threads one engine mutant of the control draw survives (thread 6's second request beat taken while a next request's second beat arrives). The top's dispatcher sends the two beats of a request in consecutive cycles, so no sequence at the top's ports reaches it; only a bench that drives the engine's dispatch port on its own could.
+* The aligned hand-over case reaches at most 19 of 32 releases within 8 cycles, because releases wait for event space, so the larger bursts that the Design review estimated are not tested.
+
+Open from release 1.1:
 
 * Two engine mutants survive that no test can kill: the ring node's byte-counter stop value, which changes no port at any clock, and an append-phase bit that is never read (the append-phase monitor checks the argument in every bench run).
 * The engine's LEF is not byte for byte 1.0's: its pins, pin order, outline and every obstruction on the routing and cut layers are, but 2,275 obstruction shapes on the threshold-voltage implant layers differ where the ECO added and removed cells (`make lef-check`). The top reads none of them.
@@ -80,17 +95,23 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors and the monitors' bad cases, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the start's RTL, and the early constraint check of both levels (which builds the engine's start, its ECO and its views for the top). It took 17 minutes on a clean clone of commit 4777fa8. Other targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at six and at eight threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the start's RTL, and the early constraint check of both levels (which builds the engine's start, its ECO and its views for the top). It took 17 minutes on a clean clone of commit 4777fa8. Other targets:
 
 | Target | Result |
 |---|---|
 | `make bench` | every testbench run on the RTL, in the simulator, with the monitors of `tb/tmu_monitors.sv` |
 | `make bench-monitor-bad-cases` | each monitor on a bound that must fail |
 | `make bench-handovers` | the hand-over case on all threads (24 at six per engine, 32 at eight), which fails on any hand-over past 8 cycles |
+| `make bench-handover-aligned` | walks on all threads that end in one rotation, each with a clear and a waiting header, against the hand-over limit |
+| `make bench-header-reserve` | a posting burst on one list while every lock entry and engine queue holds a waiting header |
+| `make bench-own` | the hand-over, aligned hand-over, header-reserve and slow-core runs |
+| `THREADS=8` | on `make bench` and every other simulation target, and on `make synth` and `make synth-units`: the design and testbench at eight threads per engine, in folders of their own |
 | `make bench-slow-core` | engine 0's ring accesses over a sweep of core clock periods from 1.0667 ns to 1 us, each at four phases against the ring clock |
 | `make bench-slow-core-bad-case` | the same sweep on the ring node and register access unit of release 1.0, which must fail |
 | `make bench-slow-core-top`, `make bench-slow-core-top-bad-case` | the same sweep on the top's register node, and on release 1.0's node, which must fail |
 | `make synth` | synthesis of both levels into `build/engine/synth` and `build/tmu/synth`, and of release 1.0's netlists, the start of the ECO, into `build/engine/start_synth` and `build/tmu/start_synth` |
+| `make synth-units` | each level's cells, flops and inverters by unit, from a synthesis that keeps every module |
+| `python3 flow/outline.py NETLIST` | a netlist's cell area with scan flops and its macro area, as the engine's floorplan stage counts them (`make outline-check-case` runs it on a bad case) |
 | `make layout` | engine and top of the start through detailed placement |
 | `make final` | both levels of the start through the clock tree, routing, the top's routed repair and fill, then the 1.1 ECO of each level, its fill and GDS, with the engine's views from its ECO'd layout |
 | `make start-check` | the rebuilt start against the SHA-256 of release 1.0's DEFs, netlists and engine views |
