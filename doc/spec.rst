@@ -302,6 +302,8 @@ With 8 threads in an 8-slot rotation, each thread issues once per 8 cycles. A he
 
 The first synthesis set ``THREADS`` to 6. An engine came to 27,072 cells at 6 threads and 33,720 at 8 (trial synthesis in the runs record), against the estimate of 24,000, and 6 is the allowed size nearest the estimate. About a quarter of those cells are inverters, because every register keeps its polarity and the kit's flip-flops have an inverted output. With 6 threads the target is one header per 4 cycles, which is the sign-off limit, and the workload run measures 3.435 (run signoff-4).
 
+The define ``TMU_THREADS`` in ``rtl/tmu_threads.vh`` sets ``THREADS`` for both levels and for the testbench, because the hardened engine is instantiated without a parameter override and the testbench reads nothing inside the design. The top supports 6 to 8 threads, since its thread ports are 3 bits wide and the dispatcher's find-first covers 32 entries, and it stops elaboration at any other value. Release 2.0 moves to 8 threads (Floorplan, section Release 2.0 outlines).
+
 Wait buffer and event queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
