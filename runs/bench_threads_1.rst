@@ -91,7 +91,12 @@ Release 1.1's run make-signoff-5 gave the top 99.8% of its lines and 98.9% of it
 
 The mutant would take a next request's second beat as the running request's while that request waits for its second beat. The dispatcher sends the two beats of a request in consecutive cycles, so that state never meets a next request's beat at the engine, and no sequence at the top's ports reaches it (Verification, section Not covered).
 
+Gate simulation
+---------------
+
+Sign-off's ``gatesim`` check ran the twelve runs of this testbench on release 1.1's synthesized and final netlists of both levels (``--only gatesim``, commit 8d67cdb, whose testbench is that of dd32aa6), from three random starts and from all ones. Both levels passed 24 of 24 items, the engine in 637 s and the top in 585 s. At eight threads no layout exists yet, so its gate simulation was not run.
+
 Unchecked
 ---------
 
-Gate simulation was not run at either count. The twelve runs in ``make bench`` stay above the 34 seconds aimed at for eight threads.
+The twelve runs in ``make bench`` stay above the 34 seconds aimed at for eight threads.

@@ -40,6 +40,7 @@ Release 2.0, eight threads per engine, first step (the testbench at any thread c
 * `rtl/tmu_threads.vh` sets `TMU_THREADS` (6), which the engine's default, the top and the testbench read. The top stops elaboration outside 6 to 8 threads. `make bench`, every other simulation target and `make synth` take `THREADS=8`, into folders of their own, and CI runs the bench and the hand-over and header-reserve runs at both counts. `tb/misses.txt` lists the runs that fail as listed misses; it lists none, because every run passes at six and at eight threads.
 * The testbench: every case that means all threads uses all `4*THREADS`, the workload is fixed in the testbench (no plusarg changes it), and its own files stand under `tb/`. New cases: the aligned hand-over of the Design review's row 16 (`make bench-handover-aligned`), the header reserve of row 18 (`make bench-header-reserve`, and a short form in the posting-burst run), the wait buffer's port use and queued share in the workload (row 15, printed by `make bench`), a core reset during an outstanding top register access, ring resets at the end of a core reset in the order of the Interface document, and the slow-core sweeps at 1.25 to 8 times the core clock period (run slow-core-4). The aligned hand-over case, which the Design review expected to fail, passes at both counts, so release 1.1 has no listed miss for it.
 * Figures of run bench-threads-1 (commit dd32aa6), at six / eight threads: workload 3.435 / 2.752 cycles per header, wait-buffer read port 81.9% / 82.8% busy, 94.0% / 77.0% of requests through an engine queue; longest hand-over 5 / 5 cycles (aligned case 5 / 4, hand-over case on all threads 5 / 4); sign-off's coverage and mutants at six threads: engine 100% of lines and 98.8% of branches, 28 of 30 and 20 of 20 mutants (release 1.1's two survivors); top 100% and 99.3%, 30 of 30 and 20 of 20. At eight threads: engine 100% and 98.8%, 28 of 30 and 19 of 20; top 100% and 99.3%, 30 of 30 and 20 of 20.
+* Sign-off's gate simulation of the new testbench on release 1.1's netlists passes at both levels (24 of 24 items each, run bench-threads-1). At eight threads there is no layout yet, so no gate simulation.
 * Trial synthesis at eight threads (run synth-trial-2): engine 31,825 cells (26,824 at six), top 32,886 (31,692), by unit in runs/synth_trial_2.rst. The Floorplan document (section Release 2.0 outlines) derives the outlines with about 1% spare cells: engine 94.608 x 204.12 um, top 439.992 x 219.24 um at 2:1 with 10.8 um channels. They are applied in the next step.
 
 Open after this step:
@@ -95,7 +96,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at six and at eight threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the start's RTL, and the early constraint check of both levels (which builds the engine's start, its ECO and its views for the top). It took 17 minutes on a clean clone of commit 4777fa8. Other targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at six and at eight threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the start's RTL, and the early constraint check of both levels (which builds the engine's start, its ECO and its views for the top). It took 14 minutes on a clean clone of commit 6887818. Other targets:
 
 | Target | Result |
 |---|---|
