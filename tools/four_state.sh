@@ -25,6 +25,10 @@ read_design() {
 mapfile -t rtl < <(read_design "d['files']")
 mapfile -t bench < <(read_design "d['bench']['files']")
 mapfile -t includes < <(read_design "['-I' + folder for folder in d['inc'] + d['bench']['inc']]")
+defines=()
+if [ -n "${THREADS:-}" ]; then
+  defines+=("-DTMU_THREADS=$THREADS")
+fi
 period=$(read_design "[str(d['clocks'][0]['period_ns'])]")
 if [ "${#rtl[@]}" -eq 0 ] || [ "${#bench[@]}" -eq 0 ]; then
   echo "four-state: FAIL no RTL or testbench files in design.json"
@@ -34,7 +38,7 @@ fi
 # Compile and run at once, in four states, with X in every register at the start
 echo "four-state: run $name ($*), log in $log"
 status=0
-timeout "${FOUR_STATE_TIMEOUT:-600}" poppy sim --threads "$threads" --top four_state_harness "${includes[@]}" \
+timeout "${FOUR_STATE_TIMEOUT:-600}" poppy sim --threads "$threads" --top four_state_harness "${includes[@]}" "${defines[@]}" \
   tb/macros/*.v "${rtl[@]}" "${bench[@]}" checks/four_state_harness.sv "$@" "+period_ns=$period" > "$log" 2>&1 || status=$?
 grep "^four-state:\|^BENCH \|^FOUR STATE" "$log" | head -30 || true
 errors=$(grep -c "^ERROR" "$log" || true)
