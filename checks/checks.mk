@@ -60,8 +60,8 @@ scan-check-bad-case: $(CHECK_CELLS)
 
 # Testbench runs on the RTL in four states, with no unknown control output after reset
 four-state:
-	@tools/four_state.sh $(CHECKS_OUT)/four_state workload +test=workload
-	@tools/four_state.sh $(CHECKS_OUT)/four_state core_reset +test=core_reset
+	@tools/four_state.sh $(CHECKS_OUT)/four_state$(BENCH_SUFFIX) workload +test=workload
+	@tools/four_state.sh $(CHECKS_OUT)/four_state$(BENCH_SUFFIX) core_reset +test=core_reset
 
 # A run in which rst_n is never asserted must fail on unknown outputs
 four-state-bad-case:
