@@ -28,7 +28,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
 
-# Outline at RTL freeze: the starting utilization of 54% with scan flops and macros
+# Outline at eight threads: the starting utilization of 54% with scan flops, spare cells and macros
 [[goal]]
 figure = "die_area_um2"
-max = 17650
+max = 19320

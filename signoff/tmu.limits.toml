@@ -79,12 +79,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Sustained workload: one header per 4 cycles, the specification's target with THREADS = 6
+# Sustained workload: one header per 3 cycles, the specification's target with THREADS = 8
 [[goal]]
 figure = "bench_cycles_per_header"
-max = 4.0
+max = 3.0
 
-# Outline at RTL freeze: four engines at the starting utilization of 54%, the top column, channels and strips, 2:1
+# Outline at eight threads: four engines at the starting utilization of 54% with spare cells, the top column, channels and strips, 2:1
 [[goal]]
 figure = "die_area_um2"
-max = 89030
+max = 96470
