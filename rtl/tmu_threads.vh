@@ -1,5 +1,5 @@
 // Threads per engine
 
 `ifndef TMU_THREADS
-`define TMU_THREADS 6
+`define TMU_THREADS 8
 `endif
