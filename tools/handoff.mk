@@ -8,15 +8,15 @@ TMU_VIEWS := $(TMU_VIEWS_DIR)/tmu.lef $(TMU_VIEWS_DIR)/tmu_ss.lib $(TMU_VIEWS_DI
 .PHONY: tmu-views handoff handoff-gds-case handoff-sdc
 
 # Top views, from the final database, one corner a session
-$(eval $(call stage,tmu,$(TMU_LAYOUT),11_views_ss,flow/tmu/views.tcl,$(TMU_LAYOUT)/12_final.odb $(TMU_SDC) $(TMU_SETTINGS) $(ENGINE_VIEWS) flow/tmu/views.tcl,$(TMU_NETLIST),$(TMU_SDC),CORNER=ss VIEWS_DIR=$(TMU_VIEWS_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR),done))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),11_views_tt,flow/tmu/views.tcl,$(TMU_LAYOUT)/12_final.odb $(TMU_SDC) $(TMU_SETTINGS) $(ENGINE_VIEWS) flow/tmu/views.tcl,$(TMU_NETLIST),$(TMU_SDC),CORNER=tt VIEWS_DIR=$(TMU_VIEWS_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR),done))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),11_views_ff,flow/tmu/views.tcl,$(TMU_LAYOUT)/12_final.odb $(TMU_SDC) $(TMU_SETTINGS) $(ENGINE_VIEWS) flow/tmu/views.tcl,$(TMU_NETLIST),$(TMU_SDC),CORNER=ff VIEWS_DIR=$(TMU_VIEWS_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR),done))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),11_views_ss,flow/tmu/views.tcl,$(TMU_LAYOUT)/10_final.odb $(TMU_SDC) $(TMU_SETTINGS) $(ENGINE_VIEWS) flow/tmu/views.tcl,$(TMU_NETLIST),$(TMU_SDC),CORNER=ss VIEWS_DIR=$(TMU_VIEWS_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR),done))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),11_views_tt,flow/tmu/views.tcl,$(TMU_LAYOUT)/10_final.odb $(TMU_SDC) $(TMU_SETTINGS) $(ENGINE_VIEWS) flow/tmu/views.tcl,$(TMU_NETLIST),$(TMU_SDC),CORNER=tt VIEWS_DIR=$(TMU_VIEWS_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR),done))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),11_views_ff,flow/tmu/views.tcl,$(TMU_LAYOUT)/10_final.odb $(TMU_SDC) $(TMU_SETTINGS) $(ENGINE_VIEWS) flow/tmu/views.tcl,$(TMU_NETLIST),$(TMU_SDC),CORNER=ff VIEWS_DIR=$(TMU_VIEWS_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR),done))
 
 $(TMU_VIEWS_DIR)/tmu.lef $(TMU_VIEWS_DIR)/tmu_ss.lib: $(TMU_LAYOUT)/11_views_ss.done ;
 $(TMU_VIEWS_DIR)/tmu_tt.lib: $(TMU_LAYOUT)/11_views_tt.done ;
 $(TMU_VIEWS_DIR)/tmu_ff.lib: $(TMU_LAYOUT)/11_views_ff.done ;
-$(ENGINE_FINAL)/engine.v $(ENGINE_FINAL)/engine.spef: $(ENGINE_LAYOUT)/12_final.odb ;
-$(TMU_FINAL)/tmu.v $(TMU_FINAL)/tmu.spef: $(TMU_LAYOUT)/12_final.odb ;
+$(ENGINE_FINAL)/engine.v $(ENGINE_FINAL)/engine.spef: $(ENGINE_LAYOUT)/10_final.odb ;
+$(TMU_FINAL)/tmu.v $(TMU_FINAL)/tmu.spef: $(TMU_LAYOUT)/10_final.odb ;
 
 tmu-views: $(TMU_LAYOUT)/11_views_ss.done $(TMU_LAYOUT)/11_views_tt.done $(TMU_LAYOUT)/11_views_ff.done
 

@@ -5,20 +5,14 @@ OPENROAD ?= openroad
 LAYOUT_THREADS := 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# The engine is laid out from release 1.0's netlist, the start of the 1.1 ECO.
-ENGINE_NETLIST ?= $(ENGINE_START_SYNTH)/engine.v
-ENGINE_ECO_NETLIST ?= build/engine/synth/engine.v
-TMU_NETLIST ?= $(TOP_START_SYNTH)/tmu.v
-TMU_ECO_NETLIST ?= build/tmu/synth/tmu.v
+ENGINE_NETLIST ?= build/engine/synth/engine.v
+TMU_NETLIST ?= build/tmu/synth/tmu.v
 ENGINE_SDC ?= constraints/engine_func.sdc
 TMU_SDC ?= constraints/tmu_func.sdc
 ENGINE_SHIFT_SDC ?= constraints/engine_shift.sdc
 TMU_SHIFT_SDC ?= constraints/tmu_shift.sdc
 ENGINE_LAYOUT ?= build/engine/layout
 ENGINE_VIEWS_DIR ?= build/engine/views
-ENGINE_START_VIEWS_DIR ?= build/engine/start_views
-ENGINE_START_FINAL ?= build/engine/start
-TMU_START_FINAL ?= build/tmu/start
 TMU_LAYOUT ?= build/tmu/layout
 ENGINE_FINAL ?= build/engine/final
 TMU_FINAL ?= build/tmu/final
@@ -28,9 +22,8 @@ ENGINE_SETTINGS := $(FLOW_COMMON) flow/engine/settings.tcl flow/tmu/plan.tcl
 TMU_SETTINGS := $(FLOW_COMMON) flow/tmu/settings.tcl flow/tmu/plan.tcl
 BACKEND_COMMON := flow/corners.tcl
 ENGINE_VIEWS := $(ENGINE_VIEWS_DIR)/tmu_engine.lef $(ENGINE_VIEWS_DIR)/tmu_engine_ss.lib $(ENGINE_VIEWS_DIR)/tmu_engine_tt.lib $(ENGINE_VIEWS_DIR)/tmu_engine_ff.lib
-ENGINE_START_VIEWS := $(ENGINE_START_VIEWS_DIR)/tmu_engine.lef $(ENGINE_START_VIEWS_DIR)/tmu_engine_ss.lib $(ENGINE_START_VIEWS_DIR)/tmu_engine_tt.lib $(ENGINE_START_VIEWS_DIR)/tmu_engine_ff.lib
 
-.PHONY: engine-ci engine-layout engine-layout-ci engine-views engine-start-views engine-start engine-final tmu-final tmu-layout layout final floorplan-check floorplan-check-engine floorplan-check-tmu floorplan-check-cases layout-force
+.PHONY: engine-ci engine-layout engine-layout-ci engine-views engine-final tmu-final tmu-layout layout final floorplan-check floorplan-check-engine floorplan-check-tmu floorplan-check-cases layout-force
 
 # A stage runs again only when the content of its inputs changes.
 # Each stage keeps the sum of its inputs, and the sum file is
@@ -85,85 +78,42 @@ $(eval $(call stage,engine,$(ENGINE_LAYOUT),6_detail_place,flow/detail_place.tcl
 $(eval $(call stage,engine,$(ENGINE_LAYOUT),7_cts,flow/cts.tcl,$(ENGINE_LAYOUT)/6_detail_place.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(ENGINE_SETTINGS) $(BACKEND_COMMON) flow/cts.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),SHIFT_SDC=$(ENGINE_SHIFT_SDC)))
 $(eval $(call stage,engine,$(ENGINE_LAYOUT),8_global_route,flow/global_route.tcl,$(ENGINE_LAYOUT)/7_cts.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(ENGINE_SETTINGS) $(BACKEND_COMMON) flow/global_route.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),SHIFT_SDC=$(ENGINE_SHIFT_SDC)))
 $(eval $(call stage,engine,$(ENGINE_LAYOUT),9_detail_route,flow/detail_route.tcl,$(ENGINE_LAYOUT)/8_global_route.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(ENGINE_SETTINGS) $(BACKEND_COMMON) flow/detail_route.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),SHIFT_SDC=$(ENGINE_SHIFT_SDC)))
-$(eval $(call stage,engine,$(ENGINE_LAYOUT),10_final,flow/final.tcl,$(ENGINE_LAYOUT)/9_detail_route.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(ENGINE_SETTINGS) $(BACKEND_COMMON) flow/final.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),SHIFT_SDC=$(ENGINE_SHIFT_SDC) FINAL_DIR=$(ENGINE_START_FINAL) FINAL_NAME=engine))
-$(ENGINE_START_FINAL)/engine.def $(ENGINE_START_FINAL)/engine.v: $(ENGINE_LAYOUT)/10_final.odb ;
+$(eval $(call stage,engine,$(ENGINE_LAYOUT),10_final,flow/final.tcl,$(ENGINE_LAYOUT)/9_detail_route.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(ENGINE_SETTINGS) $(BACKEND_COMMON) flow/final.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),SHIFT_SDC=$(ENGINE_SHIFT_SDC) FINAL_DIR=$(ENGINE_FINAL) FINAL_NAME=engine))
+$(ENGINE_FINAL)/engine.def: $(ENGINE_LAYOUT)/10_final.odb ;
+$(eval $(call gds_rule,engine,$(ENGINE_FINAL)/engine,$(ENGINE_LAYOUT)/10_final.odb,$(ENGINE_LEFS),,$(ENGINE_EMPTY_CELLS)))
 
-# Views of the start, one corner a session, which the top's layout reads
-$(foreach corner,ss tt ff,$(eval $(call stage,engine,$(ENGINE_LAYOUT),11_views_$(corner),flow/engine/views.tcl,$(ENGINE_LAYOUT)/10_final.odb $(ENGINE_SDC) $(ENGINE_SETTINGS) flow/engine/views.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),CORNER=$(corner) VIEWS_DIR=$(ENGINE_START_VIEWS_DIR) VIEWS_STAGE=10_final VIEWS_NAME=11_views_$(corner),done)))
+# Views of the final engine, one corner a session, which the top reads
+$(foreach corner,ss tt ff,$(eval $(call stage,engine,$(ENGINE_LAYOUT),11_views_$(corner),flow/engine/views.tcl,$(ENGINE_LAYOUT)/10_final.odb $(ENGINE_SDC) $(ENGINE_SETTINGS) flow/engine/views.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),CORNER=$(corner) VIEWS_DIR=$(ENGINE_VIEWS_DIR) VIEWS_STAGE=10_final VIEWS_NAME=11_views_$(corner),done)))
 
-$(ENGINE_START_VIEWS_DIR)/tmu_engine.lef $(ENGINE_START_VIEWS_DIR)/tmu_engine_ss.lib: $(ENGINE_LAYOUT)/11_views_ss.done ;
-$(ENGINE_START_VIEWS_DIR)/tmu_engine_tt.lib: $(ENGINE_LAYOUT)/11_views_tt.done ;
-$(ENGINE_START_VIEWS_DIR)/tmu_engine_ff.lib: $(ENGINE_LAYOUT)/11_views_ff.done ;
-
-# The 1.1 ECO on the routed start: patch, placement and route of the changed nets, fill
-# eco_patch LAYOUT NEW_NETLIST LEFS SCOPE LEVEL
-LIBS_TT := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_nldm_2*.lib.gz))
-define eco_patch
-$(1)/11_eco_patch.tcl.sum: layout-force $(2) $(1)/10_final.odb flow/eco_patch.py tools/cone_equivalence.sh
-	@sha256sum $$(filter-out layout-force,$$^) > $$@.new
-	@echo "scope: $(4)" >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-
-$(1)/11_eco_patch.tcl: $(1)/11_eco_patch.tcl.sum
-	@echo "layout: $(5) 11_eco_patch"
-	@rm -rf $(1)/11_eco_patch
-	@python3 flow/eco_patch.py --new $(2) --database $(1)/10_final.v --ignore-port scan_out \
-	  --equivalence tools/cone_equivalence.sh --work $(1)/11_eco_patch \
-	  $$(addprefix --lef ,$(3)) $$(addprefix --lib ,$(LIBS_TT)) $$(addprefix --scope ,$(4)) \
-	  --out $$@.new > $(1)/11_eco_patch.log 2>&1 \
-	  || { tail -n 20 $(1)/11_eco_patch.log; echo "layout: $(5) 11_eco_patch failed"; exit 1; }
-	@mv $$@.new $$@
-	@grep -v "^eco patch: endpoint\|agrees on the random patterns" $(1)/11_eco_patch.log
-endef
-
-$(eval $(call eco_patch,$(ENGINE_LAYOUT),$(ENGINE_ECO_NETLIST),$(ENGINE_LEFS),u_ring. u_access.,engine))
-$(eval $(call stage,engine,$(ENGINE_LAYOUT),11_eco,flow/functional_eco.tcl,$(ENGINE_LAYOUT)/10_final.odb $(ENGINE_LAYOUT)/11_eco_patch.tcl $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(ENGINE_SETTINGS) $(BACKEND_COMMON) flow/functional_eco.tcl,$(ENGINE_ECO_NETLIST),$(ENGINE_SDC),SHIFT_SDC=$(ENGINE_SHIFT_SDC) START_STAGE=10_final ECO_PATCH=$(ENGINE_LAYOUT)/11_eco_patch.tcl))
-$(eval $(call stage,engine,$(ENGINE_LAYOUT),12_final,flow/final.tcl,$(ENGINE_LAYOUT)/11_eco.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(ENGINE_SETTINGS) $(BACKEND_COMMON) flow/final.tcl,$(ENGINE_ECO_NETLIST),$(ENGINE_SDC),SHIFT_SDC=$(ENGINE_SHIFT_SDC) ROUTED_STAGE=11_eco FINAL_STAGE=12_final FINAL_DIR=$(ENGINE_FINAL) FINAL_NAME=engine))
-$(ENGINE_FINAL)/engine.def: $(ENGINE_LAYOUT)/12_final.odb ;
-$(eval $(call gds_rule,engine,$(ENGINE_FINAL)/engine,$(ENGINE_LAYOUT)/12_final.odb,$(ENGINE_LEFS),,$(ENGINE_EMPTY_CELLS)))
-
-# Views of the ECO'd engine, which the top is timed and signed off with
-$(foreach corner,ss tt ff,$(eval $(call stage,engine,$(ENGINE_LAYOUT),13_views_$(corner),flow/engine/views.tcl,$(ENGINE_LAYOUT)/12_final.odb $(ENGINE_SDC) $(ENGINE_SETTINGS) flow/engine/views.tcl,$(ENGINE_ECO_NETLIST),$(ENGINE_SDC),CORNER=$(corner) VIEWS_DIR=$(ENGINE_VIEWS_DIR) VIEWS_STAGE=12_final VIEWS_NAME=13_views_$(corner),done)))
-
-$(ENGINE_VIEWS_DIR)/tmu_engine.lef $(ENGINE_VIEWS_DIR)/tmu_engine_ss.lib: $(ENGINE_LAYOUT)/13_views_ss.done ;
-$(ENGINE_VIEWS_DIR)/tmu_engine_tt.lib: $(ENGINE_LAYOUT)/13_views_tt.done ;
-$(ENGINE_VIEWS_DIR)/tmu_engine_ff.lib: $(ENGINE_LAYOUT)/13_views_ff.done ;
+$(ENGINE_VIEWS_DIR)/tmu_engine.lef $(ENGINE_VIEWS_DIR)/tmu_engine_ss.lib: $(ENGINE_LAYOUT)/11_views_ss.done ;
+$(ENGINE_VIEWS_DIR)/tmu_engine_tt.lib: $(ENGINE_LAYOUT)/11_views_tt.done ;
+$(ENGINE_VIEWS_DIR)/tmu_engine_ff.lib: $(ENGINE_LAYOUT)/11_views_ff.done ;
 
 engine-layout-ci: $(ENGINE_LAYOUT)/5_scan_stitch.odb
 engine-layout: $(ENGINE_LAYOUT)/6_detail_place.odb
-engine-start-views: $(ENGINE_LAYOUT)/11_views_ss.done $(ENGINE_LAYOUT)/11_views_tt.done $(ENGINE_LAYOUT)/11_views_ff.done
-engine-views: $(ENGINE_LAYOUT)/13_views_ss.done $(ENGINE_LAYOUT)/13_views_tt.done $(ENGINE_LAYOUT)/13_views_ff.done
-engine-start: $(ENGINE_START_FINAL)/engine.def engine-start-views
+engine-views: $(ENGINE_LAYOUT)/11_views_ss.done $(ENGINE_LAYOUT)/11_views_tt.done $(ENGINE_LAYOUT)/11_views_ff.done
 engine-final: $(ENGINE_FINAL)/engine.gds
 
-# Top stages, on the views of the start engine
-# The top keeps the layout that release 1.0 built on them.
-$(eval $(call stage,tmu,$(TMU_LAYOUT),1_floorplan,flow/tmu/floorplan.tcl,$(TMU_NETLIST) $(ENGINE_START_VIEWS) $(ENGINE_LAYOUT)/11_views_ss.done $(ENGINE_LAYOUT)/11_views_tt.done $(ENGINE_LAYOUT)/11_views_ff.done $(TMU_SETTINGS) flow/tmu/floorplan.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR)))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),2_power_grid,flow/tmu/power_grid.tcl,$(TMU_LAYOUT)/1_floorplan.odb $(TMU_SETTINGS) flow/tmu/power_grid.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR)))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),3_scan_swap,flow/scan_swap.tcl,$(TMU_LAYOUT)/2_power_grid.odb $(TMU_SETTINGS) flow/scan_swap.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR)))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),4_global_place,flow/global_place.tcl,$(TMU_LAYOUT)/3_scan_swap.odb $(TMU_SDC) $(TMU_SETTINGS) flow/global_place.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR)))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),5_scan_stitch,flow/scan_stitch.tcl,$(TMU_LAYOUT)/4_global_place.odb $(TMU_SDC) $(TMU_SETTINGS) flow/scan_stitch.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR)))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),6_detail_place,flow/detail_place.tcl,$(TMU_LAYOUT)/5_scan_stitch.odb $(TMU_SDC) $(TMU_SETTINGS) flow/detail_place.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR)))
+# Top stages, on the final engine's views
+$(eval $(call stage,tmu,$(TMU_LAYOUT),1_floorplan,flow/tmu/floorplan.tcl,$(TMU_NETLIST) $(ENGINE_VIEWS) $(ENGINE_LAYOUT)/11_views_ss.done $(ENGINE_LAYOUT)/11_views_tt.done $(ENGINE_LAYOUT)/11_views_ff.done $(TMU_SETTINGS) flow/tmu/floorplan.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),2_power_grid,flow/tmu/power_grid.tcl,$(TMU_LAYOUT)/1_floorplan.odb $(TMU_SETTINGS) flow/tmu/power_grid.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),3_scan_swap,flow/scan_swap.tcl,$(TMU_LAYOUT)/2_power_grid.odb $(TMU_SETTINGS) flow/scan_swap.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),4_global_place,flow/global_place.tcl,$(TMU_LAYOUT)/3_scan_swap.odb $(TMU_SDC) $(TMU_SETTINGS) flow/global_place.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),5_scan_stitch,flow/scan_stitch.tcl,$(TMU_LAYOUT)/4_global_place.odb $(TMU_SDC) $(TMU_SETTINGS) flow/scan_stitch.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),6_detail_place,flow/detail_place.tcl,$(TMU_LAYOUT)/5_scan_stitch.odb $(TMU_SDC) $(TMU_SETTINGS) flow/detail_place.tcl,$(TMU_NETLIST),$(TMU_SDC),ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
 
 # Top back end, with the engine's layout merged into the GDS
-$(eval $(call stage,tmu,$(TMU_LAYOUT),7_cts,flow/cts.tcl,$(TMU_LAYOUT)/6_detail_place.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/cts.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR)))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),8_global_route,flow/global_route.tcl,$(TMU_LAYOUT)/7_cts.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/global_route.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR)))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),9_detail_route,flow/detail_route.tcl,$(TMU_LAYOUT)/8_global_route.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/detail_route.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR)))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),9_1_eco,flow/eco.tcl,$(TMU_LAYOUT)/9_detail_route.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/eco.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR)))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),10_final,flow/final.tcl,$(TMU_LAYOUT)/9_1_eco.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/final.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR) ROUTED_STAGE=9_1_eco FINAL_DIR=$(TMU_START_FINAL) FINAL_NAME=tmu))
-$(TMU_START_FINAL)/tmu.def: $(TMU_LAYOUT)/10_final.odb ;
-
-# The 1.1 ECO of the top's register node, timed with the ECO'd engine's views
-# The bridge's clear outputs are combinational, so the sticky bits that they clear are in the scope as well.
-$(eval $(call eco_patch,$(TMU_LAYOUT),$(TMU_ECO_NETLIST),$(TMU_LEFS),u_ring_node. u_register_bridge. u_posting_station.sticky_,tmu))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),11_eco,flow/functional_eco.tcl,$(TMU_LAYOUT)/10_final.odb $(TMU_LAYOUT)/11_eco_patch.tcl $(ENGINE_VIEWS) $(ENGINE_LAYOUT)/13_views_ss.done $(ENGINE_LAYOUT)/13_views_tt.done $(ENGINE_LAYOUT)/13_views_ff.done $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/functional_eco.tcl,$(TMU_ECO_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) START_STAGE=10_final ECO_PATCH=$(TMU_LAYOUT)/11_eco_patch.tcl))
-$(eval $(call stage,tmu,$(TMU_LAYOUT),12_final,flow/final.tcl,$(TMU_LAYOUT)/11_eco.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/final.tcl,$(TMU_ECO_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) ROUTED_STAGE=11_eco FINAL_STAGE=12_final FINAL_DIR=$(TMU_FINAL) FINAL_NAME=tmu))
-$(TMU_FINAL)/tmu.def: $(TMU_LAYOUT)/12_final.odb ;
-$(eval $(call gds_rule,tmu,$(TMU_FINAL)/tmu,$(TMU_LAYOUT)/12_final.odb,$(TMU_LEFS),$(ENGINE_FINAL)/engine.gds,$(ENGINE_EMPTY_CELLS)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),7_cts,flow/cts.tcl,$(TMU_LAYOUT)/6_detail_place.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/cts.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),8_global_route,flow/global_route.tcl,$(TMU_LAYOUT)/7_cts.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/global_route.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),9_detail_route,flow/detail_route.tcl,$(TMU_LAYOUT)/8_global_route.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/detail_route.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),9_1_eco,flow/eco.tcl,$(TMU_LAYOUT)/9_detail_route.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/eco.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR)))
+$(eval $(call stage,tmu,$(TMU_LAYOUT),10_final,flow/final.tcl,$(TMU_LAYOUT)/9_1_eco.odb $(TMU_SDC) $(TMU_SHIFT_SDC) $(TMU_SETTINGS) $(BACKEND_COMMON) flow/final.tcl,$(TMU_NETLIST),$(TMU_SDC),SHIFT_SDC=$(TMU_SHIFT_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) ROUTED_STAGE=9_1_eco FINAL_DIR=$(TMU_FINAL) FINAL_NAME=tmu))
+$(TMU_FINAL)/tmu.def: $(TMU_LAYOUT)/10_final.odb ;
+$(eval $(call gds_rule,tmu,$(TMU_FINAL)/tmu,$(TMU_LAYOUT)/10_final.odb,$(TMU_LEFS),$(ENGINE_FINAL)/engine.gds,$(ENGINE_EMPTY_CELLS)))
 
 tmu-layout: $(TMU_LAYOUT)/6_detail_place.odb
 tmu-final: $(TMU_FINAL)/tmu.gds
-layout: engine-layout engine-start-views tmu-layout
+layout: engine-layout engine-views tmu-layout
 final: engine-final engine-views tmu-final
 
 # Floorplan and scan checks on the placed DEF of each level
@@ -175,7 +125,7 @@ floorplan-check-engine: $(ENGINE_LAYOUT)/6_detail_place.odb
 
 floorplan-check-tmu: $(TMU_LAYOUT)/6_detail_place.odb
 	@echo "floorplan check: tmu"
-	@LEVEL=tmu PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(TMU_LAYOUT)/6_detail_place.def CHECK_SETTINGS=flow/tmu/settings.tcl ENGINE_VIEWS=$(ENGINE_START_VIEWS_DIR) ENGINE_LEF=$(ENGINE_START_VIEWS_DIR)/tmu_engine.lef $(FLOORPLAN_CHECK)
+	@LEVEL=tmu PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(TMU_LAYOUT)/6_detail_place.def CHECK_SETTINGS=flow/tmu/settings.tcl ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) ENGINE_LEF=$(ENGINE_VIEWS_DIR)/tmu_engine.lef $(FLOORPLAN_CHECK)
 
 # The check must fail on each bad case, at the check the case names
 # run_bad_case DEF SETTINGS EXPECT

@@ -52,8 +52,8 @@ SLOW_CORE_BAD_OUT := build/bench_slow_core_bad_case$(BENCH_SUFFIX)
 bench-slow-core-bad-case:
 	@rm -rf $(SLOW_CORE_BAD_OUT)
 	@mkdir -p $(SLOW_CORE_BAD_OUT)
-	@echo "bench slow-core sweep on a bad case: the RTL of eco/start_rtl (must fail with every line of tests/cases/slow_core_release_1_0.expect)"
-	@if BENCH_RTL_FROM=eco/start_rtl BENCH_FOUR_PHASE=1 BENCH_OUT=$(SLOW_CORE_BAD_OUT) tools/run_bench.sh "$(SLOW_CORE_RUN)" > $(SLOW_CORE_BAD_OUT)/run.log 2>&1; then \
+	@echo "bench slow-core sweep on a bad case: the RTL of tests/cases/release_1_0_rtl (must fail with every line of tests/cases/slow_core_release_1_0.expect)"
+	@if THREADS=6 BENCH_RTL_FROM=tests/cases/release_1_0_rtl BENCH_FOUR_PHASE=1 BENCH_OUT=$(SLOW_CORE_BAD_OUT) tools/run_bench.sh "$(SLOW_CORE_RUN)" > $(SLOW_CORE_BAD_OUT)/run.log 2>&1; then \
 	  tail -n 5 $(SLOW_CORE_BAD_OUT)/run.log; echo "  passed a bad case"; exit 1; \
 	fi; \
 	grep -h "^slow core: " $(SLOW_CORE_BAD_OUT)/test_*.log | grep -v " phase \|wrong answer"; \
@@ -81,8 +81,8 @@ SLOW_CORE_TOP_BAD_OUT := build/bench_slow_core_top_bad_case$(BENCH_SUFFIX)
 bench-slow-core-top-bad-case:
 	@rm -rf $(SLOW_CORE_TOP_BAD_OUT)
 	@mkdir -p $(SLOW_CORE_TOP_BAD_OUT)
-	@echo "bench slow-core sweep of the top on a bad case: the RTL of eco/start_rtl (must fail with every line of tests/cases/slow_core_top_release_1_0.expect)"
-	@if BENCH_RTL_FROM=eco/start_rtl BENCH_FOUR_PHASE=1 BENCH_OUT=$(SLOW_CORE_TOP_BAD_OUT) tools/run_bench.sh "$(SLOW_CORE_RUN) +slow_core_node=0" > $(SLOW_CORE_TOP_BAD_OUT)/run.log 2>&1; then \
+	@echo "bench slow-core sweep of the top on a bad case: the RTL of tests/cases/release_1_0_rtl (must fail with every line of tests/cases/slow_core_top_release_1_0.expect)"
+	@if THREADS=6 BENCH_RTL_FROM=tests/cases/release_1_0_rtl BENCH_FOUR_PHASE=1 BENCH_OUT=$(SLOW_CORE_TOP_BAD_OUT) tools/run_bench.sh "$(SLOW_CORE_RUN) +slow_core_node=0" > $(SLOW_CORE_TOP_BAD_OUT)/run.log 2>&1; then \
 	  tail -n 5 $(SLOW_CORE_TOP_BAD_OUT)/run.log; echo "  passed a bad case"; exit 1; \
 	fi; \
 	grep -h "^slow core: " $(SLOW_CORE_TOP_BAD_OUT)/test_*.log | grep -v " phase \|wrong answer"; \

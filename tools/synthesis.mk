@@ -10,7 +10,7 @@ ENGINE_RTL := rtl/tmu_engine.v $(wildcard rtl/tmu_engine_*.v) $(WRAPPER_RTL)
 TOP_RTL := $(sort $(filter-out rtl/tmu_engine.v $(wildcard rtl/tmu_engine_*.v) $(WRAPPER_RTL),$(wildcard rtl/tmu*.v))) $(WRAPPER_RTL)
 
 # Engine view for the top, written by the layout
-ENGINE_VIEW_SS := build/engine/start_views/tmu_engine_ss.lib
+ENGINE_VIEW_SS := build/engine/views/tmu_engine_ss.lib
 ENGINE_PLACED ?= build/engine/layout/6_detail_place.v
 
 # Threads per engine
@@ -32,13 +32,10 @@ TOP_SYNTH_RTL := $(TOP_RTL)
 TOP_BLOCK_LIBS := $(ENGINE_VIEW_SS)
 TOP_BLACKBOXES :=
 
-.PHONY: synth synth-engine synth-engine-start synth-tmu-start synth-tmu synth-units synth-engine-units synth-tmu-units eq-engine eq-engine-placed eq-engine-eco eq-tmu-eco eq-tmu synth-force
+.PHONY: synth synth-engine synth-tmu synth-units synth-engine-units synth-tmu-units eq-engine eq-engine-placed eq-engine-final eq-tmu-final eq-tmu synth-force
 
-# The start is release 1.0's, so it is built at the define's default alone
-synth: synth-engine synth-tmu $(if $(THREADS),,synth-engine-start synth-tmu-start)
+synth: synth-engine synth-tmu
 synth-engine: $(ENGINE_SYNTH)/engine.v
-synth-engine-start: build/engine/start_synth/engine.v
-synth-tmu-start: build/tmu/start_synth/tmu.v
 synth-tmu: $(TOP_SYNTH)/tmu.v
 
 # Record input content, so that a run follows a change of content and never a date alone
@@ -72,30 +69,6 @@ endef
 
 $(ENGINE_SYNTH)/engine.v: $(ENGINE_SYNTH)/inputs.sha256
 	$(call run_synthesis,engine,tmu_engine,$(ENGINE_RTL),$(ENGINE_MACROS),,,constraints/engine_func.sdc,$(ENGINE_PARAMETERS))
-
-# Release 1.0's levels, the start of the 1.1 ECO
-# The design's RTL with the modules that the ECO changes taken as 1.0 has them, in the same order.
-ECO_MODULES := tmu_engine_ring.v tmu_engine_access.v tmu.v tmu_ring_node.v tmu_register_bridge.v
-start_rtl = $(foreach file,$(1),$(if $(filter $(notdir $(file)),$(ECO_MODULES)),eco/start_rtl/$(notdir $(file)),$(file)))
-ENGINE_START_RTL := $(call start_rtl,$(ENGINE_RTL))
-TOP_START_RTL := $(call start_rtl,$(TOP_SYNTH_RTL))
-ENGINE_START_SYNTH := build/engine/start_synth
-TOP_START_SYNTH := build/tmu/start_synth
-
-# The start takes the define's default also under THREADS, because the layout below the top's views reads it
-$(ENGINE_START_SYNTH)/inputs.sha256 $(ENGINE_START_SYNTH)/engine.v $(TOP_START_SYNTH)/inputs.sha256 $(TOP_START_SYNTH)/tmu.v: SYNTH_DEFINES :=
-
-$(ENGINE_START_SYNTH)/inputs.sha256: synth-force
-	$(call record_inputs,$(ENGINE_START_RTL) constraints/engine_func.sdc,$(ENGINE_PARAMETERS) $(SYNTH_LEAK_PRICE))
-
-$(ENGINE_START_SYNTH)/engine.v: $(ENGINE_START_SYNTH)/inputs.sha256
-	$(call run_synthesis,engine,tmu_engine,$(ENGINE_START_RTL),$(ENGINE_MACROS),,,constraints/engine_func.sdc,$(ENGINE_PARAMETERS))
-
-$(TOP_START_SYNTH)/inputs.sha256: synth-force $(ENGINE_VIEW_SS)
-	$(call record_inputs,$(TOP_START_RTL) $(TOP_BLOCK_LIBS) constraints/tmu_func.sdc,$(TOP_BLACKBOXES) $(SYNTH_LEAK_PRICE))
-
-$(TOP_START_SYNTH)/tmu.v: $(TOP_START_SYNTH)/inputs.sha256
-	$(call run_synthesis,tmu,tmu,$(TOP_START_RTL),$(TOP_MACROS),$(TOP_BLOCK_LIBS),$(TOP_BLACKBOXES),constraints/tmu_func.sdc,)
 
 $(TOP_SYNTH)/tmu.v: $(TOP_SYNTH)/inputs.sha256
 	$(call run_synthesis,tmu,tmu,$(TOP_SYNTH_RTL),$(TOP_MACROS),$(TOP_BLOCK_LIBS),$(TOP_BLACKBOXES),constraints/tmu_func.sdc,)
@@ -139,22 +112,21 @@ $(TOP_UNITS)/units.txt: $(TOP_UNITS)/inputs.sha256 $(TOP_SYNTH)/tmu.v
 eq-engine: build/engine/synth/engine.v
 	tools/equivalence.sh tmu_engine $< build/engine/synth/stages build/engine/eq/synth "$(ENGINE_MACROS)" "" $(ENGINE_RTL)
 
-# The placed engine is the start's, so it is proved against the start's RTL
-eq-engine-placed: $(ENGINE_START_SYNTH)/engine.v
+eq-engine-placed: build/engine/synth/engine.v
 	@test -f $(ENGINE_PLACED) || { echo "no placed engine netlist at $(ENGINE_PLACED)"; exit 1; }
-	tools/equivalence.sh tmu_engine $(ENGINE_PLACED) $(ENGINE_START_SYNTH)/stages build/engine/eq/placed "$(ENGINE_MACROS)" "" $(ENGINE_START_RTL)
+	tools/equivalence.sh tmu_engine $(ENGINE_PLACED) build/engine/synth/stages build/engine/eq/placed "$(ENGINE_MACROS)" "" $(ENGINE_RTL)
 
-# The ECO'd levels against the design's RTL, in two steps
-# The new RTL's synthesis is proved against the RTL with every unknown free, and the ECO'd
-# netlist against that synthesis, register by register. A direct proof of the ECO'd netlist
+# The final netlists against the RTL, in two steps
+# The synthesis is proved against the RTL with every unknown free, and the final netlist
+# against that synthesis, register by register. A direct proof of a routed netlist
 # against the RTL found no relation between the registers (run eq-eco-1).
-eq-engine-eco: build/engine/synth/engine.v build/engine/final/engine.v
+eq-engine-final: build/engine/synth/engine.v build/engine/final/engine.v
 	tools/equivalence.sh tmu_engine build/engine/synth/engine.v build/engine/synth/stages build/engine/eq/synth "$(ENGINE_MACROS)" "" $(ENGINE_RTL)
-	tools/netlist_equivalence.sh tmu_engine build/engine/synth/engine.v build/engine/final/engine.v build/engine/eq/eco "$(ENGINE_MACROS)"
+	tools/netlist_equivalence.sh tmu_engine build/engine/synth/engine.v build/engine/final/engine.v build/engine/eq/final "$(ENGINE_MACROS)"
 
-eq-tmu-eco: build/tmu/synth/tmu.v build/tmu/final/tmu.v
+eq-tmu-final: build/tmu/synth/tmu.v build/tmu/final/tmu.v
 	tools/equivalence.sh tmu build/tmu/synth/tmu.v build/tmu/synth/stages build/tmu/eq/synth "$(TOP_MACROS)" tmu_engine $(TOP_RTL) rtl/tmu_engine.v
-	EQ_BLOCK_LIBS=build/engine/views/tmu_engine_ss.lib EQ_TIE_PINS='u_engine[0-3]:scan_in' tools/netlist_equivalence.sh tmu build/tmu/synth/tmu.v build/tmu/final/tmu.v build/tmu/eq/eco "$(TOP_MACROS)"
+	EQ_BLOCK_LIBS=build/engine/views/tmu_engine_ss.lib EQ_TIE_PINS='u_engine[0-3]:scan_in' tools/netlist_equivalence.sh tmu build/tmu/synth/tmu.v build/tmu/final/tmu.v build/tmu/eq/final "$(TOP_MACROS)"
 
 eq-tmu: build/tmu/synth/tmu.v
 	tools/equivalence.sh tmu $< build/tmu/synth/stages build/tmu/eq/synth "$(TOP_MACROS)" tmu_engine $(TOP_RTL) rtl/tmu_engine.v
