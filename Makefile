@@ -15,7 +15,7 @@ include tools/handoff.mk
 include tools/simulation.mk
 include checks/checks.mk
 
-.PHONY: handoff-diff help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures eco-picture bumps bumps-check pins pins-check pins-check-case outline-check-case start-check start-check-case eco-frozen eco-frozen-check
+.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures bumps bumps-check pins pins-check pins-check-case outline-check-case
 
 help:
 	@echo "make ci          what every landing runs (the README's test command)"
@@ -26,13 +26,13 @@ help:
 	@echo "make bench-header-reserve   a posting burst while every lock entry and engine queue holds a waiting header"
 	@echo "make bench-own   the project's own runs outside sign-off's twelve"
 	@echo "make bench-misses-case   the bench runner on a listed miss that passes, which must fail"
-	@echo "                 (THREADS=8 on any bench target builds the design and the bench at eight threads)"
+	@echo "                 (THREADS=6 on any bench target builds the design and the bench at six threads)"
 	@echo "make bench-slow-core   engine 0's ring accesses over a sweep of core clock periods and phases"
 	@echo "make bench-slow-core-bad-case   the same sweep on the release 1.0 ring node, which must fail"
 	@echo "make bench-slow-core-top   the same sweep on the top's register node"
 	@echo "make bench-slow-core-top-bad-case   the top's sweep on the release 1.0 register node, which must fail"
 	@echo "make model       the ordering and handshake models"
-	@echo "make synth       synthesis of both levels (THREADS=8 into build/threads8)"
+	@echo "make synth       synthesis of both levels (THREADS=6 into build/threads6)"
 	@echo "make synth-units   both levels' cells by unit"
 	@echo "make layout      engine and top through placement"
 	@echo "make floorplan-check   floorplan and scan targets on the placed levels"
@@ -40,8 +40,6 @@ help:
 	@echo "make clock-check     clock tree of both routed levels at SS and FF"
 	@echo "make pins-check      committed pin order of both levels against their routed DEFs"
 	@echo "make outline-check-case   the netlist area script on a netlist with a cell the kit lacks, which must fail"
-	@echo "make lef-check       engine abstract after the ECO against the start's, on what the top reads"
-	@echo "make eco-picture     picture of the engine's ECO region in doc/engine_eco.png"
 	@echo "make handoff     hand-off views of both levels in build/handoff"
 	@echo "make handoff-sdc-check  hand-off SDC of both levels against the project's constraints, port by port (use -j 4)"
 	@echo "make signoff     rebuild, whole sign-off of both levels and every own check"
@@ -95,15 +93,15 @@ ci:
 
 ci-flow:
 	$(MAKE) bench
-	$(MAKE) bench THREADS=8
+	$(MAKE) bench THREADS=6
 	$(MAKE) bench-monitor-bad-cases
 	$(MAKE) bench-misses-case
 	$(MAKE) bench-handovers
-	$(MAKE) bench-handovers THREADS=8
+	$(MAKE) bench-handovers THREADS=6
 	$(MAKE) bench-handover-aligned
-	$(MAKE) bench-handover-aligned THREADS=8
+	$(MAKE) bench-handover-aligned THREADS=6
 	$(MAKE) bench-header-reserve
-	$(MAKE) bench-header-reserve THREADS=8
+	$(MAKE) bench-header-reserve THREADS=6
 	$(MAKE) bench-slow-core
 	$(MAKE) bench-slow-core-bad-case
 	$(MAKE) bench-slow-core-top
@@ -121,11 +119,6 @@ pictures: engine-final tmu-final
 	  python3 flow/picture.py
 	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(PICTURE_LEFS)" BLOCK_DEF=build/engine/final/engine.def PICTURE_DEF=build/tmu/final/tmu.def PICTURE_OUT=doc/tmu_final.png \
 	  python3 flow/picture.py
-
-# The engine's ECO region, new cells filled and removed cells outlined
-eco-picture: $(ENGINE_FINAL)/engine.def $(ENGINE_START_FINAL)/engine.def $(ENGINE_LAYOUT)/11_eco.cells.txt
-	python3 flow/eco_picture.py --platform $(PLATFORM_DIR) --def $(ENGINE_FINAL)/engine.def \
-	  --start-def $(ENGINE_START_FINAL)/engine.def --cells $(ENGINE_LAYOUT)/11_eco.cells.txt --out doc/engine_eco.png
 
 # Bump feed points of the top, from its routed DEF
 TMU_BUMPS := signoff/tmu.bumps.toml
@@ -175,52 +168,3 @@ outline-check-case:
 	else \
 	  cat $(OUTLINE_CASE)/check.log; echo "netlist area script failed, but not at $$(cat tests/cases/outline_unknown_cell.expect)"; exit 1; \
 	fi
-
-# The 1.1 ECO
-# The start layouts rebuilt from committed files must be those of release 1.0.
-START_SUMS := eco/release_1_0.sha256
-START_CASE := build/checks/start_changed
-
-start-check: start-check-case $(ENGINE_START_FINAL)/engine.def $(ENGINE_LAYOUT)/11_views_ss.done $(ENGINE_LAYOUT)/11_views_tt.done $(ENGINE_LAYOUT)/11_views_ff.done $(TMU_START_FINAL)/tmu.def
-	@sha256sum --check --strict $(START_SUMS) | sed 's/^/start: /'
-	@echo "start: PASS the rebuilt start is release 1.0's ($$(grep -c . $(START_SUMS)) files)"
-
-# The check must fail when one sum differs
-start-check-case:
-	@mkdir -p $(START_CASE)
-	@sed '1s/^2/3/' $(START_SUMS) > $(START_CASE)/sums
-	@if sha256sum --check --strict --quiet $(START_CASE)/sums > $(START_CASE)/check.log 2>&1; then \
-	  echo "start check passed a bad case"; exit 1; \
-	else echo "start check on a bad case (one sum changed): failed as expected"; fi
-
-# Sign-off's frozen tables of both levels, from the ECOs' cell lists
-ENGINE_FROZEN_ARGS := --cells $(ENGINE_LAYOUT)/11_eco.cells.txt --start $(ENGINE_START_FINAL)/engine.def \
-  --keep ports,pins,pin_order,outline,placement --what "the engine's ring node and register access unit"
-TMU_FROZEN_ARGS := --cells $(TMU_LAYOUT)/11_eco.cells.txt --start $(TMU_START_FINAL)/tmu.def \
-  --keep ports,pins,pin_order,outline,placement,clock_tree --what "the top's register node and bridge"
-
-$(ENGINE_LAYOUT)/11_eco.cells.txt: $(ENGINE_LAYOUT)/11_eco.odb ;
-$(TMU_LAYOUT)/11_eco.cells.txt: $(TMU_LAYOUT)/11_eco.odb ;
-
-eco-frozen: $(ENGINE_LAYOUT)/11_eco.cells.txt $(TMU_LAYOUT)/11_eco.cells.txt
-	python3 flow/eco_frozen.py $(ENGINE_FROZEN_ARGS) --out signoff/engine.frozen.toml
-	python3 flow/eco_frozen.py $(TMU_FROZEN_ARGS) --out signoff/tmu.frozen.toml
-
-# Fail when a committed table no longer matches its ECO, and on a cell list without removed cells
-eco-frozen-check: $(ENGINE_LAYOUT)/11_eco.cells.txt $(TMU_LAYOUT)/11_eco.cells.txt
-	@mkdir -p build/checks
-	@python3 flow/eco_frozen.py $(ENGINE_FROZEN_ARGS) --out build/checks/engine.frozen.toml
-	@python3 flow/eco_frozen.py $(TMU_FROZEN_ARGS) --out build/checks/tmu.frozen.toml
-	@for level in engine tmu; do \
-	  if cmp -s build/checks/$$level.frozen.toml signoff/$$level.frozen.toml; then echo "eco frozen: PASS signoff/$$level.frozen.toml matches the ECO"; \
-	  else diff signoff/$$level.frozen.toml build/checks/$$level.frozen.toml | head -n 10; echo "eco frozen: FAIL signoff/$$level.frozen.toml differs from the ECO, run make eco-frozen"; exit 1; fi; \
-	done
-	@grep -v '^removed' $(ENGINE_LAYOUT)/11_eco.cells.txt > build/checks/eco_cells_added_only.txt
-	@if python3 flow/eco_frozen.py --cells build/checks/eco_cells_added_only.txt --start $(ENGINE_START_FINAL)/engine.def \
-	  --keep placement --what test --out build/checks/bad.frozen.toml > build/checks/eco_frozen_case.log 2>&1; then \
-	  echo "eco frozen passed a cell list without removed cells"; exit 1; \
-	else echo "eco frozen on a bad case (no removed cells): failed as expected"; fi
-
-# The hand-off files that differ from release 1.0's, as lines of the two manifests
-handoff-diff: $(HANDOFF_DIR)/manifest.sha256
-	@python3 flow/manifest_diff.py eco/release_1_0.manifest.sha256 $(HANDOFF_DIR)/manifest.sha256

@@ -7,14 +7,13 @@ TMU_LAYOUT ?= build/tmu/layout
 ENGINE_FINAL ?= build/engine/final
 TMU_FINAL ?= build/tmu/final
 ENGINE_VIEWS_DIR ?= build/engine/views
-ENGINE_START_VIEWS_DIR ?= build/engine/start_views
 CHECKS_OUT := build/checks
 CHECK_CELLS := $(CHECKS_OUT)/cells.v
 SCAN_TOP ?= $(TMU_FINAL)/tmu.v
 SCAN_ENGINE ?= $(ENGINE_FINAL)/engine.v
 SLVT_LEFS := $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
-.PHONY: scan-check scan-check-bad-case four-state four-state-bad-case slvt-check slvt-check-bad-case clock-check clock-check-cases excepted-endpoints excepted-endpoints-bad-case lef-check lef-check-case
+.PHONY: scan-check scan-check-bad-case four-state four-state-bad-case slvt-check slvt-check-bad-case clock-check clock-check-cases excepted-endpoints excepted-endpoints-bad-case
 
 # Cell models of every Vt flavour, derived from the kit's RVT models at run time
 $(CHECK_CELLS): checks/cell_models.py $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
@@ -91,25 +90,6 @@ slvt-check-bad-case:
 	  grep "FAIL slvt_heavy" $(CHECKS_OUT)/slvt_bad.log; echo "failed as expected"; \
 	else \
 	  cat $(CHECKS_OUT)/slvt_bad.log; echo "slvt check failed, but not on the share"; exit 1; \
-	fi
-
-# Engine abstract after the ECO against the start's, on what the top reads
-lef-check: lef-check-case
-	@python3 checks/lef_compare.py --start $(ENGINE_START_VIEWS_DIR)/tmu_engine.lef --eco $(ENGINE_VIEWS_DIR)/tmu_engine.lef
-
-# A copy of the abstract with one pin moved must fail
-LEF_CASE := $(CHECKS_OUT)/lef_pin_moved
-lef-check-case:
-	@echo "lef check on a bad case: tests/cases/lef_pin_moved.sed (must fail at $$(cat tests/cases/lef_pin_moved.expect))"
-	@mkdir -p $(LEF_CASE)
-	@test -f $(ENGINE_VIEWS_DIR)/tmu_engine.lef || { echo "lef check: $(ENGINE_VIEWS_DIR)/tmu_engine.lef is missing"; exit 1; }
-	@sed -f tests/cases/lef_pin_moved.sed $(ENGINE_VIEWS_DIR)/tmu_engine.lef > $(LEF_CASE)/tmu_engine.lef
-	@if python3 checks/lef_compare.py --start $(ENGINE_VIEWS_DIR)/tmu_engine.lef --eco $(LEF_CASE)/tmu_engine.lef > $(LEF_CASE)/check.log; then \
-	  cat $(LEF_CASE)/check.log; echo "lef check passed a bad case"; exit 1; \
-	elif grep "^lef: FAIL $$(cat tests/cases/lef_pin_moved.expect):" $(LEF_CASE)/check.log; then \
-	  tail -n 1 $(LEF_CASE)/check.log; echo "failed as expected"; \
-	else \
-	  tail -n 20 $(LEF_CASE)/check.log; echo "lef check failed, but not at $$(cat tests/cases/lef_pin_moved.expect)"; exit 1; \
 	fi
 
 # Clock tree of each routed level, one corner a session

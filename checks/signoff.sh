@@ -57,14 +57,11 @@ run_signoff() {
     echo "signoff: ${summary[-1]}"
 }
 
-# Rebuild both levels from release 1.0's start, apply the ECO, and write views and hand-off
+# Rebuild both levels, prove the final netlists, and write views and hand-off
 run_target synthesis synth
 run_target layout final
-run_target start-check start-check
-run_target eco-frozen-check eco-frozen-check
-run_target eq-engine-eco eq-engine-eco
-run_target eq-tmu-eco eq-tmu-eco
-run_target lef-check lef-check
+run_target eq-engine-final eq-engine-final
+run_target eq-tmu-final eq-tmu-final
 run_target handoff handoff
 
 # Judge the engine first, because the top's levels check reads its run
@@ -75,12 +72,15 @@ run_signoff tmu
 run_target bench bench
 run_target bench-monitor-bad-cases bench-monitor-bad-cases
 run_target bench-handovers bench-handovers
+run_target bench-handover-aligned bench-handover-aligned
+run_target bench-header-reserve bench-header-reserve
 run_target bench-slow-core bench-slow-core
 run_target bench-slow-core-bad-case bench-slow-core-bad-case
 run_target bench-slow-core-top bench-slow-core-top
 run_target bench-slow-core-top-bad-case bench-slow-core-top-bad-case
 run_target model model
 run_target pins-check pins-check
+run_target spares-check spares-check
 run_target floorplan-check floorplan-check
 run_target scan-check scan-check
 run_target scan-check-bad-case scan-check-bad-case

@@ -1,4 +1,4 @@
-include = ["signoff/engine.limits.toml", "signoff/engine.frozen.toml"]
+include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/tmu.limits.toml", "signoff/tmu.bumps.toml", "signoff/tmu.frozen.toml"]
+include = ["signoff/tmu.limits.toml", "signoff/tmu.bumps.toml"]
 design = "design.json"
 
 [files]

@@ -82,6 +82,3 @@ set scan_enable_fanout 24
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.50
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDF* ICG*}
-
-# Setup repair in the functional ECO (see flow/functional_eco.tcl)
-set eco_setup_repair 1

@@ -7,7 +7,7 @@ source $flow_dir/tmu/settings.tcl
 set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
-open_stage 12_final $corner
+open_stage 10_final $corner
 
 # Time from the constraints without port drivers, on the built tree
 # The model would otherwise count the driving cell into every arc.
