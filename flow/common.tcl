@@ -135,6 +135,25 @@ proc check_constraints {stage} {
     set channel [open $report]
     set lines [lmap line [split [read $channel] \n] {expr {[string trim $line] eq "" ? [continue] : $line}}]
     close $channel
+
+    # Drop the spare cells, whose clock and data are tied off, and any heading left empty
+    set kept {}
+    set heading ""
+    set items {}
+    foreach line [concat $lines [list "end"]] {
+        if {[string match " *" $line]} {
+            if {![string match "*spare_*" $line]} {
+                lappend items $line
+            }
+            continue
+        }
+        if {$heading ne "" && ([llength $items] > 0 || ![regexp {^Warning: There (is|are) [0-9]+ } $heading])} {
+            lappend kept $heading {*}$items
+        }
+        set heading $line
+        set items {}
+    }
+    set lines $kept
     if {[llength $lines] > 0} {
         puts [join [lrange $lines 0 20] \n]
         fail "timing setup check found [llength $lines] lines of faults, see $report"
@@ -302,4 +321,111 @@ proc check_port_buffers {} {
         fail "[llength $faults] ports meet logic with no buffer between"
     }
     puts "ports: all buffered"
+}
+
+# Spare cells for metal-only ECOs
+# Each group stands in one row, nearest its centre, and every input of the
+# group is tied to the group's TIELO. They are fixed and kept from repair.
+set spare_mix {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx4 AOI22x1 OAI22x1 DFFHQNx1 TIELOx1}
+set spare_flavour ASAP7_75t_L
+
+proc place_spare_groups {centres} {
+    global spare_mix spare_flavour
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set masters [lmap base $spare_mix {[ord::get_db] findMaster ${base}_$spare_flavour}]
+    set group_width 0
+    foreach master $masters {
+        incr group_width [$master getWidth]
+    }
+
+    # Note what the rows already hold
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced]} {
+            set box [$inst getBBox]
+            lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    set index 0
+    foreach centre $centres {
+        lassign $centre centre_x centre_y
+        set target_x [expr {round($centre_x * $dbu)}]
+        set target_y [expr {round($centre_y * $dbu)}]
+
+        # Find the free span nearest the centre, row by row outward
+        set best {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set distance_y [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
+            if {[llength $best] > 0 && $distance_y > [lindex $best 0]} {
+                continue
+            }
+            set site [[$row getSite] getWidth]
+            set blocked {}
+            foreach item $taken {
+                lassign $item x0 y0 x1 y1
+                if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x1 > [$box xMin] && $x0 < [$box xMax]} {
+                    lappend blocked [list $x0 $x1]
+                }
+            }
+            set start [expr {[$box xMin] + (($target_x - $group_width / 2 - [$box xMin]) / $site) * $site}]
+            set free 0
+            for {set step 0} {$step < 2000} {incr step} {
+                foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                    if {$x < [$box xMin] || $x + $group_width > [$box xMax]} {
+                        continue
+                    }
+                    set free 1
+                    foreach span $blocked {
+                        if {[lindex $span 0] < $x + $group_width && [lindex $span 1] > $x} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        set cost [expr {$distance_y + abs($x + $group_width / 2 - $target_x)}]
+                        if {[llength $best] == 0 || $cost < [lindex $best 1]} {
+                            set best [list $distance_y $cost $row $x]
+                        }
+                        break
+                    }
+                }
+                if {$free} {
+                    break
+                }
+            }
+        }
+        if {[llength $best] == 0} {
+            fail "no free row span for spare group $index"
+        }
+        lassign $best distance_y cost row x
+        set y [[$row getBBox] yMin]
+
+        # Place the group and tie its inputs
+        set tie [odb::dbNet_create $block spare_${index}_tie]
+        set cells {}
+        foreach master $masters base $spare_mix {
+            set name spare_${index}_[string tolower $base]_[llength [lsearch -all $cells *_[string tolower $base]_*]]
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend cells $name
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] eq "SIGNAL" && ([$mterm getIoType] eq "INPUT" || [string match TIELO* [$master getName]])} {
+                    $iterm connect $tie
+                }
+            }
+            $inst setDoNotTouch 1
+            incr x [$master getWidth]
+        }
+        $tie setDoNotTouch 1
+        lappend taken [list [expr {$x - $group_width}] $y $x [expr {$y + [[lindex $masters 0] getHeight]}]]
+        puts [format "spare group %d: %d cells at %.3f %.3f um" $index [llength $cells] [expr {double($x - $group_width) / $dbu}] [expr {double($y) / $dbu}]]
+        incr index
+    }
+    puts "spare cells: [expr {$index * [llength $spare_mix]}] in $index groups"
 }

@@ -13,12 +13,13 @@ if {$scan_enable eq "NULL"} {
 # Swap every flop for its scan twin, keeping name and connections
 # The kit's scan_replace crashes on these cells, so the swap is done
 # directly in the database. No scan flop has an asynchronous reset.
+# The spare flops stay off the chains.
 array set twin $scan_swap
 set swapped 0
 set faults 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {^(DFF|DHL|DLL|SDF)} [$master getName]]} {
+    if {[$master isBlock] || ![regexp {^(DFF|DHL|DLL|SDF)} [$master getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix] || ![info exists twin($base)]} {

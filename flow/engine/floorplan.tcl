@@ -94,6 +94,7 @@ proc height_of {inst} {
     return [expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 set column_x $core_llx
+set column_tops {}
 foreach column_rows $layout {
     set column_width 0.0
     foreach row_insts $column_rows {
@@ -122,6 +123,7 @@ foreach column_rows $layout {
         set y [expr {$core_lly + ceil(($row_top - $core_lly) / $row_height - 1e-6) * $row_height}]
     }
     puts [format "macro column: %.2f um wide, %.2f um tall" $column_width [expr {$y - $core_lly}]]
+    lappend column_tops $y
     if {$y > $core_lly + $core_height - $macro_halo} {
         fail "macro column runs past the north core edge"
     }
@@ -186,6 +188,22 @@ foreach row [$block getRows] {
 if {$rows_without_taps > 0} {
     fail "$rows_without_taps rows have no tap"
 }
+
+# Spread the spare groups over the logic and above the macro columns
+set logic_left [expr {$column_right + $macro_halo}]
+set logic_width [expr {$core_llx + $core_width - $logic_left}]
+set centres {}
+foreach share {0.1667 0.5 0.8333} {
+    for {set k 0} {$k < 9} {incr k} {
+        lappend centres [list [expr {$logic_left + $share * $logic_width}] [expr {$core_lly + ($k + 0.5) / 9.0 * $core_height}]]
+    }
+}
+set free_middle [expr {([lindex $column_tops 0] + $macro_halo + $core_lly + $core_height) / 2}]
+foreach share {0.1667 0.5 0.8333} {
+    lappend centres [list [expr {$core_llx + $share * ($column_right - $core_llx)}] $free_middle]
+}
+place_spare_groups $centres
+connect_supplies
 
 check_macros
 save_stage 1_floorplan

@@ -79,6 +79,25 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 # Insert taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Spread the spare groups over the column, the channels and the strips
+set centres {}
+foreach share {0.25 0.75} {
+    for {set k 0} {$k < 8} {incr k} {
+        lappend centres [list [expr {$column_left + $share * $top_column_width}] [expr {($k + 0.5) / 8.0 * $die_height}]]
+    }
+}
+foreach channel_left [list $engine_width [expr {$column_right + $engine_width}]] {
+    for {set k 0} {$k < 4} {incr k} {
+        lappend centres [list [expr {$channel_left + $top_channel_width / 2}] [expr {($k + 0.5) / 4.0 * $die_height}]]
+    }
+}
+foreach strip_middle [list [expr {$top_strip_height / 2}] [expr {$die_height - $top_strip_height / 2}]] {
+    foreach share {0.25 0.5 0.75} {
+        lappend centres [list [expr {$share * $die_width}] $strip_middle]
+    }
+}
+place_spare_groups $centres
 connect_supplies
 check_macros
 save_stage 1_floorplan
