@@ -151,9 +151,16 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set channel [open $setup_report]
 set faults {}
 set idle_inputs {}
+set spares 0
 foreach line [split [read $channel] \n] {
     set item [string trim $line]
-    if {$item eq "" || [regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $item]} {
+    if {$item eq "" || [regexp {^Warning: There (are|is) \d+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $item]} {
+        continue
+    }
+
+    # Spare cells have their clock and data tied off
+    if {[regexp {^(u_engine[0-9]+/)?spare_[0-9]+_} $item]} {
+        incr spares
         continue
     }
     set port [get_ports -quiet $item]
@@ -164,6 +171,9 @@ foreach line [split [read $channel] \n] {
     lappend faults $line
 }
 close $channel
+if {$spares > 0} {
+    puts "flat timing: $spares spare cell pins left out"
+}
 if {[llength $idle_inputs] > 0} {
     puts "flat timing: [llength $idle_inputs] input ports drive nothing ([join $idle_inputs { }])"
 }

@@ -136,24 +136,9 @@ proc check_constraints {stage} {
     set lines [lmap line [split [read $channel] \n] {expr {[string trim $line] eq "" ? [continue] : $line}}]
     close $channel
 
-    # Drop the spare cells, whose clock and data are tied off, and any heading left empty
-    set kept {}
-    set heading ""
-    set items {}
-    foreach line [concat $lines [list "end"]] {
-        if {[string match " *" $line]} {
-            if {![string match "*spare_*" $line]} {
-                lappend items $line
-            }
-            continue
-        }
-        if {$heading ne "" && ([llength $items] > 0 || ![regexp {^Warning: There (is|are) [0-9]+ } $heading])} {
-            lappend kept $heading {*}$items
-        }
-        set heading $line
-        set items {}
-    }
-    set lines $kept
+    # Leave out the spare cells, whose clock and data are tied off
+    # Any other unclocked pin still stands as a line of its own.
+    set lines [lmap line $lines {expr {[regexp {^\s*spare_[0-9]+_} $line] || [regexp {^Warning: There (are|is) [0-9]+ unclocked register/latch pins?\.$} [string trim $line]] ? [continue] : $line}}]
     if {[llength $lines] > 0} {
         puts [join [lrange $lines 0 20] \n]
         fail "timing setup check found [llength $lines] lines of faults, see $report"

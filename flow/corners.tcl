@@ -92,14 +92,24 @@ proc check_tree_constraints {stage} {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
     set channel [open $report]
     set lines {}
+    set spares 0
     foreach line [split [read $channel] \n] {
         set item [string trim $line]
-        if {$item eq "" || $item in $unloaded || [regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $item]} {
+        if {$item eq "" || $item in $unloaded || [regexp {^Warning: There (are|is) \d+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $item]} {
+            continue
+        }
+
+        # Leave out the spare cells, whose clock and data are tied off
+        if {[regexp {^spare_[0-9]+_} $item]} {
+            incr spares
             continue
         }
         lappend lines $line
     }
     close $channel
+    if {$spares > 0} {
+        puts "timing setup check: $spares spare cell pins left out"
+    }
     if {[llength $lines] > 0} {
         puts [join [lrange $lines 0 20] \n]
         fail "timing setup check found [llength $lines] lines of faults, see $report"
