@@ -96,31 +96,26 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at six and at eight threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the start's RTL, and the early constraint check of both levels (which builds the engine's start, its ECO and its views for the top). It took 14 minutes on a clean clone of commit 6887818. Other targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at eight and at six threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the RTL, and the early constraint check of both levels (which lays out the engine through its final stage and writes its views for the top). The design has not yet been laid out at eight threads, so CI's time on this flow is not yet measured. On a clean clone of commit 6887818, whose flow still built release 1.1's ECO, it took 14 minutes. Other targets:
 
 | Target | Result |
 |---|---|
 | `make bench` | every testbench run on the RTL, in the simulator, with the monitors of `tb/tmu_monitors.sv` |
 | `make bench-monitor-bad-cases` | each monitor on a bound that must fail |
-| `make bench-handovers` | the hand-over case on all threads (24 at six per engine, 32 at eight), which fails on any hand-over past 8 cycles |
+| `make bench-handovers` | the hand-over case on all threads (32 at eight per engine, 24 at six), which fails on any hand-over past 8 cycles |
 | `make bench-handover-aligned` | walks on all threads that end in one rotation, each with a clear and a waiting header, against the hand-over limit |
 | `make bench-header-reserve` | a posting burst on one list while every lock entry and engine queue holds a waiting header |
 | `make bench-own` | the hand-over, aligned hand-over, header-reserve and slow-core runs |
-| `THREADS=8` | on `make bench` and every other simulation target, and on `make synth` and `make synth-units`: the design and testbench at eight threads per engine, in folders of their own |
+| `THREADS=6` | on `make bench` and every other simulation target, and on `make synth` and `make synth-units`: the design and testbench at six threads per engine, in folders of their own (eight is the default) |
 | `make bench-slow-core` | engine 0's ring accesses over a sweep of core clock periods from 1.0667 ns to 1 us, each at four phases against the ring clock |
-| `make bench-slow-core-bad-case` | the same sweep on the ring node and register access unit of release 1.0, which must fail |
+| `make bench-slow-core-bad-case` | the same sweep on the ring node and register access unit of release 1.0 (`tests/cases/release_1_0_rtl`, built at six threads), which must fail |
 | `make bench-slow-core-top`, `make bench-slow-core-top-bad-case` | the same sweep on the top's register node, and on release 1.0's node, which must fail |
-| `make synth` | synthesis of both levels into `build/engine/synth` and `build/tmu/synth`, and of release 1.0's netlists, the start of the ECO, into `build/engine/start_synth` and `build/tmu/start_synth` |
+| `make synth` | synthesis of both levels into `build/engine/synth` and `build/tmu/synth`, the netlists that the layout reads; the top's synthesis reads the final engine's SS view, so the engine is laid out first |
 | `make synth-units` | each level's cells, flops and inverters by unit, from a synthesis that keeps every module |
 | `python3 flow/outline.py NETLIST` | a netlist's cell area with scan flops and its macro area, as the engine's floorplan stage counts them (`make outline-check-case` runs it on a bad case) |
-| `make layout` | engine and top of the start through detailed placement |
-| `make final` | both levels of the start through the clock tree, routing, the top's routed repair and fill, then the 1.1 ECO of each level, its fill and GDS, with the engine's views from its ECO'd layout |
-| `make start-check` | the rebuilt start against the SHA-256 of release 1.0's DEFs, netlists and engine views |
-| `make eq-engine-eco`, `make eq-tmu-eco` | the new RTL's synthesis against the RTL, and the ECO'd netlist against that synthesis, for each level |
-| `make eco-frozen`, `make eco-frozen-check` | sign-off's frozen tables of both levels from the ECOs' cell lists, and the check that the committed tables still match |
-| `make lef-check` | the engine's abstract after the ECO against the start's, on what the top reads |
-| `make eco-picture` | the region of the engine's ECO in `doc/engine_eco.png` |
-| `make handoff-diff` | the hand-off files that differ from release 1.0's, from the two manifests |
+| `make layout` | the engine through its final stage with its views, and the top through detailed placement on those views |
+| `make final` | both levels from their own synthesis through the clock tree, routing, the top's routed repair and fill, with GDS, final netlist and SPEF in `build/engine/final` and `build/tmu/final`, and the engine's views from its final stage in `build/engine/views` |
+| `make eq-engine-final`, `make eq-tmu-final` | each level's synthesis against the RTL, and its final netlist against that synthesis, register by register |
 | `make flat-timing` | timing of the top with the routed engines flat, in both modes at SS and FF |
 | `make scan-check`, `make four-state`, `make slvt-check` | scan shift through every chain of the final netlists, the four-state run, and the SLVT share |
 | `make floorplan-check` | the floorplan and scan targets on both placed levels, and the check's bad cases |
@@ -128,13 +123,13 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make bumps`, `make bumps-check` | the top's bump feed points in `signoff/tmu.bumps.toml` from its routed DEF, and the check that the committed file still matches |
 | `make handoff` | the views of both levels in `build/handoff/`: GDS with its cell count, LEF, Liberty at SS, TT and FF, final netlist, SPEF, the SDC of each mode at SS, TT and FF and the pin order, and the flat timing reports, listed with their SHA-256 in `manifest.sha256` |
 | `make handoff-sdc-check` | every hand-off SDC read without the sign-off command, and the slack of each port against the project's constraints at SS, TT and FF, with the check's bad cases (20 to 23 minutes with `-j 4` in run handoff-sdc-1) |
-| `make signoff` | both levels rebuilt with their hand-off views, the whole sign-off run of the engine and then of the top, and every own check with its bad case, ending with one PASS, OPEN or FAIL line per step; `RELEASE=1` runs sign-off with `--release` |
+| `make signoff` | both levels rebuilt with their hand-off views and their final netlists proved against the RTL, the whole sign-off run of the engine and then of the top, and every own check with its bad case, ending with one PASS, OPEN or FAIL line per step; `RELEASE=1` runs sign-off with `--release` |
 | `make excepted-endpoints` | the excepted endpoints of both levels by exception, and the check that none removes or bounds a path between two `clk` registers |
 | `make pins`, `make pins-check` | the pin order of both levels from their routed DEFs, and the check that the committed files still match |
 | `make model` | the Murphi models of the ordering protocol and of both ring handshakes (needs the model checker `rumur` and a C compiler, which CI installs from Debian's packages) |
-| `make pictures` | the layout pictures in `doc/` |
+| `make pictures` | the pictures of both final layouts in `doc/` |
 
-The project needs the installed sign-off command `signoff` (it judges every level; only SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, the Murphi model checker `rumur` with a C compiler (Debian packages `rumur` and `gcc`), and the implementation tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step. Make `build/` a link to a roomy folder before you start; every result is rebuilt from the committed files.
+The project needs the installed sign-off command `signoff` (it judges every level; only SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, the Murphi model checker `rumur` with a C compiler (Debian packages `rumur` and `gcc`), and the implementation tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step. Make `build/` a link to a roomy folder before you start; every result is rebuilt from the committed files. The scripts and targets of release 1.1's ECO (its start, patch, frozen tables and their checks) are at commit 4777fa8, from which release 1.1 is built, and are not part of this build.
 
 ## Documents
 
