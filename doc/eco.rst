@@ -1,6 +1,10 @@
 Release 1.1 ECO
 ===============
 
+.. note::
+
+   This document is the record of release 1.1. The ECO's files, make targets and stages named here are those of commit 4777fa8, from which release 1.1 is built. The build of later commits no longer holds them, and lays out both levels from their own synthesis (Floorplan, section Flow).
+
 Release 1.1 changes the handshake between the ring and the core clock domain, in the engine's ring node and register access unit and in the top's register node and bridge, so that no late answer can ever be taken for a later access (see :doc:`engine`, Ring node, and :doc:`interface`, Ring). Both levels are changed by a functional ECO on their routed layouts of release 1.0, as they would be once the top's integration has started.
 
 Start
@@ -8,7 +12,7 @@ Start
 
 The start is release 1.0 (commit 8ecddbe), rebuilt from committed files:
 
-* ``eco/start_rtl`` holds the five modules that the ECO changes, as 1.0 has them: ``tmu_engine_ring.v``, ``tmu_engine_access.v``, ``tmu.v``, ``tmu_ring_node.v`` and ``tmu_register_bridge.v``. Synthesis with these in place of the new ones writes ``build/engine/start_synth/engine.v`` and ``build/tmu/start_synth/tmu.v``, the netlists of 1.0 byte for byte.
+* ``eco/start_rtl`` holds the five modules that the ECO changes, as 1.0 has them (in later commits they stand in ``tests/cases/release_1_0_rtl``, where only the slow-core bad cases use them): ``tmu_engine_ring.v``, ``tmu_engine_access.v``, ``tmu.v``, ``tmu_ring_node.v`` and ``tmu_register_bridge.v``. Synthesis with these in place of the new ones writes ``build/engine/start_synth/engine.v`` and ``build/tmu/start_synth/tmu.v``, the netlists of 1.0 byte for byte.
 * Every layout stage of both levels, from the floorplan to the filled database (``10_final``), runs on those netlists. The start engine goes to ``build/engine/start`` and its views to ``build/engine/start_views``; the top, laid out on those views as in 1.0, goes to ``build/tmu/start``.
 * ``make start-check`` compares the rebuilt start with the SHA-256 of release 1.0's files in ``eco/release_1_0.sha256``: the routed DEF and netlist of both levels, and the engine's LEF and Liberty at SS, TT and FF. It fails on any difference, and on a copy with one sum changed. ``eco/release_1_0.manifest.sha256`` is the hand-off manifest of 1.0's release run, kept as it was written.
 

@@ -519,7 +519,7 @@ What you see at the ports:
 * A refused write to a core-clock register may take effect later, once, with its own data. While it is in flight, the node refuses other accesses to its core-clock registers (Interface, section Ring).
 * The end of a core reset must keep clear of ring resets once the ring has carried an access (section Resets above). Power-on is unchanged.
 
-Views of the hand-off (``make handoff-diff``, the manifest of release 1.1 against that of release 1.0):
+Views of the hand-off (``make handoff-diff`` at commit 4777fa8, the manifest of release 1.1 against that of release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +533,7 @@ Views of the hand-off (``make handoff-diff``, the manifest of release 1.1 agains
      - The ECO added 548 cells and removed 748 in the ring node and register access unit. No other cell moved, and only the changed nets were routed again. The Liberty tables change by fractions of a picosecond at the ports.
    * - Engine LEF
      - changed
-     - Pins, pin order, outline and every obstruction on the routing and cut layers are as in 1.0 (``make lef-check``). Only the obstruction shapes of the threshold-voltage implant layers differ, where cells were added and removed, and the top's layout reads none of them.
+     - Pins, pin order, outline and every obstruction on the routing and cut layers are as in 1.0 (``make lef-check`` at commit 4777fa8). Only the obstruction shapes of the threshold-voltage implant layers differ, where cells were added and removed, and the top's layout reads none of them.
    * - Top GDS, netlist, SPEF and Liberty
      - changed
      - The top's GDS merges the new engine GDS. The top's own ECO added 203 cells and removed 107 in the register node and bridge, with no other cell moved.
