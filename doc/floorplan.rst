@@ -37,9 +37,9 @@ The outline was derived from the synthesized netlist at RTL freeze and is fixed 
      - 90.288 x 195.48 um (17,650 um2)
      - derived
 
-Both outlines stand in ``flow/tmu/plan.tcl``, which both levels read. The engine's floorplan stage places the fixed outline and prints the utilization that the netlist gives in it (53.9% at RTL freeze). It stops when a netlist would start above 58%, because such a netlist needs a new outline. The top's floorplan stage checks that the engine abstract and the sum of engines, column, channels and strips match its fixed outline. The specification's goals bound the die area of both levels at these outlines (17,650 um2 and 89,030 um2), so a later change of either outline needs a reason from a report and must stay within them.
+In release 1.x both outlines stand in ``flow/tmu/plan.tcl``, which both levels read. The engine's floorplan stage places the fixed outline and prints the utilization that the netlist gives in it (53.9% at RTL freeze). It stops when a netlist would start above 58%, because such a netlist needs a new outline. The top's floorplan stage checks that the engine abstract and the sum of engines, column, channels and strips match its fixed outline. The specification's goals bound the die area of both levels at these outlines (17,650 um2 and 89,030 um2), so a later change of either outline needs a reason from a report and must stay within them.
 
-Release 2.0 has outlines of its own, derived in section `Release 2.0 outlines`_.
+Release 2.0 has outlines of its own, derived in section `Release 2.0 outlines`_, and they replace these in the plan from commit edf756b.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -382,16 +382,16 @@ The sign-off model joins each engine's current to its M6 pins near the engine's 
 Release 2.0 outlines
 --------------------
 
-Release 2.0 runs eight threads per engine. Its outlines are derived here in the same way as those of release 1.x, from the trial synthesis at eight threads (run synth-trial-2). They are planned only: the flow's plan keeps the 1.x outlines until they are applied. The eight-thread engine, with scan flops and macros, fills 58.9% of the 1.x engine core, so the engine's floorplan stage would stop on it at its limit of 58%.
+Release 2.0 runs eight threads per engine. Its outlines are derived here in the same way as those of release 1.x, from the trial synthesis at eight threads (run synth-trial-2). They are applied in the flow's plan (``flow/tmu/plan.tcl``) from commit edf756b, and neither level has yet been laid out on them. The eight-thread engine, with scan flops and macros, fills 58.9% of the 1.x engine core, so the engine's floorplan stage would stop on it at its limit of 58%.
 
 You can print the area figures of a netlist without a layout run:
 
 .. code-block:: sh
 
-   python3 flow/outline.py build/threads8/engine/synth/engine.v
-   python3 flow/outline.py build/threads8/tmu/synth/tmu.v --block tmu_engine --settings flow/tmu/settings.tcl
+   python3 flow/outline.py build/engine/synth/engine.v
+   python3 flow/outline.py build/tmu/synth/tmu.v --block tmu_engine --settings flow/tmu/settings.tcl
 
-The script reads the kit's cell and memory LEFs, counts every flop that ``scan_swap`` names at the area of its scan twin and prints the same ``netlist:`` line as the engine's floorplan stage. For the engine's start netlist of release 1.1 it prints the stage's line of that build, 27,112 cells, 4,476.4 um2 with scan flops, 7 macros and 4,705.5 um2. It stops with an error on a line it cannot read, on a cell that no LEF defines and on a flop without a scan twin. ``--block`` names a hardened partition, whose instances are counted apart and left out of both sums. ``make outline-check-case`` runs the script on ``tests/cases/outline_unknown_cell.v``, which holds a ``NAND2x9`` that the kit lacks, and passes only when the script fails at that cell.
+The script reads the kit's cell and memory LEFs, counts every flop that ``scan_swap`` names at the area of its scan twin and prints the same ``netlist:`` line as the engine's floorplan stage. For the engine's start netlist of release 1.1, built at commit 4777fa8, it prints the stage's line of that build, 27,112 cells, 4,476.4 um2 with scan flops, 7 macros and 4,705.5 um2. It stops with an error on a line it cannot read, on a cell that no LEF defines and on a flop without a scan twin. ``--block`` names a hardened partition, whose instances are counted apart and left out of both sums. ``make outline-check-case`` runs the script on ``tests/cases/outline_unknown_cell.v``, which holds a ``NAND2x9`` that the kit lacks, and passes only when the script fails at that cell.
 
 Engine outline
 ~~~~~~~~~~~~~~
@@ -567,23 +567,20 @@ The 330 cells are 1.04% of the engine's 31,825 cells and 1.00% of the top's 32,8
 The groups are spread on a regular grid, so that an ECO finds one near any logic:
 
 * Engine: three columns of nine groups over the logic east of the macro columns, at 1/6, 1/2 and 5/6 of its width and at (k + 0.5)/9 of the core height, and three groups over the macro columns, at 1/6, 1/2 and 5/6 of their width and halfway up the free core above the west column's keep-out. A group is then within about 14 um of any cell east of the columns, and 31 to 33 um from the channel between them.
-* Top: 16 groups in the column, in two columns of eight at 1/4 and 3/4 of its width, four groups on the centre line of each channel, and three in each strip at 1/4, 1/2 and 3/4 of the die width. A group that would fall in a register file's keep-out moves to the nearest free row.
+* Top: 16 groups in the column, in two columns of eight at 1/4 and 3/4 of its width, four groups on the centre line of each channel, and three in each strip at 1/4, 1/2 and 3/4 of the die width.
 
-Every input of a group, including the flop's D and CLK, is tied to the group's TIELOx1, and the outputs are left open. The cells are named ``spare_<group>_<cell>`` and are placed FIXED by the floorplan stage after the taps, with dont_touch, so that repair and buffer removal leave them. The functional ECO's sweep leaves them too, because no dropped connection leads to them.
+Each group stands in one row, in the free span of a row nearest its grid point, so a group whose point falls on a macro or a placed cell moves to the nearest span where it fits. Every input of a group, including the flop's D and CLK, is tied to the group's TIELOx1 by the net ``spare_<group>_tie``, and the outputs are left open. The cells are named ``spare_<group>_<master>_<n>``, with the master's base name in lower case and n counting the cells of that master in the group from 0 (``spare_4_nand2x1_1``, for example). The floorplan stage of each level places them after the taps (proc ``place_spare_groups`` in ``flow/common.tcl``), FIRM and with dont_touch on the cells and the tie net, so that repair and buffer removal leave them.
 
-These checks must list the spare cells by their prefix, or they would fail on them:
+The spare cells need their own handling in the stages and checks that meet them:
 
-* The scan swap stage, which would swap the spare flops and join them to ``scan_en``.
-* The stitching stage's ``check_setup``, which would report the spare flops as unclocked registers.
-* The floorplan check's scan line, which counts every flop without scan as a fault.
-* The equivalence of the placed engine with the RTL, where the spare flops are registers that the RTL lacks.
-
-The spare cells are planned and counted here and are not built yet.
+* The scan swap stage leaves the spare flops off the chains, and so does not join them to ``scan_en``.
+* The timing setup checks of the layout stages and flat timing leave out the spare cells' pins, whose clock and data are tied off, and print how many they left out.
+* The floorplan check's scan line counts every flop without scan as a fault, and the proof of the placed engine against the RTL meets the spare flops as registers that the RTL lacks. The checks that list the spare cells are being built.
 
 Scan
 ----
 
-The scan flop swap stage replaces every ``DFFHQN`` flop by the ``SDFH`` flop of the same drive and threshold, and connects its scan enable to ``scan_en``. The stage fails on any flop that has no scan twin, such as one with an asynchronous reset. After the first global placement, the stitching stage orders the flops by location. The ``clk`` flops are split by x into four slabs of equal count, and each chain runs down the west half of its slab and back up the east half, so it starts and ends near the north edge. The ``ring_clk`` flops form chain 4. A chain never ends on the first stage of a synchronizer (``u_*sync*/first_stage``). ``SDFH`` has only an inverted output, so the data inverts at every flop of a chain.
+The scan flop swap stage replaces every ``DFFHQN`` flop but the spare flops by the ``SDFH`` flop of the same drive and threshold, and connects its scan enable to ``scan_en``. The stage fails on any flop that has no scan twin, such as one with an asynchronous reset. After the first global placement, the stitching stage orders the flops by location. The ``clk`` flops are split by x into four slabs of equal count, and each chain runs down the west half of its slab and back up the east half, so it starts and ends near the north edge. The ``ring_clk`` flops form chain 4. A chain never ends on the first stage of a synchronizer (``u_*sync*/first_stage``). ``SDFH`` has only an inverted output, so the data inverts at every flop of a chain.
 
 Every chain starts at a ``BUFx4`` buffer on its ``scan_in`` port and ends at one on its ``scan_out`` port. The input buffer is kept from repair (dont_touch), because ``scan_in`` is a constant in the functional constraints and repair would otherwise take it out.
 
@@ -592,7 +589,7 @@ At the top, chain k runs from ``scan_in[k]`` through the top's own segment k and
 Flow
 ----
 
-Each stage reads the database of the one before, writes its own database and a DEF, and stops with an error on a fault. A stage runs again only when the content of its inputs changes, not their dates. The stages from the clock tree on, and the engine's views (``11_views_*``), are listed under `Clock tree and routing`_.
+Each level is laid out from its own synthesized netlist (``build/engine/synth/engine.v``, ``build/tmu/synth/tmu.v``). Each stage reads the database of the one before, writes its own database and a DEF, and stops with an error on a fault. A stage runs again only when the content of its inputs changes, not their dates. The stages from the clock tree on, and the engine's views (``11_views_*``), are listed under `Clock tree and routing`_.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +598,7 @@ Each stage reads the database of the one before, writes its own database and a D
    * - Stage
      - Work and checks
    * - ``1_floorplan``
-     - outline, rows, tracks, macros, pins, M6 bands, taps. Fails on a macro without a slot, a pin without a side, a row without a tap, or an unconnected supply pin.
+     - outline, rows, tracks, macros, pins, M6 bands, taps, the spare cell groups (section `Spare cells`_). Fails on a macro without a slot, a pin without a side, a row without a tap, or an unconnected supply pin.
    * - ``2_power_grid``
      - the grid, then ``check_power_grid`` on each supply, and the band check
    * - ``3_scan_swap``
@@ -609,7 +606,7 @@ Each stage reads the database of the one before, writes its own database and a D
    * - ``4_global_place``
      - a buffer on every input and output port, then timing-driven global placement. Every query of the constraints must match an object. Inputs under case analysis (``scan_en``, ``scan_in``) get no buffer here.
    * - ``5_scan_stitch``
-     - chains and the scan enable tree, then ``check_setup``, which must report nothing (no unconstrained endpoint, unclocked register or loop)
+     - chains and the scan enable tree, then ``check_setup``, which must report nothing (no unconstrained endpoint, unclocked register or loop) apart from the spare cells' pins, which it leaves out and counts
    * - ``6_detail_place``
      - a buffer on every input that still meets logic (at the top ``ring_rst_n``, which enters a synchronizer and which the buffering of the ports skips), design repair, detailed placement, ``check_placement``, the macro check, the port buffer check, placed timing at SS, and a trial global route for congestion
 
@@ -696,7 +693,7 @@ Both levels continue from detailed placement through the same stage scripts, and
    * - GDS
      - ``flow/gds.py`` merges the kit's cell layouts, and at the top the engine's GDS, into the final DEF
    * - ``11_views_ss``, ``_tt``, ``_ff``
-     - the abstract and one timing model per corner, each in its own session, from the final database with extracted wires (the top's only for the hand-off)
+     - the abstract and one timing model per corner, each in its own session, from the final database with extracted wires. The engine's go to ``build/engine/views``, which the top's stages and synthesis read, and the top's serve only the hand-off.
 
 The route check failed as intended on the top before the M6 covers of its grid were widened, with 48 M6 spacing violations at the pin edges of E1 and E3. On the grid of run final-3, with M7 straps every 5.4 um, the top's detailed route came out only 1.3 ps inside the setup limit, and the repair stage on the routed wires took it to +22.7 ps with no router violation.
 
