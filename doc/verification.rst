@@ -49,7 +49,7 @@ Running the testbench
    * - ``+with_slow_core``
      - Runs the slow-core sweep after the test that ``+test`` names
 
-The testbench takes the threads per engine from ``TMU_THREADS`` in ``rtl/tmu_threads.vh``, as the design does, and every case that needs all threads uses all four engines' threads (24 at six threads per engine, 32 at eight). ``make bench THREADS=8`` builds the design and the testbench at eight threads into ``build/bench_threads8``, and ``THREADS=8 tools/run_bench.sh "+test=deep"`` makes one run. A run that fails at a given thread count because of the design is listed in ``tb/misses.txt`` (see `Listed misses`_).
+The testbench takes the threads per engine from ``TMU_THREADS`` in ``rtl/tmu_threads.vh``, as the design does, and every case that needs all threads uses all four engines' threads (32 at eight threads per engine, 24 at six). The file sets eight. ``make bench THREADS=6`` builds the design and the testbench at six threads into ``build/bench_threads6``, and ``THREADS=6 tools/run_bench.sh "+test=deep"`` makes one run. A run that fails at a given thread count because of the design is listed in ``tb/misses.txt`` (see `Listed misses`_).
 
 Every run starts the same way. Both resets are applied, the image is written to every engine at once (node 7) and three words of each engine are read back, halt is cleared, and the top status register is polled until it shows all four engines running. The request ports must stay not ready while the engines are halted.
 
@@ -123,7 +123,7 @@ Run times
 
 Sign-off builds the testbench its own way and gives the simulation time of the twelve runs as its figure ``rtl_simulation_s``. In run bench-threads-1 (commit dd32aa6) it was 8.6 seconds at six threads and 12.0 seconds at eight for the top, and 10.1 and 9.2 seconds for the engine, with four sign-off runs sharing the machine. That is well within sign-off's 40 seconds. In ``make bench``, with the monitors, the twelve runs took 35.0 seconds at six threads and 38.7 and 39.9 seconds at eight on the same commit on a quiet machine, more than the 34 seconds aimed at (Design review, row 17). The table below is from commit b7a68e2, before the top register read cut by a core reset and the ordered resets joined the core-reset and ring-reset runs, which added about a second.
 
-The table gives the time of each run as ``make bench`` and ``make bench THREADS=8`` print it, built with the monitors, on commit b7a68e2, from the middle one of three runs at each thread count. The three sums were 26.8, 32.5 and 34.1 seconds at six threads and 37.0, 38.4 and 39.1 seconds at eight, because the machine's speed varied from run to run. Release 1.1's testbench, built at eight threads with the monitors and run between two of these runs, took 41.8 and 38.8 seconds, and this one 37.1 and 33.1 seconds, about 13% less. In simulated core cycles the twelve runs take 402,704 cycles at six threads and 400,008 at eight, against 450,559 for release 1.1's at six. The trap image of 16 words and the short sweeps without the normal period save the most, and the posting-burst run gained the header reserve case.
+The table gives the time of each run on commit b7a68e2, where the file set six threads, as ``make bench`` printed it at six and ``make bench THREADS=8`` at eight, built with the monitors, from the middle one of three runs at each thread count. The three sums were 26.8, 32.5 and 34.1 seconds at six threads and 37.0, 38.4 and 39.1 seconds at eight, because the machine's speed varied from run to run. Release 1.1's testbench, built at eight threads with the monitors and run between two of these runs, took 41.8 and 38.8 seconds, and this one 37.1 and 33.1 seconds, about 13% less. In simulated core cycles the twelve runs take 402,704 cycles at six threads and 400,008 at eight, against 450,559 for release 1.1's at six. The trap image of 16 words and the short sweeps without the normal period save the most, and the posting-burst run gained the header reserve case.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +373,7 @@ The ``ring_handshake`` monitor counted no violation in any run of ``make bench``
 
 Each bound of the ``append_phase``, ``release_crossing``, ``handover`` and ``header_reserve`` monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs their bad cases in ``tests/cases/``, and the bad case of the header reserve run below, each with the plusargs in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. Every case failed as expected.
 
-``make bench-handovers`` runs the deep run's hand-over case on all threads (``+test=handovers +handover_lists=N`` with N four times the threads per engine) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it. On commit 0578f1d ``make bench-handovers`` (24 lists) found 3 hand-overs through the wait buffer, the longest of 5 cycles, and ``make bench-handovers THREADS=8`` (32 lists) found 4, the longest of 4 cycles. In the deep run, with one thread of each engine left out, the longest took 4 cycles at six threads and 5 at eight.
+``make bench-handovers`` runs the deep run's hand-over case on all threads (``+test=handovers +handover_lists=N`` with N four times the threads per engine) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it. On commit 0578f1d ``make bench-handovers`` found 3 hand-overs through the wait buffer at six threads (24 lists), the longest of 5 cycles, and 4 at eight threads (32 lists), the longest of 4 cycles. In the deep run, with one thread of each engine left out, the longest took 4 cycles at six threads and 5 at eight.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ Wait-buffer port use
 
 The wait buffer has one read port and one write port. A request that waits costs one write and one read if it is a header and two of each if it is a posting. In the workload run the testbench gives the monitor package the steady window, the times that ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns`` print, and the ``wait_buffer`` monitor counts the cycles after the start up to the end, as many as ``FIGURE steady_cycles``. It prints the share of those cycles with a read and with a write, and the share of the requests dispatched in them that went to an engine queue (``queued_share``) or to an engine queue or a wait queue (``buffered_share``). The figures appear only in ``make bench`` runs, because sign-off's bench has no monitors. The traffic and the window are the same with and without them, so ``cycles_per_header`` does not change. The monitor fails the run when a window is set and its samples do not cover it, which it did once by hand with the window's end moved 100 us past the traffic.
 
-The table comes from ``make bench`` and ``make bench THREADS=8``. The last two columns count the whole run.
+The table comes from ``make bench`` at six and at eight threads. The last two columns count the whole run.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +436,7 @@ No request of the workload went through a wait queue, so every buffered request 
 Aligned hand-overs
 ~~~~~~~~~~~~~~~~~~
 
-``make bench-handover-aligned`` (add ``THREADS=8`` for eight threads) runs ``+test=handover_aligned``, in which every walk is sized to end in the same rotation. After the start-up the four engines rotate in step. The case first measures the rotation at the ports. On fresh lists of each engine it sends 8 headers, each stored in an empty list, to the threads that the round-robin pick gives in turn from reset, one for each wait for the thread's issue slot, and takes the phase from the fastest. The run fails unless each engine's latencies step through all 8 waits, and every engine has the phase and fastest latency of engine 0.
+``make bench-handover-aligned`` (add ``THREADS=6`` for six threads) runs ``+test=handover_aligned``, in which every walk is sized to end in the same rotation. After the start-up the four engines rotate in step. The case first measures the rotation at the ports. On fresh lists of each engine it sends 8 headers, each stored in an empty list, to the threads that the round-robin pick gives in turn from reset, one for each wait for the thread's issue slot, and takes the phase from the fastest. The run fails unless each engine's latencies step through all 8 waits, and every engine has the phase and fastest latency of engine 0.
 
 Then one list per thread (24 or 32 lists) gets 19 receives, spaced 4 cycles apart so that each takes the next thread and finds its list free. The walk headers follow one per cycle. Each walk is one receive shorter for each rotation that its thread starts later (15 to 18 receives), so that all issue their done instruction in one rotation. A clear follows each walk as its next request, and a header that matches the head of its list waits behind the clear in the wait buffer. The run fails if a walk header is not taken at its planned cycle, and each list's walk, clear and header must leave in order, matched, cleared and matched. The hand-overs are judged by the RTL assertion ``handover_limit`` and the ``handover`` monitor, and the run goes on past a failed check, so that its ``FIGURE handover_max_cycles`` is the longest.
 
@@ -468,7 +468,7 @@ Every event was right and in order, and no hand-over came near the limit, so the
 Header reserve
 ~~~~~~~~~~~~~~
 
-A posting takes its two slots only while at least 34 of the 128 slots are free, so 32 slots stay for headers. At eight threads the reserve equals the 32 lock entries. ``make bench-header-reserve`` (add ``THREADS=8``) runs ``+test=header_reserve``. One list per thread gets 25 receives. A header that walks all of them holds every thread for 28 turns, and each list also gets a next header and a header that waits in the wait buffer, one slot for every lock entry. Four headers for new lists of each engine then wait in the engine queues (16 slots). Next come 36 postings on the first list, which go to the queue of engine 0 behind its waiting headers. They fill the buffer until fewer than 34 slots are free, which is 28 postings at six threads and 24 at eight, and the rest wait at the port. A second header on every list and four more headers for each engine's queue follow, 40 and 48 headers for the 32 reserved slots, so the buffer fills and the header port waits until the walks end.
+A posting takes its two slots only while at least 34 of the 128 slots are free, so 32 slots stay for headers. At eight threads the reserve equals the 32 lock entries. ``make bench-header-reserve`` (add ``THREADS=6`` for six threads) runs ``+test=header_reserve``. One list per thread gets 25 receives. A header that walks all of them holds every thread for 28 turns, and each list also gets a next header and a header that waits in the wait buffer, one slot for every lock entry. Four headers for new lists of each engine then wait in the engine queues (16 slots). Next come 36 postings on the first list, which go to the queue of engine 0 behind its waiting headers. They fill the buffer until fewer than 34 slots are free, which is 28 postings at six threads and 24 at eight, and the rest wait at the port. A second header on every list and four more headers for each engine's queue follow, 40 and 48 headers for the 32 reserved slots, so the buffer fills and the header port waits until the walks end.
 
 The run fails if the burst never stalls at its port, if it stalls only after the first walk has ended, or if a header sent behind the burst is taken after the burst's last posting. Every list's walk, next, waiting and second header must leave in order and match, the burst must leave in order behind the waiting header and be stored, and the queued headers must be stored. The second header of the burst's list passes the postings that are still at the port, so its place among them is not checked. The bad case ``tests/cases/header_reserve_small_burst.args`` sends 8 postings, which never reach the reserve, and must fail with the message in its ``.expect`` file.
 
@@ -518,7 +518,7 @@ Every answer is judged in the order sent, against the words that each register m
 
 A read that returns another access's word, a write reported as performed that did not take effect, a write that landed at another address or with torn data, and a refused write that took effect twice each break one of these rules at the next read of the word. The run prints one line for each period and phase, and at the end the totals, the longest period at which every access was performed and the shortest at which every access was refused.
 
-``make bench-slow-core-bad-case`` runs the same sweep with the ring node and register access unit of release 1.0 (``eco/start_rtl``) in place of those in ``rtl/``. It passes only if the run fails with both lines of ``tests/cases/slow_core_release_1_0.expect``, a wrong answer of engine 0 and a ``ring_handshake`` violation. CI runs it too.
+``make bench-slow-core-bad-case`` runs the same sweep with the ring node and register access unit of release 1.0 (``tests/cases/release_1_0_rtl``) in place of those in ``rtl/``, at six threads as that RTL has them. It passes only if the run fails with both lines of ``tests/cases/slow_core_release_1_0.expect``, a wrong answer of engine 0 and a ``ring_handshake`` violation. CI runs it too.
 
 ``make bench-slow-core-top`` runs the same sweep on the top's register node (``+slow_core_node=0``), and ``make bench-slow-core-top-bad-case`` runs it on release 1.0's node and bridge, where it must fail with both lines of ``tests/cases/slow_core_top_release_1_0.expect``. The top's sweep sends groups of 8 frames one idle cycle apart, reads and writes of the top status register (0x0001) with every pattern of the two clear bits. Before each group a lone second posting beat sets bit 8, so that a clearing write changes the word that the next read returns. The ports show a stale answer only when it changes bit 8, so the ``ring_handshake`` monitor gives the full count. CI runs both targets.
 
@@ -679,7 +679,7 @@ The table gives all four targets, each with 192 accesses per period over the fou
      - 0 / 192
      - 0 / 192, 0, 0
 
-On release 1.0 the engine's sweep found 327 wrong answers, 278 at the points and 49 in the read-back of the whole store at the end: reads performed with the word of another access, and words read back at the normal clock that held zero, torn data that no access sent, or the data of a write to another word. Its monitor counted 113 answers that belonged to another request. The top's sweep on release 1.0 found 19 wrong answers at the ports and 459 answers taken from another request, from 26.1 ns up; from 40 ns up every answer that the node took as performed was of this kind. Release 1.0 gave no wrong answer and no violation at the new periods from 1.3334 to 8.5336 ns. On release 1.1 the engine's sweep took 25.6 and 35.6 seconds in two runs and the top's 13.2 and 13.5 seconds, and on release 1.0 they took 31.8 and 15.2 seconds, each after a build of about 40 seconds and while other work ran on the machine. With the design and the bench built at eight threads (``THREADS=8``), both sweeps of release 1.1 gave the same figures at every period, in 40.2 and 17.2 seconds.
+On release 1.0 the engine's sweep found 327 wrong answers, 278 at the points and 49 in the read-back of the whole store at the end: reads performed with the word of another access, and words read back at the normal clock that held zero, torn data that no access sent, or the data of a write to another word. Its monitor counted 113 answers that belonged to another request. The top's sweep on release 1.0 found 19 wrong answers at the ports and 459 answers taken from another request, from 26.1 ns up; from 40 ns up every answer that the node took as performed was of this kind. Release 1.0 gave no wrong answer and no violation at the new periods from 1.3334 to 8.5336 ns. On release 1.1 the engine's sweep took 25.6 and 35.6 seconds in two runs and the top's 13.2 and 13.5 seconds, and on release 1.0 they took 31.8 and 15.2 seconds, each after a build of about 40 seconds and while other work ran on the machine. With the design and the bench built at eight threads, both sweeps of release 1.1 gave the same figures at every period, in 40.2 and 17.2 seconds.
 
 Listed misses
 -------------
@@ -966,7 +966,7 @@ The sessions run 4 at a time with one thread each (``make -j 4 handoff-sdc-check
 Whole sign-off run
 ~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs ``checks/signoff.sh``. It rebuilds both levels and their hand-off views (``make synth``, ``make final`` and ``make handoff``), which rebuilds every stage on a clean checkout and only what changed otherwise. It then runs sign-off whole on the engine and on the top, in this order, because the top's ``levels`` check reads the engine's run in ``build/signoff/engine/``. The project's own checks follow: ``floorplan-check``, ``flat-timing``, ``clock-check`` and the checks of this section with their bad cases.
+``make signoff`` runs ``checks/signoff.sh``. It rebuilds both levels and their hand-off views (``make synth``, ``make final`` and ``make handoff``), which rebuilds every stage on a clean checkout and only what changed otherwise, and proves the final netlists of both levels against the RTL (``make eq-engine-final``, ``make eq-tmu-final``) before the hand-off. It then runs sign-off whole on the engine and on the top, in this order, because the top's ``levels`` check reads the engine's run in ``build/signoff/engine/``. The project's own checks follow: ``floorplan-check``, ``flat-timing``, ``clock-check`` and the checks of this section with their bad cases.
 
 Every step runs even after a failure, and each writes its log to ``build/signoff_steps/``. The script ends with one PASS, OPEN or FAIL line for each step and exits 1 if any step failed. A sign-off run is judged by its last line only, because the command exits 0 on SIGNOFF OPEN as well as on SIGNOFF PASS. Any other last line or exit code fails the step. To try the sequence without sign-off, give a stand-in command (``make signoff SIGNOFF=echo``). Both sign-off steps then fail, because ``echo`` prints no verdict.
 
