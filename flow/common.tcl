@@ -400,7 +400,7 @@ proc place_spare_groups {centres} {
             lappend cells $name
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] eq "SIGNAL" && ([$mterm getIoType] eq "INPUT" || [string match TIELO* [$master getName]])} {
+                if {[$mterm getSigType] in {SIGNAL CLOCK} && ([$mterm getIoType] eq "INPUT" || [string match TIELO* [$master getName]])} {
                     $iterm connect $tie
                 }
             }
