@@ -15,7 +15,7 @@ include tools/handoff.mk
 include tools/simulation.mk
 include checks/checks.mk
 
-.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures bumps bumps-check pins pins-check pins-check-case outline-check-case
+.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures placed-pictures congestion-maps bumps bumps-check pins pins-check pins-check-case outline-check-case
 
 help:
 	@echo "make ci          what every landing runs (the README's test command)"
@@ -36,6 +36,8 @@ help:
 	@echo "make synth-units   both levels' cells by unit"
 	@echo "make layout      engine and top through placement"
 	@echo "make floorplan-check   floorplan and scan targets on the placed levels"
+	@echo "make placed-pictures   both placed levels in doc/, from the DEFs in place"
+	@echo "make congestion-maps   global-route congestion of both levels in doc/, from the databases in place"
 	@echo "make flat-timing     flat timing of the top with the routed engines, both modes at SS and FF"
 	@echo "make clock-check     clock tree of both routed levels at SS and FF"
 	@echo "make pins-check      committed pin order of both levels against their routed DEFs"
@@ -119,6 +121,40 @@ pictures: engine-final tmu-final
 	  python3 flow/picture.py
 	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(PICTURE_LEFS)" BLOCK_DEF=build/engine/final/engine.def PICTURE_DEF=build/tmu/final/tmu.def PICTURE_OUT=doc/tmu_final.png \
 	  python3 flow/picture.py
+
+# Placed layouts and congestion maps, from the databases in place
+# Neither target runs a stage, so each stops when a database is missing.
+MAPS_DIR ?= build/maps
+
+define need_file
+	@test -f $(1) || { echo "$(2): $(1) is missing, build it first"; exit 1; }
+endef
+
+placed-pictures:
+	$(call need_file,$(ENGINE_LAYOUT)/6_detail_place.def,placed-pictures)
+	$(call need_file,$(TMU_LAYOUT)/6_detail_place.def,placed-pictures)
+	$(call need_file,$(ENGINE_VIEWS_DIR)/tmu_engine.lef,placed-pictures)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ENGINE_LAYOUT)/6_detail_place.def PICTURE_OUT=doc/engine_placed.png PICTURE_SCALE=3 \
+	  python3 flow/picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(abspath $(ENGINE_VIEWS_DIR)/tmu_engine.lef)" PICTURE_DEF=$(TMU_LAYOUT)/6_detail_place.def PICTURE_OUT=doc/tmu_placed.png \
+	  python3 flow/picture.py
+
+# congestion_map LEVEL LAYOUT SCALE [ENV]
+define congestion_map
+	$(call need_file,$(2)/8_global_route.odb,congestion-maps)
+	@mkdir -p $(MAPS_DIR)
+	@echo "congestion: $(1) from $(2)/8_global_route.odb"
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(2) CONGESTION_OUT=$(MAPS_DIR)/$(1).gcells $(4) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/congestion.tcl > $(MAPS_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(MAPS_DIR)/$(1).log; echo "congestion: $(1) failed, see $(MAPS_DIR)/$(1).log"; exit 1; }
+	@grep "^congestion:" $(MAPS_DIR)/$(1).log
+	@CONGESTION_DATA=$(MAPS_DIR)/$(1).gcells CONGESTION_PICTURE=doc/$(1)_congestion.png PICTURE_SCALE=$(3) python3 flow/congestion_map.py
+endef
+
+congestion-maps:
+	$(call need_file,$(ENGINE_VIEWS_DIR)/tmu_engine.lef,congestion-maps)
+	$(call congestion_map,engine,$(ENGINE_LAYOUT),4)
+	$(call congestion_map,tmu,$(TMU_LAYOUT),3,ENGINE_VIEWS=$(ENGINE_VIEWS_DIR))
 
 # Bump feed points of the top, from its routed DEF
 TMU_BUMPS := signoff/tmu.bumps.toml

@@ -128,6 +128,10 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make pins`, `make pins-check` | the pin order of both levels from their routed DEFs, and the check that the committed files still match |
 | `make model` | the Murphi models of the ordering protocol and of both ring handshakes (needs the model checker `rumur` and a C compiler, which CI installs from Debian's packages) |
 | `make pictures` | the pictures of both final layouts in `doc/` |
+| `make placed-pictures` | the pictures of both placed levels (`doc/engine_placed.png`, `doc/tmu_placed.png`) from the `6_detail_place.def` of each level, with the engines drawn as outlines on the top |
+| `make congestion-maps` | a map of the global route of each level (`doc/engine_congestion.png`, `doc/tmu_congestion.png`) from its `8_global_route.odb`, with the figures of the map |
+
+Neither `make placed-pictures` nor `make congestion-maps` runs a layout stage. Both read the databases that are in place and stop when one is missing, and `ENGINE_LAYOUT`, `TMU_LAYOUT` and `ENGINE_VIEWS_DIR` point them at other copies. A congestion map colours each gcell by its fullest layer, that is, by the share of the tracks left free by blockages that the global route uses. An empty gcell is white, one at half is yellow, at 80% orange, a full one red and one above 100% purple. Light grey marks a gcell with no free track on any layer, the macros and engines are outlined in black and the worst gcell has a blue frame. For each level the target prints the use of every layer, the shares of gcells above 80%, at 100% and above 100% (over blocks, between them and with the layers summed) and the worst gcell.
 
 The project needs the installed sign-off command `signoff` (it judges every level; only SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, the Murphi model checker `rumur` with a C compiler (Debian packages `rumur` and `gcc`), and the implementation tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step. Make `build/` a link to a roomy folder before you start; every result is rebuilt from the committed files. The scripts and targets of release 1.1's ECO (its start, patch, frozen tables and their checks) are at commit 4777fa8, from which release 1.1 is built, and are not part of this build.
 
