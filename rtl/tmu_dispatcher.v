@@ -453,7 +453,9 @@ module tmu_dispatcher #(
     assign write_slot = beat_store ? beat_slot : spare_first;
     assign write_data = beat_store ? beat_data : candidate_word;
 
-    tmu_wait_buffer u_wait_buffer (
+    tmu_wait_buffer #(
+        .THREADS(THREADS)
+    ) u_wait_buffer (
         .clk(clk),
         .rst_n(rst_n),
         .write_enable(write_enable),

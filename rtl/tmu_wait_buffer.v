@@ -1,6 +1,8 @@
 // Wait buffer storage and slot allocator
 
-module tmu_wait_buffer (
+module tmu_wait_buffer #(
+    parameter THREADS = 8
+) (
     input  wire clk,
     input  wire rst_n,
 
@@ -25,8 +27,12 @@ module tmu_wait_buffer (
     output reg  [7:0] free_count
 );
 
-    // A posting needs its own two slots beyond the 32 kept for headers
-    localparam [7:0] POSTING_LIMIT = 8'd34;
+    // Keep two slots for headers per thread, one waiting on its lock entry and one in its engine queue.
+    // The engine queues have no depth of their own, and an engine can start at most THREADS queued headers as its threads come free.
+    localparam integer RESERVE = 8 * THREADS;
+
+    // Take a posting's two slots only beyond the reserve
+    localparam [7:0] POSTING_LIMIT = RESERVE[7:0] + 8'd2;
 
     reg [127:0] bitmap;
     wire [6:0] first_free;
