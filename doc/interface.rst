@@ -235,7 +235,7 @@ An overflowed header has its own layout, because the host needs its match bits t
 Order and collisions
 --------------------
 
-Requests are ordered by dispatch, which is the order that defines arrival for the matching rules. Headers are dispatched in header-port order and postings in posting-port order. A header and a posting that complete in the same cycle are dispatched header first. A posting that cannot be placed yet (the wait buffer keeps its last 32 slots for headers) stays at its port while later headers are dispatched ahead of it, so the order between a header and a posting that arrive close together is free.
+Requests are ordered by dispatch, which is the order that defines arrival for the matching rules. Headers are dispatched in header-port order and postings in posting-port order. A header and a posting that complete in the same cycle are dispatched header first. A posting that cannot be placed yet (the wait buffer keeps its last ``8*THREADS`` slots for headers, 64 at eight threads) stays at its port while later headers are dispatched ahead of it, so the order between a header and a posting that arrive close together is free.
 
 For one list, requests take effect in dispatch order, and their events leave the event port in that order. A header searches the posted queue from its oldest entry and takes the first match. A posting searches the unexpected queue the same way. Events of different lists are in no fixed order.
 

@@ -88,7 +88,7 @@ A port stalls only when its request cannot be placed, which for a header means a
 Wait buffer and header reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A header takes one wait-buffer slot and a posting takes two linked slots. All queues are linked lists through the one next-pointer array, so the wait queues and engine queues share the 128 slots. A posting may take slots only while more than 33 slots are free, so the last 32 slots are kept for headers. A burst of postings on one list, which is normal when the host pre-posts receives, fills at most 96 slots. Further postings then wait in their station, and headers for other lists pass them.
+A header takes one wait-buffer slot and a posting takes two linked slots. All queues are linked lists through the one next-pointer array, so the wait queues and engine queues share the 128 slots. The last ``8*THREADS`` slots are kept for headers (48 at six threads, 64 at eight), and a posting may take its two slots only while at least ``8*THREADS + 2`` slots are free. A burst of postings on one list, which is normal when the host pre-posts receives, therefore fills at most 80 slots at six threads and 64 at eight. Further postings then wait in their station, and headers for other lists pass them.
 
 Engine queues
 ~~~~~~~~~~~~~
@@ -307,7 +307,7 @@ The define ``TMU_THREADS`` in ``rtl/tmu_threads.vh`` sets ``THREADS`` for both l
 Wait buffer and event queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The wait buffer has 128 slots, the depth of its two register macros. The engines already hold up to two requests per thread, 48 in all, so the wait buffer takes only what is beyond that. The last 32 slots are kept for headers, more than one for each of the 24 lock entries. A burst of postings on one list therefore fills at most 96 slots (48 postings), and the 32 slots left still hold a waiting header for every lock entry.
+The wait buffer has 128 slots, the depth of its two register macros. The engines already hold up to two requests per thread, ``8*THREADS`` in all, so the wait buffer takes only what is beyond that. The header reserve keeps two slots per thread, one for a header waiting on its lock entry and one for a header in its engine queue, which gives ``8*THREADS`` slots. The engine queues have no depth of their own. An engine can start at most ``THREADS`` queued headers as its threads come free, so the reserve holds one such round for every engine beside a waiting header for every lock entry.
 
 The event queue holds 128 events. Under the sustained workload the engines produce two events per 3 cycles, one per header and one per posting, so the queue absorbs a stall of the host port of about 190 cycles before the engines see backpressure.
 
