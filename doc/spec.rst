@@ -293,16 +293,16 @@ Sizes and margins
 Throughput
 ~~~~~~~~~~
 
-At 400 Gb/s, 160-byte messages arrive at 312.5 million per second. At 937.5 MHz that is one header every 3 cycles, which sets the clock. With lists spread over all four engines, each engine gets one header per 12 cycles. The sustained workload posts one receive per header, so each engine also gets one posting per 12 cycles. An engine issues one instruction per cycle, which gives 12 issue slots for the pair. A head-match header takes four turns and an appending posting five, and the next-request register loses no slot between requests, so the pair uses 9 of the 12 slots. The remaining quarter is kept for uneven traffic, when the lists of one engine get more than their share of the requests for a while. The workload run prints the measured ``cycles_per_header`` over its steady window. With 8 threads or more its limit would be 3.0, and with the 6 threads that the first synthesis set it is 4.0 (see below).
+At 400 Gb/s, 160-byte messages arrive at 312.5 million per second. At 937.5 MHz that is one header every 3 cycles, which sets the clock. With lists spread over all four engines, each engine gets one header per 12 cycles. The sustained workload posts one receive per header, so each engine also gets one posting per 12 cycles. An engine issues one instruction per cycle, which gives 12 issue slots for the pair. A head-match header takes four turns and an appending posting five, and the next-request register loses no slot between requests, so the pair uses 9 of the 12 slots. The remaining quarter is kept for uneven traffic, when the lists of one engine get more than their share of the requests for a while. The workload run prints the measured ``cycles_per_header`` over its steady window. Its limit is 3.0 at 8 threads, the design's count, and 4.0 if ``THREADS`` is set below 8 (see below).
 
 Threads per engine
 ~~~~~~~~~~~~~~~~~~
 
 With 8 threads in an 8-slot rotation, each thread issues once per 8 cycles. A head-match header holds its thread for 32 cycles and an appending posting for 40. At one of each per 12 cycles, (32 + 40) / 12 = 6 of the 8 threads are busy on average, which is the same three quarters as the issue budget. ``THREADS`` may be set from 6 to 12. Below 8 the rotation keeps 8 slots and the idle ones are lost. At 6 threads an engine issues at most 6 instructions in 8 cycles, which leaves no margin at one header per 3 cycles, so the target becomes one header per 4 cycles (9 of 12 usable slots in 16 cycles). Above 8 the rotation grows with the thread count, 64 register words no longer hold 8 words per thread, and both register macros become ``fakeregfile_128x64``. The lock table grows to ``4*THREADS`` entries.
 
-The first synthesis set ``THREADS`` to 6. An engine came to 27,072 cells at 6 threads and 33,720 at 8 (trial synthesis in the runs record), against the estimate of 24,000, and 6 is the allowed size nearest the estimate. About a quarter of those cells are inverters, because every register keeps its polarity and the kit's flip-flops have an inverted output. With 6 threads the target is one header per 4 cycles, which is the sign-off limit, and the workload run measures 3.435 (run signoff-4).
+The design has 8 threads per engine, and its target is one header per 3 cycles, which is the sign-off limit. The workload run measures 2.751 cycles per header at 8 threads (run reserve-1). An engine comes to 31,825 cells at 8 threads (run synth-8), a third above the estimate of 24,000 (see Area). About a fifth of those cells are inverters, because every register keeps its polarity and the kit's flip-flops have an inverted output. Release 1.x ran 6 threads, the allowed size nearest the estimate in the first synthesis (27,072 cells at 6 threads and 33,720 at 8), with a target of one header per 4 cycles, against which the workload run measured 3.435 (run signoff-4).
 
-The define ``TMU_THREADS`` in ``rtl/tmu_threads.vh`` sets ``THREADS`` for both levels and for the testbench, because the hardened engine is instantiated without a parameter override and the testbench reads nothing inside the design. The top supports 6 to 8 threads, since its thread ports are 3 bits wide and the dispatcher's find-first covers 32 entries, and it stops elaboration at any other value. Release 2.0 moves to 8 threads (Floorplan, section Release 2.0 outlines).
+The define ``TMU_THREADS`` in ``rtl/tmu_threads.vh`` sets ``THREADS`` for both levels and for the testbench, because the hardened engine is instantiated without a parameter override and the testbench reads nothing inside the design. The file sets 8. The top supports 6 to 8 threads, since its thread ports are 3 bits wide and the dispatcher's find-first covers 32 entries, and it stops elaboration at any other value.
 
 Wait buffer and event queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,7 +324,7 @@ Each engine has 256 posted and 256 unexpected entries, the depth of its list mem
 Area
 ~~~~
 
-The plan rested on estimates of about 24,000 cells per engine and 14,000 cells in the top, about 110,000 in all. Those estimates are superseded by the synthesized size below, which is the planned size from here on. Counts are standard cells, without the macros.
+The plan rested on estimates of about 24,000 cells per engine and 14,000 cells in the top, about 110,000 in all. Those estimates are superseded by the synthesized size at 8 threads below, which is the planned size from here on. Counts are standard cells, without the macros and without the spare cells that the layout adds.
 
 .. list-table::
    :header-rows: 1
@@ -335,15 +335,17 @@ The plan rested on estimates of about 24,000 cells per engine and 14,000 cells i
      - Synthesized
    * - Engine, each of four
      - 24,000
-     - 27,112
+     - 31,825
    * - Top, engines as blocks
      - 14,000
-     - 31,192
+     - 33,053
    * - Whole unit
      - 110,000
-     - 139,640
+     - 160,353
 
-The engine's and the top's counts are the ``standard`` line of each level's synthesis summary (``make synth``, ``build/engine/synth/summary.txt`` and ``build/tmu/synth/summary.txt``), and the whole unit is four engines plus the top. Run signoff-4 records the same two counts as its ``synth_cells`` figure. The top is 2.2 times its estimate. The table below splits it by unit. It comes from ``make synth-tmu-units``, which synthesizes the top again from the same inputs with every module kept and the optimization free to cross their borders. That run's cell usage report is identical to the flat run's, so its counts add up to the same 31,192 cells and 7,720 flops.
+The engine's and the top's counts are the ``standard`` line of each level's synthesis summary (``build/engine/synth/summary.txt`` and ``build/tmu/synth/summary.txt``) in run synth-8 (commit cb7e759), and the whole unit is four engines plus the top. The engine is 1.3 times its estimate and the top 2.4 times. Release 1.0, at 6 threads, synthesized to 27,112 cells per engine and 31,192 in the top, 139,640 in all (run signoff-4).
+
+The two tables below split each level by unit. They come from ``make synth-units`` in the same run, which synthesizes each level again from the same inputs with every module kept and the optimization free to cross their borders. The flops of each unit were also counted by register name in the netlists of that run, and they agree with the widths declared in the RTL except where a row says otherwise.
 
 .. list-table:: Top, by unit
    :header-rows: 1
@@ -354,67 +356,124 @@ The engine's and the top's counts are the ``standard`` line of each level's synt
      - Flops
      - What sets the flops
    * - Dispatcher and lock table (``u_dispatcher``, without the wait buffer)
-     - 15,776
-     - 2,999
-     - Links of the 128 wait-buffer slots, each a 7-bit next slot, an 8-bit engine list and a kind bit (2,048). The 24 lock entries (4 engines x 6 threads), each with its list, pending count and wait-list head and tail (648). The held second beat of a posting (144), the four engine queues (112) and the read and unlink stages (47).
-   * - Wait buffer (``u_dispatcher.u_wait_buffer``)
-     - 1,533
-     - 153
-     - Free map of the 128 slots (128), free count (8), two spare slots (16) and the posting room (1). The requests themselves are in two ``fakeregfile_128x64`` macros.
+     - 17,228
+     - 3,215
+     - Links of the 128 wait-buffer slots, each a 7-bit next slot, an 8-bit engine list and a kind bit (2,048). The 32 lock entries (4 engines x 8 threads), each with a valid bit, its 8-bit engine list, a 2-bit pending count, the 7-bit head and tail of its wait queue, a non-empty bit and a bit that marks a posting at the head, 27 bits in all (864). The held second beat of a posting (144), the four engine queues with their round-robin thread pointers (112) and the read and unlink stages (47). Only the lock entries grow with the thread count, by 27 flops a thread.
    * - Event queue
-     - 2,831
+     - 2,737
      - 672
      - Prefetch of four 128-bit events (512), the 128-bit output register (128), addresses and counts (32). The 128 queued events are in two ``fakeregfile_128x64`` macros.
    * - Event merger
-     - 2,649
+     - 2,650
      - 1,542
      - Two event slots per engine (1,008) and a port register per engine (504), each of 126 bits, with pointers, counts and the grant (30). Bits [5:4] of an event carry the engine number, which the merger writes at its output, so they are not stored.
    * - Posting station
-     - 2,547
+     - 2,592
      - 1,044
      - Four entries of 203 bits, 76 from the first beat of a posting and 127 from the second (812), the 128-bit port register (128), the held first beat (76), and ordering and control (28).
+   * - Wait buffer (``u_dispatcher.u_wait_buffer``)
+     - 1,516
+     - 153
+     - Free map of the 128 slots (128), free count (8), two spare slots with their valid bits (16) and the posting room (1). The header reserve is a constant of the thread count and takes no flop. The requests themselves are in two ``fakeregfile_128x64`` macros.
+   * - Dispatch stations, four
+     - 1,409
+     - 536
+     - One request register per engine (134 bits): the 128-bit word, a 3-bit thread, valid, next and beat.
    * - Header station
      - 1,154
      - 623
      - Four entries (488) and the port register (122), each the 122 bits of a header without its six reserved bits, with control (13).
-   * - Dispatch stations, four
-     - 1,398
-     - 536
-     - One request register per engine (134 bits): the 128-bit word, a 3-bit thread, valid, next and beat.
    * - Ring node
-     - 362
+     - 385
      - 106
      - Ring frame in and out, the saved first byte, a 16-bit register address and a 32-bit answer word, with frame control.
    * - Register bridge
-     - 29
-     - 13
-     - 10-bit response, acknowledge and the request synchronizer.
+     - 28
+     - 15
+     - 10-bit response, the acknowledge, refused and running bits, and the request synchronizer (2).
    * - Release stations, four
      - 28
      - 20
      - Valid, 3-bit thread and ready of each engine.
-   * - Core and ring resets
-     - 16
-     - 12
-     - Two-flop synchronizers and the reset registers of the top logic and the engines.
+   * - Core reset
+     - 10
+     - 8
+     - Two-flop synchronizer, two more stages for the top logic and the ready registers, and one reset register for each engine (4).
+   * - Ring reset
+     - 6
+     - 4
+     - Two-flop synchronizer, the engines' reset register and the reset register of the top's ring node behind it.
    * - Top level, outside the units
-     - 2,869
+     - 3,310
      - 0
-     - None. 1,648 of these cells are inverters at the ports and between units, because the kit's flip-flops have an inverted output.
+     - None. 1,785 of these cells are inverters at the ports and between units, because the kit's flip-flops have an inverted output.
    * - Total
-     - 31,192
-     - 7,720
+     - 33,053
+     - 7,938
      -
 
-The dispatcher holds half of the top's cells and two fifths of its flops. As in the engine, the inverters follow from the flops, and they make up 6,879 of the top's cells.
+The top's run with its units kept gives exactly the flat run's cells, flops and inverters. The dispatcher holds half of the top's cells and two fifths of its flops. As in the engine, the inverters follow from the flops, and they make up 7,221 of the top's cells. Against release 1.1 at 6 threads (run synth-trial-2) the top has 216 more flops, all in the lock table (32 entries instead of 24).
+
+.. list-table:: Engine, by unit
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Unit
+     - Cells
+     - Flops
+     - What sets the flops
+   * - Threads (``thread[*]``, eight)
+     - 15,912
+     - 4,912
+     - 614 per thread: the request register (187 bits, a 64-bit match word and ignore mask, a 32-bit handle, a 16-bit length, an 8-bit list, a 2-bit operation and the kind bit), the next-request register of the same 187 bits, and the 240-bit walk state.
+   * - Engine level, outside the units
+     - 14,027
+     - 2,408
+     - The free maps of the posted and unexpected pools and the overflow flags and armed bits of the 256 lists (1,024). The pipeline registers of stages S1 to S7 (725, of which S6 holds 234 with the entry's match and data words). The registered address, data, enable and write of the four list memories (394). The dispatch port register (135). 14 flops per thread: the running, next-valid, trapped and walked bits, two partial-request bits and an 8-bit program counter (112). The list-clear counter (9), the release port register (5), the 3-bit rotation slot (3) and the running flag (1).
+   * - Events (``u_events``)
+     - 1,624
+     - 258
+     - Two event slots, each a 128-bit event and a valid bit.
+   * - Register access (``u_access``)
+     - 471
+     - 46
+     - The 32-bit read word, one trap-clear bit per thread (8), the request synchronizer (2), and the acknowledge, refused, store-access and store-wait bits.
+   * - Ring node (``u_ring``)
+     - 364
+     - 103
+     - On ``ring_clk``: a 16-bit register address, a 32-bit write word and a 24-bit read value, the ring output byte and valid (9), a 4-bit byte position, a 2-bit command, two synchronizers (4) and 12 frame and access bits.
+   * - List memory wrappers (``u_unexpected``, ``u_posted_match``, ``u_posted_data``, ``u_heads``)
+     - 394
+     - 0
+     - None. Their cells are the inverters behind the registered memory inputs (138, 138, 74 and 44), which the optimization moved across the wrapper borders.
+   * - Instruction store wrapper (``u_store``)
+     - 10
+     - 0
+     - None. Its cells select the store's address and enable between the fetch and a ring access.
+   * - Halt synchronizer (``u_halt_sync``)
+     - 3
+     - 2
+     - Two-flop synchronizer.
+   * - Total, units kept
+     - 32,805
+     - 7,729
+     -
+   * - Flat run
+     - 31,825
+     - 7,729
+     -
+
+The two register files (``registers_64``) have no cells of their own. The threads hold about half of the engine's cells and nearly two thirds of its flops. Each thread costs 629 flops: its own 614, 14 at the engine level and its trap-clear bit. Against release 1.1 at 6 threads (run synth-trial-2) the engine has 1,258 more flops, two threads' worth.
+
+The unit count of run synth-8 prints 13,971 cells and 2,352 flops for the engine level and 32,749 cells and 7,673 flops in all. It leaves out 56 flops of the engine level (among them ``disp_valid_q`` and ``s6_entry_data``) whose netlist names are not escaped and contain a ``$``, so the table gives those two rows from a count of the flop instances in the same netlist, which has 7,729 flops like the flat run. The engine's run with its units kept still does not end with the flat run's cell count: it has 980 more cells (3.1%), with 8,222 inverters against 6,427. The engine's split is therefore one of the kept-module netlist, and only the flat count sizes the engine.
 
 
 Engine outline and die
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The plan's engine outline was about 86 x 190 um at 54% utilization (cells and macros over core). The floorplan now sizes it from the synthesized count, which gives 90.288 x 195.480 um (see :doc:`floorplan`). The seven engine macros take about 4,700 um² of its 16,340 um². The macros stand in two columns on the side away from the top column. One column holds the two 256x128 memories, 2 x 84.0 = 168.0 um tall. The other holds the posted data, list heads and instruction store with the two register macros side by side, 3 x 42.0 + 28.0 = 154.0 um tall at 8 threads and 159.6 um above 8 threads. Both fit in 190 um.
+The engine outline is sized from the synthesized count at 8 threads, with scan flops, spare cells and macros at a starting utilization of 54%, which gives 94.608 x 204.12 um (Floorplan, section Release 2.0 outlines). The seven engine macros take about 4,706 um² of its 19,311 um². The register files stay ``fakeregfile_64x64`` at 8 threads. The macros stand in two columns on the side away from the top column. One column holds the two 256x128 memories, 168.5 um tall. The other holds the posted data, list heads and instruction store with the two register macros side by side, 154.4 um tall, and it would stay under 160 um above 8 threads. Below the north core edge less its keep-out, 200.88 um up, the columns leave 32.4 and 46.4 um.
 
-The die width is 4 x 86 + 40 + 2 x 12 = 408 um for four engines, the top column and two channels at their limit, within 410 um. Its height is the engine's 190 um plus a top strip of about 7.5 um on each side, 205 um, which gives the 2:1 shape. With the synthesized engine the die is 422.712 x 210.600 um, still 2:1, with channels of 10.8 um (see :doc:`floorplan`).
+The die width is four engines, the top column of 39.96 um and two channels of 10.8 um, 4 x 94.608 + 39.96 + 2 x 10.8 = 439.992 um. Its height is the engine's 204.12 um plus a top strip of 7.56 um on each side, 219.24 um, which keeps the 2:1 shape. Release 1.x, at 6 threads, had an engine of 90.288 x 195.480 um in a die of 422.712 x 210.600 um, from the plan's outline of about 86 x 190 um in a die of about 408 x 205 um.
 
 IR drop
 ~~~~~~~
