@@ -220,22 +220,22 @@ The plan for release 2.0, eight threads per engine, was reviewed in the same way
      - serious
      - Measure the workload at eight threads, with the read-port use and the share of requests that pass through an engine queue, before the rate is pushed. If the buffer limits the rate, send fewer requests through it, within the 32 macros.
      - The workload run, whose ``make bench`` form prints ``wait_read_use``, ``wait_write_use`` and ``queued_share`` beside ``cycles_per_header`` (Verification, section Wait-buffer port use)
-     - measured (run bench-threads-1): 3.435 cycles per header at six threads, read port 81.9% busy, 94.0% of requests queued; 2.752 at eight, read port 82.8% busy, 77.0% queued. The goal of 3.0 is met at eight threads without a change.
+     - met at eight threads with the derived reserve of row 18 (run reserve-1): 2.751 cycles per header, read port 80.9% and write port 80.6% busy, 74.9% of requests queued. At six threads 3.461, with 79.3%, 78.8% and 91.5%. With the constant reserve (commit fb07b44) the figures were 2.752, 82.8%, 82.7% and 77.0% at eight threads and 3.435, 81.9%, 81.5% and 94.0% at six, as in run bench-threads-1. The goal of 3.0 is met without a change to the wait buffer.
    * - 16
      - Walks on all 32 threads that end in one rotation, each with a clear next and a header waiting behind it, were estimated to queue about 24 slow hand-overs at the read port, the last after about 21 cycles against the limit of 8 (about 15 at six threads).
      - serious
      - Hold the limit in this aligned case, for example by holding short requests for four turns before their release, with the rate fix of row 15 if one read port is still too few.
      - ``make bench-handover-aligned`` at six and eight threads, in CI, judged by the RTL assertion and the hand-over monitor
-     - passes (run bench-threads-1): 3 hand-overs through the wait buffer at six threads, the longest 5 cycles; 5 at eight, the longest 4 cycles. A thread releases only when its event has room, so at most 17 of 24 and 19 of 32 threads released within 8 cycles, and the estimated pile-up did not form. Larger bursts stay untested.
+     - passes at eight threads with the derived reserve (run reserve-1): the longest hand-over through the wait buffer takes 4 cycles, and 5 at six threads, unchanged from the constant reserve, and the staggered hand-over case on all threads gives the same 4 and 5. In run bench-threads-1 there were 3 such hand-overs at six threads and 5 at eight. A thread releases only when its event has room, so at most 17 of 24 and 19 of 32 threads released within 8 cycles, and the estimated pile-up did not form. Larger bursts stay untested.
    * - 17
      - At eight threads the twelve sign-off runs were estimated to grow from 36.4 s to 42 to 45 s, beyond sign-off's 40 s, which gate simulation and the mutant runs repeat.
      - serious
      - Time the twelve runs at eight threads and hold them to about 34 s, with stress cases in the project's own runs.
      - The run times in ``make bench`` and in sign-off's own build (Verification, section Run times)
-     - partly met (run bench-threads-1): in sign-off's own build the twelve runs took 8.6 s at six threads and 12.0 s at eight (its figure ``rtl_simulation_s``), within its 40 s; in ``make bench``, with the monitors, 35.0 s and 38.7 to 39.9 s on a quiet machine, above the 34 s aimed at
+     - partly met (run bench-threads-1): in sign-off's own build the twelve runs took 8.6 s at six threads and 12.0 s at eight (its figure ``rtl_simulation_s``), within its 40 s; in ``make bench``, with the monitors, 35.0 s and 38.7 to 39.9 s on a quiet machine, above the 34 s aimed at. These figures stand for the RTL before the derived reserve of row 18, because the run times were not measured again with it (run reserve-1).
    * - 18
      - The top's widths were fixed at six-thread values, and the header reserve is a constant 32 slots, which at eight threads equals the lock entries, so a header waiting for every lock entry fits only while no header sits in an engine queue.
      - moderate
      - Support 6 to 8 threads in the top and stop elaboration outside them, and derive the reserve from ``TMU_THREADS``.
      - The define and the top's elaboration stop; ``make bench-header-reserve`` at six and eight threads, in CI
-     - elaboration stop in place. The case passes at both counts with the constant reserve (run bench-threads-1): the burst fills the buffer to the reserve, and at eight threads the header port stalls for up to 24 cycles until a walk ends, with every event in order. The derived reserve follows with the RTL changes.
+     - done (commit ccabe0e, run reserve-1). The elaboration stop is in place, and the reserve is ``8*THREADS`` slots, 48 at six threads and 64 at eight. In the header reserve case the longest header stall went from 41 to 0 cycles at six threads and from 24 to 0 at eight, and every header behind the burst (40 and 48) is now placed before the first walk ends. As a consequence the deep run fails at eight threads and is a listed miss. Its release-crossing case, in the locked testbench, keeps filler chains in the wait buffer and passes only while more than 88 slots lie outside the reserve, against 64 at eight threads. A trial's posting then waits at its port, and the header sent behind it is stored instead of matching it, which the Specification allows (section Dispatch order). The case requires the match, so the cause lies in the testbench's case and not in the design. Sign-off's bench check fails on that run, and its coverage and mutant checks stop before they measure. Every run passes at six threads.
