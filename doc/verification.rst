@@ -49,7 +49,7 @@ Running the testbench
    * - ``+with_slow_core``
      - Runs the slow-core sweep after the test that ``+test`` names
 
-The testbench takes the threads per engine from ``TMU_THREADS`` in ``rtl/tmu_threads.vh``, as the design does, and every case that needs all threads uses all four engines' threads (32 at eight threads per engine, 24 at six). The file sets eight. ``make bench THREADS=6`` builds the design and the testbench at six threads into ``build/bench_threads6``, and ``THREADS=6 tools/run_bench.sh "+test=deep"`` makes one run. A run that fails at a given thread count because of the design is listed in ``tb/misses.txt`` (see `Listed misses`_).
+The testbench takes the threads per engine from ``TMU_THREADS`` in ``rtl/tmu_threads.vh``, as the design does, and every case that needs all threads uses all four engines' threads (32 at eight threads per engine, 24 at six). The file sets eight. ``make bench THREADS=6`` builds the design and the testbench at six threads into ``build/bench_threads6``, and ``THREADS=6 tools/run_bench.sh "+test=deep"`` makes one run. A run that fails at a given thread count and cannot be mended is listed in ``tb/misses.txt`` with its cause (see `Listed misses`_).
 
 Every run starts the same way. Both resets are applied, the image is written to every engine at once (node 7) and three words of each engine are read back, halt is cleared, and the top status register is polled until it shows all four engines running. The request ports must stay not ready while the engines are halted.
 
@@ -104,7 +104,7 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
    * - ``+test=deep``
      - First the hand-overs through the wait buffer (see Ordering cases below), from the thread rotation and round-robin pointers that the start-up leaves. Then 200 receives on one list, with headers that match at the second, last, first, middle and next-to-last positions and one that walks the whole queue. Appends to a non-empty queue. 150 stored headers on another list, with postings that match at chosen positions, a posting with a partial mask and one that ignores every bit. The run prints the cycles that each walk took. Then single-bit masks on 16 lists, four in each engine, so that each engine covers all 64 bits: a receive that compares only bit n, a header that differs from it in bit n alone (stored), a header that differs in every other bit (matched), and a posting that ignores only bit n and differs from the stored header in that bit (matched). The receives' match bits alternate between two complementary patterns, so every stored match and ignore bit is seen at 0 and at 1. Each step waits for the events of the one before, because the two ports are dispatched in no fixed order. Then the engine-queue overtake, the relink onto a wait queue and the release crossing (see Ordering cases below), which use long walks to hold threads.
    * - ``+test=posting_burst``
-     - 200 postings on one list while headers for other lists, whose receives were posted beforehand, are offered every 3 cycles. The run fails if a header waits more than 300 cycles at the port. Then every thread of the engine with the emptiest pools walks 48 entries, 56 postings go to a list held by one of the walks, which is more than the wait buffer takes outside the 32 slots kept for headers, and 150 cycles later 32 headers go to another list of the engine, which must wait in its engine queue. All 32 headers must be taken before the first walk ends. This part fails on a mutant that lets postings take the slots kept for headers, which only a pool overflow in the relink case of release 1.1 had caught.
+     - 200 postings on one list while headers for other lists, whose receives were posted beforehand, are offered every 3 cycles. The run fails if a header waits more than 300 cycles at the port. Then every thread of the engine with the emptiest pools walks 48 entries, 56 postings go to a list held by one of the walks, which is more than the wait buffer takes outside the slots kept for headers (80 slots at six threads and 64 at eight), and 150 cycles later 32 headers go to another list of the engine, which must wait in its engine queue. All 32 headers must be taken before the first walk ends. This part fails on a mutant that lets postings take the slots kept for headers, which only a pool overflow in the relink case of release 1.1 had caught.
    * - ``+test=engine_burst``
      - Groups of 16 head-match headers and 16 postings on the lists of one engine, then the next engine, over 32 lists per engine and 256 headers.
    * - ``+test=back_pressure``
@@ -238,7 +238,7 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - One list for each thread (24 at six threads per engine, 32 at eight), with 8 receives each. A header that walks 8 receives and a second header on every list take every thread and its next-request register, and every lock entry. Two postings wait behind them on each list but the last, which has one, and a header behind the postings that must match the last of them. Every list's events must leave in order, and every waiting header must match.
      - Design review rows 1 and 20
 
-At eight threads per engine the deep run first failed in the release crossing, with no event for the trial's posting when the header on the other list left. The case still held five threads of engine 3, so that header found a free thread and left before the posting, and the cause was the testbench, not the design. Once the fillers followed the thread count, two more limits of the testbench showed. Seven filler queues of 76 entries do not fit the engine's pools. Chains with as many walk steps, sent at once, filled the wait buffer up to the header reserve, so the trial's posting stayed at its port while the header behind it passed and was stored. The relink onto a wait queue also failed at eight threads, with a held header overflowed, because the posted pool still held the overtake's receives. The cases now avoid all three as described above. Every run passes at eight threads, so ``tb/misses.txt`` lists no run.
+At eight threads per engine the deep run first failed in the release crossing, with no event for the trial's posting when the header on the other list left. The case still held five threads of engine 3, so that header found a free thread and left before the posting, and the cause was the testbench, not the design. Once the fillers followed the thread count, two more limits of the testbench showed. Seven filler queues of 76 entries do not fit the engine's pools. Chains with as many walk steps, sent at once, filled the wait buffer up to the header reserve, so the trial's posting stayed at its port while the header behind it passed and was stored. The relink onto a wait queue also failed at eight threads, with a held header overflowed, because the posted pool still held the overtake's receives. The cases avoid all three as described above, and with the constant reserve of 32 slots every run passed at eight threads. The derived reserve of commit ccabe0e brings the second limit back (run reserve-1). The release crossing passes only while more than 88 slots lie outside the header reserve (it passes with 38 slots reserved and fails with 40), and at eight threads 64 lie outside. A trial's posting then waits at its port, and the header sent behind it is stored instead of matching it. The Specification allows this order (section Dispatch order), but the case requires the match, so the deep run fails at eight threads because of its case. The testbench is locked, so the run is a listed miss (see `Listed misses`_). At six threads, with 80 slots outside the reserve, it passes.
 
 Figures
 -------
@@ -297,7 +297,7 @@ Monitors
      - ``MONITOR release_burst at most N releases in 8 consecutive cycles``
    * - ``wait_buffer``, ``header_reserve``
      - ``tmu_dispatcher``
-     - Counts the wait buffer's reads and writes and the dispatched requests that went to an engine queue or a wait queue, and prints their use over the steady window that the workload run gives it (see `Wait-buffer port use`_). It finds the fewest free slots and counts the cycles in which a posting is at its station while fewer than 34 slots are free. A posting that takes its two slots with fewer than the reserve plus two free fails the run.
+     - Counts the wait buffer's reads and writes and the dispatched requests that went to an engine queue or a wait queue, and prints their use over the steady window that the workload run gives it (see `Wait-buffer port use`_). It finds the fewest free slots and counts the cycles in which a posting is at its station without room, as the RTL's own flag gives it (fewer than ``8*THREADS + 2`` free). A posting that takes its two slots with fewer than the monitor's reserve plus two free fails the run. The monitor takes the reserve as 32 slots unless ``+header_reserve_slots`` gives another, so in normal runs it checks only that a posting leaves 32 slots free, a weaker bound than the RTL's 48 at six threads and 64 at eight.
      - ``MONITOR wait_buffer N reads and M writes in C cycles, R requests, Q through an engine queue, W through a wait queue`` and ``MONITOR header_reserve fewest free slots F, ..., V violations``, and in the workload run a window line and four ``FIGURE`` lines
    * - ``event_space``
      - ``tmu_engine``, all four
@@ -371,9 +371,9 @@ In the deep run 5 of the 36 release-crossing trials released with the posting in
 
 The ``ring_handshake`` monitor counted no violation in any run of ``make bench``. Its largest counts came from the trap run (1,219 requests) and the ring run (462 requests and 388 answers taken as performed, with the short sweep). It has no bound to set. It is seen to fail in ``make bench-slow-core-bad-case`` and ``make bench-slow-core-top-bad-case``, on release 1.0's ring nodes (see `Slow-core sweep`_).
 
-Each bound of the ``append_phase``, ``release_crossing``, ``handover`` and ``header_reserve`` monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs their bad cases in ``tests/cases/``, and the bad case of the header reserve run below, each with the plusargs in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. Every case failed as expected.
+Each bound of the ``append_phase``, ``release_crossing``, ``handover`` and ``header_reserve`` monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs their bad cases in ``tests/cases/``, and the bad case of the header reserve run below, each with the plusargs in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. Every case failed as expected with the constant reserve, when the header reserve bound of its bad case was 40. Commit ccabe0e raised that bound to 80, because with the derived reserve the posting burst run passes at 40 at both thread counts. Run reserve-1 records no run of the bad cases at 80.
 
-``make bench-handovers`` runs the deep run's hand-over case on all threads (``+test=handovers +handover_lists=N`` with N four times the threads per engine) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it. On commit 0578f1d ``make bench-handovers`` found 3 hand-overs through the wait buffer at six threads (24 lists), the longest of 5 cycles, and 4 at eight threads (32 lists), the longest of 4 cycles. In the deep run, with one thread of each engine left out, the longest took 4 cycles at six threads and 5 at eight.
+``make bench-handovers`` runs the deep run's hand-over case on all threads (``+test=handovers +handover_lists=N`` with N four times the threads per engine) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it. On commit 0578f1d ``make bench-handovers`` found 3 hand-overs through the wait buffer at six threads (24 lists), the longest of 5 cycles, and 4 at eight threads (32 lists), the longest of 4 cycles. In the deep run, with one thread of each engine left out, the longest took 4 cycles at six threads and 5 at eight. With the derived header reserve (run reserve-1) ``make bench-handovers`` again took at most 5 cycles at six threads and 4 at eight.
 
 .. list-table::
    :header-rows: 1
@@ -393,20 +393,21 @@ Each bound of the ``append_phase``, ``release_crossing``, ``handover`` and ``hea
      - ``monitor_handover``: the ``handovers`` run with N at 3. It fails at the first hand-over that cannot arrive within 3 cycles.
    * - ``+header_reserve_slots=N``
      - 32
-     - ``monitor_header_reserve``: the posting burst run with N at 40. It fails at the first posting that takes two slots with fewer than 42 free.
+     - ``monitor_header_reserve``: the posting burst run with N at 80. It fails at the first posting that takes two slots with fewer than 82 free.
 
 Wait-buffer port use
 ~~~~~~~~~~~~~~~~~~~~
 
 The wait buffer has one read port and one write port. A request that waits costs one write and one read if it is a header and two of each if it is a posting. In the workload run the testbench gives the monitor package the steady window, the times that ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns`` print, and the ``wait_buffer`` monitor counts the cycles after the start up to the end, as many as ``FIGURE steady_cycles``. It prints the share of those cycles with a read and with a write, and the share of the requests dispatched in them that went to an engine queue (``queued_share``) or to an engine queue or a wait queue (``buffered_share``). The figures appear only in ``make bench`` runs, because sign-off's bench has no monitors. The traffic and the window are the same with and without them, so ``cycles_per_header`` does not change. The monitor fails the run when a window is set and its samples do not cover it, which it did once by hand with the window's end moved 100 us past the traffic.
 
-The table comes from ``make bench`` at six and at eight threads. The last two columns count the whole run.
+The table comes from ``make bench`` at six and at eight threads in run reserve-1, on commit fb07b44 with the constant reserve of 32 slots and on commit ccabe0e with the derived reserve (48 slots at six threads, 64 at eight). The last two columns count the whole run. Run reserve-1 records neither of them nor ``buffered_share`` for the derived reserve, and the constant reserve's figures in those three columns come from the earlier ``make bench`` runs of this page.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 12 12 12 12 12 16
+   :widths: 8 10 12 11 11 11 11 10 16
 
    * - Threads
+     - Reserve
      - ``cycles_per_header``
      - ``wait_read_use``
      - ``wait_write_use``
@@ -415,6 +416,7 @@ The table comes from ``make bench`` at six and at eight threads. The last two co
      - Fewest free slots
      - Cycles at the reserve with a posting waiting
    * - 6
+     - 32
      - 3.435
      - 0.819
      - 0.815
@@ -422,7 +424,17 @@ The table comes from ``make bench`` at six and at eight threads. The last two co
      - 0.940
      - 29
      - 5,621
+   * - 6
+     - 48
+     - 3.461
+     - 0.793
+     - 0.788
+     - 0.915
+     - not recorded
+     - 45
+     - not recorded
    * - 8
+     - 32
      - 2.752
      - 0.828
      - 0.827
@@ -430,8 +442,17 @@ The table comes from ``make bench`` at six and at eight threads. The last two co
      - 0.770
      - 30
      - 792
+   * - 8
+     - 64
+     - 2.751
+     - 0.809
+     - 0.806
+     - 0.749
+     - not recorded
+     - 62
+     - not recorded
 
-No request of the workload went through a wait queue, so every buffered request passed through an engine queue. At six threads 4,485 of the window's 4,770 requests were queued and took 6,748 reads, 1.5 reads each. At eight threads 3,662 of 4,758 were queued. If every request were queued, a header and its posting would need three reads, which at 2.752 cycles per header is 1.09 reads per cycle, more than the one read port can give. The rate at eight threads is below 3 cycles per header only because 23% of the requests went to a thread at once. Note also that at six threads the workload drives the buffer down to its reserve, so postings wait at their port for part of the run.
+With the constant reserve no request of the workload went through a wait queue, so every buffered request passed through an engine queue. At six threads 4,485 of the window's 4,770 requests were queued and took 6,748 reads, 1.5 reads each. At eight threads 3,662 of 4,758 were queued. If every request were queued, a header and its posting would need three reads, which at 2.752 cycles per header is 1.09 reads per cycle, more than the one read port can give. The rate at eight threads is below 3 cycles per header only because 23% of the requests went to a thread at once, and 25% with the derived reserve. The derived reserve sends fewer requests through the engine queues at both counts and leaves the rate at eight threads as it was (2.751). At six threads the rate falls from 3.435 to 3.461 cycles per header, still within the limit of 4.0 that applies below eight threads. Note also that the workload drives the buffer below the posting limit with either reserve (fewest free slots 29 and 30 against 34 with the constant reserve, 45 and 62 against 50 and 66 with the derived one), so postings wait at their port for part of the run.
 
 Aligned hand-overs
 ~~~~~~~~~~~~~~~~~~
@@ -463,39 +484,60 @@ Then one list per thread (24 or 32 lists) gets 19 receives, spaced 4 cycles apar
      - 104 of 1,416
      - pass, 0.94 s
 
-Every event was right and in order, and no hand-over came near the limit, so the case passes at both thread counts and is not a listed miss. The walks do issue their done instructions in one rotation, but a thread releases only when its done instruction finds space for its event. Each engine holds two events and the merger two more for each engine, and the merger passes one event per cycle, so only 17 of the 24 threads (19 of 32) released within 8 cycles, and the others issued their done again a turn later. The clears then also wait for event space, so they release at about one per cycle, the rate at which the read port serves refills, and most refills arrive before their clear ends. The Design review's estimate (about 24 slow hand-overs at eight threads, the last after about 21 cycles, and about 15 cycles at six) assumes that every walk releases in the same rotation, which the event path does not allow. The staggered ``handovers`` run reaches about as many releases in 8 cycles (16 of 24 and 18 of 32), and its longest hand-overs were 5 and 4 cycles.
+Every event was right and in order, and no hand-over came near the limit, so the case passes at both thread counts and is not a listed miss. The walks do issue their done instructions in one rotation, but a thread releases only when its done instruction finds space for its event. Each engine holds two events and the merger two more for each engine, and the merger passes one event per cycle, so only 17 of the 24 threads (19 of 32) released within 8 cycles, and the others issued their done again a turn later. The clears then also wait for event space, so they release at about one per cycle, the rate at which the read port serves refills, and most refills arrive before their clear ends. The Design review's estimate (about 24 slow hand-overs at eight threads, the last after about 21 cycles, and about 15 cycles at six) assumes that every walk releases in the same rotation, which the event path does not allow. The staggered ``handovers`` run reaches about as many releases in 8 cycles (16 of 24 and 18 of 32), and its longest hand-overs were 5 and 4 cycles. With the derived header reserve (run reserve-1) the longest hand-over of the aligned case is unchanged, 5 cycles at six threads and 4 at eight.
 
 Header reserve
 ~~~~~~~~~~~~~~
 
-A posting takes its two slots only while at least 34 of the 128 slots are free, so 32 slots stay for headers. At eight threads the reserve equals the 32 lock entries. ``make bench-header-reserve`` (add ``THREADS=6`` for six threads) runs ``+test=header_reserve``. One list per thread gets 25 receives. A header that walks all of them holds every thread for 28 turns, and each list also gets a next header and a header that waits in the wait buffer, one slot for every lock entry. Four headers for new lists of each engine then wait in the engine queues (16 slots). Next come 36 postings on the first list, which go to the queue of engine 0 behind its waiting headers. They fill the buffer until fewer than 34 slots are free, which is 28 postings at six threads and 24 at eight, and the rest wait at the port. A second header on every list and four more headers for each engine's queue follow, 40 and 48 headers for the 32 reserved slots, so the buffer fills and the header port waits until the walks end.
+A posting takes its two slots only while at least ``8*THREADS + 2`` of the 128 slots are free, so ``8*THREADS`` slots stay for headers, 48 at six threads and 64 at eight (Specification, section Wait buffer and header reserve). Before commit ccabe0e the reserve was a constant 32 slots, which at eight threads equalled the 32 lock entries. ``make bench-header-reserve`` (add ``THREADS=6`` for six threads) runs ``+test=header_reserve``. One list per thread gets 25 receives. A header that walks all of them holds every thread for 28 turns, and each list also gets a next header and a header that waits in the wait buffer, one slot for every lock entry. Four headers for new lists of each engine then wait in the engine queues (16 slots). Next come 36 postings on the first list, which go to the queue of engine 0 behind its waiting headers. They fill the buffer until the next posting would reach into the reserve, which is 20 postings at six threads and 8 at eight (28 and 24 with the constant reserve), and the rest wait at the port. A second header on every list and four more headers for each engine's queue follow, 40 headers at six threads and 48 at eight. They fit in the derived reserve. In the constant reserve of 32 slots they did not, so the buffer filled and the header port waited until the walks ended.
 
 The run fails if the burst never stalls at its port, if it stalls only after the first walk has ended, or if a header sent behind the burst is taken after the burst's last posting. Every list's walk, next, waiting and second header must leave in order and match, the burst must leave in order behind the waiting header and be stored, and the queued headers must be stored. The second header of the burst's list passes the postings that are still at the port, so its place among them is not checked. The bad case ``tests/cases/header_reserve_small_burst.args`` sends 8 postings, which never reach the reserve, and must fail with the message in its ``.expect`` file.
 
+The table gives run reserve-1, on commit fb07b44 with the constant reserve and on commit ccabe0e with the derived one.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 14 22 16 16
+   :widths: 9 10 21 15 17 14 14
 
    * - Threads
+     - Reserve
      - Burst postings taken before the port stalled (placed)
-     - Fewest free slots
-     - Headers placed while a posting waited at the reserve
      - Longest header stall
+     - Last header behind the burst taken (cycle)
+     - First walk ended (cycle)
      - Result
    * - 6
+     - 32
      - 32 (28)
-     - 0
-     - 40
      - 41 cycles
-     - pass, 0.67 s
-   * - 8
-     - 28 (24)
-     - 0
+     - 4,938
+     - 4,929
+     - pass
+   * - 6
      - 48
+     - 24 (20)
+     - 0
+     - 4,891
+     - 4,929
+     - pass
+   * - 8
+     - 32
+     - 28 (24)
      - 24 cycles
-     - pass, 1.00 s
+     - 5,347
+     - 5,329
+     - pass
+   * - 8
+     - 64
+     - 12 (8)
+     - 0
+     - 5,316
+     - 5,329
+     - pass
 
-The port count includes the four postings that the posting station holds. Every event was right and in order, and the watchdog never fired, so the case passes at six and at eight threads. It cannot deadlock, because a refill, a slow hand-over or an engine-queue service frees slots and needs none, and a header needs one free slot while a posting needs 34. At eight threads a second waiting header for every lock entry no longer fits once headers wait in the engine queues, and the header port then stalls until a walk ends. That costs header throughput, not order.
+The port count includes the four postings that the posting station holds. Every event was right and in order, and the watchdog never fired, so the case passes at six and at eight threads with either reserve. With the derived reserve every header behind the burst (40 at six threads, 48 at eight) is placed before the first walk ends, and the header port no longer stalls. With the constant reserve the last of them was taken only after the first walk had ended, because 40 or 48 headers do not fit in 32 reserved slots. That cost header throughput, not order. The case cannot deadlock, because a refill, a slow hand-over or an engine-queue service frees slots and needs none, and a header needs one free slot while a posting needs ``8*THREADS + 2``.
+
+The case has a weakness that the locked testbench keeps. It computes the number of postings that fit outside the reserve with the constant reserve (34 free slots), so its line ``N fit outside the reserve`` prints 28 at six threads and 24 at eight, where 20 and 8 fit with the derived reserve. The same number sets the earliest cycle at which the headers behind the burst are offered, 2 x N + 8 cycles after the first burst posting is taken. With the derived reserve they therefore come 16 cycles (six threads) and 32 cycles (eight threads) later after the burst's stall than the case intends. The checks above do not depend on that time, and they passed.
 
 Slow-core sweep
 ---------------
@@ -684,11 +726,15 @@ On release 1.0 the engine's sweep found 327 wrong answers, 278 at the points and
 Listed misses
 -------------
 
-The slow-core run of release 1.0, a listed miss until this release, is now the sweep above and passes (Design review, second table, finding 8). One target shows the design outside what its models prove, and fails for as long as that shows:
+``tb/misses.txt`` lists one run, the deep run at eight threads. A listed run must fail at its thread count, ``make bench`` fails if it passes, and it still prints its figures.
+
+* ``8 test=deep``: the release crossing case (see `Ordering cases`_) keeps filler chains in the wait buffer and passes only while more than 88 slots lie outside the header reserve. It passes with 38 slots reserved and fails with 40, and the derived reserve is 64 slots at eight threads (run reserve-1). A trial's posting then waits at its port, and the header sent behind it is stored instead of matching it. The Specification allows that order (section Dispatch order), so the cause is the case, which the locked testbench keeps. Sign-off runs the same case, so its bench check fails at eight threads, and its coverage and mutant checks, which need every run to pass, stop before they measure. No coverage or mutant figure has therefore been measured on the derived reserve at eight threads. At six threads every run passes.
+
+The aligned hand-over and header reserve runs were expected to fail, but both pass at six and at eight threads (see `Aligned hand-overs`_ and `Header reserve`_). The slow-core run of release 1.0, a listed miss until release 1.1, is now the sweep above and passes (Design review, second table, finding 8).
+
+One target of the models shows the design outside what they prove, and fails for as long as that shows:
 
 * ``model/run.sh misses`` runs both ring handshake models with core and ring resets at any time, without the reset order of the Interface document (section Resets). Both fail: a ring reset during the end of a core reset clears a node's request after the core domain has left reset, and the core domain performs the held access once more (Ordering protocol models, section Ring handshake models). On the models of release 1.1 the engine's run failed after 1,146 states and the node's after 1,225,333, each with an access performed with another identity. Under the reset order both models pass. The integration notes state the order, and the ring-reset run applies it at its closest spacing (see `Runs`_), where it passes.
-
-The aligned hand-over and header reserve runs were expected to fail, but both pass at six and at eight threads (see `Aligned hand-overs`_ and `Header reserve`_), so ``tb/misses.txt`` lists no run.
 
 Not covered
 -----------
@@ -705,12 +751,12 @@ Not covered
 * The ordering cases are timed from the ports. Whether a trial met the exact internal timing is counted by the monitors of ``make bench``, but no run requires it, and sign-off's runs do not count it. In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the hand-over case took 4 cycles. No run bounds the number of slow header hand-overs that meet at the read port in general. A release in the same cycle as a lookup is not counted.
 * The top register node's handshake model with both resets under the reset order (``model/run.sh node-long``) checks safety only, in 13 minutes at 4 threads, and is not in CI or ``make signoff``. Its liveness pass would take hours, so the return to rest is checked only in the node's runs with one kind of reset.
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
-* In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item. In run bench-threads-1 (commit dd32aa6), ``signoff run`` with ``--only design,bench,coverage,mutants`` gave at six threads: the top caught 30 of 30 and 20 of 20, with 100% of its lines and 99.3% of its branches, and the engine 28 of 30 and 20 of 20, with the same two survivors, 100% of its lines and 98.8% of its branches. At eight threads, from a checkout with ``TMU_THREADS`` at 8, the top gave the same figures, and the engine 28 of 30 with the same two survivors and 19 of 20 in the control draw. The top's run on commit 0578f1d had left one mutant alive, bit 6 of the wait buffer's free count inverted, which the header reserve case of the posting-burst run now catches.
+* In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item. In run bench-threads-1 (commit dd32aa6), ``signoff run`` with ``--only design,bench,coverage,mutants`` gave at six threads: the top caught 30 of 30 and 20 of 20, with 100% of its lines and 99.3% of its branches, and the engine 28 of 30 and 20 of 20, with the same two survivors, 100% of its lines and 98.8% of its branches. At eight threads, from a checkout with ``TMU_THREADS`` at 8, the top gave the same figures, and the engine 28 of 30 with the same two survivors and 19 of 20 in the control draw. The top's run on commit 0578f1d had left one mutant alive, bit 6 of the wait buffer's free count inverted, which the header reserve case of the posting-burst run caught with the constant reserve. With the derived reserve these checks stop before they measure at eight threads (see `Listed misses`_).
 * The control survivor of the engine at eight threads holds ``disp_next_q`` at 0 in the second-beat strobe of thread 6's running request, so that the second beat of a next request would also be taken as the running request's second beat while that request waits for it. The dispatcher sends the two beats of a request in consecutive cycles (the second beat of a wait-buffer posting has the read port first, and a direct posting's second beat the station), so the running request's second beat is always the next beat at the engine, and no sequence at the top's ports reaches the mutant. Only a bench that drives an engine's dispatch port on its own could, and the project has none.
 * One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,876 done issues at six threads (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of the workload run. Sign-off's mutant runs are built without the monitor.
 * The wait buffer's port use is counted only by the monitor of ``make bench``, so sign-off records no such figure. The figures count cycles with a read or a write and requests by where they were dispatched. They do not show how long a request waited in its queue, and a request that a relink moves from an engine queue onto a wait queue counts as queued only.
 * The aligned hand-over case relies on the round-robin thread order from reset and on its receives taking the threads in turn. If that order changed, its walks would no longer end together, and only the monitors' counts (``release_burst``, ``handover``) would show it. The event path lets at most 19 of 32 threads release within 8 cycles in this case, so no run reaches the larger bursts that the Design review estimated, and the 8-cycle limit is not tested for them.
-* The header reserve case makes one burst, on a list of engine 0, at one timing. The ``header_reserve`` monitor reads the RTL's own count of free slots, so an error in that count is not caught by it, only by the assertion ``no_lost_slot`` when the queues are idle.
+* The header reserve case makes one burst, on a list of engine 0, at one timing. The ``header_reserve`` monitor reads the RTL's own count of free slots, so an error in that count is not caught by it, only by the assertion ``no_lost_slot`` when the queues are idle. In normal runs the monitor checks a reserve of 32 slots, weaker than the RTL's 48 and 64, and the case's printed fit count and the time of its headers behind the burst still follow the constant reserve (see `Monitors`_ and `Header reserve`_). Both are in the locked testbench.
 * Pool decisions near a full pool are settled by the design as described above, so an off-by-a-few error in a pool's count under heavy traffic on several lists of one engine is not caught. The overflow run fills its pools from one list, where the count is exact.
 
 Scan, four-state, Vt and clock checks
