@@ -21,6 +21,9 @@ detailed_placement
 # Repair setup before the clock tree, with a margin for its skew
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20
+
+# Buffer again the inputs whose port buffer the repair took out
+buffer_remaining_inputs $port_buffer
 connect_supplies
 detailed_placement
 optimize_mirroring
