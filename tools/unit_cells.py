@@ -6,7 +6,7 @@ import re
 import sys
 from collections import Counter
 
-INSTANCE = re.compile(r"^\s+([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\(")
+INSTANCE = re.compile(r"^\s+([A-Za-z]\w*)\s+(\\\S+|[\w$]+)\s*\(")
 KIT_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 
 
