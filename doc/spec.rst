@@ -37,9 +37,9 @@ Top level
    * - Dispatcher
      - Takes one request per cycle in dispatch order, looks it up in the lock table and sends it to a thread, a next-request register, a wait queue or an engine queue. It also serves refills and the engine queues from the wait buffer.
    * - Lock table
-     - ``4*THREADS`` entries (24), one per thread, each with a valid bit, the list number, the pending count and the head and tail of a wait queue.
+     - ``4*THREADS`` entries (32 at eight threads), one per thread, each with a valid bit, the list number, the pending count and the head and tail of a wait queue.
    * - Wait buffer
-     - Two ``fakeregfile_128x64`` side by side, 128 slots of 128 bits, with a next-pointer array (7 bits per slot) and a free-slot bitmap in flops. It holds the 24 wait queues and the four engine queues.
+     - Two ``fakeregfile_128x64`` side by side, 128 slots of 128 bits, with a next-pointer array (7 bits per slot) and a free-slot bitmap in flops. It holds the ``4*THREADS`` wait queues (32 at eight threads) and the four engine queues.
    * - Event merger and event queue
      - Round-robin over the four engines into two ``fakeregfile_128x64`` (128 events), with a registered output.
    * - Ring master
@@ -62,7 +62,7 @@ Headers are dispatched in header-port order and postings in posting-port order. 
 Lock table and pending count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Entry ``engine*THREADS + thread`` of the lock table belongs to that thread. The lookup compares the 10-bit list number with all 24 entries in one cycle, and the hit feeds the dispatch enable directly, with no register between them. Each entry counts its pending requests, which are the requests sent to its thread that the thread has not yet released. The count is 0, 1 or 2, because a thread holds at most a running request and a next request.
+Entry ``engine*THREADS + thread`` of the lock table belongs to that thread. The lookup compares the 10-bit list number with all ``4*THREADS`` entries (32) in one cycle, and the hit feeds the dispatch enable directly, with no register between them. Each entry counts its pending requests, which are the requests sent to its thread that the thread has not yet released. The count is 0, 1 or 2, because a thread holds at most a running request and a next request.
 
 A release decrements the count. The ``rel_next`` bit of the release is for information only, and the lock entry acts on the count alone. A release that crosses a next request on its way to the thread therefore leaves the count at 1, and the lock stays held until that request has been released as well. An entry is freed, with its list and its thread, when a release takes its count to 0 and its wait queue is empty.
 
@@ -88,7 +88,7 @@ A port stalls only when its request cannot be placed, which for a header means a
 Wait buffer and header reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A header takes one wait-buffer slot and a posting takes two linked slots. All queues are linked lists through the one next-pointer array, so the wait queues and engine queues share the 128 slots. The last ``8*THREADS`` slots are kept for headers (48 at six threads, 64 at eight), and a posting may take its two slots only while at least ``8*THREADS + 2`` slots are free. A burst of postings on one list, which is normal when the host pre-posts receives, therefore fills at most 80 slots at six threads and 64 at eight. Further postings then wait in their station, and headers for other lists pass them.
+A header takes one wait-buffer slot and a posting takes two linked slots. All queues are linked lists through the one next-pointer array, so the wait queues and engine queues share the 128 slots. The last ``8*THREADS`` slots are kept for headers (64 at eight threads, 48 at six), and a posting may take its two slots only while at least ``8*THREADS + 2`` slots are free. A burst of postings on one list, which is normal when the host pre-posts receives, therefore fills at most 64 slots at eight threads and 80 at six. Further postings then wait in their station, and headers for other lists pass them.
 
 Engine queues
 ~~~~~~~~~~~~~
@@ -129,7 +129,7 @@ Each engine keeps an overflow flag and an armed bit for each of its lists. A req
 Engine partition
 ----------------
 
-Each engine is a barrel-threaded RV32E pipeline with ``THREADS`` threads (6, see Threads per engine). A fixed rotation of ``max(THREADS, 8)`` slots issues one instruction per cycle from the next thread, and an idle thread leaves its slot empty. Thread switching and round-robin arbitration follow the model of the multithreaded packet engine in NePSim: A Network Processor Simulator with a Power Evaluation Framework (IEEE Micro, 2004). The pipeline has at most eight stages, so an instruction writes back before its thread issues again and needs no forwarding or interlock.
+Each engine is a barrel-threaded RV32E pipeline with ``THREADS`` threads (8, see Threads per engine). A fixed rotation of ``max(THREADS, 8)`` slots issues one instruction per cycle from the next thread, and an idle thread leaves its slot empty. Thread switching and round-robin arbitration follow the model of the multithreaded packet engine in NePSim: A Network Processor Simulator with a Power Evaluation Framework (IEEE Micro, 2004). The pipeline has at most eight stages, so an instruction writes back before its thread issues again and needs no forwarding or interlock.
 
 Three custom-0 instructions do the list work: list-walk, masked compare and unlink. The list memories have no write mask, so the walk state keeps the whole word of the previous entry and of the list head, and an append reads the old tail before it rewrites it. The request and next-request registers are as wide as a posting, and with the walk state they are flops, clock-gated per thread. The free entries of each pool are a 256-bit bitmap with a find-first allocator, so one instruction allocates an entry atomically. The 256 overflow flags and armed bits are flops. An illegal instruction, a walk of more than 256 steps or a reserved posting operation traps. The thread then sends an error event, releases its lock, parks and sets its sticky trap bit. The pipeline, the instructions and the program are described in :doc:`engine`.
 
@@ -150,7 +150,7 @@ Each functional engine port is registered inside the engine, with no logic betwe
      - 1 each, synchronous, from the top's synchronizers through one register
    * - ``disp_valid``, ``disp_next``, ``disp_thread``, ``disp_beat``, ``disp_data``
      - in
-     - 1, 1, log2(``THREADS``), 1, 128
+     - 1, 1, 3 (4 above 8 threads), 1, 128
    * - ``evt_valid``, ``evt_data``
      - out
      - 1, 128
@@ -159,7 +159,7 @@ Each functional engine port is registered inside the engine, with no logic betwe
      - 1
    * - ``rel_valid``, ``rel_next``, ``rel_thread``
      - out
-     - 1, 1, log2(``THREADS``)
+     - 1, 1, 3 (4 above 8 threads)
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 8
@@ -283,7 +283,7 @@ Scan is full. Each engine has four chains on ``clk`` and one on ``ring_clk``. Th
 Floorplan
 ---------
 
-The die is 422.712 x 210.600 um (2:1). From west to east it holds E0, E1, the top column, E2 and E3, with channels of at most 12 um between E0 and E1 and between E2 and E3, and top strips a few um high along the north and south edges. The top column, about 40 um wide, holds the dispatcher and lock table in the middle, the wait buffer on its west side and the event queue on its east side. E0 and E1 are placed at R0 and E2 and E3 at MY, so one outline and one pin order serve all four. Request, event and release pins are on the engine edge that faces the top column, and ring and scan pins are on the north edge. The buses to E0 and E3 cross E1 and E2 on the third of the M6 tracks that the engines leave free, with repeaters in the channels.
+The die is 439.992 x 219.24 um (2:1). From west to east it holds E0, E1, the top column, E2 and E3, with channels of at most 12 um between E0 and E1 and between E2 and E3, and top strips a few um high along the north and south edges. The top column, about 40 um wide, holds the dispatcher and lock table in the middle, the wait buffer on its west side and the event queue on its east side. E0 and E1 are placed at R0 and E2 and E3 at MY, so one outline and one pin order serve all four. Request, event and release pins are on the engine edge that faces the top column, and ring and scan pins are on the north edge. The buses to E0 and E3 cross E1 and E2 on the third of the M6 tracks that the engines leave free, with repeaters in the channels.
 
 Headers enter on the west edge at mid-height, postings and events use the east edge, the ring is on the north edge above the top column, and clocks, resets and scan are on the south edge below it. Engines route on M1 to M6 and the top to M7, and M8 and M9 carry power. The floorplan, pin order and power grid are described in :doc:`floorplan`.
 
@@ -293,7 +293,7 @@ Sizes and margins
 Throughput
 ~~~~~~~~~~
 
-At 400 Gb/s, 160-byte messages arrive at 312.5 million per second. At 937.5 MHz that is one header every 3 cycles, which sets the clock. With lists spread over all four engines, each engine gets one header per 12 cycles. The sustained workload posts one receive per header, so each engine also gets one posting per 12 cycles. An engine issues one instruction per cycle, which gives 12 issue slots for the pair. A head-match header takes four turns and an appending posting five, and the next-request register loses no slot between requests, so the pair uses 9 of the 12 slots. The remaining quarter is kept for uneven traffic, when the lists of one engine get more than their share of the requests for a while. The workload run prints the measured ``cycles_per_header`` over its steady window. Its limit is 3.0 at 8 threads, the design's count, and 4.0 if ``THREADS`` is set below 8 (see below).
+At 400 Gb/s, 160-byte messages arrive at 312.5 million per second. At 937.5 MHz that is one header every 3 cycles, which sets the clock. With lists spread over all four engines, each engine gets one header per 12 cycles. The sustained workload posts one receive per header, so each engine also gets one posting per 12 cycles. An engine issues one instruction per cycle, which gives 12 issue slots for the pair. A head-match header takes four turns and an appending posting five, and the next-request register loses no slot between requests, so the pair uses 9 of the 12 slots. The remaining quarter is kept for uneven traffic, when the lists of one engine get more than their share of the requests for a while. The workload run prints the measured ``cycles_per_header`` over its steady window. Its sign-off limit is 3.0, for the design's 8 threads. Below 8 threads the target becomes 4.0 (see below), but the sign-off limit stays at 3.0.
 
 Threads per engine
 ~~~~~~~~~~~~~~~~~~
@@ -314,7 +314,7 @@ The event queue holds 128 events. Under the sustained workload the engines produ
 Hand-over limit
 ~~~~~~~~~~~~~~~
 
-A waiting header must reach its thread within 8 cycles of the release leaving the engine's release register, wait-buffer read included. A refilled next-request register meets this within the engine, because the thread starts its next request at once. The slow hand-over runs through the release register, the top input station, the lock entry, the top output station and the engine's request register, which is four cycles. The wait-buffer read of a header adds one, which leaves three cycles for the read port to come free. A slow hand-over of a header therefore takes the read port ahead of every refill, and only the second read of a posting or another slow header hand-over can delay it. Without that order, header refills could hold the port for longer: when many walks end together and their next requests are arms or clears, the refills queue at the port, and the threads release again before their refills arrive. The testbench's hand-over case on all 24 threads then took 10 cycles. No proof bounds the number of slow header hand-overs that meet at the read port, so the RTL assertion and the testbench's hand-over cases are the cover (see the Verification document, Monitors). One pipeline station in each direction is all that the top can add on this path.
+A waiting header must reach its thread within 8 cycles of the release leaving the engine's release register, wait-buffer read included. A refilled next-request register meets this within the engine, because the thread starts its next request at once. The slow hand-over runs through the release register, the top input station, the lock entry, the top output station and the engine's request register, which is four cycles. The wait-buffer read of a header adds one, which leaves three cycles for the read port to come free. A slow hand-over of a header therefore takes the read port ahead of every refill, and only the second read of a posting or another slow header hand-over can delay it. Without that order, header refills could hold the port for longer: when many walks end together and their next requests are arms or clears, the refills queue at the port, and the threads release again before their refills arrive. On the RTL frozen at commit 0a70a3f, which lacked that order, the testbench's hand-over case on all 24 threads (six per engine) took 10 cycles. No proof bounds the number of slow header hand-overs that meet at the read port, so the RTL assertion and the testbench's hand-over cases are the cover (see the Verification document, Monitors). One pipeline station in each direction is all that the top can add on this path.
 
 Pools
 ~~~~~
