@@ -312,7 +312,7 @@ Engine registers (nodes 1 to 4, writes also node 7)
      - Control. Bit 0 is halt, set by a ring reset.
    * - 0x0101
      - R, W1C
-     - Status. Bit 0 halted (halt set, every thread parked, no request pending), bit 1 list clearing done, [13:8] thread 0 to 5 trapped (sticky, writing 1 clears).
+     - Status. Bit 0 halted (halt set, every thread parked, no request pending), bit 1 list clearing done, [15:8] thread 0 to 7 trapped (sticky, writing 1 clears). Other bits read 0.
    * - 0x0200 to 0x02FF
      - R
      - Overflow state of engine list n (bits [9:2] of the list number): bit 0 flag, bit 1 armed.
@@ -344,4 +344,4 @@ Once the ring has carried an access to a core-clock register, the end of a core 
 Throughput
 ----------
 
-The block has 6 threads per engine, the size that the first synthesis set. With 6 threads the block sustains one header every 4 cycles when every header matches at the head of its list and the host posts one receive per header, with lists spread over all 1,024. With 8 threads or more the same workload would run at one header every 3 cycles.
+The block has 8 threads per engine. It sustains one header every 3 cycles when every header matches at the head of its list and the host posts one receive per header, with lists spread over all 1,024. The block can also be built with 6 or 7 threads per engine, and the specified rate is then one header every 4 cycles (Specification, section Threads per engine).
