@@ -1,7 +1,7 @@
 Engine
 ======
 
-Each of the four engines (``tmu_engine``) owns the lists whose number has bits [1:0] equal to its index. It is a barrel-threaded RV32E processor with ``THREADS`` hardware threads (6 by default, the size that the first synthesis set, and 6 to 12 allowed). Its list unit adds three custom instructions that walk to a list's search queue, compare entries and unlink the match, and a thread-control window in which one store appends the request and another sends the event and releases the thread. A thread holds one request at a time and runs the firmware from word 0 for it. The top dispatcher guarantees that only one thread holds a given list, so threads never share a list and need no locks of their own.
+Each of the four engines (``tmu_engine``) owns the lists whose number has bits [1:0] equal to its index. It is a barrel-threaded RV32E processor with ``THREADS`` hardware threads (8 by default, 6 to 12 allowed in the engine and 6 to 8 in the top). Its list unit adds three custom instructions that walk to a list's search queue, compare entries and unlink the match, and a thread-control window in which one store appends the request and another sends the event and releases the thread. A thread holds one request at a time and runs the firmware from word 0 for it. The top dispatcher guarantees that only one thread holds a given list, so threads never share a list and need no locks of their own.
 
 Ports
 -----
@@ -100,7 +100,7 @@ The engine never refuses a beat. ``disp_ready`` only tells the top whether it ma
 Pipeline
 --------
 
-A rotation of max(``THREADS``, 8) slots issues one instruction per cycle, from thread n in slot n. A parked thread leaves its slot empty, and slots 6 and 7 are always empty with six threads. The stages read thread state through views that cover every thread number of TW bits, and a number without a thread (6 and 7 with six threads) reads as a parked thread with all-zero state, so no read selects a missing element. The pipeline has eight stages, so each instruction has updated its program counter, walk state and register before its thread issues again. There is no forwarding and no interlock.
+A rotation of max(``THREADS``, 8) slots issues one instruction per cycle, from thread n in slot n. A parked thread leaves its slot empty. With fewer than 8 threads the slots without a thread are always empty (6 and 7 with six threads). The stages read thread state through views that cover every thread number of TW bits, and a number without a thread reads as a parked thread with all-zero state, so no read selects a missing element. The pipeline has eight stages, so each instruction has updated its program counter, walk state and register before its thread issues again. There is no forwarding and no interlock.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +403,7 @@ The rewrite of byte 0 sits between ``ring_in_data`` and the ring register, as a 
    * - 0x0101
      - R, W1C
      - Core
-     - Bit 0 halted, bit 1 list clearing done, bits [8 + THREADS - 1:8] thread trap bits
+     - Bit 0 halted, bit 1 list clearing done, bits [8 + THREADS - 1:8] thread trap bits ([15:8] at eight threads), other bits 0
    * - 0x0200 to 0x02FF
      - R
      - Core
@@ -496,6 +496,6 @@ The number of turns a request takes follows from these definitions. A turn is on
 Throughput
 ----------
 
-Each thread issues at most one instruction per rotation of 8 slots, so 6 threads fill at most 12 of every 16 slots. The required rate with 6 threads is one header every 4 cycles, with one posting per header and lists spread evenly, which gives each engine one header and one posting every 16 cycles. A header that matches at the head takes 4 turns and a posting appended to a posted queue takes at most 5, so the pair needs 9 of the 16 issue slots. The three slots that the 6 threads can still fill absorb the cycles a thread spends parked between a release and the top's next hand-over. A thread with a full next-request register loses no slot at a release.
+Each thread issues at most one instruction per rotation of 8 slots, so 8 threads can fill every slot. The required rate is one header every 3 cycles, with one posting per header and lists spread evenly, which gives each engine one header and one posting every 12 cycles. A header that matches at the head takes 4 turns and a posting appended to a posted queue takes at most 5, so the pair needs 9 of the 12 issue slots. The other three slots absorb the cycles a thread spends parked between a release and the top's next hand-over. A thread with a full next-request register loses no slot at a release.
 
-With 8 threads every slot can be filled, and the same pair fits into 12 cycles, which is the rate of one header every 3 cycles.
+With 6 threads the rotation keeps its 8 slots, so the threads fill at most 12 of every 16. The required rate is then one header every 4 cycles, and the same pair needs 9 of those 16 slots.
