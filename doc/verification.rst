@@ -110,7 +110,7 @@ The twelve runs below are the ones that sign-off makes, and every run has the wa
    * - ``+test=back_pressure``
      - ``evt_ready`` low until both request ports have been not ready for 300 cycles in a row, then random ``evt_ready`` (50% and then 20% high) with more traffic.
    * - ``+test=ring +with_slow_core``, with ``+slow_core_periods=5,26.5,1000 +slow_core_phases=2 +slow_core_accesses=24 +slow_core_words=16``
-     - Identifier and top status, engine status and control. Seven reads of each engine's core-clock registers (status, instruction store and overflow state) in frames one idle cycle apart, each compared with its expected value. Each engine halted alone with no traffic: the top status must show the other three running, both request ports must be not ready for 32 cycles, and both must be ready again after halt is cleared. Refused writes to the instruction store while running (one engine and node 7, with the word read back unchanged), unknown addresses on the top and the engines, a write to a read-only register, a read of node 7 and frames for nodes 5 and 6. A first beat replaced by another first beat and a lone second beat, with the sticky bits read and cleared. One engine halted in mid-traffic, with the ports not ready, the top status showing the other three running, and a write to its instruction store read back. Finally, for each engine in turn, 1,000 head-match pairs as in the workload run while that engine's instruction store is read in frames one idle cycle apart. Every read must return the loaded word, and the header rate over the steady window must meet the Interface document's one header every 4 cycles (section Throughput), because each read takes the store from the threads' fetch for one cycle. The run prints the four rates, which were 3.422 to 3.554 cycles per header at six threads per engine and 2.652 to 2.751 at eight in the runs timed below. It ends with a short slow-core sweep of engine 0 (see `Slow-core sweep`_) at 5, 26.5 and 1,000 ns, at two phases, with 24 frames at each point and the first 16 store words. The normal period is not a point of this sweep, because the sweep's first writes and reads and every point's read-back run at it, and there every access must be performed.
+     - Identifier and top status, engine status and control. Seven reads of each engine's core-clock registers (status, instruction store and overflow state) in frames one idle cycle apart, each compared with its expected value. Each engine halted alone with no traffic: the top status must show the other three running, both request ports must be not ready for 32 cycles, and both must be ready again after halt is cleared. Refused writes to the instruction store while running (one engine and node 7, with the word read back unchanged), unknown addresses on the top and the engines, a write to a read-only register, a read of node 7 and frames for nodes 5 and 6. A first beat replaced by another first beat and a lone second beat, with the sticky bits read and cleared. One engine halted in mid-traffic, with the ports not ready, the top status showing the other three running, and a write to its instruction store read back. Finally, for each engine in turn, 1,000 head-match pairs as in the workload run while that engine's instruction store is read in frames one idle cycle apart. Every read must return the loaded word, and the header rate over the steady window must be at most 4 cycles per header, because each read takes the store from the threads' fetch for one cycle. The run prints the four rates, which were 2.652 to 2.751 cycles per header at eight threads per engine and 3.422 to 3.554 at six in the runs timed below. It ends with a short slow-core sweep of engine 0 (see `Slow-core sweep`_) at 5, 26.5 and 1,000 ns, at two phases, with 24 frames at each point and the first 16 store words. The normal period is not a point of this sweep, because the sweep's first writes and reads and every point's read-back run at it, and there every access must be performed.
    * - ``+test=trap``
      - Starts with the self-check image. 60 headers, postings, arms and clears on 12 lists must all return their normal events, and no engine may show a trapped thread. Then one receive is posted on a list of each engine, which takes entry 0 of the empty pool with a next pointer of 0, and words 0 to 2 are replaced by ``tm.walk`` (to word 2 if empty), a ``tm.match`` that branches to itself at the tail, and an illegal word. A header that matches nothing then compares entry 0 again and again, and must return an error event with cause 2 (walk longer than 256 steps). Then word 0 is replaced, one word at a time, by list instructions that must trap with cause 1: funct3 3 to 7 with every other field zero, ``tm.unlink`` with a nonzero immediate, ``tm.walk`` with a nonzero rs1 and ``tm.match`` with a nonzero rd, each with one header per engine. Then the image in ``tb/images/tmu_trap_image.hex`` (words 0 to 15 at 0x00000000, an illegal instruction) is loaded. Every request starts at word 0, so the self-check code that stays behind those words is never fetched. Every header, posting, arm and clear must return an error event with cause 1 and change no list, and every engine must show trapped threads, which are then cleared. The engines are halted, the working image is loaded, and a posting with the reserved operation must return cause 3 among normal traffic.
    * - ``+test=core_reset``
@@ -250,7 +250,7 @@ Figures
    * - Line
      - Meaning
    * - ``FIGURE cycles_per_header``
-     - Core cycles per header over the steady window of the workload run. With 6 threads per engine the Interface document (section Throughput) sets the target at one header every 4 cycles. The run does not fail on this figure.
+     - Core cycles per header over the steady window of the workload run. At eight threads per engine the target is one header every 3 cycles, which sign-off holds as ``bench_cycles_per_header`` at most 3.0, and with 6 or 7 threads it is 4 cycles (Interface, section Throughput). The run itself does not fail on this figure.
    * - ``FIGURE steady_headers``, ``FIGURE steady_cycles``
      - Length of the steady window of the workload run, in headers and in core cycles
    * - ``FIGURE steady_start_ns``, ``FIGURE steady_end_ns``
@@ -749,11 +749,12 @@ Not covered
 * The ring node of an engine stops its byte counter at 12 when valid stays high past the twelfth byte. No logic decodes a count above 11, so a fault in the value at which the counter stops changes no port, even with frames longer than the Interface document allows.
 * The self-check image exercises the RV32E instructions with chosen operands, not with every operand. Whether a wrong result reaches the port depends on the check that reads it, so a fault that leaves all of the chosen results right is not caught.
 * The ordering cases are timed from the ports. Whether a trial met the exact internal timing is counted by the monitors of ``make bench``, but no run requires it, and sign-off's runs do not count it. In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the hand-over case took 4 cycles. No run bounds the number of slow header hand-overs that meet at the read port in general. A release in the same cycle as a lookup is not counted.
-* The top register node's handshake model with both resets under the reset order (``model/run.sh node-long``) checks safety only, in 13 minutes at 4 threads, and is not in CI or ``make signoff``. Its liveness pass would take hours, so the return to rest is checked only in the node's runs with one kind of reset.
+* The top register node's handshake model with both resets under the reset order (``model/run.sh node-long``) checks safety only, in 13 minutes with 4 verifier threads, and is not in CI or ``make signoff``. Its liveness pass would take hours, so the return to rest is checked only in the node's runs with one kind of reset.
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
 * In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item. In run bench-threads-1 (commit dd32aa6), ``signoff run`` with ``--only design,bench,coverage,mutants`` gave at six threads: the top caught 30 of 30 and 20 of 20, with 100% of its lines and 99.3% of its branches, and the engine 28 of 30 and 20 of 20, with the same two survivors, 100% of its lines and 98.8% of its branches. At eight threads, from a checkout with ``TMU_THREADS`` at 8, the top gave the same figures, and the engine 28 of 30 with the same two survivors and 19 of 20 in the control draw. The top's run on commit 0578f1d had left one mutant alive, bit 6 of the wait buffer's free count inverted, which the header reserve case of the posting-burst run caught with the constant reserve. With the derived reserve these checks stop before they measure at eight threads (see `Listed misses`_).
 * The control survivor of the engine at eight threads holds ``disp_next_q`` at 0 in the second-beat strobe of thread 6's running request, so that the second beat of a next request would also be taken as the running request's second beat while that request waits for it. The dispatcher sends the two beats of a request in consecutive cycles (the second beat of a wait-buffer posting has the read port first, and a direct posting's second beat the station), so the running request's second beat is always the next beat at the engine, and no sequence at the top's ports reaches the mutant. Only a bench that drives an engine's dispatch port on its own could, and the project has none.
 * One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,876 done issues at six threads (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of the workload run. Sign-off's mutant runs are built without the monitor.
+* The ring run holds the header rate during instruction-store reads to at most 4 cycles per header at every thread count, because the locked testbench fixes that bound. At eight threads, where the target is 3 cycles (Interface, section Throughput), a rate between 3 and 4 cycles during those reads would therefore pass.
 * The wait buffer's port use is counted only by the monitor of ``make bench``, so sign-off records no such figure. The figures count cycles with a read or a write and requests by where they were dispatched. They do not show how long a request waited in its queue, and a request that a relink moves from an engine queue onto a wait queue counts as queued only.
 * The aligned hand-over case relies on the round-robin thread order from reset and on its receives taking the threads in turn. If that order changed, its walks would no longer end together, and only the monitors' counts (``release_burst``, ``handover``) would show it. The event path lets at most 19 of 32 threads release within 8 cycles in this case, so no run reaches the larger bursts that the Design review estimated, and the 8-cycle limit is not tested for them.
 * The header reserve case makes one burst, on a list of engine 0, at one timing. The ``header_reserve`` monitor reads the RTL's own count of free slots, so an error in that count is not caught by it, only by the assertion ``no_lost_slot`` when the queues are idle. In normal runs the monitor checks a reserve of 32 slots, weaker than the RTL's 48 and 64, and the case's printed fit count and the time of its headers behind the burst still follow the constant reserve (see `Monitors`_ and `Header reserve`_). Both are in the locked testbench.
@@ -762,7 +763,7 @@ Not covered
 Scan, four-state, Vt and clock checks
 -------------------------------------
 
-Four checks stand beside sign-off and repeat none of its checks. Each prints its progress and exits non-zero on any miss, and also when an input is missing or cannot be read. Each has a bad case in ``tests/cases/`` and a make target that must see it fail. The targets are in ``checks/checks.mk``, which the top Makefile includes. They read the netlists and layouts that are already built and start no synthesis or layout.
+Four checks stand beside sign-off and repeat none of its checks. Each prints its progress and exits non-zero on any miss, and also when an input is missing or cannot be read. Each has a bad case in ``tests/cases/`` and a make target that must see it fail. The targets are in ``checks/checks.mk``, which the top Makefile includes. They read the netlists and layouts that are already built and start no synthesis or layout. The figures of this section were measured at six threads, on the commits named with them, and the runs record holds no run of these checks at eight threads.
 
 .. list-table::
    :header-rows: 1
