@@ -9,7 +9,11 @@ Engine partition
 Outline
 ~~~~~~~
 
-The outline was derived from the synthesized netlist at RTL freeze and is fixed since then. The cell area, with every flop counted as the scan flop that replaces it, and the macro area were divided by the starting utilization of 54% (cells and macros over the core). The core height was then chosen so that the top, four engines wide plus the column and two channels, comes out at 2:1 with its strips, and the width was rounded up to 0.432 um, a common multiple of the site and the M5 pitch.
+The engine outline is 94.608 x 204.12 um (19,311 um2), derived from the synthesized netlist at eight threads in section `Release 2.0 outlines`_. The cell area, with every flop counted as the scan flop that replaces it, and the macro area are divided by the starting utilization of 54% (cells and macros over the core). The core height is then chosen so that the top, four engines wide plus the column and two channels, comes out at 2:1 with its strips, and the width is rounded up to 0.432 um, a common multiple of the site and the M5 pitch.
+
+Both outlines stand in ``flow/tmu/plan.tcl``, which both levels read. The engine's floorplan stage places the fixed outline and prints the utilization that the netlist gives in it. It stops when a netlist would start above 58%, because such a netlist needs a new outline. The top's floorplan stage checks that the engine abstract and the sum of engines, column, channels and strips match its fixed outline. The die-area goals of the sign-off limits, 19,320 um2 for the engine and 96,470 um2 for the top, bound both levels at these outlines, so a later change of either outline needs a reason from a report and must stay within them.
+
+Release 1.x used an outline derived in the same way from the netlist at RTL freeze, at six threads. It was replaced in the plan from commit edf756b.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +41,7 @@ The outline was derived from the synthesized netlist at RTL freeze and is fixed 
      - 90.288 x 195.48 um (17,650 um2)
      - derived
 
-In release 1.x both outlines stand in ``flow/tmu/plan.tcl``, which both levels read. The engine's floorplan stage places the fixed outline and prints the utilization that the netlist gives in it (53.9% at RTL freeze). It stops when a netlist would start above 58%, because such a netlist needs a new outline. The top's floorplan stage checks that the engine abstract and the sum of engines, column, channels and strips match its fixed outline. The specification's goals bound the die area of both levels at these outlines (17,650 um2 and 89,030 um2), so a later change of either outline needs a reason from a report and must stay within them.
-
-Release 2.0 has outlines of its own, derived in section `Release 2.0 outlines`_, and they replace these in the plan from commit edf756b.
+The netlist at RTL freeze started at 53.9% of this core. The die-area goals of release 1.x were 17,650 um2 and 89,030 um2.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -172,7 +174,7 @@ The routed order of the engine's pins is kept in ``flow/engine/pins.csv``, which
 Layers and the M6 share
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Engine signals route on M2 to M6 (M1 is used inside the cells only). A third of M6 is kept free for the top's buses that cross E1 and E2 towards the far engines. The floorplan puts routing blockages on M6 in three bands, from 1/9 to 2/9, 4/9 to 5/9 and 7/9 to 8/9 of the height, snapped to the M6 pitch. In the 1.x outline each band is about 21.7 um high (339 or 340 tracks), which gives 1,019 free tracks across the engine and 33.4% of its height (floorplan stage of release 1.1's build). The buses to one far engine and the header bus need about 400 of them.
+Engine signals route on M2 to M6 (M1 is used inside the cells only). A third of M6 is kept free for the top's buses that cross E1 and E2 towards the far engines. The floorplan puts routing blockages on M6 in three bands, from 1/9 to 2/9, 4/9 to 5/9 and 7/9 to 8/9 of the height, snapped to the M6 pitch. In the 1.x outline each band was about 21.7 um high (339 or 340 tracks), which gave 1,019 free tracks across the engine and 33.4% of its height (floorplan stage of release 1.1's build). The eight-thread outline keeps the same shares (section `Engine outline`_). The buses to one far engine and the header bus need about 400 of them.
 
 The abstract of the engine shows the bands as free. Its M1 to M5 are blocked over the whole outline, and M6 is blocked everywhere outside the bands.
 
@@ -211,7 +213,7 @@ Top level
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
 
-The die is four engine widths plus two channels of 10.8 um and a column of 39.96 um, and the engine height plus two strips of 7.56 um. With the engine above this is 422.712 x 210.6 um (89,023 um2, aspect 2.007). The channels hold the repeaters of the buses to E0 and E3. The port registers sit in the nearest top area (a strip, a channel or the column).
+The die is four engine widths plus two channels of 10.8 um and a column of 39.96 um, and the engine height plus two strips of 7.56 um. With the engine above this is 439.992 x 219.24 um (96,464 um2, aspect 2.007). Release 1.x's die was 422.712 x 210.6 um (89,023 um2). The channels hold the repeaters of the buses to E0 and E3. The port registers sit in the nearest top area (a strip, a channel or the column).
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +384,7 @@ The sign-off model joins each engine's current to its M6 pins near the engine's 
 Release 2.0 outlines
 --------------------
 
-Release 2.0 runs eight threads per engine. Its outlines are derived here in the same way as those of release 1.x, from the trial synthesis at eight threads (run synth-trial-2). They are applied in the flow's plan (``flow/tmu/plan.tcl``) from commit edf756b, and neither level has yet been laid out on them. The eight-thread engine, with scan flops and macros, fills 58.9% of the 1.x engine core, so the engine's floorplan stage would stop on it at its limit of 58%.
+Release 2.0 runs eight threads per engine. Its outlines are derived here in the same way as those of release 1.x, from the trial synthesis at eight threads (run synth-trial-2). They are applied in the flow's plan (``flow/tmu/plan.tcl``) from commit edf756b. The placed pictures and congestion maps of both levels come from a layout build of commit f1abd45 on these outlines, through global routing. The runs record holds no run of that build, and neither level has been signed off on these outlines. The eight-thread engine, with scan flops and macros, fills 58.9% of the 1.x engine core, so the engine's floorplan stage would stop on it at its limit of 58%.
 
 You can print the area figures of a netlist without a layout run:
 
@@ -407,7 +409,7 @@ The spare cells of section `Spare cells`_ are counted in with the standard cells
      - Source
    * - Standard cells, with scan flops
      - 5,326 um2
-     - netlist at eight threads, 31,825 cells
+     - run synth-trial-2, 31,825 cells (the same in run synth-8)
    * - Spare cells
      - 36 um2
      - 330 cells
@@ -470,7 +472,7 @@ The top's own logic must fit the column, the channels and the strips at the star
      - Source
    * - Standard cells, with scan flops
      - 5,447 um2
-     - netlist at eight threads, 32,886 cells
+     - run synth-trial-2, 32,886 cells
    * - Spare cells
      - 36 um2
      - 330 cells
@@ -487,7 +489,9 @@ The top's own logic must fit the column, the channels and the strips at the star
      - 34.4%
      - derived
 
-The column is the tighter test, because it holds the dispatcher with the lock table, the wait buffer and the event queue, 21,341 of the top's 32,886 cells. The synthesis reports give cell counts by unit but no area, so the area of these units is estimated. Their flops are found by name and counted at their scan twins' area, and their other cells at the level's mean of 0.102 um2 per cell. This gives 3,244 um2 at eight threads, and 3,263 um2 with the column's 16 spare groups. At 54%, and with a keep-out of 10.52 x 35.76 um around each of the four register files, the column needs 37.0 um of width at the new engine height. The same estimate gives 37.0 um for release 1.x at six threads, without spare cells. The column therefore stays at 39.96 um, and its logic starts at about 49%.
+Run synth-8 gives the top 33,053 cells with the same 7,938 flops. The 167 further cells, at the level's mean of 0.102 um2 for a cell that is not a flop, add about 17 um2, which raises the starting utilization of the top areas from 34.4% to about 34.5%.
+
+The column is the tighter test, because it holds the dispatcher with the lock table, the wait buffer and the event queue, 21,341 of the top's 32,886 cells in run synth-trial-2 and 21,481 of 33,053 in run synth-8. The synthesis reports give cell counts by unit but no area, so the area of these units is estimated. Their flops are found by name and counted at their scan twins' area, and their other cells at the level's mean of 0.102 um2 per cell. This gives 3,244 um2 at eight threads, and 3,263 um2 with the column's 16 spare groups. At 54%, and with a keep-out of 10.52 x 35.76 um around each of the four register files, the column needs 37.0 um of width at the new engine height. The same estimate gives 37.0 um for release 1.x at six threads, without spare cells. The 140 further cells of run synth-8 in these units add about 14 um2 at the same mean, and the column then needs about 37.1 um. The column therefore stays at 39.96 um, and its logic starts at about 49%.
 
 The channels stay at 10.8 um. The engines' ports do not change, so the channels hold the same repeaters and port registers of the far engines as in release 1.x. The top's pins keep their 1.x edges and layers. The header, posting and event pins stay centred on their engine bands, which move with the taller engine.
 
@@ -510,7 +514,7 @@ Against the plan's first estimates both outlines come out smaller:
      - 439.992 x 219.24 um (96,464 um2)
      - 2,436 um2 (2.5%) less
 
-Both outlines exceed the die-area goals of the specification, which bound the 1.x outlines (17,650 um2 and 89,030 um2), by 1,661 and 7,434 um2. The goals must be raised for release 2.0 before either level of it can pass sign-off.
+Both outlines are within the die-area goals of section `Outline`_, by about 9 um2 for the engine and 6 um2 for the top.
 
 Spare cells
 ~~~~~~~~~~~
@@ -562,7 +566,7 @@ Each level gets spare cells for metal-only ECOs, about 1% of its cells, in 30 gr
      - 330
      - 35.87
 
-The 330 cells are 1.04% of the engine's 31,825 cells and 1.00% of the top's 32,886. The spare flops stay off the scan chains, so they are counted at their own area and not at that of a scan twin.
+The 330 cells are 1.04% of the engine's 31,825 cells and 1.00% of the top's 33,053 (run synth-8). The spare flops stay off the scan chains, so they are counted at their own area and not at that of a scan twin.
 
 The groups are spread on a regular grid, so that an ECO finds one near any logic:
 
