@@ -1,7 +1,7 @@
 Integration
 ===========
 
-You receive ``tmu`` as one hardened block with its four engine partitions inside. ``THREADS`` is fixed at 6 in the delivered views, and the block has no other parameter. The ports, their protocols and the registers are specified in the Interface document.
+You receive ``tmu`` as one hardened block with its four engine partitions inside. The block has 8 threads per engine (``THREADS``) and no other parameter. The eight-thread block has not been signed off yet, so the figures that these notes give from a layout are those of release 1.x, at six threads. The ports, their protocols and the registers are specified in the Interface document.
 
 Instantiation and outline
 -------------------------
@@ -15,9 +15,9 @@ Place ``tmu`` as a hard macro from its abstract (LEF) and time it with its Liber
    * - Item
      - Value
    * - Die
-     - 422.712 x 210.6 um (89,023 um2)
+     - 439.992 x 219.24 um (96,464 um2)
    * - Engine partition
-     - 90.288 x 195.48 um, four instances, E0 and E1 at R0, E2 and E3 at MY
+     - 94.608 x 204.12 um, four instances, E0 and E1 at R0, E2 and E3 at MY
    * - Signal routing
      - M1 to M7
    * - Supply
@@ -181,7 +181,7 @@ Ring accesses at a slowed core clock
 
 The ring runs on its own clock, so you can reach the block's registers while ``clk`` runs slower than 937.5 MHz, for example from a divided clock during bring-up. Registers on ``ring_clk`` (the top's identifier and every engine's control register) are served at any core clock period. An access to a core-clock register must be answered within its frame, and the slower the core clock, the more of these accesses come back refused. An access is never performed with the word of another access. If an access is refused, repeat it, and read a refused write's register back, because the write may still have taken effect once.
 
-The table shows what ``make bench-slow-core`` (engine 0's node) and ``make bench-slow-core-top`` (the top's node) measured in run slow-core-4 (commit dd32aa6, six threads per engine, and the same at eight), with 192 accesses per period over four phases of ``clk`` against ``ring_clk``. No access returned a wrong word at any period, and engine 0's instruction store read back as written at the end. In the engine's sweep 690 of 1,354 refused writes were seen to take effect later.
+The table shows what ``make bench-slow-core`` (engine 0's node) and ``make bench-slow-core-top`` (the top's node) measured in run slow-core-4 (commit dd32aa6, with the same figures at eight and at six threads per engine), with 192 accesses per period over four phases of ``clk`` against ``ring_clk``. No access returned a wrong word at any period, and engine 0's instruction store read back as written at the end. In the engine's sweep 690 of 1,354 refused writes were seen to take effect later.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +318,7 @@ Engine budgets
 
 Each engine partition is closed on its own against budgets at its boundary, counted from its own mean register arrival in the same way. The top gets 690 ps on every functional engine port, about 65% of the period, and 350 ps on the engine's ``rst_n``, which leaves the engine most of the period for its reset tree. The ring ports have 6500 ps, and in ``shift`` every engine port has 6500 ps. The minimum delays are 0 on inputs and -40 ps on outputs.
 
-One set of budgets serves all four instances. The flat timing of the top with its four routed engines judges every pin of every instance against that set, setup at SS and hold at FF in both modes, and in run flat-final-4 every instance kept every judged budget. The Constraints document lists the figure of each pin group with the instance that sets it (section Budgets at the top), and the least spare is given under `Measured figures`_. You need these budgets only if you time an engine on its own views.
+One set of budgets serves all four instances. The flat timing of the top with its four routed engines judges every pin of every instance against that set, setup at SS and hold at FF in both modes, and in run flat-final-4, on release 1.0's layouts, every instance kept every judged budget. The Constraints document lists the figure of each pin group with the instance that sets it (section Budgets at the top), and the least spare is given under `Measured figures`_. You need these budgets only if you time an engine on its own views.
 
 Scan
 ----
@@ -345,7 +345,7 @@ Drive ``scan_en`` high to shift and low for capture and for functional operation
 Power and bumps
 ---------------
 
-The block is fed from 16 um bumps over its M8 and M9 mesh. VDD and VSS bumps alternate on a 21.6 um lattice turned by 45 degrees, so each rail has a bump every 43.2 um in x and y (45 VDD and 40 VSS bumps on the die). ``signoff/tmu.bumps.toml`` lists the feed points that sign-off uses, and the Floorplan document describes the mesh (section Top power grid).
+The block is fed from 16 um bumps over its M8 and M9 mesh. VDD and VSS bumps alternate on a 21.6 um lattice turned by 45 degrees, so each rail has a bump every 43.2 um in x and y. ``signoff/tmu.bumps.toml`` lists the feed points that sign-off uses, written from the routed top of release 1.x (45 VDD and 40 VSS bumps on its die), and the Floorplan document describes the mesh (section Top power grid).
 
 The static IR-drop limit is 3% per rail, and the drops of the two levels add. The limit is split between the levels as follows.
 
@@ -459,7 +459,7 @@ Flat timing across both levels is reported by ``make flat-timing``, one report p
 Measured figures
 ----------------
 
-Each figure names the run that made it. The flat timing comes from the routed layouts of run final-4 (commit ce147d8), which the release run make-signoff-3 (commit 8ecddbe) rebuilt byte for byte. Power and IR drop come from the release run's sign-off of both levels.
+Each figure names the run that made it. The figures are those of release 1.0, at six threads per engine. The flat timing comes from the routed layouts of run final-4 (commit ce147d8), which the release run make-signoff-3 (commit 8ecddbe) rebuilt byte for byte. Power and IR drop come from the release run's sign-off of both levels.
 
 .. list-table::
    :header-rows: 1
