@@ -113,7 +113,7 @@ Engine budgets
 
 Every functional engine port is registered inside the engine with no logic between the pin and its register, apart from the ready gating of the event skid buffer. The top therefore gets about 65% of the period on every engine port, 690 ps of 1066.7 ps. One budget serves all four instances. Its maximum delays come from the far engines (E0, E3) and its minimum delays from the near ones (E1, E2).
 
-The wire delays below follow the floorplan. The top's port register for an engine sits on its side of the top column. A far engine's pins lie on its edge facing the column, across the near engine (86 um) and a channel (12 um), so the route is about 105 um across and up to 40 um along the edge, on M6 and M7 with a repeater in the channel and one at the column. A near engine's pins face the column directly. Cell delays were read with OpenSTA from the kit's LVT Liberty, on a ``DFFHQNx2`` followed by ``BUFx4`` stages of 13 fF each (75 um of M6), and a ``DFFHQNx1`` with 2 fF for the fast case.
+The wire delays below follow the floorplan. The top's port register for an engine sits on its side of the top column. A far engine's pins lie on its edge facing the column, across the near engine (94.6 um) and a channel (10.8 um), so the route is about 105 um across and up to 40 um along the edge, on M6 and M7 with a repeater in the channel and one at the column. A near engine's pins face the column directly. Cell delays were read with OpenSTA from the kit's LVT Liberty, on a ``DFFHQNx2`` followed by ``BUFx4`` stages of 13 fF each (75 um of M6), and a ``DFFHQNx1`` with 2 fF for the fast case.
 
 .. list-table:: Far engine, SS, late
    :header-rows: 1
@@ -259,7 +259,7 @@ The check fails (``FAIL budget GROUP``) when any instance exceeds a budget. It a
 
 The bad case ``tests/cases/flat_tight_budget.sdc`` cuts the dispatch budgets to 100 ps. ``make flat-budget-case`` runs it (``make flat-timing`` runs it first) and passes only when the check fails at ``budget disp``. On the layouts of run flat-final-4 it fails on the dispatch inputs of all four instances, with 162.0 to 232.8 ps against 100 ps. The dispatch outputs now stay within the cut budget (75.1 ps at most), while on the older layouts of run flat-budgets-1 those of E1 and E2 failed too.
 
-The figures below come from run flat-final-4, on the routed engine and top of run final-4 (commit ce147d8). Its report lines stand in the run record *Flat timing excerpts*. The worst instance of each group is named with its pin.
+The figures below come from run flat-final-4, on the routed engine and top of run final-4 (commit ce147d8), the layouts of release 1.0 at six threads. Its report lines stand in the run record *Flat timing excerpts*. The runs record holds no flat timing run at eight threads. The worst instance of each group is named with its pin.
 
 .. list-table:: Top-side figures in ``func`` (ps)
    :header-rows: 1
@@ -417,7 +417,7 @@ No clock groups and no full false paths are used, so every crossing keeps a boun
 Excepted endpoints
 ~~~~~~~~~~~~~~~~~~
 
-Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,366 for the engine and 15,608 for the top in run make-signoff-4, the release run of release 1.1 (13,368 and 15,504 in release 1.0). The ECO removed one ``clk`` register of the engine. At the top it added a synchronizer, two ``clk`` registers in the bridge, and crossing paths to every bit of the ring node's answer, because the bridge's refusal now decides whether the answer loads. It counts, for each path exception (``set_max_delay``, ``set_false_path`` and the like, not case analysis) in each mode, the endpoints of the paths that the exception's ``-from``, ``-to`` and ``-through`` lists match. An endpoint is therefore counted once for each exception that names it. A crossing endpoint counts twice in a mode, once for its ``set_max_delay`` and once for its ``set_false_path -hold``, and again in the other mode. The figure is not a share of ``timed_endpoints`` (34,115 and 40,693), which counts each endpoint once per mode. You can read the count of each exception in the audit report that sign-off writes for each mode (``timing/MODE/SS/audit.tsv`` in its output folder), and these counts add up to the figure.
+Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,366 for the engine and 15,608 for the top in run make-signoff-4, the release run of release 1.1 (13,368 and 15,504 in release 1.0). The ECO removed one ``clk`` register of the engine. At the top it added a synchronizer, two ``clk`` registers in the bridge, and crossing paths to every bit of the ring node's answer, because the bridge's refusal now decides whether the answer loads. It counts, for each path exception (``set_max_delay``, ``set_false_path`` and the like, not case analysis) in each mode, the endpoints of the paths that the exception's ``-from``, ``-to`` and ``-through`` lists match. An endpoint is therefore counted once for each exception that names it. A crossing endpoint counts twice in a mode, once for its ``set_max_delay`` and once for its ``set_false_path -hold``, and again in the other mode. The figure is not a share of ``timed_endpoints`` (34,115 and 40,693), which counts each endpoint once per mode. You can read the count of each exception in the audit report that sign-off writes for each mode (``timing/MODE/SS/audit.tsv`` in its output folder), and these counts add up to the figure. The figures of this section are those of release 1.x, at six threads. At eight threads the engine has a ``trap_clear`` register for each thread and more flops on ``scan_en``, so the figures change, and no sign-off run at eight threads has recorded them yet.
 
 ``make excepted-endpoints`` lists the same endpoints by kind on the final layout of each level. The tables give the distinct endpoints of each kind and what they add to the figure, which is the endpoints times the exceptions times the modes. The crossing endpoints are excepted in both modes and the scan enable pins in ``shift`` only, so the engine has 97 excepted endpoints in ``func`` and the top 41. For every exception in both modes the check finds as many endpoints as sign-off's audit report gives.
 
