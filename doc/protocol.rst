@@ -28,7 +28,7 @@ Unexpected messages that are errors: a first request (``disp_next`` = 0) for a t
 Sizes and results
 -----------------
 
-The sizes are the smallest at which requests collide. The wait buffer is scaled with its posting reserve (1 slot kept for headers). Every posting-port request takes two slots. The figures below come from ``make model`` on the project's development machine (4 threads each).
+The sizes are the smallest at which requests collide. The wait buffer is scaled with its posting reserve (1 slot kept for headers). Every posting-port request takes two slots. The figures below come from ``make model`` on the project's development machine, each verifier running 4 threads of the machine. The models' own thread counts are given with each run and do not follow ``TMU_THREADS``.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ Release 1.0's four-phase handshakes are kept as bad cases (``HANDSHAKE_1_0``, ``
 
 ``model/run.sh`` runs the engine's model without resets, with core resets, with ring resets, with both under the reset-order rule of the Interface document (section Resets), with frames cut at any byte, and with each bound of that rule cut by one step, which must fail. It then runs the top's node without resets, with core resets and with ring resets, and release 1.0's node. The top's node with both resets under the reset order explores about 23 million states, far more than the engine's, because the node also waits for the synchronized running bit of the core domain. ``model/run.sh node-long`` runs it alone, with the safety properties only, since the liveness pass would take hours. ``model/run.sh misses`` runs both models with both resets and no rule, which fail (Verification, section Listed misses).
 
-The table gives the runs of ``model/run.sh`` and ``model/run.sh node-long`` on the models of release 1.1, at 4 threads.
+The table gives the runs of ``model/run.sh`` and ``model/run.sh node-long`` on the models of release 1.1, with 4 verifier threads.
 
 .. list-table::
    :header-rows: 1
