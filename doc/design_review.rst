@@ -26,7 +26,7 @@ Rows 1 to 14 are the findings of that review. Rows 15 to 20 are further cases fo
      - serious
      - The workload posts one receive per header. A head-match header and an appending posting use 4 + 5 of the 12 slots, and no slot is lost between requests.
      - workload
-     - passed at 6 threads, 3.435 cycles per header against the limit of 4.0 (run signoff-5)
+     - met at 8 threads, 2.751 cycles per header against the limit of 3.0 (run reserve-1). Release 1.x passed at 6 threads, 3.435 against its limit of 4.0 (run signoff-5).
    * - 3
      - Engine 0's posted pool is full. Posting R1 on list 4 overflows, an entry frees, posting R2 on list 4 is stored, and header H matches R2 although R1 was posted first. The unexpected pool has the mirror case.
      - serious
@@ -98,7 +98,7 @@ Rows 1 to 14 are the findings of that review. Rows 15 to 20 are further cases fo
      - minor
      - The limit becomes 4.0 if ``THREADS`` is set below 8.
      - throughput limit of the sign-off configuration, workload
-     - passed, the limit is 4.0 at 6 threads (run signoff-5)
+     - passed in release 1.x, with the limit at 4.0 for 6 threads (run signoff-5). The sign-off limits of release 2.0 hold 3.0 for the design's 8 threads and have no 4.0 below 8, so a build with fewer threads is judged against 3.0.
    * - 15
      - List L is flagged, and the host, with its software queues empty, clears the flag over the ring. Before the clear lands, header H1 overflows to the host. Posting P1, which matches H1, arrives after the clear and is stored, so H1 and P1 never meet and a later header can take P1.
      - serious
@@ -192,7 +192,7 @@ The first full pass, with both levels signed off against the first limits, was r
      - serious
      - The read arbiter grants slow header hand-overs ahead of refills. The RTL change is recorded with this reason.
      - ``make bench-handovers`` in CI, the RTL assertion in every run
-     - passed: 5 cycles at most with 24 threads
+     - passed: 5 cycles at most with 24 threads (six per engine) and 4 with 32 (eight per engine), run reserve-1
    * - 8
      - A chip runs its core clock slow at times, and a ring access then returned the word of another access: the ring nodes paired a late acknowledge of an abandoned request with the next one (finding 6). The same construction stood in the top's register node.
      - serious
