@@ -80,5 +80,5 @@ set scan_enable_fanout 24
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
-set place_density 0.50
+set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDF* ICG*}
