@@ -37,6 +37,9 @@ set spec_min_free_share 0.333
 set spec_max_channel 12.0
 set spec_start_utilization 0.54
 set utilization_growth 0.12
+set spec_spare_groups 30
+set spec_spare_mix {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx4 AOI22x1 OAI22x1 DFFHQNx1 TIELOx1}
+set spec_spare_flavour ASAP7_75t_L
 
 # Read the settings and the placed design
 if {[catch {
@@ -450,9 +453,25 @@ proc scan_loads {net index depth} {
     }
     return $loads
 }
+set chain_members {}
 check scan_chains {
-    set scan_flops [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
-    set plain_flops [llength [lmap inst [$block getInsts] {expr {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+    set scan_flops {}
+    set plain_flops 0
+    set spare_flops 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(DFF|DHL|DLL|SDF)} $master]} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } elseif {[string match SDF* $master]} {
+            lappend scan_flops $inst
+        } else {
+            incr plain_flops
+        }
+    }
+    puts "  $spare_flops spare flops left out, see spare_scan"
     set visited 0
     set misses 0
     foreach chain $scan_chains {
@@ -480,6 +499,7 @@ check scan_chains {
                 flop {
                     incr length
                     set last $inst
+                    lappend chain_members [$inst getName]
                     if {[clock_port [[$inst findITerm CLK] getNet]] ne $domain} {
                         puts "  chain $index holds [$inst getName] of another clock"
                         incr misses
@@ -501,6 +521,266 @@ check scan_chains {
         report "scan_chain_$index" $passed "$length own flops on $domain[expr {[llength $blocks] ? ", then [join $blocks {, }]" : ""}], [expr {$ended ? "ends at scan_out\[$index\]" : "never reaches scan_out\[$index\]"}][expr {$bad_end ? ", ends on a synchronizer's first stage" : ""}]"
     }
     report scan_chains [expr {$misses == 0 && $visited == [llength $scan_flops] && $plain_flops == 0 && [llength $scan_chains] == 5}] "[llength $scan_chains] chains hold $visited of [llength $scan_flops] scan flops, $plain_flops flops without scan"
+}
+
+# Spare cells, by name and master
+proc miss {message} {
+    upvar 1 misses misses
+    if {$misses < 5} {
+        puts "  $message"
+    }
+    incr misses
+}
+set spare_insts [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
+check spare_cells {
+    set expected {}
+    for {set group 0} {$group < $spec_spare_groups} {incr group} {
+        set stems {}
+        foreach base $spec_spare_mix {
+            set stem spare_${group}_[string tolower $base]
+            dict set expected ${stem}_[llength [lsearch -all -exact $stems $stem]] ${base}_$spec_spare_flavour
+            lappend stems $stem
+        }
+    }
+    set misses 0
+    set mix {}
+    foreach inst $spare_insts {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $expected $name]} {
+            miss "$name ($master) is no spare cell of the plan"
+        } elseif {$master ne [dict get $expected $name]} {
+            miss "$name is $master, expected [dict get $expected $name]"
+        } else {
+            dict incr mix [lindex [split $master _] 0]
+        }
+    }
+    dict for {name master} $expected {
+        if {[$block findInst $name] eq "NULL"} {
+            miss "no $name ($master)"
+        }
+    }
+    set counts [join [lmap base [lsort -unique $spec_spare_mix] {expr {[dict exists $mix $base] ? "[dict get $mix $base] $base" : "0 $base"}}] ", "]
+    report spare_cells [expr {$misses == 0 && [llength $spare_insts] == [dict size $expected]}] "[llength $spare_insts] of [dict size $expected] spare cells in $spec_spare_groups groups of [llength $spec_spare_mix] ($counts), $misses missing, extra or of another master"
+}
+
+# Every spare input on its group's tie net, which its TIELO alone drives, and every other output open
+check spare_ties {
+    set misses 0
+    set tied 0
+    set open 0
+    for {set group 0} {$group < $spec_spare_groups} {incr group} {
+        set net [$block findNet spare_${group}_tie]
+        if {$net eq "NULL"} {
+            miss "no net spare_${group}_tie"
+            continue
+        }
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {![string match spare_${group}_* $name]} {
+                miss "$name is on spare_${group}_tie"
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $name
+            }
+        }
+        if {$drivers ne [list spare_${group}_tielox1_0/L]} {
+            miss "spare_${group}_tie is driven by [expr {[llength $drivers] ? [join $drivers {, }] : "nothing"}]"
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            miss "spare_${group}_tie reaches a port"
+        }
+    }
+    foreach inst $spare_insts {
+        if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+            miss "[$inst getName] names no group"
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set name [$inst getName]/[$mterm getName]
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {[$mterm getIoType] eq "INPUT"} {
+                if {$net_name eq "spare_${group}_tie"} {
+                    incr tied
+                } else {
+                    miss "input $name is on $net_name"
+                }
+            } elseif {[string match TIELO* [[$inst getMaster] getName]]} {
+                if {$net_name ne "spare_${group}_tie"} {
+                    miss "tie output $name is on $net_name"
+                }
+            } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                miss "output $name drives $net_name"
+            } else {
+                incr open
+            }
+        }
+    }
+    report spare_ties [expr {$misses == 0 && $tied > 0}] "$tied inputs on their group's tie net, $open outputs open, $misses faults"
+}
+
+# Spare flops kept plain and off the chains
+check spare_scan {
+    set misses 0
+    set flops 0
+    foreach inst $spare_insts {
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            miss "[$inst getName] is the scan flop $master"
+        } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+            incr flops
+        }
+    }
+    set on_chains [lsearch -all -inline -glob $chain_members spare_*]
+    foreach name $on_chains {
+        miss "$name is on a scan chain"
+    }
+    report spare_scan [expr {$misses == 0 && [llength $chain_members] > 0}] "$flops plain spare flops, [llength $on_chains] spare cells on the chains among [llength $chain_members] traced flops, $misses faults"
+}
+
+# Spare cells fixed
+check spare_fixed {
+    set misses 0
+    foreach inst $spare_insts {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            miss "[$inst getName] is [$inst getPlacementStatus]"
+        }
+    }
+    report spare_fixed [expr {$misses == 0 && [llength $spare_insts] > 0}] "[expr {[llength $spare_insts] - $misses}] of [llength $spare_insts] spare cells fixed"
+}
+
+# Distance from the logic to the nearest spare group, against the plan's grid
+# The plan puts a group at the middle of each cell of a regular grid, so no
+# point of a region lies farther from a group's centre than half the
+# diagonal of its grid cell, or than its edge from the grid's first line.
+# Each cell is measured from its centre to the nearest group's outline.
+check spare_spread {
+    set boxes {}
+    foreach inst $spare_insts {
+        if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[dict exists $boxes $group]} {
+            lassign [dict get $boxes $group] x0 y0 x1 y1
+            dict set boxes $group [list [expr {min($x0, [um [$box xMin]])}] [expr {min($y0, [um [$box yMin]])}] [expr {max($x1, [um [$box xMax]])}] [expr {max($y1, [um [$box yMax]])}]]
+        } else {
+            dict set boxes $group [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    if {[dict size $boxes] == 0} {
+        error "no spare groups"
+    }
+    set boxes [dict values $boxes]
+
+    # Regions and their bounds from the plan's grid
+    set core_width [um [$core dx]]
+    set core_height [um [$core dy]]
+    if {$level eq "engine"} {
+        set column_right 0.0
+        set west_right 0.0
+        foreach macro $macros {
+            set box [$macro getBBox]
+            set column_right [expr {max($column_right, [um [$box xMax]])}]
+            if {[$box xMin] == [$core xMin]} {
+                set west_right [expr {max($west_right, [um [$box xMax]])}]
+            }
+        }
+        set logic_left [expr {$column_right + $macro_halo}]
+        set logic_width [expr {[um [$core xMax]] - $logic_left}]
+        set channel_left [expr {$west_right + $macro_halo}]
+        set regions [list \
+            east [expr {hypot($logic_width / 6, $core_height / 18)}] "half the diagonal of a 3 x 9 grid over [format %.2f $logic_width] x [format %.2f $core_height] um" \
+            columns [expr {hypot($logic_left + $logic_width / 6 - $channel_left, $core_height / 18)}] "from the channel's west side at [format %.2f $channel_left] um to the east grid's first column"]
+    } else {
+        set boxes_east [lmap engine $engines {[$block findInst [lindex $engine 0]] getBBox}]
+        set engine_bottom [um [[lindex $boxes_east 0] yMin]]
+        set engine_top [um [[lindex $boxes_east 0] yMax]]
+        set spans {}
+        foreach west [lrange $boxes_east 0 2] east [lrange $boxes_east 1 3] kind {channel column channel} {
+            lappend spans [list [um [$west xMax]] [um [$east xMin]] $kind]
+        }
+        set die_width [um [$die dx]]
+        set die_height [um [$die dy]]
+        set column_width [expr {[lindex $spans 1 1] - [lindex $spans 1 0]}]
+        set channel_width [expr {max([lindex $spans 0 1] - [lindex $spans 0 0], [lindex $spans 2 1] - [lindex $spans 2 0])}]
+        set strip_height [expr {max($engine_bottom - [um [$die yMin]], [um [$die yMax]] - $engine_top)}]
+        set regions [list \
+            column [expr {hypot($column_width / 4, $die_height / 16)}] "half the diagonal of a 2 x 8 grid over [format %.2f $column_width] x [format %.2f $die_height] um" \
+            channel [expr {hypot($channel_width / 2, $die_height / 8)}] "half the diagonal of a 1 x 4 grid over [format %.2f $channel_width] x [format %.2f $die_height] um" \
+            strip [expr {hypot($die_width / 4, $strip_height / 2)}] "from the die's end to a strip's first group at a quarter of [format %.2f $die_width] um"]
+    }
+
+    # Farthest cell of each region
+    set farthest {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] eq $tap_cell || [string match spare_* [$inst getName]]
+                || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+        set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+        if {$level eq "engine"} {
+            set region [expr {$x > $logic_left ? "east" : "columns"}]
+        } else {
+            set region outside
+            if {$y < $engine_bottom || $y > $engine_top} {
+                set region strip
+            } else {
+                foreach span $spans {
+                    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+                        set region [lindex $span 2]
+                    }
+                }
+            }
+        }
+        set nearest Inf
+        foreach group $boxes {
+            lassign $group x0 y0 x1 y1
+            set dx [expr {max($x0 - $x, $x - $x1, 0.0)}]
+            set dy [expr {max($y0 - $y, $y - $y1, 0.0)}]
+            set nearest [expr {min($nearest, $dx * $dx + $dy * $dy)}]
+        }
+        set nearest [expr {sqrt($nearest)}]
+        if {![dict exists $farthest $region]} {
+            dict set farthest $region [list 0 $nearest [$inst getName]]
+        }
+        lassign [dict get $farthest $region] count distance name
+        if {$nearest > $distance} {
+            set distance $nearest
+            set name [$inst getName]
+        }
+        dict set farthest $region [list [incr count] $distance $name]
+    }
+
+    # Judge each region against its bound
+    set misses 0
+    set figures {}
+    foreach {region bound reason} $regions {
+        if {![dict exists $farthest $region]} {
+            puts "  $region: no cells, bound [format %.2f $bound] um"
+            continue
+        }
+        lassign [dict get $farthest $region] count distance name
+        puts [format "  %s: %d cells, farthest %.2f um from a group (%s), bound %.2f um, %s" $region $count $distance $name $bound $reason]
+        lappend figures [format "%s %.2f of %.2f um" $region $distance $bound]
+        if {$distance > $bound} {
+            incr misses
+        }
+    }
+    if {[dict exists $farthest outside]} {
+        puts "  [lindex [dict get $farthest outside] 0] cells lie in no region, first [lindex [dict get $farthest outside] 2]"
+        incr misses
+    }
+    report spare_spread [expr {$misses == 0 && [llength $figures] > 0}] "[llength $boxes] groups, farthest cell by region: [join $figures {, }]"
 }
 
 finish
