@@ -144,6 +144,18 @@ endef
 floorplan-check-cases: $(ENGINE_LAYOUT)/6_detail_place.odb
 	$(call run_bad_case,tests/cases/floorplan_wrong_side.def,flow/engine/settings.tcl,tests/cases/floorplan_wrong_side.expect)
 	$(call run_bad_case,$(ENGINE_LAYOUT)/6_detail_place.def,tests/cases/floorplan_wrong_layer.settings.tcl,tests/cases/floorplan_wrong_layer.expect)
+	@sed -f tests/cases/spare_missing.sed $(ENGINE_LAYOUT)/6_detail_place.def > $(ENGINE_LAYOUT)/bad_spare_missing.def
+	$(call run_bad_case,$(ENGINE_LAYOUT)/bad_spare_missing.def,flow/engine/settings.tcl,tests/cases/spare_missing.expect)
+	@sed -f tests/cases/spare_untied.sed $(ENGINE_LAYOUT)/6_detail_place.def > $(ENGINE_LAYOUT)/bad_spare_untied.def
+	$(call run_bad_case,$(ENGINE_LAYOUT)/bad_spare_untied.def,flow/engine/settings.tcl,tests/cases/spare_untied.expect)
+	@sed -f tests/cases/spare_scan_twin.sed $(ENGINE_LAYOUT)/6_detail_place.def > $(ENGINE_LAYOUT)/bad_spare_scan_twin.def
+	$(call run_bad_case,$(ENGINE_LAYOUT)/bad_spare_scan_twin.def,flow/engine/settings.tcl,tests/cases/spare_scan_twin.expect)
+	@sed -f tests/cases/spare_placed.sed $(ENGINE_LAYOUT)/6_detail_place.def > $(ENGINE_LAYOUT)/bad_spare_placed.def
+	$(call run_bad_case,$(ENGINE_LAYOUT)/bad_spare_placed.def,flow/engine/settings.tcl,tests/cases/spare_placed.expect)
+	@sed -f tests/cases/spare_moved.sed $(ENGINE_LAYOUT)/6_detail_place.def > $(ENGINE_LAYOUT)/bad_spare_moved.def
+	$(call run_bad_case,$(ENGINE_LAYOUT)/bad_spare_moved.def,flow/engine/settings.tcl,tests/cases/spare_moved.expect)
+	@sed -f tests/cases/plain_flop.sed $(ENGINE_LAYOUT)/6_detail_place.def > $(ENGINE_LAYOUT)/bad_plain_flop.def
+	$(call run_bad_case,$(ENGINE_LAYOUT)/bad_plain_flop.def,flow/engine/settings.tcl,tests/cases/plain_flop.expect)
 
 floorplan-check: floorplan-check-cases floorplan-check-engine floorplan-check-tmu
 
