@@ -14,6 +14,8 @@ CHAINS = 5
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
+PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_(R|L|SL)$")
+SPARE_PREFIX = "spare_"
 
 
 class TraceError(Exception):
@@ -83,6 +85,14 @@ class Connectivity:
 def trace_module(module, block_cell, blocks):
     """Follow each chain of a module from scan_in[k] to scan_out[k]."""
     wiring = Connectivity(module)
+
+    # Count the spare cells apart, and stop on a spare that is a scan flop
+    spares = [instance for instance in module.instances if instance.name.startswith(SPARE_PREFIX)]
+    for instance in spares:
+        if SCAN_FLOP.match(instance.cell):
+            raise TraceError(f"{module.name}: spare cell {instance.name} is the scan flop {instance.cell}")
+    spare_flops = sum(1 for instance in spares if PLAIN_FLOP.match(instance.cell))
+    print(f"scan trace: {module.name}: {len(spares)} spare cells left out, {spare_flops} of them flops")
     flops = [instance for instance in module.instances if SCAN_FLOP.match(instance.cell)]
     seen = set()
     chains = []

@@ -18,6 +18,7 @@ def count_module(module, args, modules, kit_cells):
     """Standard cells of one module by flavour, and the instances of other modules."""
     counts = {flavour: 0 for flavour in FLAVOURS}
     physical = 0
+    spares = 0
     macros = 0
     children = {}
     unknown = {}
@@ -25,6 +26,8 @@ def count_module(module, args, modules, kit_cells):
         match = KIT_CELL.match(instance.cell)
         if match and kit_cells and instance.cell not in kit_cells:
             unknown[instance.cell] = unknown.get(instance.cell, 0) + 1
+        elif match and instance.name.startswith("spare_"):
+            spares += 1
         elif match and PHYSICAL.match(match.group(1)):
             physical += 1
         elif match:
@@ -35,7 +38,7 @@ def count_module(module, args, modules, kit_cells):
             macros += 1
         else:
             unknown[instance.cell] = unknown.get(instance.cell, 0) + 1
-    return counts, physical, macros, children, unknown
+    return counts, physical, spares, macros, children, unknown
 
 
 def share(counts):
@@ -78,7 +81,7 @@ def main():
     results = {}
     failed = 0
     for name, module in modules.items():
-        counts, physical, macros, children, unknown = count_module(module, args, modules, kit_cells)
+        counts, physical, spares, macros, children, unknown = count_module(module, args, modules, kit_cells)
         if unknown:
             print(f"slvt share: FAIL {name} has instances of unknown cells: "
                   + ", ".join(f"{cell} ({number})" for cell, number in sorted(unknown.items())))
@@ -86,7 +89,7 @@ def main():
         results[name] = (counts, children)
         total, percent = share(counts)
         print(f"slvt share: {name}: {total} standard cells (RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']}), "
-              f"{physical} physical cells and {macros} macros left out, SLVT {percent:.1f}%")
+              f"{physical} physical cells, {spares} spare cells and {macros} macros left out, SLVT {percent:.1f}%")
         if total == 0:
             print(f"slvt share: FAIL {name} has no standard cells")
             failed += 1
