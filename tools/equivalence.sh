@@ -69,6 +69,9 @@ awk '$1 ~ /^(x|undriven|full_case|parallel_case)$/ { print "  " $0; found = 1 } 
 python3 "$(dirname "$0")/strip_ports.py" "$netlist" "$work/in/net.v" "$top" scan_out
 cp -r "$stages" "$work/in/stages"
 
+# Drop the spare cells and their tie nets, because their flops are registers that the RTL lacks
+python3 "$(dirname "$0")/drop_spares.py" "$work/in/net.v" "$work/in/net.v"
+
 # Drop the physical cells, which have no function
 physical=$(grep -ohE '\b(TAPCELL|TAPCELL_WITH_FILLER|FILLER|FILLERxp5|DECAPx[0-9]+b?)_ASAP7_75t_(L|R|SL)\b' "$work/in/net.v" | sort -u | tr '\n' ' ' || true)
 ignored=""

@@ -49,6 +49,9 @@ done
 python3 "$(dirname "$0")/strip_ports.py" "$golden" "$work/in/golden.v" "$top" scan_out
 python3 "$(dirname "$0")/strip_ports.py" "$netlist" "$work/in/net.v" "$top" scan_out
 
+# Drop the spare cells and their tie nets, because their flops have no partner in the synthesized netlist
+python3 "$(dirname "$0")/drop_spares.py" "$work/in/net.v" "$work/in/net.v"
+
 # Blocks' scan inputs, which the chains stitched after synthesis drive, tied to 0 in both (EQ_TIE_PINS="INSTANCES:PIN")
 if [[ -n ${EQ_TIE_PINS:-} ]]; then
     for side in golden net; do
