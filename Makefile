@@ -7,6 +7,10 @@ SHELL := /bin/bash
 ENGINE_PINS := flow/engine/pins.csv
 TMU_PINS := flow/tmu/pins.csv
 
+# Committed spare cell list of each level
+ENGINE_SPARES := flow/engine/spares.csv
+TMU_SPARES := flow/tmu/spares.csv
+
 # The hand-off lists the flat timing reports, so their rules come first.
 include tools/synthesis.mk
 include tools/layout.mk
@@ -15,7 +19,7 @@ include tools/handoff.mk
 include tools/simulation.mk
 include checks/checks.mk
 
-.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures placed-pictures congestion-maps bumps bumps-check pins pins-check pins-check-case outline-check-case
+.PHONY: help ci ci-flow firmware model lock signoff-engine signoff-tmu signoff-function signoff early pictures placed-pictures congestion-maps bumps bumps-check pins pins-check pins-check-case spares spares-check spares-check-case outline-check-case
 
 help:
 	@echo "make ci          what every landing runs (the README's test command)"
@@ -41,6 +45,7 @@ help:
 	@echo "make flat-timing     flat timing of the top with the routed engines, both modes at SS and FF"
 	@echo "make clock-check     clock tree of both routed levels at SS and FF"
 	@echo "make pins-check      committed pin order of both levels against their routed DEFs"
+	@echo "make spares-check    committed spare cell lists of both levels against their final DEFs"
 	@echo "make outline-check-case   the netlist area script on a netlist with a cell the kit lacks, which must fail"
 	@echo "make handoff     hand-off views of both levels in build/handoff"
 	@echo "make handoff-sdc-check  hand-off SDC of both levels against the project's constraints, port by port (use -j 4)"
@@ -190,6 +195,30 @@ pins-check-case: $(ENGINE_FINAL)/engine.def
 	  tail -n 1 $(PINS_CASE)/check.log; echo "failed as expected"; \
 	else \
 	  tail -n 20 $(PINS_CASE)/check.log; echo "pin order check failed, but not at $$(cat tests/cases/pins_moved.expect)"; exit 1; \
+	fi
+
+# Spare cells of both levels, from their final DEFs
+spares: $(ENGINE_FINAL)/engine.def $(TMU_FINAL)/tmu.def
+	python3 flow/spare_list.py --def $(ENGINE_FINAL)/engine.def --out $(ENGINE_SPARES)
+	python3 flow/spare_list.py --def $(TMU_FINAL)/tmu.def --out $(TMU_SPARES)
+
+# Fail when a committed list no longer matches its final level
+spares-check: spares-check-case $(ENGINE_FINAL)/engine.def $(TMU_FINAL)/tmu.def
+	@python3 flow/spare_list.py --def $(ENGINE_FINAL)/engine.def --check $(ENGINE_SPARES)
+	@python3 flow/spare_list.py --def $(TMU_FINAL)/tmu.def --check $(TMU_SPARES)
+
+# The check must fail on a copy of the final engine with one spare cell turned
+SPARES_CASE := build/checks/spare_turned
+spares-check-case: $(ENGINE_FINAL)/engine.def
+	@echo "spare list check on a bad case: tests/cases/spare_turned.sed (must fail at $$(cat tests/cases/spare_turned.expect))"
+	@mkdir -p $(SPARES_CASE)
+	@sed -f tests/cases/spare_turned.sed $(ENGINE_FINAL)/engine.def > $(SPARES_CASE)/engine.def
+	@if python3 flow/spare_list.py --def $(SPARES_CASE)/engine.def --check $(ENGINE_SPARES) > $(SPARES_CASE)/check.log; then \
+	  cat $(SPARES_CASE)/check.log; echo "spare list check passed a bad case"; exit 1; \
+	elif grep "^spares: FAIL $$(cat tests/cases/spare_turned.expect):" $(SPARES_CASE)/check.log; then \
+	  tail -n 1 $(SPARES_CASE)/check.log; echo "failed as expected"; \
+	else \
+	  tail -n 20 $(SPARES_CASE)/check.log; echo "spare list check failed, but not at $$(cat tests/cases/spare_turned.expect)"; exit 1; \
 	fi
 
 # The area script must stop on a netlist cell that no kit LEF defines

@@ -126,6 +126,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make signoff` | both levels rebuilt with their hand-off views and their final netlists proved against the RTL, the whole sign-off run of the engine and then of the top, and every own check with its bad case, ending with one PASS, OPEN or FAIL line per step; `RELEASE=1` runs sign-off with `--release` |
 | `make excepted-endpoints` | the excepted endpoints of both levels by exception, and the check that none removes or bounds a path between two `clk` registers |
 | `make pins`, `make pins-check` | the pin order of both levels from their routed DEFs, and the check that the committed files still match |
+| `make spares`, `make spares-check` | the spare cells of both levels (`flow/engine/spares.csv`, `flow/tmu/spares.csv`) from their final DEFs, and the check that the committed files still match, with its bad case |
 | `make model` | the Murphi models of the ordering protocol and of both ring handshakes (needs the model checker `rumur` and a C compiler, which CI installs from Debian's packages) |
 | `make pictures` | the pictures of both final layouts in `doc/` |
 | `make placed-pictures` | the pictures of both placed levels (`doc/engine_placed.png`, `doc/tmu_placed.png`) from the `6_detail_place.def` of each level, with the engines drawn as outlines on the top |
