@@ -579,7 +579,10 @@ The spare cells need their own handling in the stages and checks that meet them:
 
 * The scan swap stage leaves the spare flops off the chains, and so does not join them to ``scan_en``.
 * The timing setup checks of the layout stages and flat timing leave out the spare cells' pins, whose clock and data are tied off, and print how many they left out.
-* The floorplan check's scan line counts every flop without scan as a fault, and the proof of the placed engine against the RTL meets the spare flops as registers that the RTL lacks. The checks that list the spare cells are being built.
+* The floorplan check leaves the spare flops out of its count of flops without scan, and checks the spare cells on their own: their count and mix (``spare_cells``), that every input is on its group's tie net and every output open (``spare_ties``), that no spare flop has a scan twin or stands on a chain (``spare_scan``), that all are fixed (``spare_fixed``), and their spread (``spare_spread``), the farthest cell from a group in each region against half the diagonal of one cell of the grid. Each check has a bad case in ``tests/cases/spare_*``.
+* The scan trace and the SLVT share leave the spare cells out and print how many.
+* Each equivalence proof drops the spare cells that are wired to nothing but their tie net from the netlist under proof, and prints how many (``tools/drop_spares.py``). A spare that an ECO uses is kept.
+* ``make spares`` writes the list of each level's spare cells with their places from its final DEF to ``flow/engine/spares.csv`` and ``flow/tmu/spares.csv``, for the ECO after release 2.0, and ``make spares-check`` fails when a committed list no longer matches its routed level.
 
 Scan
 ----
