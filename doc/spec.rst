@@ -488,3 +488,8 @@ The RTL is frozen at commit 0a70a3f, the last commit that changed ``rtl/``. At t
 One change followed. Commit cc3a218 gives slow header hand-overs the wait-buffer read ahead of refills (section Hand-over limit), because the hand-over case on all 24 threads failed the 8-cycle assertion. Only the top's dispatcher changed, so the engine kept its layout, and the top was built again from synthesis and signed off whole (runs signoff-6 and the release run).
 
 Release 1.0 is commit 8ecddbe. After it, a changed module is brought into the released layout by a functional ECO, not by a new layout (Release 1.1 ECO). Release 1.1 changes the ring handshakes of both levels (commits bfb745c and 25b20db, and the node's launch gate after the handshake model), because the slow-core run of release 1.0 returned words of other accesses at core clock periods from 23.7 ns, in the engine and at the top (Design review, second table, finding 8). Only the engine's ring node and register access unit and the top's register node, bridge and their wiring in ``tmu`` changed.
+
+Release 2.0 RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 is frozen at commit ccabe0e, the last commit that changed ``rtl/``, with eight threads per engine. Two changes led there from release 1.1: the define ``TMU_THREADS`` set to 8 (commit fb07b44) and the header reserve of ``8*THREADS`` slots (commit ccabe0e, Design review, review of the release 2.0 plan, row 18). The first full pass on this RTL (runs final-8-3, signoff-8-1) met setup and hold at both levels, in both modes and at SS and FF, flat as well, and left no RTL fix to make. Its one failing test is the locked testbench's deep run at eight threads, whose release-crossing case expects an order that section Dispatch order leaves free (run reserve-1). It is a listed miss and stands on the pending list, and it is not a reason to change the RTL. The same rule as above holds for any later change to ``rtl/``.

@@ -379,6 +379,87 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 
      - 3.435 / 2.752 cycles per header; every run passes at both counts
 
+   * - reserve-1
+     - ccabe0e
+     - top
+     - testbench and sign-off's bench, coverage and mutants with the header reserve of ``8*THREADS`` slots, six and eight threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3.461 / 2.751 cycles per header; deep run fails at eight threads
+   * - synth-8
+     - cb7e759
+     - both
+     - synthesis at eight threads, by unit
+     - -53.9 / -80.8 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 31,825 / 33,053 cells
+   * - final-8-1
+     - ab684ab
+     - engine
+     - GDS, eight threads, spare cells
+     - +37.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 11,190 um2, 60%
+   * - final-8-1
+     - f1abd45
+     - tmu
+     - GDS, header reserve 32 slots, density 0.50
+     - +39.3
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 86,558 um2, 90%
+   * - final-8-2
+     - 20969d8
+     - tmu
+     - detailed route failed, density 0.50
+     - -109.9 (global route)
+     - -56,703
+     - +10.0
+     - 0
+     - 2,360
+     - 86,392 um2, 90%
+   * - final-8-3
+     - 1243b56
+     - tmu
+     - GDS, density 0.60
+     - +22.3
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 86,188 um2, 89%
+   * - signoff-8-1
+     - 1243b56
+     - engine
+     - whole sign-off, FAIL on the deep run's items
+     - +49.3
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 19,311 um2 die, 59.9%
+   * - signoff-8-1
+     - 1243b56
+     - tmu
+     - whole sign-off, FAIL on the deep run's items and the level check
+     - +23.8
+     - 0
+     - +14.6
+     - 
+     - 0
+     - 96,464 um2 die, 89.3%
+
 Records:
 
 * ``synth_trial.rst``: the first synthesis of both levels and the choice of ``THREADS``.
@@ -399,3 +480,7 @@ Records:
 * ``release_1_1.rst``: the release runs of release 1.1, with every step, the figures and the manifest's SHA-256.
 * ``synth_trial_2.rst``: synthesis of both levels at six and eight threads, by unit, for the release 2.0 outlines.
 * ``bench_threads_1.rst``: the testbench at six and eight threads, the wait buffer's port use, and sign-off's bench, coverage and mutants at both counts.
+* ``reserve_1.rst``: the header reserve from the thread count, before and after, and the deep run's failure at eight threads.
+* ``synth_8.rst``: synthesis of both levels at eight threads.
+* ``final_8.rst``: the first layouts at eight threads, the top's failed route at density 0.50, the trials that were not kept, and the own checks on the layouts of run final-8-3.
+* ``signoff_8_1.rst``: whole sign-off of both levels at eight threads, coverage and mutants without the deep run, and the own checks.

@@ -1,21 +1,21 @@
 # Congleton-TMU
 
-Congleton-TMU is the tag-matching unit of a 400 Gb/s HPC NIC. It matches each MPI header from the packet parser against the receives that the host has posted, and each new posting against the messages that arrived unexpected, in arrival order on every one of 1,024 lists. It is built in ASAP7 at 937.5 MHz (1066.7 ps) as one top level, `tmu`, with four copies of one hardened partition, `engine` (module `tmu_engine`), and the shared top logic: input stations, a dispatcher with a one-cycle lock lookup, a wait buffer, an event queue and the master of an 8-bit configuration ring. Each engine is a barrel-threaded RV32E pipeline with six threads and three custom-0 instructions that walk, compare and unlink list entries.
+Congleton-TMU is the tag-matching unit of a 400 Gb/s HPC NIC. It matches each MPI header from the packet parser against the receives that the host has posted, and each new posting against the messages that arrived unexpected, in arrival order on every one of 1,024 lists. It is built in ASAP7 at 937.5 MHz (1066.7 ps) as one top level, `tmu`, with four copies of one hardened partition, `engine` (module `tmu_engine`), and the shared top logic: input stations, a dispatcher with a one-cycle lock lookup, a wait buffer, an event queue and the master of an 8-bit configuration ring. Each engine is a barrel-threaded RV32E pipeline with eight threads (six in release 1.x) and three custom-0 instructions that walk, compare and unlink list entries.
 
 ![Routed top level](doc/tmu_final.png)
 
-The picture shows the routed top of run final-4 (commit ce147d8), drawn by `make pictures` from its DEF: E0, E1, the top column with the wait-buffer and event-queue register files (orange), E2 and E3, each engine with its own placement, its two macro columns on the side away from the column (E2 and E3 mirrored), and the top's cells (blue) in the column, the channels and the strips along the north and south edges. Filler is light grey.
+The picture shows the routed top of release 2.0's first full pass (run final-8-3, commit 1243b56), drawn by `make pictures` from its DEF: E0, E1, the top column with the wait-buffer and event-queue register files (orange), E2 and E3, each engine with its own placement, its two macro columns on the side away from the column (E2 and E3 mirrored), and the top's cells (blue) in the column, the channels and the strips along the north and south edges. Filler is light grey. Release 1.1's routed top is drawn in the same file at commit 4777fa8.
 
 ## Status
 
-**Release 1.1 is commit 4777fa8, and it is signed off.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-5, runs/release_1_1.rst) rebuilt release 1.0's layouts of both levels, applied the 1.1 ECO to each, wrote the hand-off and gave SIGNOFF PASS with `--release` at both levels, the engine with 30 checks passed and the top with 31, and every own check passed. The pending list is empty. The table below gives its figures unless a row names another run. Later commits prepare release 2.0 (below). They change no netlist of either level at six threads, so release 1.1's layouts and hand-off stand (run synth-trial-2: the netlists and the hand-off manifest have release 1.1's SHA-256).
+**Release 1.1 is commit 4777fa8, and it is signed off.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-5, runs/release_1_1.rst) rebuilt release 1.0's layouts of both levels, applied the 1.1 ECO to each, wrote the hand-off and gave SIGNOFF PASS with `--release` at both levels, the engine with 30 checks passed and the top with 31, and every own check passed. The pending list is empty. The table below gives its figures unless a row names another run. Main now builds release 2.0 at eight threads (below), and release 1.1 builds only from its own commit. The locked limits are now release 2.0's (3.0 cycles per header, the eight-thread outlines and the locked testbench), so sign-off's `lock` check of a rebuild of 4777fa8 fails on them; release 1.1's figures stand from its release run.
 
 | Release | Commit | Release run | What it is |
 |---|---|---|---|
 | 1.0 | 8ecddbe | make-signoff-3 (runs/release_1.rst) | the first release |
 | 1.1 | 4777fa8 | make-signoff-5 (runs/release_1_1.rst) | both ring handshakes two-phase, so that no ring access returns the word of another at any core clock; a functional ECO on the routed layouts of 1.0, with pins, pin order, outline and the top's floorplan kept |
 
-Each release builds from its own commit: `git checkout 8ecddbe` (or 4777fa8), then `make signoff RELEASE=1` with an empty build folder. The release notes for the integrator, with the views that 1.1 changes and the figures that moved, are in doc/integration.rst (Release notes).
+Each release builds from its own commit: `git checkout 8ecddbe` (or 4777fa8), then `make signoff RELEASE=1` with an empty build folder. Against the limits of release 2.0 that are locked now, sign-off's `lock` check fails on either rebuild, because those commits hold the limits of their own release. The release notes for the integrator, with the views that 1.1 changes and the figures that moved, are in doc/integration.rst (Release notes).
 
 Closed in release 1.0:
 
@@ -35,26 +35,34 @@ Closed in release 1.1 (ring handshakes correct at any core clock). Release 1.0's
 * The handshake models of both nodes (`make model`, in CI): release 1.1 passes at any clock ratio with core resets, with ring resets, and in the engine with both under the reset order of doc/interface.rst (Resets); release 1.0's handshakes are the bad cases and fail. The top's node with both resets under the reset order explores 23.5 million states and runs on its own (`model/run.sh node-long`, 13 minutes, safety properties only): it passes.
 * The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`): no start cell moved, only the wires of the changed nets stripped and routed again (the router also moved wires of some neighbouring nets: sign-off counts 2,792 nets of the engine and 998 of the top whose routing differs), no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
 
-Release 2.0, eight threads per engine, first step (the testbench at any thread count, the rate at eight threads and the outlines). The design stays at six threads, and its RTL changed only by the define:
+Release 2.0, eight threads per engine, is being built on main and is not signed off. Its first full pass is done: both levels at eight threads laid out to GDS from their own synthesis on the new outlines, and judged by sign-off in every mode (runs final-8-3 and signoff-8-1). Its RTL is frozen at commit ccabe0e (Specification, section Release 2.0 RTL freeze). The next part closes it and releases it.
 
-* `rtl/tmu_threads.vh` sets `TMU_THREADS` (6), which the engine's default, the top and the testbench read. The top stops elaboration outside 6 to 8 threads. `make bench`, every other simulation target and `make synth` take `THREADS=8`, into folders of their own, and CI runs the bench and the hand-over and header-reserve runs at both counts. `tb/misses.txt` lists the runs that fail as listed misses; it lists none, because every run passes at six and at eight threads.
-* The testbench: every case that means all threads uses all `4*THREADS`, the workload is fixed in the testbench (no plusarg changes it), and its own files stand under `tb/`. New cases: the aligned hand-over of the Design review's row 16 (`make bench-handover-aligned`), the header reserve of row 18 (`make bench-header-reserve`, and a short form in the posting-burst run), the wait buffer's port use and queued share in the workload (row 15, printed by `make bench`), a core reset during an outstanding top register access, ring resets at the end of a core reset in the order of the Interface document, and the slow-core sweeps at 1.25 to 8 times the core clock period (run slow-core-4). The aligned hand-over case, which the Design review expected to fail, passes at both counts, so release 1.1 has no listed miss for it.
-* Figures of run bench-threads-1 (commit dd32aa6), at six / eight threads: workload 3.435 / 2.752 cycles per header, wait-buffer read port 81.9% / 82.8% busy, 94.0% / 77.0% of requests through an engine queue; longest hand-over 5 / 5 cycles (aligned case 5 / 4, hand-over case on all threads 5 / 4); sign-off's coverage and mutants at six threads: engine 100% of lines and 98.8% of branches, 28 of 30 and 20 of 20 mutants (release 1.1's two survivors); top 100% and 99.3%, 30 of 30 and 20 of 20. At eight threads: engine 100% and 98.8%, 28 of 30 and 19 of 20; top 100% and 99.3%, 30 of 30 and 20 of 20.
-* Sign-off's gate simulation of the new testbench on release 1.1's netlists passes at both levels (24 of 24 items each, run bench-threads-1). At eight threads there is no layout yet, so no gate simulation.
-* Trial synthesis at eight threads (run synth-trial-2): engine 31,825 cells (26,824 at six), top 32,886 (31,692), by unit in runs/synth_trial_2.rst. The Floorplan document (section Release 2.0 outlines) derives the outlines with about 1% spare cells: engine 94.608 x 204.12 um, top 439.992 x 219.24 um at 2:1 with 10.8 um channels. They are applied in the next step.
+Closed for release 2.0:
 
-Open after this step:
+* Eight threads per engine by default (`rtl/tmu_threads.vh`, `TMU_THREADS` 8, commit fb07b44); the top stops elaboration outside 6 to 8 threads. `make bench` and every other simulation target and `make synth` take `THREADS=6` into folders of their own, and CI runs the bench and the hand-over, aligned hand-over and header-reserve runs at eight and at six threads.
+* The testbench at any thread count, locked as at commit a5b9950 (`tb/`, `tb/misses.txt` aside), with the cases of the Design review's rows 15 to 18 (runs bench-threads-1, reserve-1).
+* The header reserve is `8*THREADS` slots, 64 at eight threads (commit ccabe0e, Design review row 18). In the header-reserve case the longest header stall fell from 24 to 0 cycles at eight threads and from 41 to 0 at six (run reserve-1).
+* Throughput at eight threads: 2.751 cycles per header in the workload run against the goal of 3.0 (run signoff-8-1, as in run reserve-1). Longest hand-over 4 cycles at eight threads in the hand-over and aligned hand-over cases, against the limit of 8.
+* The outlines of the Floorplan document, section Release 2.0 outlines, in the flow (`flow/tmu/plan.tcl`): engine 94.608 x 204.12 um (19,311 um2, goal at most 19,320), top 439.992 x 219.24 um (96,464 um2, goal at most 96,470), channels 10.8 um, one pin assignment for all four engines.
+* 330 spare cells per level in 30 groups, placed by the floorplan stage, checked by the floorplan check (count, ties, off the chains, fixed, spread) and listed with their places in `flow/engine/spares.csv` and `flow/tmu/spares.csv` (`make spares`, `make spares-check`).
+* Release 1.1's ECO left main's build and sign-off configurations; release 1.1 builds from commit 4777fa8, and doc/eco.rst keeps its record.
+* The first full pass (runs final-8-3 and signoff-8-1) with its figures in the table below. Setup and hold are met at both levels in both modes at SS and FF, also flat with every engine instance within its port budgets, with no router violation, and DRC, LVS, IR drop, the clock check, the floorplan check, the four-state run and the SLVT share pass.
 
-* The twelve runs take 38.7 to 39.9 s together at eight threads in `make bench` (35.0 s at six) on a quiet machine, above the 34 s aimed at for the Design review's row 17. Sign-off's own build ran them in 12.0 s at eight threads and 8.6 s at six (its figure `rtl_simulation_s` at the top, run bench-threads-1), within its 40 s.
-* Both release 2.0 outlines exceed the specification's die-area goals, which bound the 1.x outlines; the goals are to be raised with the outlines.
-* The header reserve is still the constant 32 slots, and the ordered-reset case passes even when the order is broken (a repeated read changes nothing), so the order is checked only by the handshake models.
-* At eight threads one engine mutant of the control draw survives (thread 6's second request beat taken while a next request's second beat arrives). The top's dispatcher sends the two beats of a request in consecutive cycles, so no sequence at the top's ports reaches it; only a bench that drives the engine's dispatch port on its own could.
-* The aligned hand-over case reaches at most 19 of 32 releases within 8 cycles, because releases wait for event space, so the larger bursts that the Design review estimated are not tested.
+Open for release 2.0 (each stands on the pending list `signoff/pending` with its figure and cause):
 
-Open from release 1.1:
+* The locked testbench's deep run fails at eight threads with the derived header reserve (a listed miss in `tb/misses.txt`). Its release-crossing case passes only with 38 slots or fewer reserved, and it expects a posting ahead of a header that the specification's dispatch order lets pass it (run reserve-1). Sign-off's bench and gate-simulation checks fail on that run at both levels, and its coverage and mutant checks stop before measuring. With the deep run left out, outside sign-off's verdict, they measure engine 100% of lines, 98.8% of branches, 28 of 30 and 19 of 20 mutants, and top 100%, 99.3%, 28 of 30 and 20 of 20 (run signoff-8-1). The top's two survivors there were caught by the whole bench before the reserve change. The testbench is locked, so the run stays a listed miss until it is revised.
+* The top's level check fails, because the engine's whole run is not a pass while the deep run fails. The top's power (61.6 mW) and IR drop (1.00% VDD, 0.97% VSS) therefore leave out the engines' currents, and the whole unit's IR drop with them is not measured.
+* The twelve runs take 38.7 to 39.9 s in `make bench` at eight threads, above the 34 s aimed at (run bench-threads-1); sign-off's own build ran them in 6.3 s in the engine's run (figure `rtl_simulation_s`, run signoff-8-1).
+* The header-reserve monitor takes 32 slots as its bound unless a plusarg gives another, which no run does, so it checks a weaker bound than the RTL's. The ordered-reset case passes even when the order is broken, so the order is checked only by the handshake models.
+* At eight threads one engine mutant of the control draw survived in run bench-threads-1 (thread 6's second request beat), which no sequence at the top's ports reaches.
+* The aligned hand-over case reaches at most 19 of 32 releases within 8 cycles, so larger bursts are untested.
+* Three spare groups in each strip of the top leave the die's west and east ends about 100 um from a spare.
+* The hand-off views and release notes of release 2.0, and its release run.
+
+Open from release 1.1 (still open at eight threads unless marked):
 
 * Two engine mutants survive that no test can kill: the ring node's byte-counter stop value, which changes no port at any clock, and an append-phase bit that is never read (the append-phase monitor checks the argument in every bench run).
-* The engine's LEF is not byte for byte 1.0's: its pins, pin order, outline and every obstruction on the routing and cut layers are, but 2,275 obstruction shapes on the threshold-voltage implant layers differ where the ECO added and removed cells (`make lef-check`). The top reads none of them.
+* Release 1.1 only: the engine's LEF is not byte for byte 1.0's: its pins, pin order, outline and every obstruction on the routing and cut layers are, but 2,275 obstruction shapes on the threshold-voltage implant layers differ where the ECO added and removed cells (`make lef-check` at commit 4777fa8). The top reads none of them.
 * The top node's handshake model with both resets under the reset order is checked for safety only (`model/run.sh node-long`, outside CI); its liveness pass would take hours.
 * The handshake models without the reset order fail (`model/run.sh misses`, a listed miss): a ring reset during the end of a core reset makes the core perform the held access once more. The integration notes state the order.
 * The pipeline model has one thread per engine and 12-cycle requests, and no proof bounds how many slow header hand-overs meet at the wait buffer's read port. The RTL assertion and the testbench's hand-over runs are the cover (5 cycles at most).
@@ -62,6 +70,31 @@ Open from release 1.1:
 * The kit's memories have no layout, so their 32 cells are empty in the GDS, and every figure that rests on their typical-only timing views is an estimate.
 
 ## Targets and results
+
+Release 2.0's first full pass, at eight threads, is not signed off. Its figures come from runs final-8-3 (layouts, commit 1243b56) and signoff-8-1 (sign-off of those layouts) unless a row names another run.
+
+| Target | Specification | Measured | Run (commit) |
+|---|---|---|---|
+| Core clock, setup at SS | 1066.7 ps, 32 ps uncertainty, 5% OCV | engine +49.3 ps, top +23.8 ps (the engines as blocks); at FF +193.1 and +241.6 ps | signoff-8-1 (1243b56) |
+| Hold at SS and FF | 8 ps uncertainty | engine +9.1 ps, top +14.6 ps (worst of both modes and corners) | signoff-8-1 (1243b56) |
+| Flat timing across both levels | same targets | func: setup +24.8 / +230.0 ps and hold +17.3 / +9.4 ps at SS / FF; shift passes at both; every engine instance within its port budgets | final-8-3 (1243b56) |
+| Throughput, sustained workload | 1 header per 3 cycles at 8 threads | 2.751 cycles per header | signoff-8-1 (1243b56) |
+| Hand-over limit | 8 cycles | at most 4 cycles in the hand-over and aligned hand-over cases at 8 threads | reserve-1 (ccabe0e) |
+| Engine size | about 24,000 cells | 31,825 cells after synthesis | synth-8 (cb7e759) |
+| Top size | about 14,000 cells | 33,053 cells after synthesis | synth-8 (cb7e759) |
+| Die area | engine at most 19,320 um2, top at most 96,470 um2 | 19,311 um2 and 96,464 um2 | signoff-8-1 (1243b56) |
+| Static IR drop | engine 1.0%, top 2.0% per rail | engine 0.73% VDD and 0.63% VSS; top 1.00% and 0.97% without the engines' currents (estimates) | signoff-8-1 (1243b56) |
+| Power at the workload | none | engine 61.5 mW, top 61.6 mW without the engines (estimates) | signoff-8-1 (1243b56) |
+| SLVT share | at most 32% of cells | engine 1.2%, top 20.7% (6.1% with the engines), final netlists | signoff-8-1 (1243b56) |
+| Clock skew | within 5% of the period | engine 33.4 ps, top 51.0 ps at SS (limit 53.3 ps); engine port registers at most 28.7 ps from an engine's mean arrival (limit 30 ps) | final-8-3 (1243b56) |
+| Scan | chains stitched at the top | 5 chains of 9,581 to 9,585 and 522 flops, shift check passes on the final netlists | signoff-8-1 (1243b56) |
+| Spare cells | about 1% per level | 330 per level in 30 groups, tied, off the chains, fixed, listed | final-8-3 (1243b56) |
+| Router violations, DRC, LVS | none | 0 at both levels, DRC and LVS pass | signoff-8-1 (1243b56) |
+| Coverage and mutants | 90% of lines and branches, 26 of 30, 14 of 20 in control logic | not measured by sign-off (the deep run fails); without the deep run engine 100%, 98.8%, 28 of 30, 19 of 20 and top 100%, 99.3%, 28 of 30, 20 of 20 | signoff-8-1 (1243b56) |
+| Gate simulation | every run on both netlists | 22 of 24 items at each level (the deep run fails on both netlists) | signoff-8-1 (1243b56) |
+
+Release 1.1's figures follow.
+
 
 Run make-signoff-5 is the release run of release 1.1 at commit 4777fa8. It rebuilt release 1.0's layouts of both levels and the layouts of run eco-3 byte for byte (routed DEFs and GDS of both levels), and its own checks (flat timing, clock check, scan shift, SLVT share and the others) ran on them. Release 1.0's figures are in runs/release_1.rst, and those that moved are listed in doc/integration.rst (Release notes). Figures that rest on the memories' typical-only views or stated power are estimates.
 
@@ -96,7 +129,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at eight and at six threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the RTL, and the early constraint check of both levels (which lays out the engine through its final stage and writes its views for the top). The design has not yet been laid out at eight threads, so CI's time on this flow is not yet measured. On a clean clone of commit 6887818, whose flow still built release 1.1's ECO, it took 14 minutes. Other targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at eight and at six threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the RTL, and the early constraint check of both levels (which lays out the engine through its final stage and writes its views for the top). With the deep run failing at eight threads, sign-off's bench, coverage and mutant checks give SIGNOFF PARTIAL with those items open on the pending list, and the target passes. It took 9 minutes on a clean clone of commit 3d5ab6b with an empty HOME. Other targets:
 
 | Target | Result |
 |---|---|
