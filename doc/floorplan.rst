@@ -384,7 +384,7 @@ The sign-off model joins each engine's current to its M6 pins near the engine's 
 Release 2.0 outlines
 --------------------
 
-Release 2.0 runs eight threads per engine. Its outlines are derived here in the same way as those of release 1.x, from the trial synthesis at eight threads (run synth-trial-2). They are applied in the flow's plan (``flow/tmu/plan.tcl``) from commit edf756b. The placed pictures and congestion maps of both levels come from a layout build of commit f1abd45 on these outlines, through global routing. The runs record holds no run of that build, and neither level has been signed off on these outlines. The eight-thread engine, with scan flops and macros, fills 58.9% of the 1.x engine core, so the engine's floorplan stage would stop on it at its limit of 58%.
+Release 2.0 runs eight threads per engine. Its outlines are derived here in the same way as those of release 1.x, from the trial synthesis at eight threads (run synth-trial-2). They are applied in the flow's plan (``flow/tmu/plan.tcl``) from commit edf756b. Both levels were laid out on them to GDS in runs final-8-1 to final-8-3, and the placed pictures and congestion maps in ``doc/`` come from run final-8-3. Neither level is signed off on these outlines yet (run signoff-8-1). The eight-thread engine, with scan flops and macros, fills 58.9% of the 1.x engine core, so the engine's floorplan stage would stop on it at its limit of 58%.
 
 You can print the area figures of a netlist without a layout run:
 
