@@ -77,7 +77,7 @@ Every failed item is one of these:
 
 The top counts each engine copy with its own run's power only when that run passes. The engine's run fails on the deep run alone, so the top's power and IR drop leave out the engines' currents, and both figures of the top are low by that much. Four engines at the engine's own 61.5 mW and the top's 61.6 mW would give about 308 mW for the whole unit, which is a sum and not a measured figure.
 
-No sign-off check named the spare cells: the structure check passed at both levels once their flops' clock pins were tied (run final-8-1 had failed it on those 30 pins as undriven), and only the power check's activity file lists the spare flops among the sequential cells.
+No sign-off check named the spare cells: the structure check passed at both levels once their flops' clock pins were tied (a first whole run of the engine, stopped before commit ab684ab, had failed it on those 30 pins as undriven), and only the power check's activity file lists the spare flops among the sequential cells.
 
 Coverage and mutants without the deep run
 -----------------------------------------
