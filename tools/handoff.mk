@@ -66,6 +66,8 @@ HANDOFF_PAIRS := \
   $(HANDOFF_SDC_PAIRS) \
   engine/tmu_engine.pins.csv:$(ENGINE_PINS) \
   tmu/tmu.pins.csv:$(TMU_PINS) \
+  engine/tmu_engine.spares.csv:flow/engine/spares.csv \
+  tmu/tmu.spares.csv:flow/tmu/spares.csv \
   $(foreach report,$(FLAT_REPORTS),flat/$(notdir $(report)):$(report))
 HANDOFF_FILES := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/$(word 1,$(subst :, ,$(pair)))) \
   $(HANDOFF_DIR)/engine/tmu_engine.gds.cells $(HANDOFF_DIR)/tmu/tmu.gds.cells
@@ -112,6 +114,6 @@ $(HANDOFF_DIR)/manifest.sha256: $(HANDOFF_FILES)
 	@cd $(HANDOFF_DIR) && grep -v '^#' $(notdir $@) | sha256sum --check --quiet --strict
 	@echo "handoff: $(words $^) files listed in $@"
 
-handoff: pins-check handoff-gds-case $(HANDOFF_DIR)/manifest.sha256
+handoff: pins-check spares-check handoff-gds-case $(HANDOFF_DIR)/manifest.sha256
 
 handoff-sdc: $(filter %.sdc,$(HANDOFF_FILES))
