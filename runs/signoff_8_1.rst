@@ -113,4 +113,9 @@ Own checks
 * ``make excepted-endpoints`` and its bad case: no exception of either level changes a ``clk``-to-``clk`` register path (engine 31,892 and top 32,792 endpoint checks, both modes).
 * Flat timing, clock check, floorplan check and the spare lists are in runs/final_8.rst.
 
-Not run on this build: the hand-off (``make handoff``, ``make handoff-sdc-check``), the bump and pin checks as ``make signoff`` runs them (the committed files were written from this build), and ``make signoff`` itself.
+Hand-off of this build
+----------------------
+
+``make handoff`` wrote the views of both levels at eight threads into ``build/handoff``: 44 files with the spare cell lists (commit fc064c5), listed in ``manifest.sha256`` with the SHA-256 8d1b26209acd5af0a2d99d0a9c6818f4adb3fd3779ee92b3d4a127eb68726d2f. The engine's GDS holds 800,358 instances of 231 cells and the top's 968,825 instances of 249 cells, with the four engines placed and the kit's memories empty. ``make handoff-sdc-check -j 4`` read every hand-off SDC without the sign-off command and found every port of both levels, in both modes at SS, TT and FF, within 0.001 ps of the project's constraints (limit 1 ps), and its three bad cases failed as they must. It took 12 minutes. This hand-off is no release: neither level is signed off.
+
+Not run on this build: ``make signoff`` itself, and the bump check as it runs it (the committed feed points were written from this build).

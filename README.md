@@ -57,7 +57,7 @@ Open for release 2.0 (each stands on the pending list `signoff/pending` with its
 * At eight threads one engine mutant of the control draw survived in run bench-threads-1 (thread 6's second request beat), which no sequence at the top's ports reaches.
 * The aligned hand-over case reaches at most 19 of 32 releases within 8 cycles, so larger bursts are untested.
 * Three spare groups in each strip of the top leave the die's west and east ends about 100 um from a spare.
-* The hand-off views and release notes of release 2.0, and its release run.
+* The release notes of release 2.0 and its release run. `make handoff` has written the views of this first pass (44 files, with the spare cell lists) and `make handoff-sdc-check` passes on them (run signoff-8-1), but this hand-off is no release.
 
 Open from release 1.1 (still open at eight threads unless marked):
 
