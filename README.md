@@ -154,7 +154,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make floorplan-check` | the floorplan and scan targets on both placed levels, and the check's bad cases |
 | `make clock-check` | sinks, insertion delay and skew of every clock of both routed levels at SS and FF, the top's port registers against each engine's mean clock arrival, and the check's bad case |
 | `make bumps`, `make bumps-check` | the top's bump feed points in `signoff/tmu.bumps.toml` from its routed DEF, and the check that the committed file still matches |
-| `make handoff` | the views of both levels in `build/handoff/`: GDS with its cell count, LEF, Liberty at SS, TT and FF, final netlist, SPEF, the SDC of each mode at SS, TT and FF and the pin order, and the flat timing reports, listed with their SHA-256 in `manifest.sha256` |
+| `make handoff` | the views of both levels in `build/handoff/`: GDS with its cell count, LEF, Liberty at SS, TT and FF, final netlist, SPEF, the SDC of each mode at SS, TT and FF, the pin order, the spare cell list, and the flat timing reports, listed with their SHA-256 in `manifest.sha256` |
 | `make handoff-sdc-check` | every hand-off SDC read without the sign-off command, and the slack of each port against the project's constraints at SS, TT and FF, with the check's bad cases (20 to 23 minutes with `-j 4` in run handoff-sdc-1) |
 | `make signoff` | both levels rebuilt with their hand-off views and their final netlists proved against the RTL, the whole sign-off run of the engine and then of the top, and every own check with its bad case, ending with one PASS, OPEN or FAIL line per step; `RELEASE=1` runs sign-off with `--release` |
 | `make excepted-endpoints` | the excepted endpoints of both levels by exception, and the check that none removes or bounds a path between two `clk` registers |
