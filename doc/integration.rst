@@ -1,7 +1,7 @@
 Integration
 ===========
 
-You receive ``tmu`` as one hardened block with its four engine partitions inside. The block has 8 threads per engine (``THREADS``) and no other parameter. The eight-thread block has not been signed off yet, so the figures that these notes give from a layout are those of release 1.x, at six threads. The ports, their protocols and the registers are specified in the Interface document.
+You receive ``tmu`` as one hardened block with its four engine partitions inside. The block has 8 threads per engine (``THREADS``) and no other parameter. The eight-thread block has not been signed off yet, so the figures that these notes give from a layout are those of release 1.x, at six threads, apart from the release notes of release 2.0, which give those of its first full pass. The ports, their protocols and the registers are specified in the Interface document.
 
 Instantiation and outline
 -------------------------
@@ -368,7 +368,7 @@ The drop on your side of the bumps is outside this limit. For IR analysis each o
 Hand-off views
 --------------
 
-``make handoff`` builds all views from a clean checkout with the installed tools and collects them in ``build/handoff/``, in one folder per level, each file named after its cell (``tmu`` or ``tmu_engine``). ``build/handoff/manifest.sha256`` lists every file with its SHA-256.
+``make handoff`` builds all views from a clean checkout with the installed tools and collects them in ``build/handoff/``, in one folder per level, each file named after its cell (``tmu`` or ``tmu_engine``). ``build/handoff/manifest.sha256`` lists every file with its SHA-256, 44 files in the hand-off of run signoff-8-1.
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +385,9 @@ Hand-off views
      - One per level
    * - Pin order
      - Each pin with its direction, layer, edge, place along the edge and centre (``.pins.csv``)
+     - One per level
+   * - Spare cells
+     - Each spare cell for a metal-only ECO with its master, place, orientation and group (``.spares.csv``)
      - One per level
    * - LEF
      - Abstract with pins and blockages. The top's abstract blocks every layer over the whole die, and its supply pins are the M9 straps under the bumps
@@ -405,7 +408,7 @@ Hand-off views
      - Reports of the top timed with its engines flat, in ``flat/``: the worst setup and hold paths (``paths``), the worst path through each group of each engine's pins (``engine_ports``) and each engine's pins against its budgets (``budgets``)
      - ``func`` and ``shift``, each at SS and FF
 
-The final stage of each level writes the netlist and the SPEF from the routed database. A views stage writes the abstract and one Liberty model per corner from the same database with extracted wires, each corner in a session of its own. The top's models are written with the engines as their own models, so timing through them is an estimate beside the flat reports. The GDS is the final DEF with the kit's cell layouts, and at the top the engine's GDS, merged in, and ``checks/gds_cells.py`` counts its cells. The pin order is read from the routed DEF by ``flow/pin_order.py``, and the flat reports come from ``make flat-timing``.
+The final stage of each level writes the netlist and the SPEF from the routed database. A views stage writes the abstract and one Liberty model per corner from the same database with extracted wires, each corner in a session of its own. The top's models are written with the engines as their own models, so timing through them is an estimate beside the flat reports. The GDS is the final DEF with the kit's cell layouts, and at the top the engine's GDS, merged in, and ``checks/gds_cells.py`` counts its cells. The pin order and the spare cell list are read from the routed DEF by ``flow/pin_order.py`` and ``flow/spare_list.py`` into ``flow/engine/`` and ``flow/tmu/``, where they are committed, and the hand-off copies them. The flat reports come from ``make flat-timing``.
 
 Each SDC file holds one mode at one corner (``tmu_func_ss.sdc``, for example), so you time the level at SS with the SS file and the delivered SPEF. The project's own constraints count the port budgets from the mean clock arrival at the registers, through a procedure of the installed sign-off command that names the register nearest the mean as a reference pin. ``make handoff`` resolves them with ``flow/handoff_sdc.tcl``. For each mode and corner, an OpenROAD session reads the final layout with that corner alone, as sign-off does, evaluates the project's constraints once, and writes each budget as a plain ``set_input_delay`` or ``set_output_delay``. The delay includes the reference register's clock arrival at that corner, the late arrival in a ``-max`` budget and the early one in a ``-min`` budget, because the timer refers both inputs and outputs to the reference pin in that way. A comment above the budgets names the register and its two arrivals. The files set propagated clocks themselves and use no command outside SDC.
 
@@ -454,7 +457,7 @@ Sign-off extracts parasitics of its own, which differ slightly from the delivere
 
 Flat timing across both levels is reported by ``make flat-timing``, one report per corner and mode, and ``make handoff`` runs it again when its inputs change.
 
-``make handoff`` stops when a committed pin order no longer matches its routed level (``make pins-check``), and when a placed cell other than a kit memory has no shapes in either GDS. In the GDS of the top the six memory masters stay empty, 32 placements in all, 28 of them inside the engines.
+``make handoff`` stops when a committed pin order or spare cell list no longer matches its routed level (``make pins-check``, ``make spares-check``), and when a placed cell other than a kit memory has no shapes in either GDS. In the GDS of the top the six memory masters stay empty, 32 placements in all, 28 of them inside the engines.
 
 Measured figures
 ----------------
@@ -506,6 +509,159 @@ The flat figures come from the routed netlists and SPEF of both levels. Their wo
 
 Release notes
 -------------
+
+Release 2.0, first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 gives every engine eight threads in place of six, for one header every 3 cycles. These are the notes of its first full pass, not yet of a release. Both levels were laid out at eight threads in run final-8-3 (layouts of commit 1243b56, RTL frozen at commit ccabe0e) and judged by sign-off in run signoff-8-1, and neither level is signed off. Sign-off failed at both levels only on the items that follow from the locked testbench's deep run, and at the top also on its level check, which needs a passing engine run. The figures below can still move before the release run.
+
+What you must change from release 1.1:
+
+* Outlines. The engine partition is 94.608 x 204.12 um (19,311 um2) and the block 439.992 x 219.24 um (96,464 um2), in place of 90.288 x 195.48 um and 422.712 x 210.6 um. The engines keep their order and orientations, and the channels (10.8 um) and the column (39.96 um) keep their widths. Take the new abstracts of both levels.
+* Pin places. Take them from the new pin order files of both levels (see below). Names, directions, edges and layers are unchanged.
+* Thread count. The define ``TMU_THREADS`` in ``rtl/tmu_threads.vh`` is 8 and sets ``THREADS`` for both levels. The top supports 6 to 8 threads and stops elaboration at any other value, but only eight threads have been laid out, so every view of the hand-off is at eight threads. The block's ports and the engines' thread ports (3 bits) keep their widths.
+* Engine status register. Register 0x0101 of each engine holds the sticky trap bits of threads 0 to 7 in bits [15:8], against threads 0 to 5 in bits [13:8] in release 1.1. Your driver must read and clear all eight.
+* Bumps. ``signoff/tmu.bumps.toml`` was written again from the routed top of run final-8-3, with 45 VDD and 40 VSS bumps on the same lattice (550 and 440 feed points), and run signoff-8-1 fed the top's grid from it. The bump check that ``make signoff`` runs has not been run on it.
+
+Clocks, resets, port budgets, engine budgets, the ring, bring-up and the program image are as in release 1.1.
+
+Every pin of both levels keeps its name, direction, edge, layer and order along its edge, and no pin was added or removed. The pins moved with the outlines, and the top's header, posting and event pins and the engine's east pins also moved with the bands of the taller engine. Compared with the pin order files of commit 4777fa8, every pin's centre moved, and 695 of the 726 pins changed place along their edge: all 423 of the top and 272 of the engine's 303. The engine's 31 pins on its north edge keep their place along it and rise with the edge by 8.64 um. Each edge is counted from its west or south end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 16 26
+
+   * - Level
+     - Pins
+     - Edge, layer
+     - Moved along the edge
+   * - ``tmu``
+     - ``ring_in_*``, ``ring_out_*`` (18)
+     - north, M5
+     - 8.64 um east
+   * - ``tmu``
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_*`` (15)
+     - south, M5
+     - 8.64 um east
+   * - ``tmu``
+     - ``hdr_*`` (130)
+     - west, M6
+     - 4.352 um north
+   * - ``tmu``
+     - ``post_*`` (130)
+     - east, M6
+     - 1.472 um north
+   * - ``tmu``
+     - ``evt_*`` (130)
+     - east, M6
+     - 7.232 um north
+   * - ``tmu_engine``
+     - ``disp_*`` (135)
+     - east, M4
+     - 1.44 um north
+   * - ``tmu_engine``
+     - ``clk``, ``rst_n``, ``rel_*`` (7)
+     - east, M4
+     - 4.32 um north
+   * - ``tmu_engine``
+     - ``evt_*`` (130)
+     - east, M4
+     - 7.2 um north
+   * - ``tmu_engine``
+     - ``ring_*``, ``scan_*`` (31)
+     - north, M5
+     - none
+
+The top's ring, clock, reset and scan pins stay centred on the die, which is 17.28 um wider.
+
+The wait buffer now keeps its last ``8*THREADS`` slots for headers, 64 at eight threads, in place of 32 (commit ccabe0e). A posting is placed only while at least ``8*THREADS + 2`` slots are free, so a burst of postings on one list fills at most 64 slots instead of 96. Further postings then wait at the posting port while later headers are dispatched past them. The order of a header and a posting that arrive close together was already free in release 1.1 (Specification, section Dispatch order), but it now comes into play at a lower fill of the wait buffer. Your host must not count on a posting being matched before a header that follows it closely. Against a reserve of 32 slots at eight threads, the longest header stall of the header-reserve case fell from 24 cycles to 0, and the fewest free slots of the workload run rose from 30 to 62 (run reserve-1). The locked testbench's deep run expects the posting first in its release-crossing case and fails at eight threads, which is why neither level is signed off (runs reserve-1 and signoff-8-1).
+
+The workload run measures 2.751 cycles per header against the goal of 3.0 (runs reserve-1 and signoff-8-1). Release 1.1 measured 3.435 against a goal of 4.0.
+
+Power and IR drop are estimates on the memories' typical-only models, with each memory at 4 mW for the IR analysis. The engine draws 61.5 mW at the workload, 51.7 mW of it in its memories, and its static IR drop is 0.73% on VDD and 0.63% on VSS (limit 1.0%). The top's figures in run signoff-8-1 leave out the engines' currents, because the top counts an engine's currents only from a passing engine run and the engine's run fails on the deep run. The top's own logic draws 61.6 mW (36.8 mW in its register files), and its IR drop without the engines is 1.00% on VDD and 0.97% on VSS (limit 2.0%), so both figures are low by the engines' share. Four engines at 61.5 mW and the top's 61.6 mW add up to about 308 mW for the block, a sum and not a measured figure. The IR drop of the block with its engines' currents has not been measured.
+
+Each level now holds 330 spare cells for a metal-only ECO, in 30 groups of 11 cells. Every group holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one ``BUFx4``, one ``AOI22x1``, one ``OAI22x1``, one ``DFFHQNx1`` without scan and one ``TIELOx1``, all ``_ASAP7_75t_L``. A cell is named ``spare_<group>_<master>_<n>``, with the master's base name in lower case and n counting the cells of that master in the group from 0 (``spare_4_nand2x1_1``, for example). Every input of a group, the flop's D and CLK included, is on the group's tie net ``spare_<group>_tie``, which its ``TIELOx1`` drives, and every output is open. The cells are fixed and were kept from repair. In the engine 27 groups lie over the logic east of the macro columns and three over the columns. At the top 16 groups lie in the column, four in each channel and three in each strip, which leaves the die's west and east ends about 100 um from a spare (Floorplan, section Spare cells).
+
+``make spares`` writes each level's list from its final DEF to ``flow/engine/spares.csv`` and ``flow/tmu/spares.csv``, and the hand-off carries them as ``engine/tmu_engine.spares.csv`` and ``tmu/tmu.spares.csv``. Each row gives a cell's name, master, place (its DEF origin in um, in the level's own coordinates), orientation and group. ``make handoff`` runs ``make spares-check`` first, which fails when a committed list no longer matches its routed level. The engine's list serves all four instances, since a change to the partition changes every instance.
+
+To use a spare cell, take one near the logic that you change from the list, disconnect the inputs that you need from its group's tie net, and route them and its output. Inputs that you leave unused stay on the tie net. A spare flop is not on a scan chain, so a register made from it is not scanned. An unused spare flop has its clock tied low, so your timer reports the 30 spare flops of each level as unclocked registers. The flow's own timing checks leave out the spare cells' pins and print how many. The project's equivalence proofs drop every spare cell that is wired to nothing but its tie net and keep a used one, and an equivalence proof of your own on a delivered netlist may need to drop the unused ones as well.
+
+Views of the hand-off of run signoff-8-1 (44 files, ``manifest.sha256`` with the SHA-256 8d1b26209acd5af0a2d99d0a9c6818f4adb3fd3779ee92b3d4a127eb68726d2f). This hand-off is no release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - View
+     - Against 1.1
+     - Why
+   * - GDS, cell counts, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels
+     - changed
+     - Both levels were synthesized at eight threads (run synth-8) and laid out again on the new outlines. The engine's GDS holds 800,358 instances of 231 cells and the top's 968,825 instances of 249 cells, with the kit's memories empty.
+   * - Pin order files of both levels
+     - changed
+     - The places above. ``make handoff`` found both files equal to their routed levels (``make pins-check``).
+   * - Hand-off SDC of both levels, every mode and corner
+     - changed
+     - Resolved on the new layouts. ``make handoff-sdc-check`` found every port of both levels, in both modes at SS, TT and FF, within 0.001 ps of the project's constraints (limit 1 ps).
+   * - Flat timing reports
+     - changed
+     - Run on the layouts of run final-8-3.
+   * - Spare cell lists of both levels
+     - new
+     - The spare cells above.
+
+Figures that moved, from run signoff-8-1 unless a row names another run (release 1.1 from its release run make-signoff-5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0, first full pass
+   * - Threads per engine, header reserve
+     - 6, 32 slots
+     - 8, 64 slots
+   * - Cycles per header (goal)
+     - 3.435 (4.0)
+     - 2.751 (3.0)
+   * - Die area, engine and top (goal)
+     - 17,649 um2 (at most 17,650) and 89,023 um2 (at most 89,030)
+     - 19,311 um2 (at most 19,320) and 96,464 um2 (at most 96,470)
+   * - Engine setup slack at SS, hold slack
+     - +31.0 ps, +7.8 ps
+     - +49.3 ps, +9.1 ps
+   * - Top setup slack at SS, hold slack
+     - +61.9 ps, +11.7 ps
+     - +23.8 ps, +14.6 ps
+   * - Flat timing, setup at SS, hold at SS and FF
+     - +23.7 ps, +18.8 ps and +7.8 ps
+     - +24.8 ps, +17.3 ps and +9.4 ps, on the layouts of run final-8-3
+   * - Cells after synthesis, engine and top
+     - 26,824 and 31,692
+     - 31,825 and 33,053 (run synth-8)
+   * - Spare cells per level
+     - none
+     - 330
+   * - Wire length, engine and top
+     - 274,379 um and 581,720 um
+     - 307,990 um and 550,051 um
+   * - Power at the workload, engine and top (estimates)
+     - 60.8 mW and 304.6 mW
+     - 61.5 mW and 61.6 mW, the top without its engines
+   * - Static IR drop, VDD / VSS (estimates)
+     - Engine 0.58% / 0.60%, top 1.43% / 1.77%
+     - Engine 0.73% / 0.63%, top 1.00% / 0.97% without the engines' currents
+   * - Excepted endpoints of sign-off, engine and top
+     - 13,366 and 15,608
+     - 15,910 and 16,040
+   * - Worst top port register against its engine's mean clock arrival (clock check, SS)
+     - 26.4 ps (limit 30 ps)
+     - 28.7 ps at E1 (limit 30 ps), on the layouts of run final-8-3
+   * - Scan chains at the top
+     - 8,267 to 8,275 and 522 flops
+     - 9,581 to 9,585 and 522 flops
 
 Release 1.1
 ~~~~~~~~~~~
