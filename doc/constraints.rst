@@ -417,96 +417,187 @@ No clock groups and no full false paths are used, so every crossing keeps a boun
 Excepted endpoints
 ~~~~~~~~~~~~~~~~~~
 
-Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,366 for the engine and 15,608 for the top in run make-signoff-4, the release run of release 1.1 (13,368 and 15,504 in release 1.0). The ECO removed one ``clk`` register of the engine. At the top it added a synchronizer, two ``clk`` registers in the bridge, and crossing paths to every bit of the ring node's answer, because the bridge's refusal now decides whether the answer loads. It counts, for each path exception (``set_max_delay``, ``set_false_path`` and the like, not case analysis) in each mode, the endpoints of the paths that the exception's ``-from``, ``-to`` and ``-through`` lists match. An endpoint is therefore counted once for each exception that names it. A crossing endpoint counts twice in a mode, once for its ``set_max_delay`` and once for its ``set_false_path -hold``, and again in the other mode. The figure is not a share of ``timed_endpoints`` (34,115 and 40,693), which counts each endpoint once per mode. You can read the count of each exception in the audit report that sign-off writes for each mode (``timing/MODE/SS/audit.tsv`` in its output folder), and these counts add up to the figure. The figures of this section are those of release 1.x, at six threads. At eight threads the engine has a ``trap_clear`` register for each thread and more flops on ``scan_en``, so the figures change, and no sign-off run at eight threads has recorded them yet.
+Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,366 for the engine and 15,608 for the top in run make-signoff-4, the release run of release 1.1 (13,368 and 15,504 in release 1.0). The ECO removed one ``clk`` register of the engine. At the top it added a synchronizer, two ``clk`` registers in the bridge, and crossing paths to every bit of the ring node's answer, because the bridge's refusal now decides whether the answer loads. It counts, for each path exception (``set_max_delay``, ``set_false_path`` and the like, not case analysis) in each mode, the endpoints of the paths that the exception's ``-from``, ``-to`` and ``-through`` lists match. An endpoint is therefore counted once for each exception that names it. A crossing endpoint counts twice in a mode, once for its ``set_max_delay`` and once for its ``set_false_path -hold``, and again in the other mode. The figure is not a share of ``timed_endpoints`` (34,115 and 40,693), which counts each endpoint once per mode. You can read the count of each exception in the audit report that sign-off writes for each mode (``timing/MODE/SS/audit.tsv`` in its output folder), and these counts add up to the figure. At eight threads run signoff-8-1 recorded 15,910 for the engine and 16,040 for the top (``timed_endpoints`` 40,418 and 41,783). The engine has a ``trap_clear`` register and a trap status bit for each thread, and both levels have more flops on ``scan_en``. The tables below keep the figures of release 1.x, at six threads, beside those of eight threads.
 
-``make excepted-endpoints`` lists the same endpoints by kind on the final layout of each level. The tables give the distinct endpoints of each kind and what they add to the figure, which is the endpoints times the exceptions times the modes. The crossing endpoints are excepted in both modes and the scan enable pins in ``shift`` only, so the engine has 97 excepted endpoints in ``func`` and the top 41. For every exception in both modes the check finds as many endpoints as sign-off's audit report gives.
+``make excepted-endpoints`` lists the same endpoints by kind on the final layout of each level. The tables give the distinct endpoints of each kind and what they add to the figure, which is the endpoints times the exceptions times the modes. The crossing endpoints are excepted in both modes and the scan enable pins in ``shift`` only, so at six threads the engine has 97 excepted endpoints in ``func`` and the top 41, and at eight threads 101 and 41. For every exception in both modes the check finds as many endpoints as sign-off's audit report gives, at eight threads in run signoff-8-1 as well. There, counted once for each exception, the engine has 202 in ``func`` over 101 endpoints and 15,708 in ``shift`` over 7,854, and the top 82 over 41 and 15,958 over 7,979. These add up to sign-off's figures.
 
-.. list-table:: Engine, 13,366
+.. list-table:: Engine, 13,366 in release 1.x and 15,910 at eight threads
    :header-rows: 1
-   :widths: 40 11 11 38
+   :widths: 30 9 9 9 9 34
 
    * - Kind
-     - Endpoints
-     - Count
+     - Endpoints, 1.x
+     - Count, 1.x
+     - Endpoints, eight threads
+     - Count, eight threads
      - Why it is excepted
    * - First stages of the core-to-ring synchronizers (``u_ring.u_acknowledge_sync``, ``u_ring.u_running_sync``)
+     - 2
+     - 8
      - 2
      - 8
      - A synchronizer takes an asynchronous input, so only the delay is bounded and hold is cut.
    * - Ring registers that load core data under the handshake (``u_ring.read_value``, ``u_ring.ring_out_data``, ``performed``, ``read_ok``, ``refused``)
      - 35
      - 140
+     - 35
+     - 140
      - The core side changes its answer only when it answers an access, and the ring loads it only once the synchronized acknowledge phase equals its request phase.
    * - First stages of the ring-to-core synchronizers (``u_access.u_request_sync``, ``u_halt_sync``)
+     - 2
+     - 8
      - 2
      - 8
      - As for the other direction.
    * - Core registers that load ring data under the handshake (``u_access.access_read_data``, ``trap_clear``, ``access_acknowledge``, ``access_refused``, ``store_access``)
      - 17
      - 68
+     - 21
+     - 84
      - The ring changes the address and data only while no access is outstanding, and the core reads them only after the synchronized request phase has changed.
    * - Instruction store pins written from the ring (``u_store.u_macro``, 8 ``addr_in``, 32 ``wd_in`` and ``we_in``)
+     - 41
+     - 164
      - 41
      - 164
      - The same held address and data, written while the engine is halted.
    * - Scan enable pins of ``ring_clk`` registers (``shift`` only)
      - 103
      - 206
+     - 103
+     - 206
      - ``scan_en`` has an input delay on both clocks, so its ``clk`` arrival reaches these pins as a crossing. The arrival on their own clock stays timed.
    * - Scan enable pins of ``clk`` registers (``shift`` only)
      - 6,386
      - 12,772
+     - 7,650
+     - 15,300
      - The same for the ``ring_clk`` arrival of ``scan_en``.
    * - Total
      - 6,586
      - 13,366
+     - 7,854
+     - 15,910
      -
 
-.. list-table:: Top, 15,608
+.. list-table:: Top, 15,608 in release 1.x and 16,040 at eight threads
    :header-rows: 1
-   :widths: 40 11 11 38
+   :widths: 30 9 9 9 9 34
 
    * - Kind
-     - Endpoints
-     - Count
+     - Endpoints, 1.x
+     - Count, 1.x
+     - Endpoints, eight threads
+     - Count, eight threads
      - Why it is excepted
    * - First stages of the reset synchronizers (``u_core_reset.u_sync``, ``u_ring_reset.u_sync``)
+     - 2
+     - 8
      - 2
      - 8
      - ``rst_n`` and ``ring_rst_n`` are asynchronous and enter two-flop synchronizers, so only their delay is bounded and hold is cut.
    * - First stages of the core-to-ring synchronizers (``u_ring_node.u_acknowledge_sync``, ``u_running_sync``)
      - 2
      - 8
+     - 2
+     - 8
      - A synchronizer takes an asynchronous input.
    * - Ring node registers that load the bridge's answer (``u_ring_node.answer_data``, ``answer_status``)
+     - 34
+     - 136
      - 34
      - 136
      - The bridge changes its response and refusal only when it answers an access, and the ring node reads them only once the synchronized acknowledge phase equals its request phase.
    * - First stage of the ring-to-core synchronizer (``u_register_bridge.u_request_sync``)
      - 1
      - 4
+     - 1
+     - 4
      - A synchronizer takes an asynchronous input.
    * - Core registers that load the ring node's request (``u_posting_station.sticky_discard``, ``sticky_replace``)
+     - 2
+     - 8
      - 2
      - 8
      - The ring node changes the request words only while no access is outstanding, and the core reads them only after the synchronized request phase has changed.
    * - Scan enable pins of ``ring_clk`` registers (``shift`` only)
      - 110
      - 220
+     - 110
+     - 220
      - ``scan_en`` has an input delay on both clocks, so its ``clk`` arrival reaches these pins as a crossing. The arrival on their own clock stays timed.
    * - Scan enable pins of ``clk`` registers (``shift`` only)
      - 7,612
      - 15,224
+     - 7,828
+     - 15,656
      - The same for the ``ring_clk`` arrival of ``scan_en``.
    * - Total
      - 7,763
      - 15,608
+     - 7,979
+     - 16,040
      -
+
+At eight threads the engine's core registers that load ring data grow from 17 to 21 endpoints, with two more ``trap_clear`` registers and two more trap status bits of ``access_read_data``. The scan enable pins of ``clk`` registers grow with the flops of both levels. Every other kind has as many endpoints as at six threads.
+
+The tables of ``make excepted-endpoints`` in run signoff-8-1 give each exception's endpoints at eight threads as follows.
+
+.. list-table:: Endpoints of each exception at eight threads
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Level
+     - Exception
+     - ``func``
+     - ``shift``
+   * - Engine
+     - ``set_max_delay`` from ``clk`` to ``ring_clk``
+     - 37
+     - 140
+   * - Engine
+     - ``set_max_delay`` from ``ring_clk`` to ``clk``
+     - 64
+     - 7,714
+   * - Engine
+     - ``set_false_path -hold`` from ``clk`` to ``ring_clk``
+     - 37
+     - 140
+   * - Engine
+     - ``set_false_path -hold`` from ``ring_clk`` to ``clk``
+     - 64
+     - 7,714
+   * - Top
+     - ``set_max_delay`` from ``rst_n`` and ``ring_rst_n``
+     - 2
+     - 2
+   * - Top
+     - ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
+     - 2
+     - 2
+   * - Top
+     - ``set_max_delay`` from ``clk`` to ``ring_clk``
+     - 36
+     - 146
+   * - Top
+     - ``set_max_delay`` from ``ring_clk`` to ``clk``
+     - 3
+     - 7,831
+   * - Top
+     - ``set_false_path -hold`` from ``clk`` to ``ring_clk``
+     - 36
+     - 146
+   * - Top
+     - ``set_false_path -hold`` from ``ring_clk`` to ``clk``
+     - 3
+     - 7,831
+
+The exceptions from ``clk`` to ``ring_clk`` cover the core-to-ring synchronizers, the registers on the ring side that load held data and, in ``shift``, the scan enable pins of the ``ring_clk`` registers. Those from ``ring_clk`` to ``clk`` cover the other crossing kinds and the scan enable pins of the ``clk`` registers, and at the top the reset exceptions cover the two reset synchronizers alone.
 
 No exception at either level excepts a data path between two ``clk`` registers. The check shows this on the final layouts of run final-3, with the DEF and SPEF of each level at SS, in one timer session for each level and mode. It reads the SDC with the path exceptions held back and lists the endpoints that each exception matches. It then looks for matched paths that start at a ``clk`` register, memory or engine and end at a pin captured by ``clk``, and finds none. An exception whose ``-from`` or ``-to`` names neither ``clk`` nor such a register can match none, and for any other the timer is asked.
 
-Finally the check applies the exceptions and compares the worst ``clk``-to-``clk`` setup and hold path at every endpoint before and after. A path that is lost or bounded, or a slack that moves by more than 0.01 ps, fails the check. None does, at 13,426 engine endpoints and 15,960 top endpoints in either mode. The second timing can differ by a few thousandths of a ps, so two paths that close may swap places without a failure, and the check prints how many did. This comparison would not see a removed path behind a worse one at the same endpoint, which is why the search for matched paths comes first. On the ECO'd layouts of release 1.1 (run eco-3) it passed again, at 26,848 engine and 31,928 top endpoint checks in each mode.
+Finally the check applies the exceptions and compares the worst ``clk``-to-``clk`` setup and hold path at every endpoint before and after. A path that is lost or bounded, or a slack that moves by more than 0.01 ps, fails the check. None does, at 13,426 engine endpoints and 15,960 top endpoints in either mode. The second timing can differ by a few thousandths of a ps, so two paths that close may swap places without a failure, and the check prints how many did. This comparison would not see a removed path behind a worse one at the same endpoint, which is why the search for matched paths comes first. On the ECO'd layouts of release 1.1 (run eco-3) it passed again, at 26,848 engine and 31,928 top endpoint checks in each mode. At eight threads it passed on the layouts of run final-8-3 in run signoff-8-1, at 31,892 engine and 32,792 top endpoint checks in each mode, with no worst path swapped.
 
-Some excepted endpoints also end ``clk`` paths (26 in the engine, the core registers and instruction store address and write pins above, and the top's ``sticky_discard`` and ``sticky_replace``). Those paths keep their setup and hold checks with the same slack, and the check lists them with both slacks in ``build/checks/excepted/LEVEL_MODE.tsv``.
+Some excepted endpoints also end ``clk`` paths (26 in the engine at six threads and 30 at eight, the core registers and instruction store address and write pins above, and the top's ``sticky_discard`` and ``sticky_replace``). Those paths keep their setup and hold checks with the same slack, and the check lists them with both slacks in ``build/checks/excepted/LEVEL_MODE.tsv``.
 
-The check fails on ``tests/cases/excepted_hold_by_endpoint.sdc``, which adds a hold cut written by endpoint alone (``set_false_path -hold -to`` the ``trap_clear`` registers). That cut matches ``clk`` paths at 12 endpoints and removes their hold checks. The check reads the flow's SPEF, not sign-off's own extraction, and times the slow corner only. It takes the rise and fall forms of ``-from``, ``-to`` and ``-through`` as both edges.
+The check fails on ``tests/cases/excepted_hold_by_endpoint.sdc``, which adds a hold cut written by endpoint alone (``set_false_path -hold -to`` the ``trap_clear`` registers). That cut matches ``clk`` paths at 12 endpoints and removes their hold checks, and at 16 endpoints at eight threads (run signoff-8-1). The check reads the flow's SPEF, not sign-off's own extraction, and times the slow corner only. It takes the rise and fall forms of ``-from``, ``-to`` and ``-through`` as both edges.
