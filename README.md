@@ -30,10 +30,10 @@ Closed in release 1.0:
 
 Closed in release 1.1 (ring handshakes correct at any core clock). Release 1.0's ring nodes could pair a late acknowledge with a later access when the core clock ran slow, and return the word of another access (from 23.7 ns in the engine and 26.1 ns at the top, run slow-core-2). Release 1.1 makes both handshakes two-phase and brings the change into the routed layouts of release 1.0 by a functional ECO (doc/eco.rst):
 
-* The RTL of the engine's ring node and register access unit and of the top's register node and bridge (commits bfb745c, 25b20db, 0f0b47d, each with its failing run in its message). `eco/start_rtl` keeps 1.0's modules, from which the build makes the start; `make start-check` finds it equal to release 1.0.
+* The RTL of the engine's ring node and register access unit and of the top's register node and bridge (commits bfb745c, 25b20db, 0f0b47d, each with its failing run in its message). At commit 4777fa8, `eco/start_rtl` keeps 1.0's modules, from which the build makes the start, and `make start-check` finds it equal to release 1.0.
 * The slow-core sweeps of both nodes (`make bench-slow-core`, `make bench-slow-core-top`, in CI): 23 core clock periods from 1.0667 ns to 1 us at four phases, reads and writes; 0 wrong answers and 0 answers taken from another access. On release 1.0's modules (the bad cases, also in CI) they find 323 and 16 wrong answers. A short sweep rides on the ring run of sign-off's bench.
 * The handshake models of both nodes (`make model`, in CI): release 1.1 passes at any clock ratio with core resets, with ring resets, and in the engine with both under the reset order of doc/interface.rst (Resets); release 1.0's handshakes are the bad cases and fail. The top's node with both resets under the reset order explores 23.5 million states and runs on its own (`model/run.sh node-long`, 13 minutes, safety properties only): it passes.
-* The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`): no start cell moved, only the wires of the changed nets stripped and routed again (the router also moved wires of some neighbouring nets: sign-off counts 2,792 nets of the engine and 998 of the top whose routing differs), no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
+* The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`, at commit 4777fa8): no start cell moved, only the wires of the changed nets stripped and routed again (the router also moved wires of some neighbouring nets: sign-off counts 2,792 nets of the engine and 998 of the top whose routing differs), no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
 
 Release 2.0, eight threads per engine, is being built on main and is not signed off. Its first full pass is done: both levels at eight threads laid out to GDS from their own synthesis on the new outlines, and judged by sign-off in every mode (runs final-8-3 and signoff-8-1). Its RTL is frozen at commit ccabe0e (Specification, section Release 2.0 RTL freeze). The next part closes it and releases it.
 
