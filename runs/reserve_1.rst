@@ -75,3 +75,33 @@ Sign-off's checks of the top at eight threads:
      - not measured, for the same reason
 
 The header-reserve monitor's bad case now sets its bound at 80 slots, because at 40 the posting-burst run passes at both counts. The monitor still takes 32 slots as its bound unless ``+header_reserve_slots`` is given, and no run of the testbench gives it, so in normal runs it checks a weaker bound than the RTL's. The header-reserve case prints how many burst postings fit outside the reserve from a fixed 34, which is now wrong, and it offers the headers behind the burst 16 cycles (six threads) and 32 cycles (eight) later than it meant to. Its checks do not depend on that timing.
+
+A trial that was not kept
+-------------------------
+
+A trial on a branch of its own (from commit fc064c5) kept arrival order between a waiting posting and a header of the same list: the posting station compared the present header's list with each queued posting that arrived before it, and the dispatcher held the header while those postings waited for room. Arm and clear requests took the same rule. It removed the order failure, and the deep run's first 19 trials then passed at eight threads, but the run still failed from trial 19 of 37:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 62285: release crossing: no event for posting #3460
+
+The case's filler postings also wait for room, the top-ups before the first trial use up most of their chains, and engine 3's filler threads come free before the sweep ends. With the hold, the deep run passed with 48 slots reserved and failed with 52. The hold also cost the header-reserve case what the derived reserve had gained:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, derived reserve -> with the hold
+     - Eight threads
+     - Six threads
+   * - Workload, cycles per header
+     - 2.751 -> 2.762
+     - 3.461 -> 3.456
+   * - Header-reserve case, longest header stall
+     - 0 -> 71 cycles
+     - 0 -> 87 cycles
+   * - Deep run
+     - fails -> fails (from trial 19)
+     - passes -> passes
+
+The trial was not merged. Any reserve that holds the header-reserve case's headers (at least 48 slots at eight threads) fails the deep run, with or without the hold, so the deep run stays a listed miss until the locked testbench is revised.
