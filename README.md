@@ -50,7 +50,7 @@ Closed for release 2.0:
 
 Open for release 2.0 (each stands on the pending list `signoff/pending` with its figure and cause):
 
-* The locked testbench's deep run fails at eight threads with the derived header reserve (a listed miss in `tb/misses.txt`). Its release-crossing case passes only with 38 slots or fewer reserved, and it expects a posting ahead of a header that the specification's dispatch order lets pass it (run reserve-1). Sign-off's bench and gate-simulation checks fail on that run at both levels, and its coverage and mutant checks stop before measuring. With the deep run left out, outside sign-off's verdict, they measure engine 100% of lines, 98.8% of branches, 28 of 30 and 19 of 20 mutants, and top 100%, 99.3%, 28 of 30 and 20 of 20 (run signoff-8-1). The top's two survivors there were caught by the whole bench before the reserve change. The testbench is locked, so the run stays a listed miss until it is revised.
+* The locked testbench's deep run fails at eight threads with the derived header reserve (a listed miss in `tb/misses.txt`). Its release-crossing case passes only with 38 slots or fewer reserved, and it expects a posting ahead of a header that the specification's dispatch order lets pass it (run reserve-1). Sign-off's bench and gate-simulation checks fail on that run at both levels, and its coverage and mutant checks stop before measuring. With the deep run left out, outside sign-off's verdict, they measure engine 100% of lines, 98.8% of branches, 28 of 30 and 19 of 20 mutants, and top 100%, 99.3%, 28 of 30 and 20 of 20 (run signoff-8-1). The top's two survivors there were caught by the whole bench before the reserve change. A trial that held a header behind an older waiting posting of its list removed the order failure, but the run then failed from its 19th of 37 trials, because the case's filler postings also wait for room, and the header-reserve case stalled again for 71 cycles; it was not kept (runs/reserve_1.rst). Any reserve that holds the header-reserve case's headers fails the deep run, so the run stays a listed miss until the locked testbench is revised.
 * The top's level check fails, because the engine's whole run is not a pass while the deep run fails. The top's power (61.6 mW) and IR drop (1.00% VDD, 0.97% VSS) therefore leave out the engines' currents, and the whole unit's IR drop with them is not measured.
 * The twelve runs take 38.7 to 39.9 s in `make bench` at eight threads, above the 34 s aimed at (run bench-threads-1); sign-off's own build ran them in 6.3 s in the engine's run (figure `rtl_simulation_s`, run signoff-8-1).
 * The header-reserve monitor takes 32 slots as its bound unless a plusarg gives another, which no run does, so it checks a weaker bound than the RTL's. The ordered-reset case passes even when the order is broken, so the order is checked only by the handshake models.
