@@ -75,7 +75,15 @@ Every failed item is one of these:
    FAIL  levels       0 of 1 items passed (top)
            tmu_engine fail no run of its own has judged this GDS
 
-The top counts each engine copy with its own run's power only when that run passes. The engine's run fails on the deep run alone, so the top's power and IR drop leave out the engines' currents, and both figures of the top are low by that much. Four engines at the engine's own 61.5 mW and the top's 61.6 mW would give about 308 mW for the whole unit, which is a sum and not a measured figure.
+The top counts each engine copy with its own run's power only when that run passes. The engine's run fails on the deep run alone, so the top's power and IR drop leave out the engines' currents, and both figures of the top are low by that much. To give the top's figures with the engines' currents, the same ``signoff run`` judged ``power`` and ``ir`` of the top again from a copy of ``signoff/tmu.toml`` in ``build/engineir`` (not committed) that states each engine at the 61.5 mW of its own run (``power.macro_mw``), outside sign-off's verdict:
+
+.. code-block:: text
+
+   PASS  power   total pass 307.6 mW on the run test=workload, mode func, corner TT
+   PASS  ir      drop/VDD pass 1.5493 % (at most 2), 10.8 mV at u_engine1 (152.712, 109.461)
+                 drop/VSS pass 1.6399 % (at most 2), 11.5 mV at u_engine0 (47.304, 111.345)
+
+With the engine's own drop of 0.73% the worst supply path drops about 2.4%, within the specification's 3%. All of these are estimates, because the memories' power is stated and their views are typical only.
 
 No sign-off check named the spare cells: the structure check passed at both levels once their flops' clock pins were tied (a first whole run of the engine, stopped before commit ab684ab, had failed it on those 30 pins as undriven), and only the power check's activity file lists the spare flops among the sequential cells.
 

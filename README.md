@@ -51,7 +51,7 @@ Closed for release 2.0:
 Open for release 2.0 (each stands on the pending list `signoff/pending` with its figure and cause):
 
 * The locked testbench's deep run fails at eight threads with the derived header reserve (a listed miss in `tb/misses.txt`). Its release-crossing case passes only with 38 slots or fewer reserved, and it expects a posting ahead of a header that the specification's dispatch order lets pass it (run reserve-1). Sign-off's bench and gate-simulation checks fail on that run at both levels, and its coverage and mutant checks stop before measuring. With the deep run left out, outside sign-off's verdict, they measure engine 100% of lines, 98.8% of branches, 28 of 30 and 19 of 20 mutants, and top 100%, 99.3%, 28 of 30 and 20 of 20 (run signoff-8-1). The top's two survivors there were caught by the whole bench before the reserve change. A trial that held a header behind an older waiting posting of its list removed the order failure, but the run then failed from its 19th of 37 trials, because the case's filler postings also wait for room, and the header-reserve case stalled again for 71 cycles; it was not kept (runs/reserve_1.rst). Any reserve that holds the header-reserve case's headers fails the deep run, so the run stays a listed miss until the locked testbench is revised.
-* The top's level check fails, because the engine's whole run is not a pass while the deep run fails. The top's power (61.6 mW) and IR drop (1.00% VDD, 0.97% VSS) therefore leave out the engines' currents, and the whole unit's IR drop with them is not measured.
+* The top's level check fails, because the engine's whole run is not a pass while the deep run fails. The top's power (61.6 mW) and IR drop (1.00% VDD, 0.97% VSS) in sign-off's own run therefore leave out the engines' currents. With each engine stated at its own run's 61.5 mW, outside the verdict, the whole unit takes 307.6 mW and the top drops 1.55% VDD and 1.64% VSS against 2.0% (run signoff-8-1).
 * The twelve runs take 38.7 to 39.9 s in `make bench` at eight threads, above the 34 s aimed at (run bench-threads-1); sign-off's own build ran them in 6.3 s in the engine's run (figure `rtl_simulation_s`, run signoff-8-1).
 * The header-reserve monitor takes 32 slots as its bound unless a plusarg gives another, which no run does, so it checks a weaker bound than the RTL's. The ordered-reset case passes even when the order is broken, so the order is checked only by the handshake models.
 * At eight threads one engine mutant of the control draw survived in run bench-threads-1 (thread 6's second request beat), which no sequence at the top's ports reaches.
@@ -83,8 +83,8 @@ Release 2.0's first full pass, at eight threads, is not signed off. Its figures 
 | Engine size | about 24,000 cells | 31,825 cells after synthesis | synth-8 (cb7e759) |
 | Top size | about 14,000 cells | 33,053 cells after synthesis | synth-8 (cb7e759) |
 | Die area | engine at most 19,320 um2, top at most 96,470 um2 | 19,311 um2 and 96,464 um2 | signoff-8-1 (1243b56) |
-| Static IR drop | engine 1.0%, top 2.0% per rail | engine 0.73% VDD and 0.63% VSS; top 1.00% and 0.97% without the engines' currents (estimates) | signoff-8-1 (1243b56) |
-| Power at the workload | none | engine 61.5 mW, top 61.6 mW without the engines (estimates) | signoff-8-1 (1243b56) |
+| Static IR drop | engine 1.0%, top 2.0% per rail | engine 0.73% VDD and 0.63% VSS; top 1.55% and 1.64% with each engine stated at 61.5 mW, outside sign-off's verdict (1.00% and 0.97% without them) (estimates) | signoff-8-1 (1243b56) |
+| Power at the workload | none | engine 61.5 mW, whole unit 307.6 mW with each engine stated at 61.5 mW (top alone 61.6 mW) (estimates) | signoff-8-1 (1243b56) |
 | SLVT share | at most 32% of cells | engine 1.2%, top 20.7% (6.1% with the engines), final netlists | signoff-8-1 (1243b56) |
 | Clock skew | within 5% of the period | engine 33.4 ps, top 51.0 ps at SS (limit 53.3 ps); engine port registers at most 28.7 ps from an engine's mean arrival (limit 30 ps) | final-8-3 (1243b56) |
 | Scan | chains stitched at the top | 5 chains of 9,581 to 9,585 and 522 flops, shift check passes on the final netlists | signoff-8-1 (1243b56) |
