@@ -48,7 +48,7 @@ Closed for release 2.0:
 * Release 1.1's ECO left main's build and sign-off configurations; release 1.1 builds from commit 4777fa8, and doc/eco.rst keeps its record.
 * The first full pass (runs final-8-3 and signoff-8-1) with its figures in the table below. Setup and hold are met at both levels in both modes at SS and FF, also flat with every engine instance within its port budgets, with no router violation, and DRC, LVS, IR drop, the clock check, the floorplan check, the four-state run and the SLVT share pass.
 
-Open for release 2.0 (each stands on the pending list `signoff/pending` with its figure and cause):
+Open for release 2.0 (the items that fail a sign-off check stand on the pending list `signoff/pending` with their figures and causes):
 
 * The locked testbench's deep run fails at eight threads with the derived header reserve (a listed miss in `tb/misses.txt`). Its release-crossing case passes only with 38 slots or fewer reserved, and it expects a posting ahead of a header that the specification's dispatch order lets pass it (run reserve-1). Sign-off's bench and gate-simulation checks fail on that run at both levels, and its coverage and mutant checks stop before measuring. With the deep run left out, outside sign-off's verdict, they measure engine 100% of lines, 98.8% of branches, 28 of 30 and 19 of 20 mutants, and top 100%, 99.3%, 28 of 30 and 20 of 20 (run signoff-8-1). The top's two survivors there were caught by the whole bench before the reserve change. A trial that held a header behind an older waiting posting of its list removed the order failure, but the run then failed from its 19th of 37 trials, because the case's filler postings also wait for room, and the header-reserve case stalled again for 71 cycles; it was not kept (runs/reserve_1.rst). Any reserve that holds the header-reserve case's headers fails the deep run, so the run stays a listed miss until the locked testbench is revised.
 * The top's level check fails, because the engine's whole run is not a pass while the deep run fails. The top's power (61.6 mW) and IR drop (1.00% VDD, 0.97% VSS) in sign-off's own run therefore leave out the engines' currents. With each engine stated at its own run's 61.5 mW, outside the verdict, the whole unit takes 307.6 mW and the top drops 1.55% VDD and 1.64% VSS against 2.0% (run signoff-8-1).
@@ -57,7 +57,7 @@ Open for release 2.0 (each stands on the pending list `signoff/pending` with its
 * At eight threads one engine mutant of the control draw survived in run bench-threads-1 (thread 6's second request beat), which no sequence at the top's ports reaches.
 * The aligned hand-over case reaches at most 19 of 32 releases within 8 cycles, so larger bursts are untested.
 * Three spare groups in each strip of the top leave the die's west and east ends about 100 um from a spare.
-* The release notes of release 2.0 and its release run. `make handoff` has written the views of this first pass (44 files, with the spare cell lists) and `make handoff-sdc-check` passes on them (run signoff-8-1), but this hand-off is no release.
+* The release run of release 2.0. `make handoff` has written the views of this first pass (44 files, with the spare cell lists) and `make handoff-sdc-check` passes on them (run signoff-8-1), and the Integration notes give the release notes of this first pass, but this hand-off is no release.
 
 Open from release 1.1 (still open at eight threads unless marked):
 
