@@ -22,8 +22,10 @@ if ! command -v rumur >/dev/null; then
 fi
 
 # Build one variant: name, model, then sed expressions on its constants
+# The searching threads set which violation is met first, so a run that must
+# find a given fault searches on one thread, in a fixed order.
 build() {
-  local name=$1 model=$2
+  local name=$1 model=$2 search_threads=${search_threads:-$threads}
   shift 2
   sed "$@" "$root/model/$model" > "$out/$name.m"
 
@@ -37,7 +39,7 @@ build() {
     fi
   done
 
-  rumur --quiet --deadlock-detection stuck --pack-state off --threads "$threads" \
+  rumur --quiet --deadlock-detection stuck --pack-state off --threads "$search_threads" \
     --output "$out/$name.c" "$out/$name.m"
   cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 }
@@ -70,7 +72,7 @@ fail() {
   local name=$1 message=$2
   shift 2
   echo "model: $name: building"
-  build "$name" "$@"
+  search_threads=1 build "$name" "$@"
   echo "model: $name: checking, must find: $message"
   local status=0
   timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1 || status=$?
