@@ -121,7 +121,7 @@ Release 1.0's four-phase handshakes are kept as bad cases (``HANDSHAKE_1_0``, ``
 
 ``model/run.sh`` runs the engine's model without resets, with core resets, with ring resets, with both under the reset-order rule of the Interface document (section Resets), with frames cut at any byte, and with each bound of that rule cut by one step, which must fail. It then runs the top's node without resets, with core resets and with ring resets, and release 1.0's node. The top's node with both resets under the reset order explores about 23 million states, far more than the engine's, because the node also waits for the synchronized running bit of the core domain. ``model/run.sh node-long`` runs it alone, with the safety properties only, since the liveness pass would take hours. ``model/run.sh misses`` runs both models with both resets and no rule, which fail (Verification, section Listed misses).
 
-The table gives the runs of ``model/run.sh`` and ``model/run.sh node-long`` on the models of release 1.1, with 4 verifier threads.
+The table gives the runs of ``model/run.sh`` and ``model/run.sh node-long`` on the models of release 1.1, with 4 verifier threads. A run that must find a given fault searches on one verifier thread, because with several the first violation met depends on their timing: on four threads the release 1.0 handshake's bad case once met its other fault first.
 
 .. list-table::
    :header-rows: 1
