@@ -129,7 +129,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at eight and at six threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the RTL, and the early constraint check of both levels (which lays out the engine through its final stage and writes its views for the top). With the deep run failing at eight threads, sign-off's bench, coverage and mutant checks give SIGNOFF PARTIAL with those items open on the pending list, and the target passes. It took 9 minutes on a clean clone of commit 3d5ab6b with an empty HOME. Other targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at eight and at six threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the RTL, and the early constraint check of both levels (which lays out the engine through its final stage and writes its views for the top). With the deep run failing at eight threads, sign-off's bench, coverage and mutant checks give SIGNOFF PARTIAL with those items open on the pending list, and the target passes. It took 11 minutes on a clean clone of commit 720171d with an empty HOME. Other targets:
 
 | Target | Result |
 |---|---|
