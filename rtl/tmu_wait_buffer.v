@@ -27,9 +27,16 @@ module tmu_wait_buffer #(
     output reg  [7:0] free_count
 );
 
-    // Keep two slots for headers per thread, one waiting on its lock entry and one in its engine queue.
-    // The engine queues have no depth of their own, and an engine can start at most THREADS queued headers as its threads come free.
-    localparam integer RESERVE = 8 * THREADS;
+    // Keep 36 slots for headers: one for a header waiting on each lock entry that a thread can hold (4*THREADS, 32 at eight threads)
+    // and the rest for headers in the engine queues, one per engine at eight threads and three at six.
+    // The other 92 slots take posting chains waiting on held lists, 46 postings of two slots.
+    localparam integer RESERVE = 36;
+
+    generate
+        if (4 * THREADS + 4 > RESERVE) begin : g_reserve_too_small
+            $fatal(1, "tmu_wait_buffer: a reserve of %0d slots leaves no header slot for an engine queue at %0d threads", RESERVE, THREADS);
+        end
+    endgenerate
 
     // Take a posting's two slots only beyond the reserve
     localparam [7:0] POSTING_LIMIT = RESERVE[7:0] + 8'd2;
