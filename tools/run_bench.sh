@@ -64,6 +64,23 @@ for file in "${bench[@]}"; do
   sources+=("$file")
 done
 
+# The header reserve monitor checks the reserve of the wait buffer built, unless a run sets another bound
+buffer=""
+for file in "${rtl[@]}"; do
+  if [ "$(basename "$file")" = tmu_wait_buffer.v ]; then
+    buffer=$file
+  fi
+done
+reserve=""
+if [ -n "$buffer" ]; then
+  reserve=$(sed -n 's/^ *localparam integer RESERVE = \([0-9]\+\);.*/\1/p' "$buffer")
+fi
+if [ -z "$reserve" ]; then
+  echo "bench: FAIL no header reserve in the wait buffer's RTL (${buffer:-not in the file list})"
+  exit 1
+fi
+echo "bench: header reserve monitor bound $reserve slots, from $buffer"
+
 # Build once with the simulator's Verilator interface
 echo "bench: building with the monitors"
 if ! poppy verilate --binary --timing --assert -Wno-fatal -j "$threads" -Mdir "$out/obj" "${defines[@]}" "${includes[@]}" \
@@ -95,7 +112,11 @@ for run in "${runs[@]}"; do
   log="$out/${name//[,=]/_}.log"
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  if timeout 300 "$out/obj/tb_rtl" $run "+period_ns=$period" > "$log" 2>&1; then status=0; else status=$?; fi
+  bound=()
+  if [[ $run != *header_reserve_slots=* ]]; then
+    bound=("+header_reserve_slots=$reserve")
+  fi
+  if timeout 300 "$out/obj/tb_rtl" $run "${bound[@]}" "+period_ns=$period" > "$log" 2>&1; then status=0; else status=$?; fi
   seconds=$(awk -v start="$start" -v end="$(date +%s%N)" 'BEGIN { printf "%.2f", (end - start) / 1e9 }')
   last=$(grep -E "BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   figures=$(grep -E "^FIGURE" "$log" | tr '\n' ' ' || true)

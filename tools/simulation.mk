@@ -30,6 +30,16 @@ bench-monitor-bad-cases:
 	    tail -n 5 $(MONITOR_BAD)/$$case.log; echo "  failed, but not with the expected message"; failed=1; \
 	  fi; \
 	done; \
+	echo "bench monitor bound on a bad case: a wait buffer without its reserve (must fail with: no header reserve)"; \
+	mkdir -p $(MONITOR_BAD)/no_reserve_rtl; \
+	sed 's/localparam integer RESERVE = /localparam integer HEADER_SLOTS = /' rtl/tmu_wait_buffer.v > $(MONITOR_BAD)/no_reserve_rtl/tmu_wait_buffer.v; \
+	if BENCH_RTL_FROM=$(MONITOR_BAD)/no_reserve_rtl BENCH_OUT=$(MONITOR_BAD)/no_reserve tools/run_bench.sh > $(MONITOR_BAD)/no_reserve.log 2>&1; then \
+	  tail -n 5 $(MONITOR_BAD)/no_reserve.log; echo "  passed a bad case"; failed=1; \
+	elif grep -h -m1 "no header reserve" $(MONITOR_BAD)/no_reserve.log; then \
+	  echo "  failed as expected"; \
+	else \
+	  tail -n 5 $(MONITOR_BAD)/no_reserve.log; echo "  failed, but not with the expected message"; failed=1; \
+	fi; \
 	if [ $$failed -ne 0 ]; then echo "bench monitor bad cases: FAIL"; exit 1; fi; \
 	echo "bench monitor bad cases: every case failed as expected"
 
