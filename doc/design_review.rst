@@ -220,13 +220,13 @@ The plan for release 2.0, eight threads per engine, was reviewed in the same way
      - serious
      - Measure the workload at eight threads, with the read-port use and the share of requests that pass through an engine queue, before the rate is pushed. If the buffer limits the rate, send fewer requests through it, within the 32 macros.
      - The workload run, whose ``make bench`` form prints ``wait_read_use``, ``wait_write_use`` and ``queued_share`` beside ``cycles_per_header`` (Verification, section Wait-buffer port use)
-     - met at eight threads with the derived reserve of row 18 (run reserve-1): 2.751 cycles per header, read port 80.9% and write port 80.6% busy, 74.9% of requests queued. At six threads 3.461, with 79.3%, 78.8% and 91.5%. With the constant reserve (commit fb07b44) the figures were 2.752, 82.8%, 82.7% and 77.0% at eight threads and 3.435, 81.9%, 81.5% and 94.0% at six, as in run bench-threads-1. The goal of 3.0 is met without a change to the wait buffer.
+     - met at eight threads with the reserve of 36 slots of row 18 (run reserve-2): 2.754 cycles per header, read port 82.4% and write port 82.3% busy, 76.6% of requests queued. At six threads 3.430, with 82.1%, 81.6% and 93.9%. With the reserve of ``8*THREADS`` (run reserve-1) the figures were 2.751, 80.9%, 80.6% and 74.9% at eight threads and 3.461, 79.3%, 78.8% and 91.5% at six. With the constant reserve (commit fb07b44) the figures were 2.752, 82.8%, 82.7% and 77.0% at eight threads and 3.435, 81.9%, 81.5% and 94.0% at six, as in run bench-threads-1. The goal of 3.0 is met without a change to the wait buffer.
    * - 16
      - Walks on all 32 threads that end in one rotation, each with a clear next and a header waiting behind it, were estimated to queue about 24 slow hand-overs at the read port, the last after about 21 cycles against the limit of 8 (about 15 at six threads).
      - serious
      - Hold the limit in this aligned case, for example by holding short requests for four turns before their release, with the rate fix of row 15 if one read port is still too few.
      - ``make bench-handover-aligned`` at six and eight threads, in CI, judged by the RTL assertion and the hand-over monitor
-     - passes at eight threads with the derived reserve (run reserve-1): the longest hand-over through the wait buffer takes 4 cycles, and 5 at six threads, unchanged from the constant reserve, and the staggered hand-over case on all threads gives the same 4 and 5. In run bench-threads-1 there were 3 such hand-overs at six threads and 5 at eight. A thread releases only when its event has room, so at most 17 of 24 and 19 of 32 threads released within 8 cycles, and the estimated pile-up did not form. Larger bursts stay untested.
+     - passes at eight threads with the reserve of 36 slots (run reserve-2), as with ``8*THREADS`` (run reserve-1): the longest hand-over through the wait buffer takes 4 cycles, and 5 at six threads, unchanged from the constant reserve, and the staggered hand-over case on all threads gives the same 4 and 5. In run bench-threads-1 there were 3 such hand-overs at six threads and 5 at eight. A thread releases only when its event has room, so at most 17 of 24 and 19 of 32 threads released within 8 cycles, and the estimated pile-up did not form. Larger bursts stay untested.
    * - 17
      - At eight threads the twelve sign-off runs were estimated to grow from 36.4 s to 42 to 45 s, beyond sign-off's 40 s, which gate simulation and the mutant runs repeat.
      - serious
@@ -238,4 +238,4 @@ The plan for release 2.0, eight threads per engine, was reviewed in the same way
      - moderate
      - Support 6 to 8 threads in the top and stop elaboration outside them, and derive the reserve from ``TMU_THREADS``.
      - The define and the top's elaboration stop; ``make bench-header-reserve`` at six and eight threads, in CI
-     - done (commit ccabe0e, run reserve-1). The elaboration stop is in place, and the reserve is ``8*THREADS`` slots, 48 at six threads and 64 at eight. In the header reserve case the longest header stall went from 41 to 0 cycles at six threads and from 24 to 0 at eight, and every header behind the burst (40 and 48) is now placed before the first walk ends. As a consequence the deep run fails at eight threads and is a listed miss. Its release-crossing case, in the locked testbench, keeps filler chains in the wait buffer and passes only while more than 88 slots lie outside the reserve, against 64 at eight threads. A trial's posting then waits at its port, and the header sent behind it is stored instead of matching it, which the Specification allows (section Dispatch order). The case requires the match, so the cause lies in the testbench's case and not in the design. Sign-off's bench check fails on that run, and its coverage and mutant checks stop before they measure. Every run passes at six threads.
+     - done (commits ccabe0e and 0978996, runs reserve-1 and reserve-2). The elaboration stop is in place. The reserve was first ``8*THREADS`` slots, 48 at six threads and 64 at eight, which took the header reserve case's longest header stall from 41 to 0 cycles at six threads and from 24 to 0 at eight, but failed the locked testbench's deep run at eight threads: its release-crossing case keeps about 84 slots of chains waiting beside its trial and passes only with 38 slots or fewer reserved. A hold of a header behind an older waiting posting of its list did not cure it (run reserve-1). The reserve is now 36 slots, one for a header waiting on each lock entry that a thread can hold (32 at eight threads) and one for a header in each engine queue, three at six threads. Every run of the testbench passes at both counts. The header reserve case's longest stall is 20 cycles at eight threads, with all 48 headers behind the burst placed 14 cycles after the first walk ends, and 0 at six.

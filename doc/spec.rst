@@ -88,7 +88,7 @@ A port stalls only when its request cannot be placed, which for a header means a
 Wait buffer and header reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A header takes one wait-buffer slot and a posting takes two linked slots. All queues are linked lists through the one next-pointer array, so the wait queues and engine queues share the 128 slots. The last ``8*THREADS`` slots are kept for headers (64 at eight threads, 48 at six), and a posting may take its two slots only while at least ``8*THREADS + 2`` slots are free. A burst of postings on one list, which is normal when the host pre-posts receives, therefore fills at most 64 slots at eight threads and 80 at six. Further postings then wait in their station, and headers for other lists pass them.
+A header takes one wait-buffer slot and a posting takes two linked slots. All queues are linked lists through the one next-pointer array, so the wait queues and engine queues share the 128 slots. The last 36 slots are kept for headers at every supported thread count, and a posting may take its two slots only while at least 38 slots are free. A burst of postings on one list, which is normal when the host pre-posts receives, therefore fills at most 92 slots. Further postings then wait in their station, and headers for other lists pass them.
 
 Engine queues
 ~~~~~~~~~~~~~
@@ -300,14 +300,14 @@ Threads per engine
 
 With 8 threads in an 8-slot rotation, each thread issues once per 8 cycles. A head-match header holds its thread for 32 cycles and an appending posting for 40. At one of each per 12 cycles, (32 + 40) / 12 = 6 of the 8 threads are busy on average, which is the same three quarters as the issue budget. ``THREADS`` may be set from 6 to 12. Below 8 the rotation keeps 8 slots and the idle ones are lost. At 6 threads an engine issues at most 6 instructions in 8 cycles, which leaves no margin at one header per 3 cycles, so the target becomes one header per 4 cycles (9 of 12 usable slots in 16 cycles). Above 8 the rotation grows with the thread count, 64 register words no longer hold 8 words per thread, and both register macros become ``fakeregfile_128x64``. The lock table grows to ``4*THREADS`` entries.
 
-The design has 8 threads per engine, and its target is one header per 3 cycles, which is the sign-off limit. The workload run measures 2.751 cycles per header at 8 threads (run reserve-1). An engine comes to 31,825 cells at 8 threads (run synth-8), a third above the estimate of 24,000 (see Area). About a fifth of those cells are inverters, because every register keeps its polarity and the kit's flip-flops have an inverted output. Release 1.x ran 6 threads, the allowed size nearest the estimate in the first synthesis (27,072 cells at 6 threads and 33,720 at 8), with a target of one header per 4 cycles, against which the workload run measured 3.435 (run signoff-4).
+The design has 8 threads per engine, and its target is one header per 3 cycles, which is the sign-off limit. The workload run measures 2.754 cycles per header at 8 threads (run reserve-2). An engine comes to 31,825 cells at 8 threads (run synth-8), a third above the estimate of 24,000 (see Area). About a fifth of those cells are inverters, because every register keeps its polarity and the kit's flip-flops have an inverted output. Release 1.x ran 6 threads, the allowed size nearest the estimate in the first synthesis (27,072 cells at 6 threads and 33,720 at 8), with a target of one header per 4 cycles, against which the workload run measured 3.435 (run signoff-4).
 
 The define ``TMU_THREADS`` in ``rtl/tmu_threads.vh`` sets ``THREADS`` for both levels and for the testbench, because the hardened engine is instantiated without a parameter override and the testbench reads nothing inside the design. The file sets 8. The top supports 6 to 8 threads, since its thread ports are 3 bits wide and the dispatcher's find-first covers 32 entries, and it stops elaboration at any other value.
 
 Wait buffer and event queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The wait buffer has 128 slots, the depth of its two register macros. The engines already hold up to two requests per thread, ``8*THREADS`` in all, so the wait buffer takes only what is beyond that. The header reserve keeps two slots per thread, one for a header waiting on its lock entry and one for a header in its engine queue, which gives ``8*THREADS`` slots. The engine queues have no depth of their own. An engine can start at most ``THREADS`` queued headers as its threads come free, so the reserve holds one such round for every engine beside a waiting header for every lock entry.
+The wait buffer has 128 slots, the depth of its two register macros. The engines already hold up to two requests per thread, ``8*THREADS`` in all, so the wait buffer takes only what is beyond that. The header reserve keeps 36 slots: one for a header waiting on each lock entry that a thread can hold (``4*THREADS``, 32 at eight threads) and the rest for headers in the engine queues, one per engine at eight threads and three at six. The engine queues have no depth of their own. The other 92 slots take posting chains waiting on held lists. A larger reserve fails the testbench's release-crossing case at eight threads, which keeps about 84 slots of posting and header chains waiting beside its trial and passes only with 38 slots or fewer reserved (runs reserve-1 and reserve-2). An elaboration check stops a thread count whose lock entries would leave no slot for an engine queue.
 
 The event queue holds 128 events. Under the sustained workload the engines produce two events per 3 cycles, one per header and one per posting, so the queue absorbs a stall of the host port of about 190 cycles before the engines see backpressure.
 
@@ -374,7 +374,7 @@ The two tables below split each level by unit. They come from ``make synth-units
    * - Wait buffer (``u_dispatcher.u_wait_buffer``)
      - 1,516
      - 153
-     - Free map of the 128 slots (128), free count (8), two spare slots with their valid bits (16) and the posting room (1). The header reserve is a constant of the thread count and takes no flop. The requests themselves are in two ``fakeregfile_128x64`` macros.
+     - Free map of the 128 slots (128), free count (8), two spare slots with their valid bits (16) and the posting room (1). The header reserve is a constant and takes no flop. The requests themselves are in two ``fakeregfile_128x64`` macros.
    * - Dispatch stations, four
      - 1,409
      - 536
@@ -492,4 +492,4 @@ Release 1.0 is commit 8ecddbe. After it, a changed module is brought into the re
 Release 2.0 RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL of release 2.0 is frozen at commit ccabe0e, the last commit that changed ``rtl/``, with eight threads per engine. Two changes led there from release 1.1: the define ``TMU_THREADS`` set to 8 (commit fb07b44) and the header reserve of ``8*THREADS`` slots (commit ccabe0e, Design review, review of the release 2.0 plan, row 18). The first full pass on this RTL (runs final-8-3, signoff-8-1) met setup and hold at both levels, in both modes and at SS and FF, flat as well, and left no RTL fix to make. Its one failing test is the locked testbench's deep run at eight threads, whose release-crossing case expects an order that section Dispatch order leaves free (run reserve-1). It is a listed miss and stands on the pending list, and it is not a reason to change the RTL. The same rule as above holds for any later change to ``rtl/``.
+The RTL of release 2.0 is frozen at commit 0978996, the last commit that changed ``rtl/``, with eight threads per engine. Three changes led there from release 1.1: the define ``TMU_THREADS`` set to 8 (commit fb07b44), the header reserve of ``8*THREADS`` slots (commit ccabe0e, Design review, review of the release 2.0 plan, row 18), and the reserve of 36 slots (commit 0978996). The first full pass on the RTL of ccabe0e (runs final-8-3, signoff-8-1) met setup and hold at both levels, in both modes and at SS and FF, flat as well. Its one failing test was the locked testbench's deep run at eight threads, which the reserve of 64 slots failed (run reserve-1). Of three attempts at it, the third, 36 slots, passes it and still keeps a slot for every lock entry and engine queue (run reserve-2, section Wait buffer and event queue). Only the top's wait buffer changed, so the engine's netlist is that of ccabe0e. The same rule as above holds for any later change to ``rtl/``.

@@ -238,7 +238,7 @@ These cases turn the counterexamples of the ordering protocol models (Ordering p
      - One list for each thread (24 at six threads per engine, 32 at eight), with 8 receives each. A header that walks 8 receives and a second header on every list take every thread and its next-request register, and every lock entry. Two postings wait behind them on each list but the last, which has one, and a header behind the postings that must match the last of them. Every list's events must leave in order, and every waiting header must match.
      - Design review rows 1 and 20
 
-At eight threads per engine the deep run first failed in the release crossing, with no event for the trial's posting when the header on the other list left. The case still held five threads of engine 3, so that header found a free thread and left before the posting, and the cause was the testbench, not the design. Once the fillers followed the thread count, two more limits of the testbench showed. Seven filler queues of 76 entries do not fit the engine's pools. Chains with as many walk steps, sent at once, filled the wait buffer up to the header reserve, so the trial's posting stayed at its port while the header behind it passed and was stored. The relink onto a wait queue also failed at eight threads, with a held header overflowed, because the posted pool still held the overtake's receives. The cases avoid all three as described above, and with the constant reserve of 32 slots every run passed at eight threads. The derived reserve of commit ccabe0e brings the second limit back (run reserve-1). The release crossing passes only while more than 88 slots lie outside the header reserve (it passes with 38 slots reserved and fails with 40), and at eight threads 64 lie outside. A trial's posting then waits at its port, and the header sent behind it is stored instead of matching it. The Specification allows this order (section Dispatch order), but the case requires the match, so the deep run fails at eight threads because of its case. The testbench is locked, so the run is a listed miss (see `Listed misses`_). At six threads, with 80 slots outside the reserve, it passes.
+At eight threads per engine the deep run first failed in the release crossing, with no event for the trial's posting when the header on the other list left. The case still held five threads of engine 3, so that header found a free thread and left before the posting, and the cause was the testbench, not the design. Once the fillers followed the thread count, two more limits of the testbench showed. Seven filler queues of 76 entries do not fit the engine's pools. Chains with as many walk steps, sent at once, filled the wait buffer up to the header reserve, so the trial's posting stayed at its port while the header behind it passed and was stored. The relink onto a wait queue also failed at eight threads, with a held header overflowed, because the posted pool still held the overtake's receives. The cases avoid all three as described above, and with the constant reserve of 32 slots every run passed at eight threads. The derived reserve of commit ccabe0e, 64 slots at eight threads, brought the second limit back (run reserve-1): the release crossing passes only while more than 88 slots lie outside the header reserve (it passes with 38 slots reserved and fails with 40). A trial's posting then waited at its port behind an earlier posting that needed two slots, and the header sent behind it was dispatched first and stored instead of matching it. The Specification lets a header pass a posting that cannot be placed (section Dispatch order), but the case requires the match. With the reserve of 36 slots of commit 0978996 the deep run passes at both thread counts (run reserve-2).
 
 Figures
 -------
@@ -297,7 +297,7 @@ Monitors
      - ``MONITOR release_burst at most N releases in 8 consecutive cycles``
    * - ``wait_buffer``, ``header_reserve``
      - ``tmu_dispatcher``
-     - Counts the wait buffer's reads and writes and the dispatched requests that went to an engine queue or a wait queue, and prints their use over the steady window that the workload run gives it (see `Wait-buffer port use`_). It finds the fewest free slots and counts the cycles in which a posting is at its station without room, as the RTL's own flag gives it (fewer than ``8*THREADS + 2`` free). A posting that takes its two slots with fewer than the monitor's reserve plus two free fails the run. The monitor takes the reserve as 32 slots unless ``+header_reserve_slots`` gives another, so in normal runs it checks only that a posting leaves 32 slots free, a weaker bound than the RTL's 48 at six threads and 64 at eight.
+     - Counts the wait buffer's reads and writes and the dispatched requests that went to an engine queue or a wait queue, and prints their use over the steady window that the workload run gives it (see `Wait-buffer port use`_). It finds the fewest free slots and counts the cycles in which a posting is at its station without room, as the RTL's own flag gives it (fewer than 38 free). A posting that takes its two slots with fewer than the monitor's reserve plus two free fails the run. The monitor takes the reserve as 32 slots unless ``+header_reserve_slots`` gives another. ``make bench`` passes the wait buffer's own reserve, 36 slots, to every run that sets no bound (commit b4d18ce); sign-off's runs have no monitors.
      - ``MONITOR wait_buffer N reads and M writes in C cycles, R requests, Q through an engine queue, W through a wait queue`` and ``MONITOR header_reserve fewest free slots F, ..., V violations``, and in the workload run a window line and four ``FIGURE`` lines
    * - ``event_space``
      - ``tmu_engine``, all four
@@ -371,7 +371,7 @@ In the deep run 5 of the 36 release-crossing trials released with the posting in
 
 The ``ring_handshake`` monitor counted no violation in any run of ``make bench``. Its largest counts came from the trap run (1,219 requests) and the ring run (462 requests and 388 answers taken as performed, with the short sweep). It has no bound to set. It is seen to fail in ``make bench-slow-core-bad-case`` and ``make bench-slow-core-top-bad-case``, on release 1.0's ring nodes (see `Slow-core sweep`_).
 
-Each bound of the ``append_phase``, ``release_crossing``, ``handover`` and ``header_reserve`` monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs their bad cases in ``tests/cases/``, and the bad case of the header reserve run below, each with the plusargs in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. Every case failed as expected with the constant reserve, when the header reserve bound of its bad case was 40. Commit ccabe0e raised that bound to 80, because with the derived reserve the posting burst run passes at 40 at both thread counts. Run reserve-1 records no run of the bad cases at 80.
+Each bound of the ``append_phase``, ``release_crossing``, ``handover`` and ``header_reserve`` monitors can be set by a plusarg, so that each monitor is seen to fail. ``make bench-monitor-bad-cases`` runs their bad cases in ``tests/cases/``, and the bad case of the header reserve run below, each with the plusargs in its ``.args`` file, and passes only if each run fails with the message in its ``.expect`` file. Every case failed as expected with the constant reserve, when the header reserve bound of its bad case was 40. Commit ccabe0e raised that bound to 80, because with the derived reserve the posting burst run passes at 40 at both thread counts. Run reserve-1 records no run of the bad cases at 80. In run reserve-2, with 36 slots, every bad case failed as expected, with the bound at 80. Since commit b4d18ce the runner reads the reserve from the wait buffer that it builds and passes it as ``+header_reserve_slots`` to every run that sets none, so the monitor checks the RTL's own bound of 36, and a further bad case, a wait buffer whose reserve the runner cannot read, stops it with ``no header reserve`` before the build.
 
 ``make bench-handovers`` runs the deep run's hand-over case on all threads (``+test=handovers +handover_lists=N`` with N four times the threads per engine) and fails on any hand-over past 8 cycles. On the RTL of commit 0a70a3f it found three hand-overs through the wait buffer, of 4, 6 and 10 cycles. The one of 10 cycles (engine 3, thread 0) failed the RTL assertion ``handover_limit`` and the monitor, while the events at the ports were all right and in order. An arm or a clear takes one turn, so a thread whose next request is one of them releases again about 8 cycles after its walk. When many walks end together, their header refills queue at the read port, a refill still queued when the one-turn request ends becomes a slow hand-over, and that hand-over waited behind refills of lower-numbered lock entries. The dispatcher now grants slow header hand-overs ahead of refills (Specification, section Hand-over limit). The same run then took at most 5 cycles, and with 8 to 24 lists (``+handover_lists=N``) at most 6. CI runs it. On commit 0578f1d ``make bench-handovers`` found 3 hand-overs through the wait buffer at six threads (24 lists), the longest of 5 cycles, and 4 at eight threads (32 lists), the longest of 4 cycles. In the deep run, with one thread of each engine left out, the longest took 4 cycles at six threads and 5 at eight. With the derived header reserve (run reserve-1) ``make bench-handovers`` again took at most 5 cycles at six threads and 4 at eight.
 
@@ -392,7 +392,7 @@ Each bound of the ``append_phase``, ``release_crossing``, ``handover`` and ``hea
      - 8
      - ``monitor_handover``: the ``handovers`` run with N at 3. It fails at the first hand-over that cannot arrive within 3 cycles.
    * - ``+header_reserve_slots=N``
-     - 32
+     - 32; ``make bench`` passes the wait buffer's reserve (36)
      - ``monitor_header_reserve``: the posting burst run with N at 80. It fails at the first posting that takes two slots with fewer than 82 free.
 
 Wait-buffer port use
@@ -400,7 +400,7 @@ Wait-buffer port use
 
 The wait buffer has one read port and one write port. A request that waits costs one write and one read if it is a header and two of each if it is a posting. In the workload run the testbench gives the monitor package the steady window, the times that ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns`` print, and the ``wait_buffer`` monitor counts the cycles after the start up to the end, as many as ``FIGURE steady_cycles``. It prints the share of those cycles with a read and with a write, and the share of the requests dispatched in them that went to an engine queue (``queued_share``) or to an engine queue or a wait queue (``buffered_share``). The figures appear only in ``make bench`` runs, because sign-off's bench has no monitors. The traffic and the window are the same with and without them, so ``cycles_per_header`` does not change. The monitor fails the run when a window is set and its samples do not cover it, which it did once by hand with the window's end moved 100 us past the traffic.
 
-The table comes from ``make bench`` at six and at eight threads in run reserve-1, on commit fb07b44 with the constant reserve of 32 slots and on commit ccabe0e with the derived reserve (48 slots at six threads, 64 at eight). The last two columns count the whole run. Run reserve-1 records neither of them nor ``buffered_share`` for the derived reserve, and the constant reserve's figures in those three columns come from the earlier ``make bench`` runs of this page.
+The table comes from ``make bench`` at six and at eight threads in runs reserve-1 and reserve-2: on commit fb07b44 with the constant reserve of 32 slots, on commit ccabe0e with the reserve of ``8*THREADS`` (48 slots at six threads, 64 at eight) and on commit b4d18ce with the reserve of 36 slots. The last two columns count the whole run. Run reserve-1 records neither of them nor ``buffered_share`` for the reserve of ``8*THREADS``, and the constant reserve's figures in those three columns come from the earlier ``make bench`` runs of this page.
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +433,15 @@ The table comes from ``make bench`` at six and at eight threads in run reserve-1
      - not recorded
      - 45
      - not recorded
+   * - 6
+     - 36
+     - 3.430
+     - 0.821
+     - 0.816
+     - 0.939
+     - 0.939
+     - 33
+     - 5,679
    * - 8
      - 32
      - 2.752
@@ -451,8 +460,17 @@ The table comes from ``make bench`` at six and at eight threads in run reserve-1
      - not recorded
      - 62
      - not recorded
+   * - 8
+     - 36
+     - 2.754
+     - 0.824
+     - 0.823
+     - 0.766
+     - 0.766
+     - 34
+     - 768
 
-With the constant reserve no request of the workload went through a wait queue, so every buffered request passed through an engine queue. At six threads 4,485 of the window's 4,770 requests were queued and took 6,748 reads, 1.5 reads each. At eight threads 3,662 of 4,758 were queued. If every request were queued, a header and its posting would need three reads, which at 2.752 cycles per header is 1.09 reads per cycle, more than the one read port can give. The rate at eight threads is below 3 cycles per header only because 23% of the requests went to a thread at once, and 25% with the derived reserve. The derived reserve sends fewer requests through the engine queues at both counts and leaves the rate at eight threads as it was (2.751). At six threads the rate falls from 3.435 to 3.461 cycles per header, still within the limit of 4.0 that applies below eight threads. Note also that the workload drives the buffer below the posting limit with either reserve (fewest free slots 29 and 30 against 34 with the constant reserve, 45 and 62 against 50 and 66 with the derived one), so postings wait at their port for part of the run.
+With the constant reserve no request of the workload went through a wait queue, so every buffered request passed through an engine queue. At six threads 4,485 of the window's 4,770 requests were queued and took 6,748 reads, 1.5 reads each. At eight threads 3,662 of 4,758 were queued. If every request were queued, a header and its posting would need three reads, which at 2.752 cycles per header is 1.09 reads per cycle, more than the one read port can give. The rate at eight threads is below 3 cycles per header only because 23% of the requests went to a thread at once, 25% with the reserve of 64 slots and 23% with 36. The reserve of 64 slots sent fewer requests through the engine queues at both counts and left the rate at eight threads as it was (2.751). At six threads the rate fell from 3.435 to 3.461 cycles per header, still within the limit of 4.0 that applies below eight threads. With 36 slots the figures return close to those of the constant reserve: 2.754 at eight threads and 3.430 at six. Note also that the workload drives the buffer below the posting limit with either reserve (fewest free slots 29 and 30 against 34 with the constant reserve, 45 and 62 against 50 and 66 with the reserve of ``8*THREADS``, 33 and 34 against 38 with 36 slots), so postings wait at their port for part of the run.
 
 Aligned hand-overs
 ~~~~~~~~~~~~~~~~~~
@@ -484,16 +502,16 @@ Then one list per thread (24 or 32 lists) gets 19 receives, spaced 4 cycles apar
      - 104 of 1,416
      - pass, 0.94 s
 
-Every event was right and in order, and no hand-over came near the limit, so the case passes at both thread counts and is not a listed miss. The walks do issue their done instructions in one rotation, but a thread releases only when its done instruction finds space for its event. Each engine holds two events and the merger two more for each engine, and the merger passes one event per cycle, so only 17 of the 24 threads (19 of 32) released within 8 cycles, and the others issued their done again a turn later. The clears then also wait for event space, so they release at about one per cycle, the rate at which the read port serves refills, and most refills arrive before their clear ends. The Design review's estimate (about 24 slow hand-overs at eight threads, the last after about 21 cycles, and about 15 cycles at six) assumes that every walk releases in the same rotation, which the event path does not allow. The staggered ``handovers`` run reaches about as many releases in 8 cycles (16 of 24 and 18 of 32), and its longest hand-overs were 5 and 4 cycles. With the derived header reserve (run reserve-1) the longest hand-over of the aligned case is unchanged, 5 cycles at six threads and 4 at eight.
+Every event was right and in order, and no hand-over came near the limit, so the case passes at both thread counts and is not a listed miss. The walks do issue their done instructions in one rotation, but a thread releases only when its done instruction finds space for its event. Each engine holds two events and the merger two more for each engine, and the merger passes one event per cycle, so only 17 of the 24 threads (19 of 32) released within 8 cycles, and the others issued their done again a turn later. The clears then also wait for event space, so they release at about one per cycle, the rate at which the read port serves refills, and most refills arrive before their clear ends. The Design review's estimate (about 24 slow hand-overs at eight threads, the last after about 21 cycles, and about 15 cycles at six) assumes that every walk releases in the same rotation, which the event path does not allow. The staggered ``handovers`` run reaches about as many releases in 8 cycles (16 of 24 and 18 of 32), and its longest hand-overs were 5 and 4 cycles. With the header reserve of ``8*THREADS`` (run reserve-1) and of 36 slots (run reserve-2) the longest hand-over of the aligned case is unchanged, 5 cycles at six threads and 4 at eight.
 
 Header reserve
 ~~~~~~~~~~~~~~
 
-A posting takes its two slots only while at least ``8*THREADS + 2`` of the 128 slots are free, so ``8*THREADS`` slots stay for headers, 48 at six threads and 64 at eight (Specification, section Wait buffer and header reserve). Before commit ccabe0e the reserve was a constant 32 slots, which at eight threads equalled the 32 lock entries. ``make bench-header-reserve`` (add ``THREADS=6`` for six threads) runs ``+test=header_reserve``. One list per thread gets 25 receives. A header that walks all of them holds every thread for 28 turns, and each list also gets a next header and a header that waits in the wait buffer, one slot for every lock entry. Four headers for new lists of each engine then wait in the engine queues (16 slots). Next come 36 postings on the first list, which go to the queue of engine 0 behind its waiting headers. They fill the buffer until the next posting would reach into the reserve, which is 20 postings at six threads and 8 at eight (28 and 24 with the constant reserve), and the rest wait at the port. A second header on every list and four more headers for each engine's queue follow, 40 headers at six threads and 48 at eight. They fit in the derived reserve. In the constant reserve of 32 slots they did not, so the buffer filled and the header port waited until the walks ended.
+A posting takes its two slots only while at least 38 of the 128 slots are free, so 36 slots stay for headers at six and at eight threads (Specification, section Wait buffer and header reserve). Before commit ccabe0e the reserve was a constant 32 slots, which at eight threads equalled the 32 lock entries; from ccabe0e to commit 0978996 it was ``8*THREADS`` slots, 48 at six threads and 64 at eight. ``make bench-header-reserve`` (add ``THREADS=6`` for six threads) runs ``+test=header_reserve``. One list per thread gets 25 receives. A header that walks all of them holds every thread for 28 turns, and each list also gets a next header and a header that waits in the wait buffer, one slot for every lock entry. Four headers for new lists of each engine then wait in the engine queues (16 slots). Next come 36 postings on the first list, which go to the queue of engine 0 behind its waiting headers. They fill the buffer until the next posting would reach into the reserve, which is 26 postings at six threads and 22 at eight with 36 slots (28 and 24 with the constant reserve, 20 and 8 with ``8*THREADS``), and the rest wait at the port. A second header on every list and four more headers for each engine's queue follow, 40 headers at six threads and 48 at eight. The 40 fit in 36 slots at six threads, as the last slots free; the 48 do not at eight threads, so the header port waits for 20 cycles until walks end, as it did for 24 cycles in the constant reserve of 32. Only the reserve of ``8*THREADS`` held them all, and it failed the deep run (see `Ordering cases`_).
 
 The run fails if the burst never stalls at its port, if it stalls only after the first walk has ended, or if a header sent behind the burst is taken after the burst's last posting. Every list's walk, next, waiting and second header must leave in order and match, the burst must leave in order behind the waiting header and be stored, and the queued headers must be stored. The second header of the burst's list passes the postings that are still at the port, so its place among them is not checked. The bad case ``tests/cases/header_reserve_small_burst.args`` sends 8 postings, which never reach the reserve, and must fail with the message in its ``.expect`` file.
 
-The table gives run reserve-1, on commit fb07b44 with the constant reserve and on commit ccabe0e with the derived one.
+The table gives runs reserve-1 and reserve-2, on commit fb07b44 with the constant reserve, on commit ccabe0e with the reserve of ``8*THREADS`` and on commit b4d18ce with 36 slots.
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +538,13 @@ The table gives run reserve-1, on commit fb07b44 with the constant reserve and o
      - 4,891
      - 4,929
      - pass
+   * - 6
+     - 36
+     - 30 (26)
+     - 0
+     - 4,891
+     - 4,929
+     - pass
    * - 8
      - 32
      - 28 (24)
@@ -534,10 +559,17 @@ The table gives run reserve-1, on commit fb07b44 with the constant reserve and o
      - 5,316
      - 5,329
      - pass
+   * - 8
+     - 36
+     - 26 (22)
+     - 20 cycles
+     - 5,343
+     - 5,329
+     - pass
 
-The port count includes the four postings that the posting station holds. Every event was right and in order, and the watchdog never fired, so the case passes at six and at eight threads with either reserve. With the derived reserve every header behind the burst (40 at six threads, 48 at eight) is placed before the first walk ends, and the header port no longer stalls. With the constant reserve the last of them was taken only after the first walk had ended, because 40 or 48 headers do not fit in 32 reserved slots. That cost header throughput, not order. The case cannot deadlock, because a refill, a slow hand-over or an engine-queue service frees slots and needs none, and a header needs one free slot while a posting needs ``8*THREADS + 2``.
+The port count includes the four postings that the posting station holds. Every event was right and in order, and the watchdog never fired, so the case passes at six and at eight threads with each reserve. With the reserve of ``8*THREADS`` every header behind the burst was placed before the first walk ended and the header port did not stall. With 36 slots that holds at six threads; at eight threads the last header is taken 14 cycles after the first walk ends, because 48 headers do not fit in 36 reserved slots. That costs header throughput, not order. The case cannot deadlock, because a refill, a slow hand-over or an engine-queue service frees slots and needs none, and a header needs one free slot while a posting needs 38.
 
-The case has a weakness that the locked testbench keeps. It computes the number of postings that fit outside the reserve with the constant reserve (34 free slots), so its line ``N fit outside the reserve`` prints 28 at six threads and 24 at eight, where 20 and 8 fit with the derived reserve. The same number sets the earliest cycle at which the headers behind the burst are offered, 2 x N + 8 cycles after the first burst posting is taken. With the derived reserve they therefore come 16 cycles (six threads) and 32 cycles (eight threads) later after the burst's stall than the case intends. The checks above do not depend on that time, and they passed.
+The case has a weakness that the locked testbench keeps. It computes the number of postings that fit outside the reserve with the constant reserve (34 free slots), so its line ``N fit outside the reserve`` prints 28 at six threads and 24 at eight, where 26 and 22 fit with 36 slots. The same number sets the earliest cycle at which the headers behind the burst are offered, 2 x N + 8 cycles after the first burst posting is taken. With 36 slots they therefore come 4 cycles later after the burst's stall than the case intends, at both counts. The checks above do not depend on that time, and they passed.
 
 Slow-core sweep
 ---------------
@@ -726,9 +758,9 @@ On release 1.0 the engine's sweep found 327 wrong answers, 278 at the points and
 Listed misses
 -------------
 
-``tb/misses.txt`` lists one run, the deep run at eight threads. A listed run must fail at its thread count, ``make bench`` fails if it passes, and it still prints its figures.
+``tb/misses.txt`` lists no run. A listed run must fail at its thread count, ``make bench`` fails if it passes, and it still prints its figures; ``make bench-misses-case`` shows that on a list in ``tests/cases/`` that names a passing run.
 
-* ``8 test=deep``: the release crossing case (see `Ordering cases`_) keeps filler chains in the wait buffer and passes only while more than 88 slots lie outside the header reserve. It passes with 38 slots reserved and fails with 40, and the derived reserve is 64 slots at eight threads (run reserve-1). A trial's posting then waits at its port, and the header sent behind it is stored instead of matching it. The Specification allows that order (section Dispatch order), so the cause is the case, which the locked testbench keeps. Sign-off runs the same case, so its bench check fails at eight threads, and its coverage and mutant checks, which need every run to pass, stop before they measure. No coverage or mutant figure has therefore been measured on the derived reserve at eight threads. At six threads every run passes.
+The deep run at eight threads was a listed miss from commit ccabe0e to commit 0978996: with the reserve of ``8*THREADS`` (64 slots at eight threads) its release crossing case failed, because it keeps filler chains in the wait buffer and passes only while more than 88 slots lie outside the header reserve (run reserve-1). With the reserve of 36 slots it passes at both counts, and its line left the list (run reserve-2).
 
 The aligned hand-over and header reserve runs were expected to fail, but both pass at six and at eight threads (see `Aligned hand-overs`_ and `Header reserve`_). The slow-core run of release 1.0, a listed miss until release 1.1, is now the sweep above and passes (Design review, second table, finding 8).
 
@@ -751,7 +783,7 @@ Not covered
 * The ordering cases are timed from the ports. Whether a trial met the exact internal timing is counted by the monitors of ``make bench``, but no run requires it, and sign-off's runs do not count it. In the deep run 5 of the 36 release-crossing trials released with the posting in flight, and the hand-over case took 4 cycles. No run bounds the number of slow header hand-overs that meet at the read port in general. A release in the same cycle as a lookup is not counted.
 * The top register node's handshake model with both resets under the reset order (``model/run.sh node-long``) checks safety only, in 13 minutes with 4 verifier threads, and is not in CI or ``make signoff``. Its liveness pass would take hours, so the return to rest is checked only in the node's runs with one kind of reset.
 * The ring reset run tests the earliest frame that the Interface document allows. A frame that starts sooner may be dropped, and such frames are not tested.
-* In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item. In run bench-threads-1 (commit dd32aa6), ``signoff run`` with ``--only design,bench,coverage,mutants`` gave at six threads: the top caught 30 of 30 and 20 of 20, with 100% of its lines and 99.3% of its branches, and the engine 28 of 30 and 20 of 20, with the same two survivors, 100% of its lines and 98.8% of its branches. At eight threads, from a checkout with ``TMU_THREADS`` at 8, the top gave the same figures, and the engine 28 of 30 with the same two survivors and 19 of 20 in the control draw. The top's run on commit 0578f1d had left one mutant alive, bit 6 of the wait buffer's free count inverted, which the header reserve case of the posting-burst run caught with the constant reserve. With the derived reserve these checks stop before they measure at eight threads (see `Listed misses`_).
+* In the release run of release 1.1 (run make-signoff-5), the engine's mutant run on this bench, with the ring run's short slow-core sweep, caught 28 of 30 mutants in the whole draw and 20 of 20 in the control draw, and the top's, which also has the ring-reset run's sweep of the top's node, caught 30 of 30 and 20 of 20. In run make-signoff-4, before the ring-reset run had its sweep of the top's node, the top's control draw left the ring node's deadline stuck at 0 alive (19 of 20), and the sweep was added for it. Neither of the engine's two survivors changes a port at any clock, so no trial was added for them. One is the stop value of the byte counter above, and the other is described in the next item. In run bench-threads-1 (commit dd32aa6), ``signoff run`` with ``--only design,bench,coverage,mutants`` gave at six threads: the top caught 30 of 30 and 20 of 20, with 100% of its lines and 99.3% of its branches, and the engine 28 of 30 and 20 of 20, with the same two survivors, 100% of its lines and 98.8% of its branches. At eight threads, from a checkout with ``TMU_THREADS`` at 8, the top gave the same figures, and the engine 28 of 30 with the same two survivors and 19 of 20 in the control draw. The top's run on commit 0578f1d had left one mutant alive, bit 6 of the wait buffer's free count inverted, which the header reserve case of the posting-burst run caught with the constant reserve. With the reserve of ``8*THREADS`` these checks stopped before they measured at eight threads, because the deep run failed (see `Listed misses`_).
 * The control survivor of the engine at eight threads holds ``disp_next_q`` at 0 in the second-beat strobe of thread 6's running request, so that the second beat of a next request would also be taken as the running request's second beat while that request waits for it. The dispatcher sends the two beats of a request in consecutive cycles (the second beat of a wait-buffer posting has the read port first, and a direct posting's second beat the station), so the running request's second beat is always the next beat at the engine, and no sequence at the top's ports reaches the mutant. Only a bench that drives an engine's dispatch port on its own could, and the project has none.
 * One survivor inverts bit 1 of the outcome (walk state bit 239) that phase 1 of an append keeps when the append queue is not empty and phase 2 follows. The append store leaves the program counter on itself and cannot trap, so the thread's next instruction is the same store in phase 2, which writes the outcome as stored. Done is the only instruction that reads the outcome, and a core reset between the two phases clears it with or without the mutant, so the inverted bit is never read. The append-phase monitor checks that done never issues while the append phase is 2. It held in all twelve runs of ``make bench``, over 44,876 done issues at six threads (272 in the trap run, 8,598 in the ring run), and its bad case fails at the first done of the workload run. Sign-off's mutant runs are built without the monitor.
 * The ring run holds the header rate during instruction-store reads to at most 4 cycles per header at every thread count, because the locked testbench fixes that bound. At eight threads, where the target is 3 cycles (Interface, section Throughput), a rate between 3 and 4 cycles during those reads would therefore pass.

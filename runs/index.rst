@@ -389,6 +389,16 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 
      - 
      - 3.461 / 2.751 cycles per header; deep run fails at eight threads
+   * - reserve-2
+     - b4d18ce
+     - both
+     - testbench and sign-off's bench, coverage and mutants with the header reserve of 36 slots, six and eight threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3.430 / 2.754 cycles per header; every run passes at both counts
    * - synth-8
      - cb7e759
      - both
@@ -481,6 +491,7 @@ Records:
 * ``synth_trial_2.rst``: synthesis of both levels at six and eight threads, by unit, for the release 2.0 outlines.
 * ``bench_threads_1.rst``: the testbench at six and eight threads, the wait buffer's port use, and sign-off's bench, coverage and mutants at both counts.
 * ``reserve_1.rst``: the header reserve from the thread count, before and after, and the deep run's failure at eight threads.
+* ``reserve_2.rst``: the header reserve of 36 slots, the three attempts at the deep run's failure, and the figures before and after.
 * ``synth_8.rst``: synthesis of both levels at eight threads.
 * ``final_8.rst``: the first layouts at eight threads, the top's failed route at density 0.50, the trials that were not kept, and the own checks on the layouts of run final-8-3.
 * ``signoff_8_1.rst``: whole sign-off of both levels at eight threads, coverage and mutants without the deep run, and the own checks.
