@@ -102,3 +102,24 @@ From ``make bench`` and the own runs at commit b4d18ce, before (commit ccabe0e, 
      - 32, 0 -> 36, 0
 
 The deep run's line leaves ``tb/misses.txt``, because a listed run must fail, and every row of the pending list, all of which stood on that run, left it.
+
+Sign-off's function checks at eight threads, ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` on the RTL of commit 0978996 (``make signoff-engine signoff-tmu``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Check
+     - Engine
+     - Top
+   * - bench
+     - pass, 16 of 16 (deep failed with 64 slots)
+     - pass, 16 of 16 (deep failed with 64 slots)
+   * - coverage
+     - pass, lines 100% (549 of 549), branches 98.8% (320 of 324)
+     - pass, lines 100% (1,232 of 1,232), branches 99.3% (566 of 570)
+   * - mutants
+     - pass, 28 of 30, 19 of 20 in control logic
+     - pass, 30 of 30, 20 of 20 in control logic
+
+The engine's control survivor is the one of run bench-threads-1 at eight threads (``disp_next_q`` held at 0 in the second-beat strobe of thread 6), which no sequence at the top's ports reaches (Verification, section Not covered). The top's two survivors of the measurement without the deep run in run signoff-8-1 (bit 6 of the wait buffer's free count, bit 92 of engine 0's match data) are caught now that the deep run passes.
