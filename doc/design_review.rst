@@ -26,7 +26,7 @@ Rows 1 to 14 are the findings of that review. Rows 15 to 20 are further cases fo
      - serious
      - The workload posts one receive per header. A head-match header and an appending posting use 4 + 5 of the 12 slots, and no slot is lost between requests.
      - workload
-     - met at 8 threads, 2.751 cycles per header against the limit of 3.0 (run reserve-1). Release 1.x passed at 6 threads, 3.435 against its limit of 4.0 (run signoff-5).
+     - met at 8 threads, 2.754 cycles per header against the limit of 3.0 (run make-signoff-7). Release 1.x passed at 6 threads, 3.435 against its limit of 4.0 (run signoff-5).
    * - 3
      - Engine 0's posted pool is full. Posting R1 on list 4 overflows, an entry frees, posting R2 on list 4 is stored, and header H matches R2 although R1 was posted first. The unexpected pool has the mirror case.
      - serious
@@ -232,7 +232,7 @@ The plan for release 2.0, eight threads per engine, was reviewed in the same way
      - serious
      - Time the twelve runs at eight threads and hold them to about 34 s, with stress cases in the project's own runs.
      - The run times in ``make bench`` and in sign-off's own build (Verification, section Run times)
-     - partly met (run bench-threads-1): in sign-off's own build the twelve runs took 8.6 s at six threads and 12.0 s at eight (its figure ``rtl_simulation_s``), within its 40 s; in ``make bench``, with the monitors, 35.0 s and 38.7 to 39.9 s on a quiet machine, above the 34 s aimed at. These figures stand for the RTL before the derived reserve of row 18, because the run times were not measured again with it (run reserve-1).
+     - met in the release run make-signoff-7: the twelve runs of ``make bench`` with the monitors took 28.6 s at eight threads, within the 34 s aimed at, and sign-off's own build ran them in 6.0 s in the engine's run and 9.9 s in the top's (its figure ``rtl_simulation_s``), within its 40 s. In run bench-threads-1, before the reserve of row 18 changed, ``make bench`` took 35.0 s at six threads and 38.7 to 39.9 s at eight on a quiet machine, and sign-off's build 8.6 s and 12.0 s. Each figure is one run's wall time, which the machine's other load moves.
    * - 18
      - The top's widths were fixed at six-thread values, and the header reserve is a constant 32 slots, which at eight threads equals the lock entries, so a header waiting for every lock entry fits only while no header sits in an engine queue.
      - moderate

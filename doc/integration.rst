@@ -1,7 +1,7 @@
 Integration
 ===========
 
-You receive ``tmu`` as one hardened block with its four engine partitions inside. The block has 8 threads per engine (``THREADS``) and no other parameter. The eight-thread block has not been signed off yet, so the figures that these notes give from a layout are those of release 1.x, at six threads, apart from the release notes of release 2.0, which give those of its first full pass. The ports, their protocols and the registers are specified in the Interface document.
+You receive ``tmu`` as one hardened block with its four engine partitions inside. The block has 8 threads per engine (``THREADS``) and no other parameter. The figures that these notes give from a layout are those of release 2.0's candidate (commit ea44e4d), at eight threads, from its release run make-signoff-7, unless a figure names another run. The ports, their protocols and the registers are specified in the Interface document.
 
 Instantiation and outline
 -------------------------
@@ -345,7 +345,7 @@ Drive ``scan_en`` high to shift and low for capture and for functional operation
 Power and bumps
 ---------------
 
-The block is fed from 16 um bumps over its M8 and M9 mesh. VDD and VSS bumps alternate on a 21.6 um lattice turned by 45 degrees, so each rail has a bump every 43.2 um in x and y. ``signoff/tmu.bumps.toml`` lists the feed points that sign-off uses, written from the routed top of release 1.x (45 VDD and 40 VSS bumps on its die), and the Floorplan document describes the mesh (section Top power grid).
+The block is fed from 16 um bumps over its M8 and M9 mesh. VDD and VSS bumps alternate on a 21.6 um lattice turned by 45 degrees, so each rail has a bump every 43.2 um in x and y. ``signoff/tmu.bumps.toml`` lists the feed points that sign-off uses, written for the outline of release 2.0 (45 VDD and 40 VSS bumps on its die), and the Floorplan document describes the mesh (section Top power grid).
 
 The static IR-drop limit is 3% per rail, and the drops of the two levels add. The limit is split between the levels as follows.
 
@@ -368,7 +368,7 @@ The drop on your side of the bumps is outside this limit. For IR analysis each o
 Hand-off views
 --------------
 
-``make handoff`` builds all views from a clean checkout with the installed tools and collects them in ``build/handoff/``, in one folder per level, each file named after its cell (``tmu`` or ``tmu_engine``). ``build/handoff/manifest.sha256`` lists every file with its SHA-256, 44 files in the hand-off of run signoff-8-1.
+``make handoff`` builds all views from a clean checkout with the installed tools and collects them in ``build/handoff/``, in one folder per level, each file named after its cell (``tmu`` or ``tmu_engine``). ``build/handoff/manifest.sha256`` lists every file with its SHA-256, 44 files in the hand-off of release 2.0's candidate (run make-signoff-7).
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +462,7 @@ Flat timing across both levels is reported by ``make flat-timing``, one report p
 Measured figures
 ----------------
 
-Each figure names the run that made it. The figures are those of release 1.0, at six threads per engine. The flat timing comes from the routed layouts of run final-4 (commit ce147d8), which the release run make-signoff-3 (commit 8ecddbe) rebuilt byte for byte. Power and IR drop come from the release run's sign-off of both levels.
+Each figure names the run that made it. The figures are those of release 2.0, at eight threads per engine, from its release run make-signoff-7 (commit ea44e4d): the flat timing from its ``make flat-timing`` step, power and IR drop from its sign-off of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -473,36 +473,36 @@ Each figure names the run that made it. The figures are those of release 1.0, at
      - Run
      - Basis
    * - Setup WNS, flat, at SS
-     - +23.4 ps in ``func``, +4066.3 ps in ``shift``
-     - flat-final-4
+     - +29.1 ps in ``func``, +3906.3 ps in ``shift``
+     - make-signoff-7
      - measured
    * - Hold WNS, flat
-     - +22.2 ps at SS and +10.0 ps at FF, in both modes
-     - flat-final-4
+     - +17.3 ps at SS and +9.4 ps at FF, in both modes
+     - make-signoff-7
      - measured
    * - Mean clock arrival at the registers, from which the port budgets count
-     - ``clk`` 345.8 ps at SS and 208.9 ps at FF, ``ring_clk`` 251.6 ps and 157.3 ps
-     - flat-final-4
+     - ``clk`` 361.4 ps at SS and 220.1 ps at FF, ``ring_clk`` 240.9 ps and 150.5 ps
+     - make-signoff-7
      - measured
    * - Clock insertion delay over every sink of the flat block
-     - ``clk`` 309.3 to 413.2 ps at SS and 183.4 to 251.8 ps at FF, ``ring_clk`` 230.0 to 282.4 ps and 142.7 to 182.8 ps
-     - flat-final-4
+     - ``clk`` 320.5 to 432.6 ps at SS and 193.0 to 267.3 ps at FF, ``ring_clk`` 216.5 to 275.6 ps and 133.4 to 183.0 ps
+     - make-signoff-7
      - measured
    * - Least setup spare on an engine budget, SS
-     - 108.7 ps, ``evt_data[126]`` of E3 (581.3 of 690 ps)
-     - flat-final-4
+     - 157.7 ps, ``rst_n`` of E3 (192.3 of 350 ps)
+     - make-signoff-7
      - measured
    * - Least hold spare on an engine budget, FF
-     - 15.9 ps, ``disp_data[65]`` of E0 (against 0 ps)
-     - flat-final-4
+     - 13.2 ps, ``disp_data[67]`` of E0 (against 0 ps)
+     - make-signoff-7
      - measured
    * - Static IR drop, VDD / VSS
-     - Engine 0.58% / 0.60%, top 1.43% / 1.77%
-     - make-signoff-3
-     - estimate, with the SRAMs at 4 mW and, at the top, the engines as abstracts
+     - Engine 0.73% / 0.63%, top 1.55% / 1.64% with the engines' currents
+     - make-signoff-7
+     - estimate, with the SRAMs at 4 mW
    * - Power at the sustained workload
-     - 304.5 mW for the block, 60.8 mW in the engine's own run with 51.7 mW in its SRAMs
-     - make-signoff-3
+     - 307.2 mW for the block, 61.5 mW in the engine's own run with 51.7 mW in its SRAMs
+     - make-signoff-7
      - estimate, on the SRAMs' typical-only models
 
 The flat figures come from the routed netlists and SPEF of both levels. Their worst paths run between registers. The paths to and from the memories are timed on the memories' typical-only views with a 10% derate, so they are estimates.
@@ -510,10 +510,10 @@ The flat figures come from the routed netlists and SPEF of both levels. Their wo
 Release notes
 -------------
 
-Release 2.0, first full pass
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.0
+~~~~~~~~~~~
 
-Release 2.0 gives every engine eight threads in place of six, for one header every 3 cycles. These are the notes of its first full pass, not yet of a release. Both levels were laid out at eight threads in run final-8-3 (layouts of commit 1243b56, RTL frozen at commit ccabe0e) and judged by sign-off in run signoff-8-1, and neither level is signed off. Sign-off failed at both levels only on the items that follow from the locked testbench's deep run, and at the top also on its level check, which needs a passing engine run. The figures below can still move before the release run.
+Release 2.0 gives every engine eight threads in place of six, for one header every 3 cycles, 400 Gb/s of 160-byte messages. These are the notes of its candidate, commit ea44e4d, which is not released yet. Its release run make-signoff-7 synthesized and laid out both levels at eight threads from a clean checkout, and sign-off passed at both levels with the release bars (runs/release_2_0.rst), but the project's clock check fails on one bound: the top's port registers beside engine 0 are clocked up to 33.2 ps before that engine's mean clock arrival at SS, against 30 ps. Flat timing with every engine instance within its port budgets passes. The layout of the top may still change to fix that offset, and then the views below change with it. Its RTL is frozen at commit 0978996.
 
 What you must change from release 1.1:
 
@@ -521,7 +521,9 @@ What you must change from release 1.1:
 * Pin places. Take them from the new pin order files of both levels (see below). Names, directions, edges and layers are unchanged.
 * Thread count. The define ``TMU_THREADS`` in ``rtl/tmu_threads.vh`` is 8 and sets ``THREADS`` for both levels. The top supports 6 to 8 threads and stops elaboration at any other value, but only eight threads have been laid out, so every view of the hand-off is at eight threads. The block's ports and the engines' thread ports (3 bits) keep their widths.
 * Engine status register. Register 0x0101 of each engine holds the sticky trap bits of threads 0 to 7 in bits [15:8], against threads 0 to 5 in bits [13:8] in release 1.1. Your driver must read and clear all eight.
-* Bumps. ``signoff/tmu.bumps.toml`` was written again from the routed top of run final-8-3, with 45 VDD and 40 VSS bumps on the same lattice (550 and 440 feed points), and run signoff-8-1 fed the top's grid from it. The bump check that ``make signoff`` runs has not been run on it.
+* Bumps. ``signoff/tmu.bumps.toml`` was written again for the new outline, with 45 VDD and 40 VSS bumps on the same lattice (550 and 440 feed points). The top's grid is fed from it in sign-off, and ``make bumps-check`` in the release run found it equal to the routed top.
+* Power and IR drop. The block draws 307.2 mW at the workload (304.6 mW in release 1.1), 61.5 mW in each engine's own run, and its static IR drop is 1.55% on VDD and 1.64% on VSS with the engines' currents (1.43% and 1.77% in release 1.1), all estimates on the memories' typical-only models. Size your supply for the new figures.
+* Rate. The workload run measures 2.754 cycles per header against the goal of 3.0; release 1.1 measured 3.435 against 4.0. A host that paced its headers for one per 4 cycles can now send one per 3.
 
 Clocks, resets, port budgets, engine budgets, the ring, bring-up and the program image are as in release 1.1.
 
@@ -574,11 +576,9 @@ Every pin of both levels keeps its name, direction, edge, layer and order along 
 
 The top's ring, clock, reset and scan pins stay centred on the die, which is 17.28 um wider.
 
-The wait buffer now keeps its last ``8*THREADS`` slots for headers, 64 at eight threads, in place of 32 (commit ccabe0e). A posting is placed only while at least ``8*THREADS + 2`` slots are free, so a burst of postings on one list fills at most 64 slots instead of 96. Further postings then wait at the posting port while later headers are dispatched past them. The order of a header and a posting that arrive close together was already free in release 1.1 (Specification, section Dispatch order), but it now comes into play at a lower fill of the wait buffer. Your host must not count on a posting being matched before a header that follows it closely. Against a reserve of 32 slots at eight threads, the longest header stall of the header-reserve case fell from 24 cycles to 0, and the fewest free slots of the workload run rose from 30 to 62 (run reserve-1). The locked testbench's deep run expects the posting first in its release-crossing case and fails at eight threads, which is why neither level is signed off (runs reserve-1 and signoff-8-1).
+The wait buffer keeps its last 36 slots for headers, in place of 32 (commit 0978996): one for a header waiting on each lock entry and one for a header in each engine queue at eight threads. A posting is placed only while at least 38 slots are free, so a burst of postings on one list fills at most 92 slots instead of 96. Further postings then wait at the posting port while later headers are dispatched past them, as in release 1.1 (Specification, section Dispatch order): your host must not count on a posting being matched before a header that follows it closely. In the header-reserve case of the testbench, 48 headers behind a posting burst at eight threads wait at most 20 cycles at the header port (24 with 32 slots; runs reserve-1 and reserve-2). A reserve of ``8*THREADS`` slots, tried in between, removed that stall but failed the locked testbench's deep run and was not released.
 
-The workload run measures 2.751 cycles per header against the goal of 3.0 (runs reserve-1 and signoff-8-1). Release 1.1 measured 3.435 against a goal of 4.0.
-
-Power and IR drop are estimates on the memories' typical-only models, with each memory at 4 mW for the IR analysis. The engine draws 61.5 mW at the workload, 51.7 mW of it in its memories, and its static IR drop is 0.73% on VDD and 0.63% on VSS (limit 1.0%). The top's figures in run signoff-8-1 leave out the engines' currents, because the top counts an engine's currents only from a passing engine run and the engine's run fails on the deep run. The top's own logic draws 61.6 mW (36.8 mW in its register files), and its IR drop without the engines is 1.00% on VDD and 0.97% on VSS (limit 2.0%), so both figures are low by the engines' share. Four engines at 61.5 mW and the top's 61.6 mW add up to about 308 mW for the block, a sum and not a measured figure. The IR drop of the block with its engines' currents has not been measured.
+Power and IR drop are estimates on the memories' typical-only models, with each memory at 4 mW for the IR analysis. The engine draws 61.5 mW at the workload, 51.7 mW of it in its memories, and its static IR drop is 0.73% on VDD and 0.63% on VSS (limit 1.0%). The block draws 307.2 mW with its four engines, 282.7 mW of it in memories and engines, and its static IR drop with the engines' currents is 1.55% on VDD and 1.64% on VSS (limit 2.0%), the worst points over engines 1 and 0 (run make-signoff-7).
 
 Each level now holds 330 spare cells for a metal-only ECO, in 30 groups of 11 cells. Every group holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one ``BUFx4``, one ``AOI22x1``, one ``OAI22x1``, one ``DFFHQNx1`` without scan and one ``TIELOx1``, all ``_ASAP7_75t_L``. A cell is named ``spare_<group>_<master>_<n>``, with the master's base name in lower case and n counting the cells of that master in the group from 0 (``spare_4_nand2x1_1``, for example). Every input of a group, the flop's D and CLK included, is on the group's tie net ``spare_<group>_tie``, which its ``TIELOx1`` drives, and every output is open. The cells are fixed and were kept from repair. In the engine 27 groups lie over the logic east of the macro columns and three over the columns. At the top 16 groups lie in the column, four in each channel and three in each strip, which leaves the die's west and east ends about 100 um from a spare (Floorplan, section Spare cells).
 
@@ -586,7 +586,7 @@ Each level now holds 330 spare cells for a metal-only ECO, in 30 groups of 11 ce
 
 To use a spare cell, take one near the logic that you change from the list, disconnect the inputs that you need from its group's tie net, and route them and its output. Inputs that you leave unused stay on the tie net. A spare flop is not on a scan chain, so a register made from it is not scanned. An unused spare flop has its clock tied low, so your timer reports the 30 spare flops of each level as unclocked registers. The flow's own timing checks leave out the spare cells' pins and print how many. The project's equivalence proofs drop every spare cell that is wired to nothing but its tie net and keep a used one, and an equivalence proof of your own on a delivered netlist may need to drop the unused ones as well.
 
-Views of the hand-off of run signoff-8-1 (44 files, ``manifest.sha256`` with the SHA-256 8d1b26209acd5af0a2d99d0a9c6818f4adb3fd3779ee92b3d4a127eb68726d2f). This hand-off is no release.
+Views of the hand-off of the candidate (run make-signoff-7, 44 files, ``manifest.sha256`` with the SHA-256 883ad9564e5a5cfe0770d2118b4a849e9db2059b3b57e4f42358acbac471ed26, the same from two clean builds, runs make-signoff-6 and make-signoff-7).
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +597,7 @@ Views of the hand-off of run signoff-8-1 (44 files, ``manifest.sha256`` with the
      - Why
    * - GDS, cell counts, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels
      - changed
-     - Both levels were synthesized at eight threads (run synth-8) and laid out again on the new outlines. The engine's GDS holds 800,358 instances of 231 cells and the top's 968,825 instances of 249 cells, with the kit's memories empty.
+     - Both levels were synthesized at eight threads and laid out again on the new outlines. The engine's GDS holds 800,358 instances of 231 cells and the top's 967,935 instances of 254 cells, with the kit's memories empty.
    * - Pin order files of both levels
      - changed
      - The places above. ``make handoff`` found both files equal to their routed levels (``make pins-check``).
@@ -606,12 +606,12 @@ Views of the hand-off of run signoff-8-1 (44 files, ``manifest.sha256`` with the
      - Resolved on the new layouts. ``make handoff-sdc-check`` found every port of both levels, in both modes at SS, TT and FF, within 0.001 ps of the project's constraints (limit 1 ps).
    * - Flat timing reports
      - changed
-     - Run on the layouts of run final-8-3.
+     - Run on the release layouts.
    * - Spare cell lists of both levels
      - new
      - The spare cells above.
 
-Figures that moved, from run signoff-8-1 unless a row names another run (release 1.1 from its release run make-signoff-5):
+Figures that moved, from the release run make-signoff-7 (release 1.1 from its release run make-signoff-5):
 
 .. list-table::
    :header-rows: 1
@@ -619,13 +619,13 @@ Figures that moved, from run signoff-8-1 unless a row names another run (release
 
    * - Figure
      - Release 1.1
-     - Release 2.0, first full pass
+     - Release 2.0
    * - Threads per engine, header reserve
      - 6, 32 slots
-     - 8, 64 slots
+     - 8, 36 slots
    * - Cycles per header (goal)
      - 3.435 (4.0)
-     - 2.751 (3.0)
+     - 2.754 (3.0)
    * - Die area, engine and top (goal)
      - 17,649 um2 (at most 17,650) and 89,023 um2 (at most 89,030)
      - 19,311 um2 (at most 19,320) and 96,464 um2 (at most 96,470)
@@ -634,31 +634,31 @@ Figures that moved, from run signoff-8-1 unless a row names another run (release
      - +49.3 ps, +9.1 ps
    * - Top setup slack at SS, hold slack
      - +61.9 ps, +11.7 ps
-     - +23.8 ps, +14.6 ps
+     - +51.9 ps, +14.2 ps
    * - Flat timing, setup at SS, hold at SS and FF
      - +23.7 ps, +18.8 ps and +7.8 ps
-     - +24.8 ps, +17.3 ps and +9.4 ps, on the layouts of run final-8-3
+     - +29.1 ps, +17.3 ps and +9.4 ps
    * - Cells after synthesis, engine and top
      - 26,824 and 31,692
-     - 31,825 and 33,053 (run synth-8)
+     - 31,825 and 32,730
    * - Spare cells per level
      - none
      - 330
    * - Wire length, engine and top
      - 274,379 um and 581,720 um
-     - 307,990 um and 550,051 um
-   * - Power at the workload, engine and top (estimates)
+     - 307,990 um and 556,607 um
+   * - Power at the workload, engine and block (estimates)
      - 60.8 mW and 304.6 mW
-     - 61.5 mW and 61.6 mW, the top without its engines
+     - 61.5 mW and 307.2 mW
    * - Static IR drop, VDD / VSS (estimates)
      - Engine 0.58% / 0.60%, top 1.43% / 1.77%
-     - Engine 0.73% / 0.63%, top 1.00% / 0.97% without the engines' currents
+     - Engine 0.73% / 0.63%, top 1.55% / 1.64%
    * - Excepted endpoints of sign-off, engine and top
      - 13,366 and 15,608
      - 15,910 and 16,040
    * - Worst top port register against its engine's mean clock arrival (clock check, SS)
      - 26.4 ps (limit 30 ps)
-     - 28.7 ps at E1 (limit 30 ps), on the layouts of run final-8-3
+     - 33.2 ps at E0 (limit 30 ps): the clock check fails
    * - Scan chains at the top
      - 8,267 to 8,275 and 522 flops
      - 9,581 to 9,585 and 522 flops

@@ -469,6 +469,26 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 
      - 0
      - 96,464 um2 die, 89.3%
+   * - make-signoff-6
+     - b4d18ce
+     - both
+     - release run of 2.0 from a clean checkout; SIGNOFF FAIL at both levels on the record check (figures of run signoff-8-1) and at the top on its levels check, stopped in the own checks after scan-check
+     - +49.3 / +51.9
+     - 0
+     - +9.1 / +14.2
+     - 0
+     - 0
+     - 19,311 / 96,464 um2 die; the same DEFs, GDS and hand-off manifest as make-signoff-7
+   * - make-signoff-7
+     - ea44e4d
+     - both
+     - release run of 2.0's candidate from a clean checkout, both levels SIGNOFF PASS with --release; every own step passed but the clock check (E0's port registers 33.2 ps before its mean arrival, limit 30 ps)
+     - +49.3 / +51.9
+     - 0
+     - +9.1 / +14.2
+     - 0
+     - 0
+     - 19,311 / 96,464 um2 die, 59.9% / 89.2%
 
 Records:
 
@@ -495,3 +515,4 @@ Records:
 * ``synth_8.rst``: synthesis of both levels at eight threads.
 * ``final_8.rst``: the first layouts at eight threads, the top's failed route at density 0.50, the trials that were not kept, and the own checks on the layouts of run final-8-3.
 * ``signoff_8_1.rst``: whole sign-off of both levels at eight threads, coverage and mutants without the deep run, and the own checks.
+* ``release_2_0.rst``: the release runs of release 2.0's candidate, with every step, the figures, the manifest's SHA-256 and the failing clock-check bound.

@@ -4,18 +4,20 @@ Congleton-TMU is the tag-matching unit of a 400 Gb/s HPC NIC. It matches each MP
 
 ![Routed top level](doc/tmu_final.png)
 
-The picture shows the routed top of release 2.0's first full pass (run final-8-3, commit 1243b56), drawn by `make pictures` from its DEF: E0, E1, the top column with the wait-buffer and event-queue register files (orange), E2 and E3, each engine with its own placement, its two macro columns on the side away from the column (E2 and E3 mirrored), and the top's cells (blue) in the column, the channels and the strips along the north and south edges. Filler is light grey. Release 1.1's routed top is drawn in the same file at commit 4777fa8.
+The picture shows the routed top of release 2.0 (run make-signoff-7, commit ea44e4d), drawn by `make pictures` from its DEF: E0, E1, the top column with the wait-buffer and event-queue register files (orange), E2 and E3, each engine with its own placement, its two macro columns on the side away from the column (E2 and E3 mirrored), and the top's cells (blue) in the column, the channels and the strips along the north and south edges. Filler is light grey. Release 1.1's routed top is drawn in the same file at commit 4777fa8.
 
 ## Status
 
-**Release 1.1 is commit 4777fa8, and it is signed off.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-5, runs/release_1_1.rst) rebuilt release 1.0's layouts of both levels, applied the 1.1 ECO to each, wrote the hand-off and gave SIGNOFF PASS with `--release` at both levels, the engine with 30 checks passed and the top with 31, and every own check passed. The pending list is empty. The table below gives its figures unless a row names another run. Main now builds release 2.0 at eight threads (below), and release 1.1 builds only from its own commit. The locked limits are now release 2.0's (3.0 cycles per header, the eight-thread outlines and the locked testbench), so sign-off's `lock` check of a rebuild of 4777fa8 fails on them; release 1.1's figures stand from its release run.
+**Release 2.0 is not released yet; its candidate is commit ea44e4d.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-7, runs/release_2_0.rst) synthesized and laid out both levels at eight threads per engine, proved the final netlists, wrote the hand-off and gave **SIGNOFF PASS with `--release` at both levels**, the engine with 29 checks passed and the top with 30. The pending list is empty. One own step fails: the project's clock check finds 268 of the top's port registers for engine 0 clocked up to 33.2 ps before that engine's mean clock arrival at SS, against the project's bound of 30 ps (the top's new layout; the first full pass had 28.7 ps at E1). Flat timing with every engine instance within its port budgets passes, but the issue's bar is every own step, so release 2.0 waits for a fix of that offset and a new release run. A second clean build, from commit b4d18ce (run make-signoff-6), gave the same routed DEFs and GDS of both levels and the same hand-off manifest. The table of targets below gives the figures of the candidate.
+
+**Release 1.1 is commit 4777fa8, and it is signed off** (run make-signoff-5, runs/release_1_1.rst): SIGNOFF PASS with `--release` at both levels and every own step passed.
 
 | Release | Commit | Release run | What it is |
 |---|---|---|---|
 | 1.0 | 8ecddbe | make-signoff-3 (runs/release_1.rst) | the first release |
 | 1.1 | 4777fa8 | make-signoff-5 (runs/release_1_1.rst) | both ring handshakes two-phase, so that no ring access returns the word of another at any core clock; a functional ECO on the routed layouts of 1.0, with pins, pin order, outline and the top's floorplan kept |
 
-Each release builds from its own commit: `git checkout 8ecddbe` (or 4777fa8), then `make signoff RELEASE=1` with an empty build folder. Against the limits of release 2.0 that are locked now, sign-off's `lock` check fails on either rebuild, because those commits hold the limits of their own release. The release notes for the integrator, with the views that 1.1 changes and the figures that moved, are in doc/integration.rst (Release notes).
+Each release builds from its own commit: `git checkout 8ecddbe` (or 4777fa8), then `make signoff RELEASE=1` with an empty build folder; the candidate of release 2.0 builds from ea44e4d in the same way. The locked limits are release 2.0's (3.0 cycles per header, the eight-thread outlines and the locked testbench), so sign-off's `lock` check of a rebuild of 8ecddbe or 4777fa8 fails on them, because those commits hold the limits of their own release; their figures stand from their release runs. The release notes for the integrator, with what changes from release to release, the views of each hand-off and the figures that moved, are in doc/integration.rst (Release notes).
 
 Closed in release 1.0:
 
@@ -35,29 +37,27 @@ Closed in release 1.1 (ring handshakes correct at any core clock). Release 1.0's
 * The handshake models of both nodes (`make model`, in CI): release 1.1 passes at any clock ratio with core resets, with ring resets, and in the engine with both under the reset order of doc/interface.rst (Resets); release 1.0's handshakes are the bad cases and fail. The top's node with both resets under the reset order explores 23.5 million states and runs on its own (`model/run.sh node-long`, 13 minutes, safety properties only): it passes.
 * The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`, at commit 4777fa8): no start cell moved, only the wires of the changed nets stripped and routed again (the router also moved wires of some neighbouring nets: sign-off counts 2,792 nets of the engine and 998 of the top whose routing differs), no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
 
-Release 2.0, eight threads per engine, is being built on main and is not signed off. Its first full pass is done: both levels at eight threads laid out to GDS from their own synthesis on the new outlines, and judged by sign-off in every mode (runs final-8-3 and signoff-8-1). Its RTL is frozen at commit ccabe0e (Specification, section Release 2.0 RTL freeze). The next part closes it and releases it.
-
-Closed for release 2.0:
+Closed for release 2.0 (eight threads per engine, one header per 3 cycles), in its candidate ea44e4d:
 
 * Eight threads per engine by default (`rtl/tmu_threads.vh`, `TMU_THREADS` 8, commit fb07b44); the top stops elaboration outside 6 to 8 threads. `make bench` and every other simulation target and `make synth` take `THREADS=6` into folders of their own, and CI runs the bench and the hand-over, aligned hand-over and header-reserve runs at eight and at six threads.
-* The testbench at any thread count, locked as at commit a5b9950 (`tb/`, `tb/misses.txt` aside), with the cases of the Design review's rows 15 to 18 (runs bench-threads-1, reserve-1).
-* The header reserve is `8*THREADS` slots, 64 at eight threads (commit ccabe0e, Design review row 18). In the header-reserve case the longest header stall fell from 24 to 0 cycles at eight threads and from 41 to 0 at six (run reserve-1).
-* Throughput at eight threads: 2.751 cycles per header in the workload run against the goal of 3.0 (run signoff-8-1, as in run reserve-1). Longest hand-over 4 cycles at eight threads in the hand-over and aligned hand-over cases, against the limit of 8.
+* The testbench at any thread count, locked as at commit a5b9950 (`tb/`, `tb/misses.txt` aside), with the cases of the Design review's rows 15 to 18. Every run passes at both counts, and no run is a listed miss (run reserve-2).
+* The wait buffer's header reserve is 36 slots, a header for each lock entry and each engine queue at eight threads (commit 0978996, Design review row 18). The reserve of `8*THREADS` slots of commit ccabe0e failed the locked testbench's deep run at eight threads; of three attempts the third passed it (runs reserve-1 and reserve-2). The header-reserve monitor now checks the RTL's own bound in every run of `make bench` (commit b4d18ce).
+* RTL freeze at commit 0978996 (Specification, section Release 2.0 RTL freeze). Only the top's wait buffer changed after the first full pass, so the engine's layout is byte for byte that of run final-8-3.
+* Throughput at eight threads: 2.754 cycles per header in the workload run against the goal of 3.0. Longest hand-over 4 cycles at eight threads in the hand-over and aligned hand-over cases, against the limit of 8.
 * The outlines of the Floorplan document, section Release 2.0 outlines, in the flow (`flow/tmu/plan.tcl`): engine 94.608 x 204.12 um (19,311 um2, goal at most 19,320), top 439.992 x 219.24 um (96,464 um2, goal at most 96,470), channels 10.8 um, one pin assignment for all four engines.
-* 330 spare cells per level in 30 groups, placed by the floorplan stage, checked by the floorplan check (count, ties, off the chains, fixed, spread) and listed with their places in `flow/engine/spares.csv` and `flow/tmu/spares.csv` (`make spares`, `make spares-check`).
+* 330 spare cells per level in 30 groups, placed by the floorplan stage, checked by the floorplan check (count, ties, off the chains, fixed, spread) and listed with their places in `flow/engine/spares.csv` and `flow/tmu/spares.csv` (`make spares`, `make spares-check`), found equal to the release layouts in the release run.
+* Both levels closed at eight threads in both modes at SS, TT and FF, also flat with every engine instance within its port budgets, with no router violation; DRC, LVS, IR drop with the engines' currents, scan shift, the four-state run, the SLVT share, the bump check and the pin order check pass on the candidate's layouts. The top's scripted ECO stage on its routed database (`9_1_eco`) raised 215 endpoints to the hold margin with 1,930 hold buffers and routed the changed nets again with no router violation; the engine met every check as routed.
+* The twelve runs of `make bench` took 28.6 s together at eight threads in the release run's bench step, within the 34 s aimed at (38.7 to 39.9 s in run bench-threads-1, before the reserve changed); sign-off's own build ran them in 6.0 s in the engine's run and 9.9 s in the top's (figure `rtl_simulation_s`), against its 40 s (Design review row 17).
+* The hand-off of the candidate (`make handoff`, 44 files with the spare cell lists, manifest SHA-256 883ad956..., the same from two clean builds) and `make handoff-sdc-check` on it (every port within 0.001 ps); the release notes in doc/integration.rst (Release notes, Release 2.0).
 * Release 1.1's ECO left main's build and sign-off configurations; release 1.1 builds from commit 4777fa8, and doc/eco.rst keeps its record.
-* The first full pass (runs final-8-3 and signoff-8-1) with its figures in the table below. Setup and hold are met at both levels in both modes at SS and FF, also flat with every engine instance within its port budgets, with no router violation, and DRC, LVS, IR drop, the clock check, the floorplan check, the four-state run and the SLVT share pass.
 
-Open for release 2.0 (the items that fail a sign-off check stand on the pending list `signoff/pending` with their figures and causes):
+Open for release 2.0:
 
-* The locked testbench's deep run fails at eight threads with the derived header reserve (a listed miss in `tb/misses.txt`). Its release-crossing case passes only with 38 slots or fewer reserved, and it expects a posting ahead of a header that the specification's dispatch order lets pass it (run reserve-1). Sign-off's bench and gate-simulation checks fail on that run at both levels, and its coverage and mutant checks stop before measuring. With the deep run left out, outside sign-off's verdict, they measure engine 100% of lines, 98.8% of branches, 28 of 30 and 19 of 20 mutants, and top 100%, 99.3%, 28 of 30 and 20 of 20 (run signoff-8-1). The top's two survivors there were caught by the whole bench before the reserve change. A trial that held a header behind an older waiting posting of its list removed the order failure, but the run then failed from its 19th of 37 trials, because the case's filler postings also wait for room, and the header-reserve case stalled again for 71 cycles; it was not kept (runs/reserve_1.rst). Any reserve that holds the header-reserve case's headers fails the deep run, so the run stays a listed miss until the locked testbench is revised.
-* The top's level check fails, because the engine's whole run is not a pass while the deep run fails. The top's power (61.6 mW) and IR drop (1.00% VDD, 0.97% VSS) in sign-off's own run therefore leave out the engines' currents. With each engine stated at its own run's 61.5 mW, outside the verdict, the whole unit takes 307.6 mW and the top drops 1.55% VDD and 1.64% VSS against 2.0% (run signoff-8-1).
-* The twelve runs take 38.7 to 39.9 s in `make bench` at eight threads, above the 34 s aimed at (run bench-threads-1); sign-off's own build ran them in 6.3 s in the engine's run (figure `rtl_simulation_s`, run signoff-8-1).
-* The header-reserve monitor takes 32 slots as its bound unless a plusarg gives another, which no run does, so it checks a weaker bound than the RTL's. The ordered-reset case passes even when the order is broken, so the order is checked only by the handshake models.
-* At eight threads one engine mutant of the control draw survived in run bench-threads-1 (thread 6's second request beat), which no sequence at the top's ports reaches.
+* The clock check fails on the candidate's top: engine 0's 268 port registers at the top are clocked 17.4 to 33.2 ps before engine 0's mean clock arrival at SS (380.8 ps), against the project's bound of 30 ps; at FF the worst is 18.1 ps and every other engine is within 24.6 ps. The bound keeps the port budgets, which count from each engine's mean arrival, valid without flat timing; flat timing on these layouts passes with every budget (least setup spare 157.7 ps, least hold spare 13.2 ps). Engine 0 is clocked later than the others (mean 380.8 ps against 373.1 to 378.4 ps), and the top's tree does not delay the port registers beside it to match; the fix is to delay those registers' leaves, at the tree stage or by the routed ECO stage, and then to run the release again.
+* The header-reserve case at eight threads holds its 48 headers behind a posting burst for up to 20 cycles at the header port, because 36 slots cannot take them all at once (0 with the reserve of `8*THREADS`, which failed the locked testbench's deep run; 24 with release 1.1's 32). The case passes, and the workload rate is 2.754 cycles per header (run reserve-2).
+* At eight threads one engine mutant of the control draw survives (thread 6's second request beat held at 0), which no sequence at the top's ports reaches. The ordered-reset case passes even when the order is broken, so the order is checked only by the handshake models.
 * The aligned hand-over case reaches at most 19 of 32 releases within 8 cycles, so larger bursts are untested.
 * Three spare groups in each strip of the top leave the die's west and east ends about 100 um from a spare.
-* The release run of release 2.0. `make handoff` has written the views of this first pass (44 files, with the spare cell lists) and `make handoff-sdc-check` passes on them (run signoff-8-1), and the Integration notes give the release notes of this first pass, but this hand-off is no release.
 
 Open from release 1.1 (still open at eight threads unless marked):
 
@@ -71,27 +71,31 @@ Open from release 1.1 (still open at eight threads unless marked):
 
 ## Targets and results
 
-Release 2.0's first full pass, at eight threads, is not signed off. Its figures come from runs final-8-3 (layouts, commit 1243b56) and signoff-8-1 (sign-off of those layouts) unless a row names another run.
+Release 2.0's figures come from the release run of its candidate, make-signoff-7 (commit ea44e4d, runs/release_2_0.rst), alone; the candidate is not released (see Status). Figures that rest on the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at SS | 1066.7 ps, 32 ps uncertainty, 5% OCV | engine +49.3 ps, top +23.8 ps (the engines as blocks); at FF +193.1 and +241.6 ps | signoff-8-1 (1243b56) |
-| Hold at SS and FF | 8 ps uncertainty | engine +9.1 ps, top +14.6 ps (worst of both modes and corners) | signoff-8-1 (1243b56) |
-| Flat timing across both levels | same targets | func: setup +24.8 / +230.0 ps and hold +17.3 / +9.4 ps at SS / FF; shift passes at both; every engine instance within its port budgets | final-8-3 (1243b56) |
-| Throughput, sustained workload | 1 header per 3 cycles at 8 threads | 2.751 cycles per header | signoff-8-1 (1243b56) |
-| Hand-over limit | 8 cycles | at most 4 cycles in the hand-over and aligned hand-over cases at 8 threads | reserve-1 (ccabe0e) |
-| Engine size | about 24,000 cells | 31,825 cells after synthesis | synth-8 (cb7e759) |
-| Top size | about 14,000 cells | 33,053 cells after synthesis | synth-8 (cb7e759) |
-| Die area | engine at most 19,320 um2, top at most 96,470 um2 | 19,311 um2 and 96,464 um2 | signoff-8-1 (1243b56) |
-| Static IR drop | engine 1.0%, top 2.0% per rail | engine 0.73% VDD and 0.63% VSS; top 1.55% and 1.64% with each engine stated at 61.5 mW, outside sign-off's verdict (1.00% and 0.97% without them) (estimates) | signoff-8-1 (1243b56) |
-| Power at the workload | none | engine 61.5 mW, whole unit 307.6 mW with each engine stated at 61.5 mW (top alone 61.6 mW) (estimates) | signoff-8-1 (1243b56) |
-| SLVT share | at most 32% of cells | engine 1.2%, top 20.7% (6.1% with the engines), final netlists | signoff-8-1 (1243b56) |
-| Clock skew | within 5% of the period | engine 33.4 ps, top 51.0 ps at SS (limit 53.3 ps); engine port registers at most 28.7 ps from an engine's mean arrival (limit 30 ps) | final-8-3 (1243b56) |
-| Scan | chains stitched at the top | 5 chains of 9,581 to 9,585 and 522 flops, shift check passes on the final netlists | signoff-8-1 (1243b56) |
-| Spare cells | about 1% per level | 330 per level in 30 groups, tied, off the chains, fixed, listed | final-8-3 (1243b56) |
-| Router violations, DRC, LVS | none | 0 at both levels, DRC and LVS pass | signoff-8-1 (1243b56) |
-| Coverage and mutants | 90% of lines and branches, 26 of 30, 14 of 20 in control logic | not measured by sign-off (the deep run fails); without the deep run engine 100%, 98.8%, 28 of 30, 19 of 20 and top 100%, 99.3%, 28 of 30, 20 of 20 | signoff-8-1 (1243b56) |
-| Gate simulation | every run on both netlists | 22 of 24 items at each level (the deep run fails on both netlists) | signoff-8-1 (1243b56) |
+| Core clock, setup at SS | 1066.7 ps, 32 ps uncertainty, 5% OCV | engine +49.3 ps, top +51.9 ps (the engines as blocks); at FF +193.1 and +268.2 ps | make-signoff-7 (ea44e4d) |
+| Hold at SS and FF | 8 ps uncertainty | engine +9.1 ps, top +14.2 ps (worst of both modes and corners, at FF) | make-signoff-7 (ea44e4d) |
+| Flat timing across both levels | same targets | func: setup +29.1 / +249.5 ps and hold +17.3 / +9.4 ps at SS / FF; shift passes at both; every engine instance within its port budgets (least setup spare 157.7 ps, least hold spare 13.2 ps) | make-signoff-7 (ea44e4d) |
+| Throughput, sustained workload | 1 header per 3 cycles at 8 threads | 2.754 cycles per header (goal 3.0) | make-signoff-7 (ea44e4d) |
+| Hand-over limit | 8 cycles | at most 4 cycles in the hand-over and aligned hand-over cases at 8 threads | make-signoff-7 (ea44e4d) |
+| Engine size | about 24,000 cells | 31,825 cells after synthesis | make-signoff-7 (ea44e4d) |
+| Top size | about 14,000 cells | 32,730 cells after synthesis | make-signoff-7 (ea44e4d) |
+| Macros | 32 | 32 | make-signoff-7 (ea44e4d) |
+| Die area | engine at most 19,320 um2, top at most 96,470 um2 | 19,311 um2 and 96,464 um2 (2:1) | make-signoff-7 (ea44e4d) |
+| Channels | at most 12 um | 10.8 um | make-signoff-7 (ea44e4d) |
+| Static IR drop | engine 1.0%, top 2.0% per rail | engine 0.73% VDD and 0.63% VSS; top 1.55% VDD and 1.64% VSS with the engines' currents (estimates, memories at 4 mW) | make-signoff-7 (ea44e4d) |
+| Power at the workload | none | engine 61.5 mW (51.7 mW in its SRAMs), whole unit 307.2 mW (estimates) | make-signoff-7 (ea44e4d) |
+| SLVT share | at most 32% of cells | engine 1.2%, top 12.9% (4.1% with the engines), final netlists | make-signoff-7 (ea44e4d) |
+| Clock skew and insertion delay | skew within 5% of the period (the project's bound) | sign-off: engine 23.6 ps and 193 ps, top 27.9 ps and 362 ps at SS; clock check: skew engine 33.4 ps, top 42.5 ps at SS (limit 53.3 ps); **fails** on engine 0's port registers at the top, up to 33.2 ps before its mean arrival at SS (limit 30 ps; the other engines at most 24.6 ps) | make-signoff-7 (ea44e4d) |
+| Scan | full scan, chains stitched at the top | 5 chains of 9,581 to 9,585 and 522 flops, shift check passes on the final netlists | make-signoff-7 (ea44e4d) |
+| Spare cells | about 1% per level | 330 per level in 30 groups, tied, off the chains, fixed, listed | make-signoff-7 (ea44e4d) |
+| Router violations, DRC, LVS | none | 0 at both levels, DRC and LVS pass at both | make-signoff-7 (ea44e4d) |
+| Coverage of the RTL | 90% of lines and branches | engine 100% and 98.8%, top 100% and 99.3% | make-signoff-7 (ea44e4d) |
+| Mutants | 26 of 30, 14 of 20 in control logic | engine 28 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | make-signoff-7 (ea44e4d) |
+| Gate simulation | every run on both netlists | 24 of 24 items at each level (synthesized and final netlists, three random starts and all ones) | make-signoff-7 (ea44e4d) |
+| Hand-off SDC | readable without the sign-off command | every port within 0.001 ps of the project's constraints, both levels and modes at SS, TT and FF | make-signoff-7 (ea44e4d) |
 
 Release 1.1's figures follow.
 
@@ -129,7 +133,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at eight and at six threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the RTL, and the early constraint check of both levels (which lays out the engine through its final stage and writes its views for the top). With the deep run failing at eight threads, sign-off's bench, coverage and mutant checks give SIGNOFF PARTIAL with those items open on the pending list, and the target passes. It took 11 minutes on a clean clone of commit 720171d with an empty HOME. Other targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at eight and at six threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the RTL, and the early constraint check of both levels (which lays out the engine through its final stage and writes its views for the top). Sign-off's runs with `--only` give SIGNOFF PARTIAL, and the target passes when every item of them passes. It took 13 minutes on a clean clone of commit ea44e4d with an empty HOME. Other targets:
 
 | Target | Result |
 |---|---|
