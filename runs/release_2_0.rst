@@ -5,7 +5,7 @@ Run make-signoff-7 is the release run of release 2.0's candidate. Commit ea44e4d
 
 .. code-block:: text
 
-   signoff summary, the steps run so far:
+   signoff summary:
      PASS synthesis (112 s)
      PASS layout (313 s)
      PASS eq-engine-final (18 s)
@@ -27,7 +27,17 @@ Run make-signoff-7 is the release run of release 2.0's candidate. Commit ea44e4d
      PASS spares-check (8 s)
      PASS floorplan-check (102 s)
      PASS scan-check (3272 s)
-     (scan-check-bad-case and the later steps still running when this record was written)
+     PASS scan-check-bad-case (2664 s)
+     PASS four-state (3 s)
+     PASS four-state-bad-case (1 s)
+     PASS slvt-check (14 s)
+     PASS slvt-check-bad-case (1 s)
+     PASS flat-timing (59 s)
+     FAIL clock-check (388 s), see build/signoff_steps/clock-check.log
+     PASS handoff-sdc-check (560 s)
+     PASS excepted-endpoints (473 s)
+     PASS bumps-check (2 s)
+   signoff: 31 steps, 30 passed, 0 open, 1 failed
 
 Sign-off's verdicts, the last line of each whole run:
 

@@ -8,7 +8,7 @@ The picture shows the routed top of release 2.0 (run make-signoff-7, commit ea44
 
 ## Status
 
-**Release 2.0 is not released yet; its candidate is commit ea44e4d.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-7, runs/release_2_0.rst) synthesized and laid out both levels at eight threads per engine, proved the final netlists, wrote the hand-off and gave **SIGNOFF PASS with `--release` at both levels**, the engine with 29 checks passed and the top with 30. The pending list is empty. One own step fails: the project's clock check finds 268 of the top's port registers for engine 0 clocked up to 33.2 ps before that engine's mean clock arrival at SS, against the project's bound of 30 ps (the top's new layout; the first full pass had 28.7 ps at E1). Flat timing with every engine instance within its port budgets passes, but a release needs every own step to pass, so release 2.0 waits for a fix of that offset and a new release run. A second clean build, from commit b4d18ce (run make-signoff-6), gave the same routed DEFs and GDS of both levels and the same hand-off manifest. The table of targets below gives the figures of the candidate.
+**Release 2.0 is not released yet; its candidate is commit ea44e4d.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-7, runs/release_2_0.rst) synthesized and laid out both levels at eight threads per engine, proved the final netlists, wrote the hand-off and gave **SIGNOFF PASS with `--release` at both levels**, the engine with 29 checks passed and the top with 30. The pending list is empty. Of its 31 steps 30 passed; one own step fails: the project's clock check finds 268 of the top's port registers for engine 0 clocked up to 33.2 ps before that engine's mean clock arrival at SS, against the project's bound of 30 ps (the top's new layout; the first full pass had 28.7 ps at E1). Flat timing with every engine instance within its port budgets passes, but a release needs every own step to pass, so release 2.0 waits for a fix of that offset and a new release run. A second clean build, from commit b4d18ce (run make-signoff-6), gave the same routed DEFs and GDS of both levels and the same hand-off manifest. The table of targets below gives the figures of the candidate.
 
 **Release 1.1 is commit 4777fa8, and it is signed off** (run make-signoff-5, runs/release_1_1.rst): SIGNOFF PASS with `--release` at both levels and every own step passed.
 
