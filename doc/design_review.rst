@@ -120,7 +120,7 @@ Rows 1 to 14 are the findings of that review. Rows 15 to 20 are further cases fo
    * - 18
      - The host pre-posts 200 receives on one list while headers for other lists arrive every 3 cycles. The postings fill the wait buffer, the oldest-first dispatcher stalls on posting 67, and headers for free lists wait behind it for over 5,000 cycles.
      - serious
-     - Dispatch order is the arrival order. A posting that cannot be placed waits at its port while headers pass, and the last 32 wait-buffer slots are kept for headers.
+     - Dispatch order is the arrival order. The last 36 wait-buffer slots are kept for headers, and a posting waits at its port, with later headers passing it, while fewer than 38 slots are free.
      - posting_burst
      - passed
    * - 19

@@ -132,7 +132,7 @@ An instruction that must send an event is decided in S2. If the event buffer has
 Instruction set
 ---------------
 
-The engine runs RV32E integer instructions without loads and system instructions: ``lui``, ``auipc``, ``jal``, ``jalr``, the six branches, the register-immediate and register-register arithmetic, logic, shift and compare instructions, and ``fence`` as a no-operation. Program counters are word addresses in the 256-word instruction store, and jump targets wrap at 1 KB. Bits [1:0] of a jump target are ignored.
+The engine runs RV32E integer instructions without loads and system instructions: ``lui``, ``auipc``, ``jal``, ``jalr``, the six branches, the register-immediate and register-register arithmetic, logic, shift and compare instructions, and ``fence`` as a no-operation. Every encoding of the MISC-MEM opcode, ``fence.i`` and reserved funct3 values included, runs as a no-operation. Program counters are word addresses in the 256-word instruction store, and jump targets wrap at 1 KB. ``auipc`` and the links of ``jal`` and ``jalr`` give byte addresses (word address times 4), as in RV32E. Bits [1:0] of a jump target are ignored.
 
 The three list instructions use the custom-0 opcode (0001011) in the I-type layout.
 
@@ -354,13 +354,13 @@ A trap sends an error event (type 15) with the handle and length of the request 
    * - Cause
      - Condition
    * - 1
-     - Illegal instruction: an unknown opcode (0x00000000 included), a load or system instruction, a store other than the two window stores, custom-0 funct3 011 to 111, a nonzero rd or rs1 field (or immediate of ``tm.unlink``) in a list instruction, a register above x15, or done without an outcome of its own request
+     - Illegal instruction: an unknown opcode (0x00000000 included), a reserved funct3 or funct7 field of a listed opcode (the M extension included), a load or system instruction, a store other than the two window stores, custom-0 funct3 011 to 111, a nonzero rd or rs1 field (or immediate of ``tm.unlink``) in a list instruction, a register above x15, or done without an outcome of its own request
    * - 2
      - ``tm.match`` issued after 256 steps of the same request
    * - 3
      - ``tm.walk`` on a posting with the reserved operation 3
 
-A request that traps after its append took an entry keeps that entry out of its pool until the next core reset. If the thread's next-request register is full, the thread starts that request as usual after a trap.
+A trap after the request's first list write leaves its list writes in place: an appended entry stays in its queue, and an unlinked one stays removed and its entry is free. If the thread's next-request register is full, the thread starts that request as usual after a trap.
 
 Ring node
 ---------

@@ -108,7 +108,7 @@ Clocks
 
 Setup is closed at SS and hold at SS and FF, with the uncertainties above. The constraints model no jitter of your clocks apart from these uncertainties.
 
-The block assumes no phase relation between ``clk`` and ``ring_clk``, and every crossing between them is inside it, either a two-flop synchronizer or data held under a synchronized handshake. If your ring clock is divided from a faster clock, bring the divided clock itself to ``ring_clk`` and time the ring data against it.
+The block assumes no phase relation between ``clk`` and ``ring_clk``, and every crossing between them is inside it, either a two-flop synchronizer or data held under a synchronized handshake. If your ring clock is divided from a faster clock, bring the divided clock itself to ``ring_clk`` and time the ring data against it. You may stop ``ring_clk`` between frames, outside a reset.
 
 Each clock has its own tree inside the block. The port budgets count from the mean clock arrival at the block's registers, so a register of yours that is clocked at that same arrival gets the whole budget, and any skew between the two counts against it. The Liberty views contain the block's insertion delay, and the flat figures are listed under `Measured figures`_.
 
@@ -576,7 +576,7 @@ Every pin of both levels keeps its name, direction, edge, layer and order along 
 
 The top's ring, clock, reset and scan pins stay centred on the die, which is 17.28 um wider.
 
-The wait buffer keeps its last 36 slots for headers, in place of 32 (commit 0978996): one for a header waiting on each lock entry and one for a header in each engine queue at eight threads. A posting is placed only while at least 38 slots are free, so a burst of postings on one list fills at most 92 slots instead of 96. Further postings then wait at the posting port while later headers are dispatched past them, as in release 1.1 (Specification, section Dispatch order): your host must not count on a posting being matched before a header that follows it closely. In the header-reserve case of the testbench, 48 headers behind a posting burst at eight threads wait at most 20 cycles at the header port (24 with 32 slots; runs reserve-1 and reserve-2). A reserve of ``8*THREADS`` slots, tried in between, removed that stall but failed the locked testbench's deep run and was not released.
+The wait buffer keeps its last 36 slots for headers, in place of 32 (commit 0978996): one for a header waiting on each lock entry and one for a header in each engine queue at eight threads. A posting is placed only while at least 38 slots are free, so a burst of postings on one list fills at most 92 slots instead of 96. Further postings then wait at the posting port while later headers are dispatched past them, as in release 1.1 (Interface, section Order and collisions). Otherwise requests are dispatched in the order in which they complete at the two ports, so the order between a posting and a later header is free only while the posting waits for room. In the header-reserve case of the testbench, 48 headers behind a posting burst at eight threads wait at most 20 cycles at the header port (24 with 32 slots; runs reserve-1 and reserve-2). A reserve of ``8*THREADS`` slots, tried in between, removed that stall but failed the locked testbench's deep run and was not released.
 
 Power and IR drop are estimates on the memories' typical-only models, with each memory at 4 mW for the IR analysis. The engine draws 61.5 mW at the workload, 51.7 mW of it in its memories, and its static IR drop is 0.73% on VDD and 0.63% on VSS (limit 1.0%). The block draws 307.2 mW with its four engines, 282.7 mW of it in memories and engines, and its static IR drop with the engines' currents is 1.55% on VDD and 1.64% on VSS (limit 2.0%), the worst points over engines 1 and 0 (run make-signoff-7).
 

@@ -230,14 +230,16 @@ An overflowed header has its own layout, because the host needs its match bits t
      - The flag is set but the list was disarmed since the last arm, so the flag stays set. List only.
    * - 15
      - error
-     - The engine trapped on this request (cause 1 illegal instruction, 2 walk longer than 256 steps, 3 reserved posting operation). The request had no other effect if the trap came before its first list write. Handles and lengths of the request.
+     - The engine trapped on this request (cause 1 illegal instruction, 2 walk longer than 256 steps, 3 reserved posting operation). The request had no other effect if the trap came before its first list write. A trap after it leaves its list writes in place: an appended entry stays in its queue, and an unlinked one stays removed. Handles and lengths of the request.
 
 Order and collisions
 --------------------
 
-Requests are ordered by dispatch, which is the order that defines arrival for the matching rules. Headers are dispatched in header-port order and postings in posting-port order. A header and a posting that complete in the same cycle are dispatched header first. A posting that cannot be placed yet (the wait buffer keeps its last ``8*THREADS`` slots for headers, 64 at eight threads) stays at its port while later headers are dispatched ahead of it, so the order between a header and a posting that arrive close together is free.
+Requests are ordered by dispatch, which is the order that defines arrival for the matching rules. Headers are dispatched in header-port order and postings in posting-port order. Between the two ports, requests are dispatched in the order in which they complete at the ports, a posting completing with its second beat. A header that completes in the same cycle as a posting goes first. The wait buffer keeps its last 36 slots for headers. A posting waits at its port while fewer than 38 wait-buffer slots are free, whether or not it would take slots, and headers that complete after it are dispatched ahead of it meanwhile.
 
 For one list, requests take effect in dispatch order, and their events leave the event port in that order. A header searches the posted queue from its oldest entry and takes the first match. A posting searches the unexpected queue the same way. Events of different lists are in no fixed order.
+
+No latency is specified. While the event port is slow, the requests waiting on one list, which run one at a time, can wait far longer than later requests of other lists.
 
 When a list's overflow flag is set, requests on the list still search and match as usual, but a request that matches nothing is not stored and returns an overflow event. A request that is not stored always sets the flag and disarms the list. The host finishes the list in software, and then recovers it in two steps on the posting port:
 
@@ -289,7 +291,7 @@ Top registers (node 0)
      - Contents
    * - 0x0000
      - R
-     - Identifier 0x544D5530
+     - Identifier 0x544D5530. A write is refused and has no effect.
    * - 0x0001
      - R, W1C
      - [3:0] engine 0 to 3 running (cleared and not halted), [8] a second posting beat without a first was discarded, [9] a first posting beat was replaced by another first beat. Bits 8 and 9 are sticky, and writing 1 clears them.
@@ -309,10 +311,10 @@ Engine registers (nodes 1 to 4, writes also node 7)
      - Instruction store word. Accepted only while the engine is halted.
    * - 0x0100
      - R, W
-     - Control. Bit 0 is halt, set by a ring reset.
+     - Control. Bit 0 is halt, set by a ring reset. Other bits read 0, and writes to them have no effect.
    * - 0x0101
      - R, W1C
-     - Status. Bit 0 halted (halt set, every thread parked, no request pending), bit 1 list clearing done, [15:8] thread 0 to 7 trapped (sticky, writing 1 clears). Other bits read 0.
+     - Status. Bit 0 halted (halt set, every thread parked, no request pending), bit 1 list clearing done, [15:8] thread 0 to 7 trapped (sticky, writing 1 clears). Writes to bits 0 and 1 have no effect. Other bits read 0.
    * - 0x0200 to 0x02FF
      - R
      - Overflow state of engine list n (bits [9:2] of the list number): bit 0 flag, bit 1 armed.
@@ -331,7 +333,7 @@ Each clock domain can be reset alone. Hold ``rst_n`` low for at least 8 ``clk`` 
    * - Reset
      - Effect
    * - Core (``rst_n``)
-     - Empties every list, both pools and every overflow flag and armed bit, and drops every request and event in the block, together with a posting whose first beat was taken. The instruction store and the ring domain (halt bits and frames in flight) survive. After the reset ends, each engine writes its 256 list-head words (about 260 cycles).
+     - Empties every list, both pools and every overflow flag and armed bit, and drops every request and event in the block, together with a posting whose first beat was taken, and clears bits 8 and 9 of the top's status register. The instruction store and the ring domain (halt bits and frames in flight) survive. After the reset ends, each engine writes its 256 list-head words (about 260 cycles).
    * - Ring (``ring_rst_n``)
      - Drops any frame in flight and sets every engine's halt bit. Engines finish the requests they hold and then stop taking new ones. The lists, the instruction store and every request and event survive.
 

@@ -57,7 +57,7 @@ The ordering protocol keeps the requests of one list in dispatch order while oth
 Dispatch order
 ~~~~~~~~~~~~~~
 
-Headers are dispatched in header-port order and postings in posting-port order. When both stations hold a complete request in one cycle, the header goes first. The order in which requests are dispatched is the arrival order that the matching rules use. A posting that cannot be placed (see Wait buffer and header reserve) stays in its station while later headers are dispatched past it, so the order of a header and a posting that arrive close together is free. Arm and clear requests come through the posting port and are handled by the top like postings.
+Headers are dispatched in header-port order and postings in posting-port order. Between the two ports, requests are dispatched in the order in which they complete at the ports, a posting completing with its second beat, and a header that completes in the same cycle as a posting goes first. A posting waits in its station while fewer than 38 wait-buffer slots are free, whether or not it would take slots, and headers that complete after it are dispatched ahead of it meanwhile (see Wait buffer and header reserve). The order in which requests are dispatched is the arrival order that the matching rules use. Arm and clear requests come through the posting port and are handled by the top like postings.
 
 Lock table and pending count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,7 +83,7 @@ A dispatched request R on list L of engine e is placed as follows.
    * - L not held, otherwise
      - Pick a free thread t of engine e round-robin, make entry t valid with list L and count 1, and send R (``disp_next`` low).
 
-A port stalls only when its request cannot be placed, which for a header means a full wait buffer and for a posting means that it would reach into the header reserve.
+A request waits in its station while its placement is refused: a header while the wait buffer is full, a posting while fewer than 38 slots are free (see Wait buffer and header reserve). A request also waits while the dispatcher takes a request of the other station, and for a cycle while its engine's dispatch station takes a posting's second beat or a wait-buffer read. Each station's queue of four covers short waits, and its port stalls when that queue is full.
 
 Wait buffer and header reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +265,7 @@ Each clock domain can be reset alone. ``rst_n`` and ``ring_rst_n`` are asynchron
      - Cleared
      - Kept
    * - Core (``rst_n``)
-     - Lock table, wait buffer pointers and free bitmap, event queue, thread state, requests and events in flight, a half-received posting, and in each engine the list heads, pool bitmaps, overflow flags and armed bits
+     - Lock table, wait buffer pointers and free bitmap, event queue, thread state, requests and events in flight, a half-received posting, the top status register's sticky bits 8 and 9, and in each engine the list heads, pool bitmaps, overflow flags and armed bits
      - Instruction store, halt bits, ring configuration and frames in flight
    * - Ring (``ring_rst_n``)
      - Frames in flight. The halt bit of each engine is set.

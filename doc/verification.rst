@@ -56,7 +56,7 @@ Every run starts the same way. Both resets are applied, the image is written to 
 Reference model and checking
 ----------------------------
 
-The model (``tb/tmu_model.sv``) holds, for each of the 1,024 lists, the posted and the unexpected queue in arrival order, the overflow flag and the armed bit, and for each engine the two pools of 256 entries. It applies a request only when its event arrives, because the order between a header and a posting that arrive close together is free. For every list it keeps the accepted requests of each port in port order. An event of type 1, 2 or 5 belongs to the oldest open header of its list, an event of type 3, 4, 6, 7, 8 or 9 to the oldest open posting of its list, and an error event (type 15) to the open request whose handle it carries. The model applies that request and compares all 128 bits of the event.
+The model (``tb/tmu_model.sv``) holds, for each of the 1,024 lists, the posted and the unexpected queue in arrival order, the overflow flag and the armed bit, and for each engine the two pools of 256 entries. It applies a request only when its event arrives, because a posting that waits for wait-buffer room lets later headers pass it (Interface, section Order and collisions). For every list it keeps the accepted requests of each port in port order. An event of type 1, 2 or 5 belongs to the oldest open header of its list, an event of type 3, 4, 6, 7, 8 or 9 to the oldest open posting of its list, and an error event (type 15) to the open request whose handle it carries. The model applies that request and compares all 128 bits of the event.
 
 The pool entry of a stored request is the design's choice, so the model takes it from the event and then checks that every match returns the entry that was stored. Threads of one engine can free and take pool entries in a different order from their events, so two cases are settled by the design's outcome:
 
