@@ -13,7 +13,7 @@ SCAN_TOP ?= $(TMU_FINAL)/tmu.v
 SCAN_ENGINE ?= $(ENGINE_FINAL)/engine.v
 SLVT_LEFS := $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
-.PHONY: scan-check scan-check-bad-case four-state four-state-bad-case slvt-check slvt-check-bad-case clock-check clock-check-cases excepted-endpoints excepted-endpoints-bad-case
+.PHONY: scan-check scan-check-bad-case four-state four-state-bad-case slvt-check slvt-check-bad-case clock-check clock-check-cases clock-check-offset-case excepted-endpoints excepted-endpoints-bad-case
 
 # Cell models of every Vt flavour, derived from the kit's RVT models at run time
 $(CHECK_CELLS): checks/cell_models.py $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
@@ -116,6 +116,7 @@ clock-check: clock-check-cases
 	$(call clock_session,engine,ff)
 	$(call clock_session,tmu,ss)
 	$(call clock_session,tmu,ff)
+	$(MAKE) --no-print-directory clock-check-offset-case
 	@if [ -e $(CLOCK_OUT)/failed ]; then echo "clock check failed: $$(paste -s -d, $(CLOCK_OUT)/failed)"; exit 1; fi
 	@echo "clock check: every level and corner passed"
 
@@ -130,6 +131,21 @@ clock-check-cases:
 	  grep "^FAIL" $(CLOCK_OUT)/bad_tight_skew.log; echo "failed as expected"; \
 	else \
 	  tail -n 20 $(CLOCK_OUT)/bad_tight_skew.log; echo "clock check failed, but not at $$(cat tests/cases/clock_tight_skew.expect)"; exit 1; \
+	fi
+
+# A limits file with a tight offset bound must fail on the top's port registers
+# The top's session reads the engine's figures at SS that clock-check wrote.
+clock-check-offset-case:
+	@echo "clock check on a bad case: tests/cases/clock_tight_offset.limits.tcl (must fail at $$(cat tests/cases/clock_tight_offset.expect))"
+	@mkdir -p $(CLOCK_OUT)/bad_tight_offset
+	@cp $(CLOCK_OUT)/engine_ss.results $(CLOCK_OUT)/bad_tight_offset/
+	@if LEVEL=tmu CLOCK_CORNER=ss CLOCK_LIMITS=tests/cases/clock_tight_offset.limits.tcl LAYOUT_DIR=$(CLOCK_OUT)/bad_tight_offset PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CLOCK_INPUTS_tmu) $(CLOCK_CHECK) > $(CLOCK_OUT)/bad_tight_offset.log 2>&1; then \
+	  grep "^PASS\|^FAIL" $(CLOCK_OUT)/bad_tight_offset.log; echo "clock check passed a bad case"; exit 1; \
+	elif grep -q "^FAIL $$(cat tests/cases/clock_tight_offset.expect):" $(CLOCK_OUT)/bad_tight_offset.log; then \
+	  grep "^FAIL" $(CLOCK_OUT)/bad_tight_offset.log; echo "failed as expected"; \
+	else \
+	  tail -n 20 $(CLOCK_OUT)/bad_tight_offset.log; echo "clock check failed, but not at $$(cat tests/cases/clock_tight_offset.expect)"; exit 1; \
 	fi
 
 # Excepted endpoints of both routed levels and modes at SS

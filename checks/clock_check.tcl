@@ -190,6 +190,28 @@ foreach clock $clocks {
         lappend groups [format "register mean %.1f ps" $register_mean]
         puts $results [format "mean %s %.2f" $clock $register_mean]
     }
+
+    # Note the arrival at the loads of the clock's own port
+    # The constraints drive every input through a cell, whose delay lands on
+    # the port's loads. Inside the top the engine's clock pin is driven by
+    # the top's tree instead, so the top subtracts this arrival from the mean.
+    set port [get_ports -quiet $clock]
+    if {[llength $port] == 1} {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet $clock] -filter "direction == input"]
+        set times {}
+        foreach load $loads {
+            set found [arrivals_at $load]
+            if {[dict exists $found $clock]} {
+                lappend times [dict get $found $clock]
+            }
+        }
+        if {[llength $times] == 0} {
+            report "port $clock" 0 "no arrival at the loads of port $clock"
+        } else {
+            puts $results [format "port %s %.2f" $clock [mean $times]]
+            lappend groups [format "port loads at %.1f ps" [mean $times]]
+        }
+    }
     if {[llength $groups] == 0} {
         lappend groups "no sinks"
     }
@@ -222,7 +244,9 @@ close $results
 
 # Measure the top's port registers against each engine's mean arrival
 # An engine's registers are clocked at its pin arrival plus its own mean
-# insertion delay, which the engine's check at the same corner wrote.
+# insertion delay from the pin, which the engine's check at the same corner
+# wrote: its mean register arrival less the arrival at its clock port's
+# loads, which holds the driving cell of the engine's constraints.
 if {$level eq "tmu"} {
     set engine_results $out_dir/engine_$corner.results
     if {![file readable $engine_results]} {
@@ -231,16 +255,19 @@ if {$level eq "tmu"} {
     }
     set channel [open $engine_results]
     set engine_mean {}
+    set engine_port {}
     foreach line [split [read $channel] \n] {
         if {[regexp {^mean (\S+) (-?[\d.]+)$} $line -> clock value]} {
             dict set engine_mean $clock $value
+        } elseif {[regexp {^port (\S+) (-?[\d.]+)$} $line -> clock value]} {
+            dict set engine_port $clock $value
         }
     }
     close $channel
     foreach engine [lsort [lmap cell [get_cells -filter "ref_name == tmu_engine" *] {get_full_name $cell}]] {
         foreach clock $clocks {
-            if {![dict exists $engine_mean $clock]} {
-                report "engine_offset $engine $clock" 0 "$engine_results has no mean for $clock"
+            if {![dict exists $engine_mean $clock] || ![dict exists $engine_port $clock]} {
+                report "engine_offset $engine $clock" 0 "$engine_results has no mean or no port arrival for $clock"
                 continue
             }
             set clock_pin [get_pins -quiet $engine/$clock]
@@ -248,7 +275,7 @@ if {$level eq "tmu"} {
                 report "engine_offset $engine $clock" 0 "no arrival at $engine/$clock"
                 continue
             }
-            set reference [expr {[dict get $pin_arrival $clock $engine/$clock] + [dict get $engine_mean $clock]}]
+            set reference [expr {[dict get $pin_arrival $clock $engine/$clock] + [dict get $engine_mean $clock] - [dict get $engine_port $clock]}]
 
             # Find the top's registers on the engine's data pins
             set inputs {}

@@ -815,7 +815,7 @@ Four checks stand beside sign-off and repeat none of its checks. Each prints its
      - ``slvt-check-bad-case``, ``tests/cases/slvt_heavy.v`` (4 SLVT cells of 10)
    * - ``clock-check``
      - Sinks and skew of each clock of both routed levels at SS and FF, and the top's port registers against each engine's mean clock arrival
-     - ``clock-check-cases``, ``tests/cases/clock_tight_skew.limits.tcl`` (skew bound of 1% of the period)
+     - ``clock-check-cases``, ``tests/cases/clock_tight_skew.limits.tcl`` (skew bound of 1% of the period); ``clock-check-offset-case``, ``tests/cases/clock_tight_offset.limits.tcl`` (offset bound of 1 ps)
 
 Scan shift
 ~~~~~~~~~~
@@ -959,9 +959,9 @@ Clock tree
 
 For each clock the check counts the sinks, which are the clock pins of registers and memories and, at the top, of the engines. Clock gates are not sinks. It reads the arrival at each sink midway between the early and the late arrival, so that the derates drop out. The skew is the spread of these arrivals over the registers and memories of the level, and it must be within 5% of the clock's period (53.3 ps for ``clk`` and 500 ps for ``ring_clk``). The specification sets no skew bound, and 5% is the distance from the mean that sign-off's clocks check allows registers on port paths on ASAP7. The figure of ``report_clock_skew`` is printed beside it. It reads larger, because it also takes clock gates and engine pins as targets and adds the uncertainty.
 
-At the top, an engine's registers are clocked at the arrival at its clock pin plus the engine's own mean register arrival, which the engine's session at the same corner writes. Every register of the top on an engine's data pins (scan pins aside) must be clocked within 30 ps of that mean, the offset that the engine budgets allow (Constraints, section Engine budgets). The check also fails on a clock driver without parasitics, a clock without sinks, a sink that the clock does not reach and a skew report that it cannot parse. The limits are in ``checks/clock_limits.tcl``.
+At the top, an engine's registers are clocked at the arrival at its clock pin plus the engine's mean insertion delay from that pin. The engine's session at the same corner writes its mean register arrival and the arrival at the loads of its clock port. The engine's constraints drive the port through a ``BUFx4`` cell, whose delay lands on those loads, while inside the top the top's tree drives the pin, so the top's session takes the difference of the two as the insertion delay. Every register of the top on an engine's data pins (scan pins aside) must be clocked within 30 ps of that mean, the offset that the engine budgets allow (Constraints, section Engine budgets). The check also fails on a clock driver without parasitics, a clock without sinks, a sink that the clock does not reach, a clock port whose loads have no arrival, engine figures without that arrival, and a skew report that it cannot parse. The limits are in ``checks/clock_limits.tcl``.
 
-The figures below come from ``make clock-check`` on the layouts of commit bd1931c. Times are in ps.
+The figures below come from ``make clock-check`` in run clock-offset-1, on the layouts built from commit cc71613 in a working build, which are those of release 2.0's candidate: the top's ``clk`` sinks read as in the release run make-signoff-7. Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -976,62 +976,66 @@ The figures below come from ``make clock-check`` on the layouts of commit bd1931
      - Worst port register offset
    * - Engine, SS
      - ``clk``
-     - 6,369 registers, 7 memories
-     - 180.9 to 210.2
-     - 29.2
-     - 173.8
+     - 7,626 registers, 7 memories
+     - 185.5 to 218.9
+     - 33.4
+     - 184.2
      -
    * - Engine, SS
      - ``ring_clk``
      - 103 registers
-     - 78.0 to 80.7
-     - 2.7
-     - 40.5
+     - 79.9 to 84.3
+     - 4.4
+     - 42.1
      -
    * - Engine, FF
      - ``clk``
-     - 6,369 registers, 7 memories
-     - 104.8 to 124.5
-     - 19.7
-     - 115.4
+     - 7,626 registers, 7 memories
+     - 106.6 to 131.2
+     - 24.6
+     - 124.6
      -
    * - Engine, FF
      - ``ring_clk``
      - 103 registers
-     - 45.6 to 48.6
-     - 3.0
-     - 38.5
+     - 46.1 to 51.2
+     - 5.0
+     - 40.5
      -
    * - Top, SS
      - ``clk``
-     - 7,610 registers, 4 memories, 4 engines
-     - 325.4 to 372.2
-     - 46.7
-     - 236.2
-     - 27.5 (E3)
+     - 7,828 registers, 4 memories, 4 engines
+     - 345.8 to 388.3
+     - 42.5
+     - 247.5
+     - 18.5 (E0)
    * - Top, SS
      - ``ring_clk``
      - 110 registers, 4 engines
-     - 257.1 to 261.7
-     - 4.6
-     - 114.9
-     - 20.4 (E0)
+     - 240.0 to 242.2
+     - 2.2
+     - 116.7
+     - 7.0 (E3)
    * - Top, FF
      - ``clk``
-     - 7,610 registers, 4 memories, 4 engines
-     - 196.9 to 220.9
-     - 24.0
-     - 163.7
-     - 21.1 (E3)
+     - 7,828 registers, 4 memories, 4 engines
+     - 212.1 to 234.6
+     - 22.5
+     - 162.8
+     - 9.4 (E1)
    * - Top, FF
      - ``ring_clk``
      - 110 registers, 4 engines
-     - 161.1 to 164.4
-     - 3.4
-     - 86.0
-     - 11.8 (E0)
+     - 147.2 to 148.5
+     - 1.3
+     - 84.1
+     - 6.9 (E3)
 
-The engine's mean register arrival is 188.4 ps for ``clk`` and 79.8 ps for ``ring_clk`` at SS, and 111.6 and 47.6 ps at FF. Every top register on an engine's data pins is clocked before that engine's registers, by 4.0 to 27.5 ps at SS. The top's memories are clocked about 15 ps after its latest register at SS. The bad case fails at ``skew clk`` with 29.2 ps against 10.7 ps. On the layouts of commit 82ad575 the same check failed at ``engine_offset u_engine0 clk`` (35.1 ps at SS), which the layouts of commit bd1931c no longer show.
+The engine's mean register arrival is 193.9 ps for ``clk`` and 81.6 ps for ``ring_clk`` at SS, and 115.0 and 48.4 ps at FF, of which the port's driving cell takes 14.8 and 17.0 ps at SS and 8.9 and 10.4 ps at FF. The top's port registers lie 18.5 ps before to 6.3 ps after their engine's mean arrival at SS, and 9.2 ps before to 9.4 ps after at FF. The top's memories are clocked about 16 ps after its latest register at SS.
+
+Flat timing of the same layouts, both netlists with their SPEF in one session, was read once for these offsets in run clock-offset-1, with a probe script that is not part of the project: at SS the top's port registers of E0 lie 18.1 to 2.4 ps before the mean arrival of E0's 7,626 registers in the flat tree, and those of E1 to E3 within 9.4 ps of theirs; at FF, E0's within 11.5 ps. The check's figures are within 0.5 ps of these at SS and 2.3 ps at FF. Before the driving cell was taken out, the check added its delay to the reference and failed in run make-signoff-7 at ``engine_offset u_engine0 clk`` with 33.2 ps, on the same layouts.
+
+Two bad cases run with the check. ``tests/cases/clock_tight_skew.limits.tcl`` fails at ``skew clk`` with 33.4 ps against 10.7 ps, and ``tests/cases/clock_tight_offset.limits.tcl``, an offset bound of 1 ps, fails the top's session at SS at ``engine_offset u_engine0 clk``.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -1054,7 +1058,7 @@ Limits of these checks:
 * The scan shift runs on the final netlists with zero-delay cells. It shows the chains' connection and order, not shift timing, which sign-off's ``shift`` mode times.
 * The captured values are not compared with the logic, so a fault that shows only in capture is not caught.
 * The four-state window opens when both resets are released, so outputs while the first reset is still asserted are not watched. Only two runs are made.
-* The clock check takes each engine's insertion delay from the engine's own session, in which the clock port has the driver of the constraints, and not from the engine inside the top. Flat timing (``make flat-timing``) reports the insertion delay of the flat tree.
+* The clock check takes each engine's insertion delay from the engine's own session, with the clock port's driving cell taken out, and not from the engine inside the top, whose pin sees the slew of the top's tree. In run clock-offset-1 the two differed by at most 2.3 ps; the comparison is not part of the check.
 * The skew bound of the clock check is the project's choice, because the specification gives none.
 * The hand-off constraints check compares with the project's constraints timed on the delivered SPEF, not with sign-off's own run, which extracts parasitics of its own. A comparison with sign-off's run was made once, on the engine in ``func`` (Integration, section Hand-off views).
 * The hand-off SDC files were read by OpenROAD only. No other timer was tried.

@@ -489,6 +489,16 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 0
      - 0
      - 19,311 / 96,464 um2 die, 59.9% / 89.2%
+   * - clock-offset-1
+     - cc71613
+     - both
+     - the candidate's layouts rebuilt in a working build; the clock check's engine reference without the port's driving cell, against flat timing: worst port register 18.5 ps at SS (flat 18.1 ps), 9.4 ps at FF; clock check passes
+     - not read
+     -
+     - not read
+     -
+     -
+     - the layouts of make-signoff-7
 
 Records:
 
@@ -515,4 +525,5 @@ Records:
 * ``synth_8.rst``: synthesis of both levels at eight threads.
 * ``final_8.rst``: the first layouts at eight threads, the top's failed route at density 0.50, the trials that were not kept, and the own checks on the layouts of run final-8-3.
 * ``signoff_8_1.rst``: whole sign-off of both levels at eight threads, coverage and mutants without the deep run, and the own checks.
+* ``clock_offset_1.rst``: the clock check's reference at the engines, read against flat timing, with its probe script ``clock_offset_1_probe.tcl``.
 * ``release_2_0.rst``: the release runs of release 2.0's candidate, with every step, the figures, the manifest's SHA-256 and the failing clock-check bound.
