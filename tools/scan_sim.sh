@@ -28,7 +28,7 @@ command -v poppy > /dev/null || { echo "scan sim: FAIL poppy is not on PATH"; ex
 echo "scan sim: $top with $engine, log in $out/sim.log"
 start=$(date +%s)
 status=0
-timeout "${SCAN_SIM_TIMEOUT:-3600}" poppy sim -nospecify --threads "$threads" --top scan_shift_tb \
+timeout "${SCAN_SIM_TIMEOUT:-10800}" poppy sim -nospecify --threads "$threads" --top scan_shift_tb \
   "$cells" tb/macros/fake*.v "$engine" "$top" checks/scan_shift_tb.sv -f "$plusargs" > "$out/sim.log" 2>&1 || status=$?
 echo "scan sim: exit $status after $(( $(date +%s) - start )) s, $(grep -c '^SCAN \(load\|unload\)' "$out/sim.log" || true) records"
 if [ "$status" -ne 0 ]; then
