@@ -513,7 +513,7 @@ Release notes
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0 gives every engine eight threads in place of six, for one header every 3 cycles, 400 Gb/s of 160-byte messages. These are the notes of its candidate, commit ea44e4d, which is not released yet. Its release run make-signoff-7 synthesized and laid out both levels at eight threads from a clean checkout, and sign-off passed at both levels with the release bars (runs/release_2_0.rst), but the project's clock check fails on one bound: the top's port registers beside engine 0 are clocked up to 33.2 ps before that engine's mean clock arrival at SS, against 30 ps. Flat timing with every engine instance within its port budgets passes. The layout of the top may still change to fix that offset, and then the views below change with it. Its RTL is frozen at commit 0978996.
+Release 2.0 gives every engine eight threads in place of six, for one header every 3 cycles, 400 Gb/s of 160-byte messages. These are the notes of its candidate, commit b21512e, which is not released yet. The release runs make-signoff-7 (commit ea44e4d) and make-signoff-8 (commit 4828850) built the same layouts and hand-off from clean checkouts, and sign-off passed at both levels with the release bars in both (runs/release_2_0.rst). The project's clock check, which failed in make-signoff-7, passes since its reference was corrected, and the scan shift check timed out in make-signoff-8 and is to run again with a longer bound. The views below are those of the candidate. Its RTL is frozen at commit 0978996.
 
 What you must change from release 1.1:
 
@@ -586,7 +586,7 @@ Each level now holds 330 spare cells for a metal-only ECO, in 30 groups of 11 ce
 
 To use a spare cell, take one near the logic that you change from the list, disconnect the inputs that you need from its group's tie net, and route them and its output. Inputs that you leave unused stay on the tie net. A spare flop is not on a scan chain, so a register made from it is not scanned. An unused spare flop has its clock tied low, so your timer reports the 30 spare flops of each level as unclocked registers. The flow's own timing checks leave out the spare cells' pins and print how many. The project's equivalence proofs drop every spare cell that is wired to nothing but its tie net and keep a used one, and an equivalence proof of your own on a delivered netlist may need to drop the unused ones as well.
 
-Views of the hand-off of the candidate (run make-signoff-7, 44 files, ``manifest.sha256`` with the SHA-256 883ad9564e5a5cfe0770d2118b4a849e9db2059b3b57e4f42358acbac471ed26, the same from two clean builds, runs make-signoff-6 and make-signoff-7).
+Views of the hand-off of the candidate (run make-signoff-7, 44 files, ``manifest.sha256`` with the SHA-256 883ad9564e5a5cfe0770d2118b4a849e9db2059b3b57e4f42358acbac471ed26, the same from three clean builds, runs make-signoff-6, make-signoff-7 and make-signoff-8).
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +658,7 @@ Figures that moved, from the release run make-signoff-7 (release 1.1 from its re
      - 15,910 and 16,040
    * - Worst top port register against its engine's mean clock arrival (clock check, SS)
      - 26.4 ps (limit 30 ps)
-     - 33.2 ps at E0 (limit 30 ps): the clock check fails
+     - 18.5 ps at E0 (limit 30 ps), run make-signoff-8. The check now leaves the engine's port driver out of its reference, which added 14.8 ps at SS to the figure of release 1.1
    * - Scan chains at the top
      - 8,267 to 8,275 and 522 flops
      - 9,581 to 9,585 and 522 flops

@@ -489,6 +489,16 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      - 0
      - 0
      - 19,311 / 96,464 um2 die, 59.9% / 89.2%
+   * - make-signoff-8
+     - 4828850
+     - both
+     - release run from a clean checkout, both levels SIGNOFF PASS with --release, the same layouts and hand-off as make-signoff-7; own steps passed to floorplan-check, and four-state, SLVT, flat timing, clock check and hand-off SDC check passed beside it; scan-check timed out at 3600 s, and the run was stopped
+     - +49.3 / +51.9
+     - 0
+     - +9.1 / +14.2
+     - 0
+     - 0
+     - 19,311 / 96,464 um2 die
    * - clock-offset-1
      - cc71613
      - both
@@ -526,4 +536,4 @@ Records:
 * ``final_8.rst``: the first layouts at eight threads, the top's failed route at density 0.50, the trials that were not kept, and the own checks on the layouts of run final-8-3.
 * ``signoff_8_1.rst``: whole sign-off of both levels at eight threads, coverage and mutants without the deep run, and the own checks.
 * ``clock_offset_1.rst``: the clock check's reference at the engines, read against flat timing, with its probe script ``clock_offset_1_probe.tcl``.
-* ``release_2_0.rst``: the release runs of release 2.0's candidate, with every step, the figures, the manifest's SHA-256 and the failing clock-check bound.
+* ``release_2_0.rst``: the release runs of release 2.0's candidates, with every step, the figures, the manifest's SHA-256, the clock-check bound that make-signoff-7 failed and the scan time-out of make-signoff-8.

@@ -1,5 +1,60 @@
-Release 2.0, candidate ea44e4d
-==============================
+Release 2.0, candidates ea44e4d and 4828850
+===========================================
+
+Run make-signoff-8
+------------------
+
+Run make-signoff-8 is the release run of commit 4828850, which holds the RTL, flow and constraints of commit ea44e4d and the corrected clock check (run clock-offset-1). The commit was cloned into a fresh checkout with an empty build folder, and ``make signoff RELEASE=1`` ran on a machine slower than that of make-signoff-7 (the twelve bench runs took 61.0 s against 28.6 s). The steps up to ``floorplan-check`` ran in the release sequence:
+
+.. code-block:: text
+
+   signoff: PASS synthesis (605 s)
+   signoff: PASS layout (1284 s)
+   signoff: PASS eq-engine-final (42 s)
+   signoff: PASS eq-tmu-final (75 s)
+   signoff: PASS handoff (1522 s)
+   signoff: PASS signoff engine (2986 s): SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: PASS signoff tmu (3380 s): SIGNOFF PASS tmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: PASS bench (65 s)
+   signoff: PASS bench-monitor-bad-cases (15 s)
+   signoff: PASS bench-handovers (3 s)
+   signoff: PASS bench-handover-aligned (4 s)
+   signoff: PASS bench-header-reserve (4 s)
+   signoff: PASS bench-slow-core (57 s)
+   signoff: PASS bench-slow-core-bad-case (47 s)
+   signoff: PASS bench-slow-core-top (21 s)
+   signoff: PASS bench-slow-core-top-bad-case (19 s)
+   signoff: PASS model (989 s)
+   signoff: PASS pins-check (12 s)
+   signoff: PASS spares-check (8 s)
+   signoff: PASS floorplan-check (173 s)
+   signoff: FAIL scan-check (3623 s), see build/signoff_steps/scan-check.log
+
+The hand-off manifest has the SHA-256 883ad9564e5a5cfe0770d2118b4a849e9db2059b3b57e4f42358acbac471ed26, that of make-signoff-6 and make-signoff-7, so the three clean builds gave the same 44 files, and sign-off recorded the same figures (engine setup +49.3 ps, hold +9.1 ps, 61.46 mW; top setup +51.9 ps, hold +14.2 ps, 307.22 mW; 31,825 and 32,730 cells). Sign-off's own bench build ran the twelve runs in 13.0 s (engine) and 18.6 s (top).
+
+To end within the working session, the own steps after ``floorplan-check`` were started from the same checkout and build beside the sequence, one after another, while the sequence ran ``scan-check``:
+
+.. code-block:: text
+
+   PASS four-state (5 s)
+   PASS four-state-bad-case (1 s)
+   PASS slvt-check (32 s)
+   PASS slvt-check-bad-case (1 s)
+   PASS flat-timing (124 s)
+   PASS clock-check (1042 s)
+   PASS handoff-sdc-check (1200 s)
+
+The clock check gave the figures of run clock-offset-1 at both levels and corners (worst port register 18.5 ps at SS and 9.4 ps at FF, limit 30 ps), and both of its bad cases failed as required. The scan bad case was also started beside the sequence, and with it the sequence's ``scan-check`` ran beside a second shift simulation and the eight sessions of ``handoff-sdc-check``. The shift simulation uses one core; it reached the time-out of 3600 s with 14,040 of its 21,218 records written, and the step failed:
+
+.. code-block:: text
+
+   scan sim: exit 124 after 3600 s, 14040 records
+   scan sim: FAIL the simulator ended with exit 124
+
+The run was stopped after that failure, since it could no longer pass every step, and neither ``scan-check-bad-case``, ``excepted-endpoints`` nor ``bumps-check`` ended in it (the copy of ``scan-check-bad-case`` beside it was stopped as well, because both wrote one folder). The default time-out is now 10800 s (commit b21512e). Both scan steps were started again on this build with that bound and had not ended when these notes were written.
+
+Run make-signoff-7
+------------------
 
 Run make-signoff-7 is the release run of release 2.0's candidate. Commit ea44e4d was cloned into a fresh checkout with an empty build folder, and ``make signoff RELEASE=1`` synthesized both levels at eight threads per engine, laid them out, proved the final netlists, wrote the hand-off, judged both levels whole with ``signoff run --release``, the engine first, and ran every own check with its bad case.
 

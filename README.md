@@ -4,11 +4,13 @@ Congleton-TMU is the tag-matching unit of a 400 Gb/s HPC NIC. It matches each MP
 
 ![Routed top level](doc/tmu_final.png)
 
-The picture shows the routed top of release 2.0 (run make-signoff-7, commit ea44e4d), drawn by `make pictures` from its DEF: E0, E1, the top column with the wait-buffer and event-queue register files (orange), E2 and E3, each engine with its own placement, its two macro columns on the side away from the column (E2 and E3 mirrored), and the top's cells (blue) in the column, the channels and the strips along the north and south edges. Filler is light grey. Release 1.1's routed top is drawn in the same file at commit 4777fa8.
+The picture shows the routed top of release 2.0's candidate (run make-signoff-7, commit ea44e4d; runs make-signoff-8 and clock-offset-1 built the same layout), drawn by `make pictures` from its DEF: E0, E1, the top column with the wait-buffer and event-queue register files (orange), E2 and E3, each engine with its own placement, its two macro columns on the side away from the column (E2 and E3 mirrored), and the top's cells (blue) in the column, the channels and the strips along the north and south edges. Filler is light grey. Release 1.1's routed top is drawn in the same file at commit 4777fa8.
 
 ## Status
 
-**Release 2.0 is not released yet; its candidate is commit ea44e4d.** One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder (run make-signoff-7, runs/release_2_0.rst) synthesized and laid out both levels at eight threads per engine, proved the final netlists, wrote the hand-off and gave **SIGNOFF PASS with `--release` at both levels**, the engine with 29 checks passed and the top with 30. The pending list is empty. Of its 31 steps 30 passed; one own step fails: the project's clock check finds 268 of the top's port registers for engine 0 clocked up to 33.2 ps before that engine's mean clock arrival at SS, against the project's bound of 30 ps (the top's new layout; the first full pass had 28.7 ps at E1). Flat timing with every engine instance within its port budgets passes, but a release needs every own step to pass, so release 2.0 waits for a fix of that offset and a new release run. A second clean build, from commit b4d18ce (run make-signoff-6), gave the same routed DEFs and GDS of both levels and the same hand-off manifest. The table of targets below gives the figures of the candidate.
+**Release 2.0 is not released yet; its candidate is commit b21512e**, the design, flow and checks of commit 4828850 with a longer time-out for the scan shift simulation. The release run of commit 4828850 (run make-signoff-8, runs/release_2_0.rst), one `make signoff RELEASE=1` from a clean checkout with an empty build folder, synthesized and laid out both levels at eight threads per engine, proved the final netlists, wrote the hand-off and gave **SIGNOFF PASS with `--release` at both levels**, the engine with 29 checks passed and the top with 30, with an empty pending list. Its layouts and hand-off are byte for byte those of the earlier release runs make-signoff-6 and make-signoff-7. Of its own steps, every one up to `floorplan-check` passed, and so did four-state, SLVT, flat timing, the clock check, the hand-off SDC check and their bad cases, run from the same build beside it. Its `scan-check` step failed: the shift simulation reached its time-out of 3600 s with 14,040 of 21,218 records written, on a slower machine and with a second shift simulation and the hand-off SDC sessions running beside it. The bound is now 10800 s (commit b21512e), and the scan steps and the excepted-endpoints and bumps checks are still to pass on a release build. Release 2.0 waits for one release run of the candidate that passes every step.
+
+The clock check, the one failing step of run make-signoff-7, counted the engine's clock port driver twice in its reference. Corrected in commit 4828850 and read against flat timing (run clock-offset-1, runs/clock_offset_1.rst), it passes on the same layouts: the worst port register is 18.5 ps before its engine's mean arrival at SS (flat timing: 18.1 ps), against 30 ps.
 
 **Release 1.1 is commit 4777fa8, and it is signed off** (run make-signoff-5, runs/release_1_1.rst): SIGNOFF PASS with `--release` at both levels and every own step passed.
 
@@ -17,7 +19,7 @@ The picture shows the routed top of release 2.0 (run make-signoff-7, commit ea44
 | 1.0 | 8ecddbe | make-signoff-3 (runs/release_1.rst) | the first release |
 | 1.1 | 4777fa8 | make-signoff-5 (runs/release_1_1.rst) | both ring handshakes two-phase, so that no ring access returns the word of another at any core clock; a functional ECO on the routed layouts of 1.0, with pins, pin order, outline and the top's floorplan kept |
 
-Each release builds from its own commit: `git checkout 8ecddbe` (or 4777fa8), then `make signoff RELEASE=1` with an empty build folder; the candidate of release 2.0 builds from ea44e4d in the same way. The locked limits are release 2.0's (3.0 cycles per header, the eight-thread outlines and the locked testbench), so sign-off's `lock` check of a rebuild of 8ecddbe or 4777fa8 fails on them, because those commits hold the limits of their own release; their figures stand from their release runs. The release notes for the integrator, with what changes from release to release, the views of each hand-off and the figures that moved, are in doc/integration.rst (Release notes).
+Each release builds from its own commit: `git checkout 8ecddbe` (or 4777fa8), then `make signoff RELEASE=1` with an empty build folder; the candidate of release 2.0 builds from b21512e in the same way. The locked limits are release 2.0's (3.0 cycles per header, the eight-thread outlines and the locked testbench), so sign-off's `lock` check of a rebuild of 8ecddbe or 4777fa8 fails on them, because those commits hold the limits of their own release; their figures stand from their release runs. The release notes for the integrator, with what changes from release to release, the views of each hand-off and the figures that moved, are in doc/integration.rst (Release notes).
 
 Closed in release 1.0:
 
@@ -37,7 +39,7 @@ Closed in release 1.1 (ring handshakes correct at any core clock). Release 1.0's
 * The handshake models of both nodes (`make model`, in CI): release 1.1 passes at any clock ratio with core resets, with ring resets, and in the engine with both under the reset order of doc/interface.rst (Resets); release 1.0's handshakes are the bad cases and fail. The top's node with both resets under the reset order explores 23.5 million states and runs on its own (`model/run.sh node-long`, 13 minutes, safety properties only): it passes.
 * The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`, at commit 4777fa8): no start cell moved, only the wires of the changed nets stripped and routed again (the router also moved wires of some neighbouring nets: sign-off counts 2,792 nets of the engine and 998 of the top whose routing differs), no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
 
-Closed for release 2.0 (eight threads per engine, one header per 3 cycles), in its candidate ea44e4d:
+Closed for release 2.0 (eight threads per engine, one header per 3 cycles), in its candidate b21512e:
 
 * Eight threads per engine by default (`rtl/tmu_threads.vh`, `TMU_THREADS` 8, commit fb07b44); the top stops elaboration outside 6 to 8 threads. `make bench` and every other simulation target and `make synth` take `THREADS=6` into folders of their own, and CI runs the bench and the hand-over, aligned hand-over and header-reserve runs at eight and at six threads.
 * The testbench at any thread count, locked as at commit a5b9950 (`tb/`, `tb/misses.txt` aside), with the cases of the Design review's rows 15 to 18. Every run passes at both counts, and no run is a listed miss (run reserve-2).
@@ -48,12 +50,13 @@ Closed for release 2.0 (eight threads per engine, one header per 3 cycles), in i
 * 330 spare cells per level in 30 groups, placed by the floorplan stage, checked by the floorplan check (count, ties, off the chains, fixed, spread) and listed with their places in `flow/engine/spares.csv` and `flow/tmu/spares.csv` (`make spares`, `make spares-check`), found equal to the release layouts in the release run.
 * Both levels closed at eight threads in both modes at SS, TT and FF, also flat with every engine instance within its port budgets, with no router violation; DRC, LVS, IR drop with the engines' currents, scan shift, the four-state run, the SLVT share, the bump check and the pin order check pass on the candidate's layouts. The top's scripted ECO stage on its routed database (`9_1_eco`) raised 215 endpoints to the hold margin with 1,930 hold buffers and routed the changed nets again with no router violation; the engine met every check as routed.
 * The twelve runs of `make bench` took 28.6 s together at eight threads in the release run's bench step, within the 34 s aimed at (38.7 to 39.9 s in run bench-threads-1, before the reserve changed); sign-off's own build ran them in 6.0 s in the engine's run and 9.9 s in the top's (figure `rtl_simulation_s`), against its 40 s (Design review row 17).
-* The hand-off of the candidate (`make handoff`, 44 files with the spare cell lists, manifest SHA-256 883ad956..., the same from two clean builds) and `make handoff-sdc-check` on it (every port within 0.001 ps); the release notes in doc/integration.rst (Release notes, Release 2.0).
+* The clock check's reference at the engines: the engine's session now gives its mean register arrival less the arrival at its clock port's loads, where the constraints' driving cell lands, because inside the top the top's tree drives the pin (commit 4828850). On the candidate's layouts the worst port register is 18.5 ps before its engine's mean arrival at SS and 9.4 ps at FF (limit 30 ps); flat timing of the same layouts gives 18.1 ps at SS, and the check was within 2.3 ps of it everywhere (run clock-offset-1, and the same figures in run make-signoff-8's build). A bad case with a bound of 1 ps fails at engine 0. Run make-signoff-7 had failed the check with 33.2 ps on the same layouts.
+* The hand-off of the candidate (`make handoff`, 44 files with the spare cell lists, manifest SHA-256 883ad956..., the same from three clean builds, make-signoff-6, -7 and -8) and `make handoff-sdc-check` on it (every port within 0.001 ps); the release notes in doc/integration.rst (Release notes, Release 2.0).
 * Release 1.1's ECO left main's build and sign-off configurations; release 1.1 builds from commit 4777fa8, and doc/eco.rst keeps its record.
 
 Open for release 2.0:
 
-* The clock check fails on the candidate's top: engine 0's 268 port registers at the top are clocked 17.4 to 33.2 ps before engine 0's mean clock arrival at SS (380.8 ps), against the project's bound of 30 ps; at FF the worst is 18.1 ps and every other engine is within 24.6 ps. The bound keeps the port budgets, which count from each engine's mean arrival, valid without flat timing; flat timing on these layouts passes with every budget (least setup spare 157.7 ps, least hold spare 13.2 ps). Engine 0 is clocked later than the others (mean 380.8 ps against 373.1 to 378.4 ps), and the top's tree does not delay the port registers beside it to match; the fix is to delay those registers' leaves, at the tree stage or by the routed ECO stage, and then to run the release again.
+* A release run that passes every step. In run make-signoff-8 (commit 4828850) the scan shift check timed out at 3600 s and was not repeated there, and its bad case and the excepted-endpoints and bumps checks did not run in the release sequence (the run was stopped after the scan step failed); the scan steps with a bound of 10800 s were started on that build and had not ended when this was written. The sequential release run took three and a half hours to reach the scan steps on that machine, and the two scan steps take over an hour each there, so the next release run needs its own steps run side by side to end within a working session.
 * The header-reserve case at eight threads holds its 48 headers behind a posting burst for up to 20 cycles at the header port, because 36 slots cannot take them all at once (0 with the reserve of `8*THREADS`, which failed the locked testbench's deep run; 24 with release 1.1's 32). The case passes, and the workload rate is 2.754 cycles per header (run reserve-2).
 * At eight threads one engine mutant of the control draw survives (thread 6's second request beat held at 0), which no sequence at the top's ports reaches. The ordered-reset case passes even when the order is broken, so the order is checked only by the handshake models.
 * The aligned hand-over case reaches at most 19 of 32 releases within 8 cycles, so larger bursts are untested.
@@ -71,7 +74,7 @@ Open from release 1.1 (still open at eight threads unless marked):
 
 ## Targets and results
 
-Release 2.0's figures come from the release run of its candidate, make-signoff-7 (commit ea44e4d, runs/release_2_0.rst), alone; the candidate is not released (see Status). Figures that rest on the memories' typical-only views are estimates.
+Release 2.0's figures come from the release run make-signoff-7 (commit ea44e4d, runs/release_2_0.rst), whose layouts run make-signoff-8 (commit 4828850) rebuilt byte for byte with the same sign-off figures, and the clock check's row from make-signoff-8; the candidate is not released (see Status). Figures that rest on the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -88,7 +91,7 @@ Release 2.0's figures come from the release run of its candidate, make-signoff-7
 | Static IR drop | engine 1.0%, top 2.0% per rail | engine 0.73% VDD and 0.63% VSS; top 1.55% VDD and 1.64% VSS with the engines' currents (estimates, memories at 4 mW) | make-signoff-7 (ea44e4d) |
 | Power at the workload | none | engine 61.5 mW (51.7 mW in its SRAMs), whole unit 307.2 mW (estimates) | make-signoff-7 (ea44e4d) |
 | SLVT share | at most 32% of cells | engine 1.2%, top 12.9% (4.1% with the engines), final netlists | make-signoff-7 (ea44e4d) |
-| Clock skew and insertion delay | skew within 5% of the period (the project's bound) | sign-off: engine 23.6 ps and 193 ps, top 27.9 ps and 362 ps at SS; clock check: skew engine 33.4 ps, top 42.5 ps at SS (limit 53.3 ps); **fails** on engine 0's port registers at the top, up to 33.2 ps before its mean arrival at SS (limit 30 ps; the other engines at most 24.6 ps) | make-signoff-7 (ea44e4d) |
+| Clock skew and insertion delay | skew within 5% of the period (the project's bound) | sign-off: engine 23.6 ps and 193 ps, top 27.9 ps and 362 ps at SS; clock check: skew engine 33.4 ps, top 42.5 ps at SS (limit 53.3 ps); worst port register at the top 18.5 ps from its engine's mean arrival at SS, 9.4 ps at FF (limit 30 ps) | make-signoff-8 (4828850), clock-offset-1 |
 | Scan | full scan, chains stitched at the top | 5 chains of 9,581 to 9,585 and 522 flops, shift check passes on the final netlists | make-signoff-7 (ea44e4d) |
 | Spare cells | about 1% per level | 330 per level in 30 groups, tied, off the chains, fixed, listed | make-signoff-7 (ea44e4d) |
 | Router violations, DRC, LVS | none | 0 at both levels, DRC and LVS pass at both | make-signoff-7 (ea44e4d) |
@@ -133,7 +136,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at eight and at six threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the RTL, and the early constraint check of both levels (which lays out the engine through its final stage and writes its views for the top). Sign-off's runs with `--only` give SIGNOFF PARTIAL, and the target passes when every item of them passes. It took 13 minutes on a clean clone of commit ea44e4d with an empty HOME. Other targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the ordering and handshake models, the testbench runs with their monitors at eight and at six threads per engine, the hand-over, aligned hand-over and header-reserve runs at both counts, the monitors' and the listed misses' bad cases, the netlist area script's bad case, the slow-core sweeps of both ring nodes and their bad cases, the engine's flow through placement with the floorplan and scan check and its bad cases, the equivalence proof of the placed engine netlist against the RTL, and the early constraint check of both levels (which lays out the engine through its final stage and writes its views for the top). Sign-off's runs with `--only` give SIGNOFF PARTIAL, and the target passes when every item of them passes. It took 13 minutes on a clean clone of commit ea44e4d with an empty HOME, and 31 minutes on a clean clone of commit 4828850 while a release run shared the machine. Other targets:
 
 | Target | Result |
 |---|---|
