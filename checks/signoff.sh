@@ -30,6 +30,52 @@ run_target() {
     echo "signoff: ${summary[-1]}"
 }
 
+# Start one make step beside the next ones, with its result line in a file
+# The scan shift simulations use one core each and take over an hour, and
+# they read only the final netlists, so they run beside sign-off.
+background=()
+start_target() {
+    local name=$1
+    shift
+    local log=$log_dir/$name.log
+    rm -f "$log_dir/$name.result"
+    echo "signoff: $name (make $*) started beside the next steps, log in $log"
+    (
+        start=$SECONDS
+        if make "$@" > "$log" 2>&1; then
+            echo "PASS $name ($((SECONDS - start)) s, beside other steps)"
+        else
+            echo "FAIL $name ($((SECONDS - start)) s, beside other steps), see $log"
+        fi > "$log_dir/$name.result"
+    ) &
+    background+=("$name:$!")
+}
+
+# Wait for a step started beside the others and take its result line
+finish_target() {
+    local name=$1
+    local entry pid="" line=""
+    for entry in "${background[@]}"; do
+        if [[ ${entry%%:*} == "$name" ]]; then
+            pid=${entry#*:}
+        fi
+    done
+    if [[ -n $pid ]]; then
+        wait "$pid"
+    fi
+    if [[ -r $log_dir/$name.result ]]; then
+        line=$(head -n 1 "$log_dir/$name.result")
+    fi
+    if [[ $line != "PASS $name "* && $line != "FAIL $name "* ]]; then
+        line="FAIL $name: no result, see $log_dir/$name.log"
+    fi
+    if [[ $line == FAIL* ]]; then
+        failed=1
+    fi
+    summary+=("$line")
+    echo "signoff: $line"
+}
+
 # Run one level's whole sign-off and read its verdict, the last line
 # The command exits 0 on SIGNOFF OPEN as well, so the exit code alone
 # cannot tell a pass.
@@ -63,6 +109,9 @@ run_target layout final
 run_target eq-engine-final eq-engine-final
 run_target eq-tmu-final eq-tmu-final
 run_target handoff handoff
+run_target check-cells build/checks/cells.v
+start_target scan-check scan-check
+start_target scan-check-bad-case scan-check-bad-case
 
 # Judge the engine first, because the top's levels check reads its run
 run_signoff engine
@@ -82,8 +131,6 @@ run_target model model
 run_target pins-check pins-check
 run_target spares-check spares-check
 run_target floorplan-check floorplan-check
-run_target scan-check scan-check
-run_target scan-check-bad-case scan-check-bad-case
 run_target four-state four-state
 run_target four-state-bad-case four-state-bad-case
 run_target slvt-check slvt-check
@@ -93,6 +140,8 @@ run_target clock-check clock-check
 run_target handoff-sdc-check -j 8 handoff-sdc-check
 run_target excepted-endpoints excepted-endpoints
 run_target bumps-check bumps-check
+finish_target scan-check
+finish_target scan-check-bad-case
 
 # Print one line per step and the count of each result
 echo "signoff summary:"

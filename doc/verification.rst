@@ -1049,7 +1049,7 @@ The sessions run 4 at a time with one thread each (``make -j 4 handoff-sdc-check
 Whole sign-off run
 ~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs ``checks/signoff.sh``. It rebuilds both levels and their hand-off views (``make synth``, ``make final`` and ``make handoff``), which rebuilds every stage on a clean checkout and only what changed otherwise, and proves the final netlists of both levels against the RTL (``make eq-engine-final``, ``make eq-tmu-final``) before the hand-off. It then runs sign-off whole on the engine and on the top, in this order, because the top's ``levels`` check reads the engine's run in ``build/signoff/engine/``. The project's own checks follow: ``floorplan-check``, ``flat-timing``, ``clock-check`` and the checks of this section with their bad cases.
+``make signoff`` runs ``checks/signoff.sh``. It rebuilds both levels and their hand-off views (``make synth``, ``make final`` and ``make handoff``), which rebuilds every stage on a clean checkout and only what changed otherwise, and proves the final netlists of both levels against the RTL (``make eq-engine-final``, ``make eq-tmu-final``) before the hand-off. It then runs sign-off whole on the engine and on the top, in this order, because the top's ``levels`` check reads the engine's run in ``build/signoff/engine/``. The project's own checks follow: ``floorplan-check``, ``flat-timing``, ``clock-check`` and the checks of this section with their bad cases. The two scan shift steps (``scan-check`` and ``scan-check-bad-case``) start in the background right after the hand-off, once the cell models are built, because each simulation uses one core for over an hour and reads only the final netlists; their results are taken, and listed, after the last step.
 
 Every step runs even after a failure, and each writes its log to ``build/signoff_steps/``. The script ends with one PASS, OPEN or FAIL line for each step and exits 1 if any step failed. A sign-off run is judged by its last line only, because the command exits 0 on SIGNOFF OPEN as well as on SIGNOFF PASS. Any other last line or exit code fails the step. To try the sequence without sign-off, give a stand-in command (``make signoff SIGNOFF=echo``). Both sign-off steps then fail, because ``echo`` prints no verdict.
 

@@ -56,7 +56,7 @@ Closed for release 2.0 (eight threads per engine, one header per 3 cycles), in i
 
 Open for release 2.0:
 
-* A release run that passes every step. In run make-signoff-8 (commit 4828850) the scan shift check timed out at 3600 s and was not repeated there, and its bad case and the excepted-endpoints and bumps checks did not run in the release sequence (the run was stopped after the scan step failed); the scan steps with a bound of 10800 s were started on that build and had not ended when this was written. The sequential release run took three and a half hours to reach the scan steps on that machine, and the two scan steps take over an hour each there, so the next release run needs its own steps run side by side to end within a working session.
+* A release run that passes every step. In run make-signoff-8 (commit 4828850) the scan shift check timed out at 3600 s and was not repeated there, and its bad case and the excepted-endpoints and bumps checks did not run in the release sequence (the run was stopped after the scan step failed); the scan steps with a bound of 10800 s were started on that build and had not ended when this was written. The sequential release run took three and a half hours to reach the scan steps on that machine, and the two scan steps take over an hour each there, so `make signoff` now starts the two scan steps beside the sign-off runs, right after the hand-off, and takes their results at the end.
 * The header-reserve case at eight threads holds its 48 headers behind a posting burst for up to 20 cycles at the header port, because 36 slots cannot take them all at once (0 with the reserve of `8*THREADS`, which failed the locked testbench's deep run; 24 with release 1.1's 32). The case passes, and the workload rate is 2.754 cycles per header (run reserve-2).
 * At eight threads one engine mutant of the control draw survives (thread 6's second request beat held at 0), which no sequence at the top's ports reaches. The ordered-reset case passes even when the order is broken, so the order is checked only by the handshake models.
 * The aligned hand-over case reaches at most 19 of 32 releases within 8 cycles, so larger bursts are untested.
