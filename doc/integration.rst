@@ -513,7 +513,7 @@ Release notes
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0 gives every engine eight threads in place of six, for one header every 3 cycles, 400 Gb/s of 160-byte messages. These are the notes of its candidate, commit b21512e, which is not released yet. The release runs make-signoff-7 (commit ea44e4d) and make-signoff-8 (commit 4828850) built the same layouts and hand-off from clean checkouts, and sign-off passed at both levels with the release bars in both (runs/release_2_0.rst). The project's clock check, which failed in make-signoff-7, passes since its reference was corrected, and the scan shift check timed out in make-signoff-8 and is to run again with a longer bound. The views below are those of the candidate. Its RTL is frozen at commit 0978996.
+Release 2.0 gives every engine eight threads in place of six, for one header every 3 cycles, 400 Gb/s of 160-byte messages. These are the notes of its candidate, commit eab83aa, which is not released yet. The release runs make-signoff-7 (commit ea44e4d) and make-signoff-8 (commit 4828850) built the same layouts and hand-off from clean checkouts, and sign-off passed at both levels with the release bars in both (runs/release_2_0.rst). The project's clock check, which failed in make-signoff-7, passes since its reference was corrected, and the scan shift check timed out in make-signoff-8 and is to run again with a longer bound. The views below are those of the candidate. Its RTL is frozen at commit 0978996.
 
 What you must change from release 1.1:
 

@@ -8,7 +8,7 @@ The picture shows the routed top of release 2.0's candidate (run make-signoff-7,
 
 ## Status
 
-**Release 2.0 is not released yet; its candidate is commit b21512e**, the design, flow and checks of commit 4828850 with a longer time-out for the scan shift simulation. The release run of commit 4828850 (run make-signoff-8, runs/release_2_0.rst), one `make signoff RELEASE=1` from a clean checkout with an empty build folder, synthesized and laid out both levels at eight threads per engine, proved the final netlists, wrote the hand-off and gave **SIGNOFF PASS with `--release` at both levels**, the engine with 29 checks passed and the top with 30, with an empty pending list. Its layouts and hand-off are byte for byte those of the earlier release runs make-signoff-6 and make-signoff-7. Of its own steps, every one up to `floorplan-check` passed, and so did four-state, SLVT, flat timing, the clock check, the hand-off SDC check and their bad cases, run from the same build beside it. Its `scan-check` step failed: the shift simulation reached its time-out of 3600 s with 14,040 of 21,218 records written, on a slower machine and with a second shift simulation and the hand-off SDC sessions running beside it. The bound is now 10800 s (commit b21512e), and the scan steps and the excepted-endpoints and bumps checks are still to pass on a release build. Release 2.0 waits for one release run of the candidate that passes every step.
+**Release 2.0 is not released yet; its candidate is commit eab83aa**, the design, flow and checks of commit 4828850 with a longer time-out for the scan shift simulation (commit b21512e) and the scan steps of `make signoff` run beside sign-off (commit eab83aa). The release run of commit 4828850 (run make-signoff-8, runs/release_2_0.rst), one `make signoff RELEASE=1` from a clean checkout with an empty build folder, synthesized and laid out both levels at eight threads per engine, proved the final netlists, wrote the hand-off and gave **SIGNOFF PASS with `--release` at both levels**, the engine with 29 checks passed and the top with 30, with an empty pending list. Its layouts and hand-off are byte for byte those of the earlier release runs make-signoff-6 and make-signoff-7. Of its own steps, every one up to `floorplan-check` passed, and so did four-state, SLVT, flat timing, the clock check, the hand-off SDC check and their bad cases, run from the same build beside it. Its `scan-check` step failed: the shift simulation reached its time-out of 3600 s with 14,040 of 21,218 records written, on a slower machine and with a second shift simulation and the hand-off SDC sessions running beside it. The bound is now 10800 s (commit b21512e), and the scan steps and the excepted-endpoints and bumps checks are still to pass on a release build. Release 2.0 waits for one release run of the candidate that passes every step.
 
 The clock check, the one failing step of run make-signoff-7, counted the engine's clock port driver twice in its reference. Corrected in commit 4828850 and read against flat timing (run clock-offset-1, runs/clock_offset_1.rst), it passes on the same layouts: the worst port register is 18.5 ps before its engine's mean arrival at SS (flat timing: 18.1 ps), against 30 ps.
 
@@ -19,7 +19,7 @@ The clock check, the one failing step of run make-signoff-7, counted the engine'
 | 1.0 | 8ecddbe | make-signoff-3 (runs/release_1.rst) | the first release |
 | 1.1 | 4777fa8 | make-signoff-5 (runs/release_1_1.rst) | both ring handshakes two-phase, so that no ring access returns the word of another at any core clock; a functional ECO on the routed layouts of 1.0, with pins, pin order, outline and the top's floorplan kept |
 
-Each release builds from its own commit: `git checkout 8ecddbe` (or 4777fa8), then `make signoff RELEASE=1` with an empty build folder; the candidate of release 2.0 builds from b21512e in the same way. The locked limits are release 2.0's (3.0 cycles per header, the eight-thread outlines and the locked testbench), so sign-off's `lock` check of a rebuild of 8ecddbe or 4777fa8 fails on them, because those commits hold the limits of their own release; their figures stand from their release runs. The release notes for the integrator, with what changes from release to release, the views of each hand-off and the figures that moved, are in doc/integration.rst (Release notes).
+Each release builds from its own commit: `git checkout 8ecddbe` (or 4777fa8), then `make signoff RELEASE=1` with an empty build folder; the candidate of release 2.0 builds from eab83aa in the same way. The locked limits are release 2.0's (3.0 cycles per header, the eight-thread outlines and the locked testbench), so sign-off's `lock` check of a rebuild of 8ecddbe or 4777fa8 fails on them, because those commits hold the limits of their own release; their figures stand from their release runs. The release notes for the integrator, with what changes from release to release, the views of each hand-off and the figures that moved, are in doc/integration.rst (Release notes).
 
 Closed in release 1.0:
 
@@ -39,7 +39,7 @@ Closed in release 1.1 (ring handshakes correct at any core clock). Release 1.0's
 * The handshake models of both nodes (`make model`, in CI): release 1.1 passes at any clock ratio with core resets, with ring resets, and in the engine with both under the reset order of doc/interface.rst (Resets); release 1.0's handshakes are the bad cases and fail. The top's node with both resets under the reset order explores 23.5 million states and runs on its own (`model/run.sh node-long`, 13 minutes, safety properties only): it passes.
 * The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`, at commit 4777fa8): no start cell moved, only the wires of the changed nets stripped and routed again (the router also moved wires of some neighbouring nets: sign-off counts 2,792 nets of the engine and 998 of the top whose routing differs), no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
 
-Closed for release 2.0 (eight threads per engine, one header per 3 cycles), in its candidate b21512e:
+Closed for release 2.0 (eight threads per engine, one header per 3 cycles), in its candidate eab83aa:
 
 * Eight threads per engine by default (`rtl/tmu_threads.vh`, `TMU_THREADS` 8, commit fb07b44); the top stops elaboration outside 6 to 8 threads. `make bench` and every other simulation target and `make synth` take `THREADS=6` into folders of their own, and CI runs the bench and the hand-over, aligned hand-over and header-reserve runs at eight and at six threads.
 * The testbench at any thread count, locked as at commit a5b9950 (`tb/`, `tb/misses.txt` aside), with the cases of the Design review's rows 15 to 18. Every run passes at both counts, and no run is a listed miss (run reserve-2).
@@ -52,6 +52,7 @@ Closed for release 2.0 (eight threads per engine, one header per 3 cycles), in i
 * The twelve runs of `make bench` took 28.6 s together at eight threads in the release run's bench step, within the 34 s aimed at (38.7 to 39.9 s in run bench-threads-1, before the reserve changed); sign-off's own build ran them in 6.0 s in the engine's run and 9.9 s in the top's (figure `rtl_simulation_s`), against its 40 s (Design review row 17).
 * The clock check's reference at the engines: the engine's session now gives its mean register arrival less the arrival at its clock port's loads, where the constraints' driving cell lands, because inside the top the top's tree drives the pin (commit 4828850). On the candidate's layouts the worst port register is 18.5 ps before its engine's mean arrival at SS and 9.4 ps at FF (limit 30 ps); flat timing of the same layouts gives 18.1 ps at SS, and the check was within 2.3 ps of it everywhere (run clock-offset-1, and the same figures in run make-signoff-8's build). A bad case with a bound of 1 ps fails at engine 0. Run make-signoff-7 had failed the check with 33.2 ps on the same layouts.
 * The hand-off of the candidate (`make handoff`, 44 files with the spare cell lists, manifest SHA-256 883ad956..., the same from three clean builds, make-signoff-6, -7 and -8) and `make handoff-sdc-check` on it (every port within 0.001 ps); the release notes in doc/integration.rst (Release notes, Release 2.0).
+* The documents state when each request port stalls, the dispatch order between the two ports, what a trap after a list write leaves, how the registers answer writes, what a core reset clears, the instruction set's byte addresses and reserved encodings, that `ring_clk` may stop between frames, and that no latency is specified (commit cc71613).
 * Release 1.1's ECO left main's build and sign-off configurations; release 1.1 builds from commit 4777fa8, and doc/eco.rst keeps its record.
 
 Open for release 2.0:
