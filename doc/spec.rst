@@ -31,7 +31,7 @@ Top level
    * - Unit
      - Function
    * - Header input station
-     - Registers ``hdr_valid`` and ``hdr_data`` at the pin and drives a registered ``hdr_ready``. Behind the port register a queue of four headers covers the ready's round trip and the dispatcher's stalls.
+     - Registers ``hdr_valid`` and ``hdr_data`` at the pin and drives a registered ``hdr_ready``. Behind the port register a queue of four headers covers the ready's round trip.
    * - Posting input station
      - The same for the posting port. It joins a first beat (bit 127 low) and a second beat (bit 127 high) into one request, discards a second beat that has no first, and drops the older of two first beats. Both discards set sticky bits in the top status register.
    * - Dispatcher
@@ -83,7 +83,7 @@ A dispatched request R on list L of engine e is placed as follows.
    * - L not held, otherwise
      - Pick a free thread t of engine e round-robin, make entry t valid with list L and count 1, and send R (``disp_next`` low).
 
-A request waits in its station while its placement is refused: a header while the wait buffer is full, a posting while fewer than 38 slots are free (see Wait buffer and header reserve). A request also waits while the dispatcher takes a request of the other station, and for a cycle while its engine's dispatch station takes a posting's second beat or a wait-buffer read. Each station's queue of four covers short waits, and its port stalls when that queue is full.
+A request waits in its station while its placement is refused: a header while the wait buffer is full, a posting while fewer than 38 slots are free (see Wait buffer and header reserve). A request also waits while the dispatcher takes a request of the other station, and for a cycle while its engine's dispatch station takes a posting's second beat or a wait-buffer read. Each station's queue of four also holds the requests in flight from its registered port, so while a header arrives every cycle, each cycle that the header at the head of the station waits stalls the header port for one cycle. At lower rates, and at the posting port, the queue covers short waits.
 
 Wait buffer and header reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
