@@ -541,7 +541,7 @@ Sign-off's ``exceptions`` check records the figure ``excepted_endpoints``, 13,36
 
 At eight threads the engine's core registers that load ring data grow from 17 to 21 endpoints, with two more ``trap_clear`` registers and two more trap status bits of ``access_read_data``. The scan enable pins of ``clk`` registers grow with the flops of both levels. Every other kind has as many endpoints as at six threads.
 
-The tables of ``make excepted-endpoints`` in run signoff-8-1 give each exception's endpoints at eight threads as follows. On the layouts of release 2.0's candidate (run make-signoff-7) the same step gave the same counts at both levels.
+The tables of ``make excepted-endpoints`` in run signoff-8-1 give each exception's endpoints at eight threads as follows. On the layouts of release 2.0, in run make-signoff-7, the same step gave the same counts at both levels.
 
 .. list-table:: Endpoints of each exception at eight threads
    :header-rows: 1
@@ -596,7 +596,7 @@ The exceptions from ``clk`` to ``ring_clk`` cover the core-to-ring synchronizers
 
 No exception at either level excepts a data path between two ``clk`` registers. The check shows this on the final layouts of run final-3, with the DEF and SPEF of each level at SS, in one timer session for each level and mode. It reads the SDC with the path exceptions held back and lists the endpoints that each exception matches. It then looks for matched paths that start at a ``clk`` register, memory or engine and end at a pin captured by ``clk``, and finds none. An exception whose ``-from`` or ``-to`` names neither ``clk`` nor such a register can match none, and for any other the timer is asked.
 
-Finally the check applies the exceptions and compares the worst ``clk``-to-``clk`` setup and hold path at every endpoint before and after. A path that is lost or bounded, or a slack that moves by more than 0.01 ps, fails the check. None does, at 13,426 engine endpoints and 15,960 top endpoints in either mode. The second timing can differ by a few thousandths of a ps, so two paths that close may swap places without a failure, and the check prints how many did. This comparison would not see a removed path behind a worse one at the same endpoint, which is why the search for matched paths comes first. On the ECO'd layouts of release 1.1 (run eco-3) it passed again, at 26,848 engine and 31,928 top endpoint checks in each mode. At eight threads it passed on the layouts of run final-8-3 in run signoff-8-1, at 31,892 engine and 32,792 top endpoint checks in each mode, with no worst path swapped. On the layouts of release 2.0's candidate (run make-signoff-7) it passed again at the same 31,892 and 32,792 checks.
+Finally the check applies the exceptions and compares the worst ``clk``-to-``clk`` setup and hold path at every endpoint before and after. A path that is lost or bounded, or a slack that moves by more than 0.01 ps, fails the check. None does, at 13,426 engine endpoints and 15,960 top endpoints in either mode. The second timing can differ by a few thousandths of a ps, so two paths that close may swap places without a failure, and the check prints how many did. This comparison would not see a removed path behind a worse one at the same endpoint, which is why the search for matched paths comes first. On the ECO'd layouts of release 1.1 (run eco-3) it passed again, at 26,848 engine and 31,928 top endpoint checks in each mode. At eight threads it passed on the layouts of run final-8-3 in run signoff-8-1, at 31,892 engine and 32,792 top endpoint checks in each mode, with no worst path swapped. On the layouts of release 2.0 it passed again at the same 31,892 and 32,792 checks in runs make-signoff-7 and make-signoff-9.
 
 Some excepted endpoints also end ``clk`` paths (26 in the engine at six threads and 30 at eight, the core registers and instruction store address and write pins above, and the top's ``sticky_discard`` and ``sticky_replace``). Those paths keep their setup and hold checks with the same slack, and the check lists them with both slacks in ``build/checks/excepted/LEVEL_MODE.tsv``.
 

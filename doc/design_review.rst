@@ -232,7 +232,7 @@ The plan for release 2.0, eight threads per engine, was reviewed in the same way
      - serious
      - Time the twelve runs at eight threads and hold them to about 34 s, with stress cases in the project's own runs.
      - The run times in ``make bench`` and in sign-off's own build (Verification, section Run times)
-     - met in the release run make-signoff-7: the twelve runs of ``make bench`` with the monitors took 28.6 s at eight threads, within the 34 s aimed at, and sign-off's own build ran them in 6.0 s in the engine's run and 9.9 s in the top's (its figure ``rtl_simulation_s``), within its 40 s. In run bench-threads-1, before the reserve of row 18 changed, ``make bench`` took 35.0 s at six threads and 38.7 to 39.9 s at eight on a quiet machine, and sign-off's build 8.6 s and 12.0 s. In run make-signoff-8, on a slower machine, the same twelve runs took 61.0 s together, above the 34 s aimed at, and sign-off's build 13.0 s and 18.6 s, within its 40 s. Each figure is one run's wall time, which the machine and its other load move.
+     - met in run make-signoff-7, an earlier release run of the same layouts: the twelve runs of ``make bench`` with the monitors took 28.6 s at eight threads, within the 34 s aimed at, and sign-off's own build ran them in 6.0 s in the engine's run and 9.9 s in the top's (its figure ``rtl_simulation_s``), within its 40 s. In run bench-threads-1, before the reserve of row 18 changed, ``make bench`` took 35.0 s at six threads and 38.7 to 39.9 s at eight on a quiet machine, and sign-off's build 8.6 s and 12.0 s. In run make-signoff-8, on a slower machine, the same twelve runs took 61.0 s together, above the 34 s aimed at, and sign-off's build 13.0 s and 18.6 s, within its 40 s. In the release run make-signoff-9 they took 46.5 s, above the 34 s aimed at, and sign-off's build 12.2 s and 13.0 s. Each figure is one run's wall time, which the machine and its other load move.
    * - 18
      - The top's widths were fixed at six-thread values, and the header reserve is a constant 32 slots, which at eight threads equals the lock entries, so a header waiting for every lock entry fits only while no header sits in an engine queue.
      - moderate

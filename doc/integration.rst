@@ -1,7 +1,7 @@
 Integration
 ===========
 
-You receive ``tmu`` as one hardened block with its four engine partitions inside. The block has 8 threads per engine (``THREADS``) and no other parameter. The figures that these notes give from a layout are those of release 2.0's candidate (commit ea44e4d), at eight threads, from its release run make-signoff-7, unless a figure names another run. The ports, their protocols and the registers are specified in the Interface document.
+You receive ``tmu`` as one hardened block with its four engine partitions inside. The block has 8 threads per engine (``THREADS``) and no other parameter. The figures that these notes give from a layout are those of release 2.0 (commit 8fa1202), at eight threads, from run make-signoff-7 (commit ea44e4d), whose layouts and figures the release run make-signoff-9 built again byte for byte, unless a figure names another run. The ports, their protocols and the registers are specified in the Interface document.
 
 Instantiation and outline
 -------------------------
@@ -368,7 +368,7 @@ The drop on your side of the bumps is outside this limit. For IR analysis each o
 Hand-off views
 --------------
 
-``make handoff`` builds all views from a clean checkout with the installed tools and collects them in ``build/handoff/``, in one folder per level, each file named after its cell (``tmu`` or ``tmu_engine``). ``build/handoff/manifest.sha256`` lists every file with its SHA-256, 44 files in the hand-off of release 2.0's candidate (run make-signoff-7).
+``make handoff`` builds all views from a clean checkout with the installed tools and collects them in ``build/handoff/``, in one folder per level, each file named after its cell (``tmu`` or ``tmu_engine``). ``build/handoff/manifest.sha256`` lists every file with its SHA-256, 44 files in the hand-off of release 2.0 (run make-signoff-9).
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +513,7 @@ Release notes
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0 gives every engine eight threads in place of six, for one header every 3 cycles, 400 Gb/s of 160-byte messages. These are the notes of its candidate, commit eab83aa, which is not released yet. The release runs make-signoff-7 (commit ea44e4d) and make-signoff-8 (commit 4828850) built the same layouts and hand-off from clean checkouts, and sign-off passed at both levels with the release bars in both (runs/release_2_0.rst). The project's clock check, which failed in make-signoff-7, passes since its reference was corrected, and the scan shift check timed out in make-signoff-8 and is to run again with a longer bound. The views below are those of the candidate. Its RTL is frozen at commit 0978996.
+Release 2.0 gives every engine eight threads in place of six, for one header every 3 cycles, 400 Gb/s of 160-byte messages. Release 2.0 is commit 8fa1202. Its release run make-signoff-9 built both levels and the hand-off from a clean checkout, sign-off passed at both levels with the release bars, and every step of ``make signoff`` passed (runs/release_2_0.rst). The earlier release runs make-signoff-6, make-signoff-7 and make-signoff-8 built the same layouts and hand-off. Its RTL is frozen at commit 0978996.
 
 What you must change from release 1.1:
 
@@ -586,7 +586,7 @@ Each level now holds 330 spare cells for a metal-only ECO, in 30 groups of 11 ce
 
 To use a spare cell, take one near the logic that you change from the list, disconnect the inputs that you need from its group's tie net, and route them and its output. Inputs that you leave unused stay on the tie net. A spare flop is not on a scan chain, so a register made from it is not scanned. An unused spare flop has its clock tied low, so your timer reports the 30 spare flops of each level as unclocked registers. The flow's own timing checks leave out the spare cells' pins and print how many. The project's equivalence proofs drop every spare cell that is wired to nothing but its tie net and keep a used one, and an equivalence proof of your own on a delivered netlist may need to drop the unused ones as well.
 
-Views of the hand-off of the candidate (run make-signoff-7, 44 files, ``manifest.sha256`` with the SHA-256 883ad9564e5a5cfe0770d2118b4a849e9db2059b3b57e4f42358acbac471ed26, the same from three clean builds, runs make-signoff-6, make-signoff-7 and make-signoff-8).
+Views of the hand-off of release 2.0 (run make-signoff-9, 44 files, ``manifest.sha256`` with the SHA-256 883ad9564e5a5cfe0770d2118b4a849e9db2059b3b57e4f42358acbac471ed26, the same from four clean builds, runs make-signoff-6 to make-signoff-9).
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +658,7 @@ Figures that moved, from the release run make-signoff-7 (release 1.1 from its re
      - 15,910 and 16,040
    * - Worst top port register against its engine's mean clock arrival (clock check, SS)
      - 26.4 ps (limit 30 ps)
-     - 18.5 ps at E0 (limit 30 ps), run make-signoff-8. The check now leaves the engine's port driver out of its reference, which added 14.8 ps at SS to the figure of release 1.1
+     - 18.5 ps at E0 (limit 30 ps), runs make-signoff-8 and make-signoff-9. The check now leaves the engine's port driver out of its reference, which added 14.8 ps at SS to the figure of release 1.1
    * - Scan chains at the top
      - 8,267 to 8,275 and 522 flops
      - 9,581 to 9,585 and 522 flops

@@ -961,7 +961,7 @@ For each clock the check counts the sinks, which are the clock pins of registers
 
 At the top, an engine's registers are clocked at the arrival at its clock pin plus the engine's mean insertion delay from that pin. The engine's session at the same corner writes its mean register arrival and the arrival at the loads of its clock port. The engine's constraints drive the port through a ``BUFx4`` cell, whose delay lands on those loads, while inside the top the top's tree drives the pin, so the top's session takes the difference of the two as the insertion delay. Every register of the top on an engine's data pins (scan pins aside) must be clocked within 30 ps of that mean, the offset that the engine budgets allow (Constraints, section Engine budgets). The check also fails on a clock driver without parasitics, a clock without sinks, a sink that the clock does not reach, a clock port whose loads have no arrival, engine figures without that arrival, and a skew report that it cannot parse. The limits are in ``checks/clock_limits.tcl``.
 
-The figures below come from ``make clock-check`` in run clock-offset-1, on the layouts built from commit cc71613 in a working build, which are those of release 2.0's candidate: the top's ``clk`` sinks read as in the release run make-signoff-7. Times are in ps.
+The figures below come from ``make clock-check`` in run clock-offset-1, on the layouts built from commit cc71613 in a working build, which are those of release 2.0: the top's ``clk`` sinks read as in the release run make-signoff-7. Times are in ps.
 
 .. list-table::
    :header-rows: 1

@@ -509,6 +509,16 @@ Each row is one run that decided something. Timing is at SS with 32 ps of setup 
      -
      -
      - the layouts of make-signoff-7
+   * - make-signoff-9
+     - 8fa1202
+     - both
+     - release run of release 2.0 from a clean checkout, both levels SIGNOFF PASS with --release, all 32 steps of make signoff passed (scan shift 5,671 s beside sign-off); the same layouts and hand-off as make-signoff-6 to -8
+     - +49.3 / +51.9
+     - 0
+     - +9.1 / +14.2
+     - 0
+     - 0
+     - 19,311 / 96,464 um2 die
 
 Records:
 
@@ -536,4 +546,4 @@ Records:
 * ``final_8.rst``: the first layouts at eight threads, the top's failed route at density 0.50, the trials that were not kept, and the own checks on the layouts of run final-8-3.
 * ``signoff_8_1.rst``: whole sign-off of both levels at eight threads, coverage and mutants without the deep run, and the own checks.
 * ``clock_offset_1.rst``: the clock check's reference at the engines, read against flat timing, with its probe script ``clock_offset_1_probe.tcl``.
-* ``release_2_0.rst``: the release runs of release 2.0's candidates, with every step, the figures, the manifest's SHA-256, the clock-check bound that make-signoff-7 failed and the scan time-out of make-signoff-8.
+* ``release_2_0.rst``: the release run of release 2.0 (make-signoff-9) and those of its candidates, with every step, the figures, the manifest's SHA-256, the clock-check bound that make-signoff-7 failed and the scan time-out of make-signoff-8.

@@ -1,5 +1,57 @@
-Release 2.0, candidates ea44e4d and 4828850
-===========================================
+Release 2.0 and its candidates
+==============================
+
+Run make-signoff-9
+------------------
+
+Run make-signoff-9 is the release run of release 2.0, commit 8fa1202. The commit holds the design, flow and checks of commit eab83aa (those of commit 4828850 with the scan shift time-out of 10800 s and the two scan steps started beside sign-off) and two corrected sentences of the Specification. The commit was cloned into a fresh checkout with an empty build folder, and ``make signoff RELEASE=1`` ran alone on the machine, from 22:40 to 02:21 UTC. The summary at its end:
+
+.. code-block:: text
+
+   PASS synthesis (224 s)
+   PASS layout (612 s)
+   PASS eq-engine-final (33 s)
+   PASS eq-tmu-final (53 s)
+   PASS handoff (1279 s)
+   PASS check-cells (0 s)
+   PASS signoff engine (3099 s): SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS signoff tmu (3508 s): SIGNOFF PASS tmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS bench (51 s)
+   PASS bench-monitor-bad-cases (12 s)
+   PASS bench-handovers (3 s)
+   PASS bench-handover-aligned (3 s)
+   PASS bench-header-reserve (2 s)
+   PASS bench-slow-core (48 s)
+   PASS bench-slow-core-bad-case (38 s)
+   PASS bench-slow-core-top (20 s)
+   PASS bench-slow-core-top-bad-case (18 s)
+   PASS model (862 s)
+   PASS pins-check (5 s)
+   PASS spares-check (6 s)
+   PASS floorplan-check (156 s)
+   PASS four-state (4 s)
+   PASS four-state-bad-case (1 s)
+   PASS slvt-check (25 s)
+   PASS slvt-check-bad-case (0 s)
+   PASS flat-timing (96 s)
+   PASS clock-check (856 s)
+   PASS handoff-sdc-check (1130 s)
+   PASS excepted-endpoints (792 s)
+   PASS bumps-check (4 s)
+   PASS scan-check (5698 s, beside other steps)
+   PASS scan-check-bad-case (4686 s, beside other steps)
+   signoff: 32 steps, 32 passed, 0 open, 0 failed
+
+The hand-off manifest has the SHA-256 883ad9564e5a5cfe0770d2118b4a849e9db2059b3b57e4f42358acbac471ed26, that of make-signoff-6, make-signoff-7 and make-signoff-8, so four clean builds gave the same 44 files. Sign-off recorded the same figures, and its record check passed at both levels: engine setup +49.3 ps, hold +9.1 ps, 61.46 mW, 31,825 cells; top setup +51.9 ps, hold +14.2 ps, 307.22 mW, 32,730 cells; 2.754 cycles per header. Sign-off's own bench build ran the twelve runs in 12.2 s (engine) and 13.0 s (top); ``make bench`` took 46.5 s for them (the sum of the twelve run times in its log), above the 34 s aimed at.
+
+The scan shift simulation ended after 5,671 s with all 21,218 records:
+
+.. code-block:: text
+
+   scan sim: exit 0 after 5671 s, 21218 records
+   scan shift: PASS all 5 chains, lengths 9581, 9585, 9581, 9585, 522
+
+and its bad case (chain 2's scan input tied off) failed as required, with ``scan shift: FAIL 2 misses`` and ``shift failed as expected``. The clock check gave the figures of run clock-offset-1 (worst port register 18.5 ps before its engine's mean arrival at SS and 9.4 ps at FF, limit 30 ps; skew of ``clk`` 33.4 ps in the engine and 42.5 ps at the top at SS, limit 53.3 ps), and ``handoff-sdc-check`` found every port of every level, mode and corner within 0.001 ps. The excepted-endpoints step found no exception that changes a ``clk``-to-``clk`` endpoint (31,892 engine and 32,792 top checks in each mode), and its bad case failed.
 
 Run make-signoff-8
 ------------------

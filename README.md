@@ -4,22 +4,23 @@ Congleton-TMU is the tag-matching unit of a 400 Gb/s HPC NIC. It matches each MP
 
 ![Routed top level](doc/tmu_final.png)
 
-The picture shows the routed top of release 2.0's candidate (run make-signoff-7, commit ea44e4d; runs make-signoff-8 and clock-offset-1 built the same layout), drawn by `make pictures` from its DEF: E0, E1, the top column with the wait-buffer and event-queue register files (orange), E2 and E3, each engine with its own placement, its two macro columns on the side away from the column (E2 and E3 mirrored), and the top's cells (blue) in the column, the channels and the strips along the north and south edges. Filler is light grey. Release 1.1's routed top is drawn in the same file at commit 4777fa8.
+The picture shows the routed top of release 2.0 (run make-signoff-7, commit ea44e4d; runs make-signoff-8, clock-offset-1 and the release run make-signoff-9 built the same layout), drawn by `make pictures` from its DEF: E0, E1, the top column with the wait-buffer and event-queue register files (orange), E2 and E3, each engine with its own placement, its two macro columns on the side away from the column (E2 and E3 mirrored), and the top's cells (blue) in the column, the channels and the strips along the north and south edges. Filler is light grey. Release 1.1's routed top is drawn in the same file at commit 4777fa8.
 
 ## Status
 
-**Release 2.0 is not released yet; its candidate is commit eab83aa**, the design, flow and checks of commit 4828850 with a longer time-out for the scan shift simulation (commit b21512e) and the scan steps of `make signoff` run beside sign-off (commit eab83aa). The release run of commit 4828850 (run make-signoff-8, runs/release_2_0.rst), one `make signoff RELEASE=1` from a clean checkout with an empty build folder, synthesized and laid out both levels at eight threads per engine, proved the final netlists, wrote the hand-off and gave **SIGNOFF PASS with `--release` at both levels**, the engine with 29 checks passed and the top with 30, with an empty pending list. Its layouts and hand-off are byte for byte those of the earlier release runs make-signoff-6 and make-signoff-7. Of its own steps, every one up to `floorplan-check` passed, and so did four-state, SLVT, flat timing, the clock check, the hand-off SDC check and their bad cases, run from the same build beside it. Its `scan-check` step failed: the shift simulation reached its time-out of 3600 s with 14,040 of 21,218 records written, on a slower machine and with a second shift simulation and the hand-off SDC sessions running beside it. The bound is now 10800 s (commit b21512e), and the scan steps and the excepted-endpoints and bumps checks are still to pass on a release build. Release 2.0 waits for one release run of the candidate that passes every step.
+**Release 2.0 is commit 8fa1202, and it is signed off** (run make-signoff-9, runs/release_2_0.rst). One `make signoff RELEASE=1` from a clean checkout of that commit with an empty build folder synthesized and laid out both levels at eight threads per engine, proved both final netlists against the RTL, wrote the hand-off and gave **SIGNOFF PASS with `--release` at both levels**, the engine with 29 checks passed and the top with 30, with an empty pending list, and **every one of its 32 steps passed** (`signoff: 32 steps, 32 passed, 0 open, 0 failed`), the scan shift check and its bad case among them. Its layouts and hand-off are byte for byte those of the release runs make-signoff-6, -7 and -8 (manifest SHA-256 883ad956..., the fourth identical clean build), and sign-off recorded the same figures. Commit 8fa1202 holds the design, flow and checks of commit eab83aa; it changes two sentences of the Specification only.
 
 The clock check, the one failing step of run make-signoff-7, counted the engine's clock port driver twice in its reference. Corrected in commit 4828850 and read against flat timing (run clock-offset-1, runs/clock_offset_1.rst), it passes on the same layouts: the worst port register is 18.5 ps before its engine's mean arrival at SS (flat timing: 18.1 ps), against 30 ps.
 
-**Release 1.1 is commit 4777fa8, and it is signed off** (run make-signoff-5, runs/release_1_1.rst): SIGNOFF PASS with `--release` at both levels and every own step passed.
+Release 1.1 is commit 4777fa8, signed off in run make-signoff-5 (runs/release_1_1.rst): SIGNOFF PASS with `--release` at both levels and every own step passed.
 
 | Release | Commit | Release run | What it is |
 |---|---|---|---|
 | 1.0 | 8ecddbe | make-signoff-3 (runs/release_1.rst) | the first release |
 | 1.1 | 4777fa8 | make-signoff-5 (runs/release_1_1.rst) | both ring handshakes two-phase, so that no ring access returns the word of another at any core clock; a functional ECO on the routed layouts of 1.0, with pins, pin order, outline and the top's floorplan kept |
+| 2.0 | 8fa1202 | make-signoff-9 (runs/release_2_0.rst) | eight threads per engine for one header every 3 cycles (2.754 measured); new outlines, floorplans and layouts of both levels; header reserve of 36 slots; 330 spare cells per level |
 
-Each release builds from its own commit: `git checkout 8ecddbe` (or 4777fa8), then `make signoff RELEASE=1` with an empty build folder; the candidate of release 2.0 builds from eab83aa in the same way. The locked limits are release 2.0's (3.0 cycles per header, the eight-thread outlines and the locked testbench), so sign-off's `lock` check of a rebuild of 8ecddbe or 4777fa8 fails on them, because those commits hold the limits of their own release; their figures stand from their release runs. The release notes for the integrator, with what changes from release to release, the views of each hand-off and the figures that moved, are in doc/integration.rst (Release notes).
+Each release builds from its own commit: `git checkout 8fa1202` (or 4777fa8, 8ecddbe), then `make signoff RELEASE=1` with an empty build folder. The locked limits are release 2.0's (3.0 cycles per header, the eight-thread outlines and the locked testbench), so sign-off's `lock` check of a rebuild of 8ecddbe or 4777fa8 fails on them, because those commits hold the limits of their own release; their figures stand from their release runs. The release notes for the integrator, with what changes from release to release, the views of each hand-off and the figures that moved, are in doc/integration.rst (Release notes).
 
 Closed in release 1.0:
 
@@ -39,8 +40,9 @@ Closed in release 1.1 (ring handshakes correct at any core clock). Release 1.0's
 * The handshake models of both nodes (`make model`, in CI): release 1.1 passes at any clock ratio with core resets, with ring resets, and in the engine with both under the reset order of doc/interface.rst (Resets); release 1.0's handshakes are the bad cases and fail. The top's node with both resets under the reset order explores 23.5 million states and runs on its own (`model/run.sh node-long`, 13 minutes, safety properties only): it passes.
 * The ECO of each level (`flow/eco_patch.py`, `flow/functional_eco.tcl`, at commit 4777fa8): no start cell moved, only the wires of the changed nets stripped and routed again (the router also moved wires of some neighbouring nets: sign-off counts 2,792 nets of the engine and 998 of the top whose routing differs), no router violation; the ECO'd netlists proved equal to the new RTL (runs/eco_1.rst).
 
-Closed for release 2.0 (eight threads per engine, one header per 3 cycles), in its candidate eab83aa:
+Closed in release 2.0 (eight threads per engine, one header per 3 cycles), commit 8fa1202:
 
+* The release run make-signoff-9: SIGNOFF PASS with `--release` at both levels and all 32 steps of `make signoff` passed, the scan shift check (5,671 s of simulation, 21,218 records, all five chains as predicted) and its bad case running beside the sign-off runs (runs/release_2_0.rst).
 * Eight threads per engine by default (`rtl/tmu_threads.vh`, `TMU_THREADS` 8, commit fb07b44); the top stops elaboration outside 6 to 8 threads. `make bench` and every other simulation target and `make synth` take `THREADS=6` into folders of their own, and CI runs the bench and the hand-over, aligned hand-over and header-reserve runs at eight and at six threads.
 * The testbench at any thread count, locked as at commit a5b9950 (`tb/`, `tb/misses.txt` aside), with the cases of the Design review's rows 15 to 18. Every run passes at both counts, and no run is a listed miss (run reserve-2).
 * The wait buffer's header reserve is 36 slots, a header for each lock entry and each engine queue at eight threads (commit 0978996, Design review row 18). The reserve of `8*THREADS` slots of commit ccabe0e failed the locked testbench's deep run at eight threads; of three attempts the third passed it (runs reserve-1 and reserve-2). The header-reserve monitor now checks the RTL's own bound in every run of `make bench` (commit b4d18ce).
@@ -48,16 +50,16 @@ Closed for release 2.0 (eight threads per engine, one header per 3 cycles), in i
 * Throughput at eight threads: 2.754 cycles per header in the workload run against the goal of 3.0. Longest hand-over 4 cycles at eight threads in the hand-over and aligned hand-over cases, against the limit of 8.
 * The outlines of the Floorplan document, section Release 2.0 outlines, in the flow (`flow/tmu/plan.tcl`): engine 94.608 x 204.12 um (19,311 um2, goal at most 19,320), top 439.992 x 219.24 um (96,464 um2, goal at most 96,470), channels 10.8 um, one pin assignment for all four engines.
 * 330 spare cells per level in 30 groups, placed by the floorplan stage, checked by the floorplan check (count, ties, off the chains, fixed, spread) and listed with their places in `flow/engine/spares.csv` and `flow/tmu/spares.csv` (`make spares`, `make spares-check`), found equal to the release layouts in the release run.
-* Both levels closed at eight threads in both modes at SS, TT and FF, also flat with every engine instance within its port budgets, with no router violation; DRC, LVS, IR drop with the engines' currents, scan shift, the four-state run, the SLVT share, the bump check and the pin order check pass on the candidate's layouts. The top's scripted ECO stage on its routed database (`9_1_eco`) raised 215 endpoints to the hold margin with 1,930 hold buffers and routed the changed nets again with no router violation; the engine met every check as routed.
-* The twelve runs of `make bench` took 28.6 s together at eight threads in the release run's bench step, within the 34 s aimed at (38.7 to 39.9 s in run bench-threads-1, before the reserve changed); sign-off's own build ran them in 6.0 s in the engine's run and 9.9 s in the top's (figure `rtl_simulation_s`), against its 40 s (Design review row 17).
-* The clock check's reference at the engines: the engine's session now gives its mean register arrival less the arrival at its clock port's loads, where the constraints' driving cell lands, because inside the top the top's tree drives the pin (commit 4828850). On the candidate's layouts the worst port register is 18.5 ps before its engine's mean arrival at SS and 9.4 ps at FF (limit 30 ps); flat timing of the same layouts gives 18.1 ps at SS, and the check was within 2.3 ps of it everywhere (run clock-offset-1, and the same figures in run make-signoff-8's build). A bad case with a bound of 1 ps fails at engine 0. Run make-signoff-7 had failed the check with 33.2 ps on the same layouts.
-* The hand-off of the candidate (`make handoff`, 44 files with the spare cell lists, manifest SHA-256 883ad956..., the same from three clean builds, make-signoff-6, -7 and -8) and `make handoff-sdc-check` on it (every port within 0.001 ps); the release notes in doc/integration.rst (Release notes, Release 2.0).
-* The documents state when each request port stalls, the dispatch order between the two ports, what a trap after a list write leaves, how the registers answer writes, what a core reset clears, the instruction set's byte addresses and reserved encodings, that `ring_clk` may stop between frames, and that no latency is specified (commit cc71613).
+* Both levels closed at eight threads in both modes at SS, TT and FF, also flat with every engine instance within its port budgets, with no router violation; DRC, LVS, IR drop with the engines' currents, scan shift, the four-state run, the SLVT share, the bump check and the pin order check pass on the release layouts. The top's scripted ECO stage on its routed database (`9_1_eco`) raised 215 endpoints to the hold margin with 1,930 hold buffers and routed the changed nets again with no router violation; the engine met every check as routed.
+* Sign-off's own build runs the twelve bench runs within its 40 s: 12.2 s in the engine's run and 13.0 s in the top's in the release run make-signoff-9 (figure `rtl_simulation_s`; 6.0 s and 9.9 s in make-signoff-7). `make bench` took 28.6 s for them at eight threads in make-signoff-7, within the 34 s aimed at (Design review row 17).
+* The clock check's reference at the engines: the engine's session now gives its mean register arrival less the arrival at its clock port's loads, where the constraints' driving cell lands, because inside the top the top's tree drives the pin (commit 4828850). On the release layouts the worst port register is 18.5 ps before its engine's mean arrival at SS and 9.4 ps at FF (limit 30 ps); flat timing of the same layouts gives 18.1 ps at SS, and the check was within 2.3 ps of it everywhere (run clock-offset-1, and the same figures in the builds of runs make-signoff-8 and make-signoff-9). A bad case with a bound of 1 ps fails at engine 0. Run make-signoff-7 had failed the check with 33.2 ps on the same layouts.
+* The hand-off of release 2.0 (`make handoff`, 44 files with the spare cell lists, manifest SHA-256 883ad956..., the same from four clean builds, make-signoff-6 to -9) and `make handoff-sdc-check` on it (every port within 0.001 ps); the release notes in doc/integration.rst (Release notes, Release 2.0).
+* The documents state when each request port stalls, the dispatch order between the two ports, what a trap after a list write leaves, how the registers answer writes, what a core reset clears, the instruction set's byte addresses and reserved encodings, that `ring_clk` may stop between frames, and that no latency is specified (commit cc71613); and that while a header arrives every cycle each cycle that the station's head header waits stalls the header port for a cycle (commit 8fa1202).
 * Release 1.1's ECO left main's build and sign-off configurations; release 1.1 builds from commit 4777fa8, and doc/eco.rst keeps its record.
 
-Open for release 2.0:
+Open in release 2.0:
 
-* A release run that passes every step. In run make-signoff-8 (commit 4828850) the scan shift check timed out at 3600 s and was not repeated there, and its bad case and the excepted-endpoints and bumps checks did not run in the release sequence (the run was stopped after the scan step failed); the scan steps with a bound of 10800 s were started on that build and had not ended when this was written. The sequential release run took three and a half hours to reach the scan steps on that machine, and the two scan steps take over an hour each there, so `make signoff` now starts the two scan steps beside the sign-off runs, right after the hand-off, and takes their results at the end.
+* The 34 s aimed at for the twelve runs of `make bench` is met only on a fast machine: they took 46.5 s in the release run make-signoff-9 and 61.0 s in make-signoff-8, on slower machines than that of make-signoff-7 (28.6 s) (Design review row 17).
 * The header-reserve case at eight threads holds its 48 headers behind a posting burst for up to 20 cycles at the header port, because 36 slots cannot take them all at once (0 with the reserve of `8*THREADS`, which failed the locked testbench's deep run; 24 with release 1.1's 32). The case passes, and the workload rate is 2.754 cycles per header (run reserve-2).
 * At eight threads one engine mutant of the control draw survives (thread 6's second request beat held at 0), which no sequence at the top's ports reaches. The ordered-reset case passes even when the order is broken, so the order is checked only by the handshake models.
 * The aligned hand-over case reaches at most 19 of 32 releases within 8 cycles, so larger bursts are untested.
@@ -75,7 +77,7 @@ Open from release 1.1 (still open at eight threads unless marked):
 
 ## Targets and results
 
-Release 2.0's figures come from the release run make-signoff-7 (commit ea44e4d, runs/release_2_0.rst), whose layouts run make-signoff-8 (commit 4828850) rebuilt byte for byte with the same sign-off figures, and the clock check's row from make-signoff-8; the candidate is not released (see Status). Figures that rest on the memories' typical-only views are estimates.
+Release 2.0's figures come from run make-signoff-7 (commit ea44e4d, runs/release_2_0.rst), whose layouts the release run make-signoff-9 (commit 8fa1202) and run make-signoff-8 (commit 4828850) rebuilt byte for byte, with the same sign-off figures and a passing record check, and the clock check's row from make-signoff-9. Figures that rest on the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -92,7 +94,7 @@ Release 2.0's figures come from the release run make-signoff-7 (commit ea44e4d, 
 | Static IR drop | engine 1.0%, top 2.0% per rail | engine 0.73% VDD and 0.63% VSS; top 1.55% VDD and 1.64% VSS with the engines' currents (estimates, memories at 4 mW) | make-signoff-7 (ea44e4d) |
 | Power at the workload | none | engine 61.5 mW (51.7 mW in its SRAMs), whole unit 307.2 mW (estimates) | make-signoff-7 (ea44e4d) |
 | SLVT share | at most 32% of cells | engine 1.2%, top 12.9% (4.1% with the engines), final netlists | make-signoff-7 (ea44e4d) |
-| Clock skew and insertion delay | skew within 5% of the period (the project's bound) | sign-off: engine 23.6 ps and 193 ps, top 27.9 ps and 362 ps at SS; clock check: skew engine 33.4 ps, top 42.5 ps at SS (limit 53.3 ps); worst port register at the top 18.5 ps from its engine's mean arrival at SS, 9.4 ps at FF (limit 30 ps) | make-signoff-8 (4828850), clock-offset-1 |
+| Clock skew and insertion delay | skew within 5% of the period (the project's bound) | sign-off: engine 23.6 ps and 193 ps, top 27.9 ps and 362 ps at SS; clock check: skew engine 33.4 ps, top 42.5 ps at SS (limit 53.3 ps); worst port register at the top 18.5 ps from its engine's mean arrival at SS, 9.4 ps at FF (limit 30 ps) | make-signoff-9 (8fa1202), clock-offset-1 |
 | Scan | full scan, chains stitched at the top | 5 chains of 9,581 to 9,585 and 522 flops, shift check passes on the final netlists | make-signoff-7 (ea44e4d) |
 | Spare cells | about 1% per level | 330 per level in 30 groups, tied, off the chains, fixed, listed | make-signoff-7 (ea44e4d) |
 | Router violations, DRC, LVS | none | 0 at both levels, DRC and LVS pass at both | make-signoff-7 (ea44e4d) |
